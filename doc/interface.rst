@@ -1,0 +1,410 @@
+Semeru-JTG interface
+====================
+
+Semeru-JTG is configured in-band. The host sends packets of 32-bit words on
+the configuration stream and receives one response per packet on the
+read-back stream. Both streams run on ``ctrl_clk``. Everything that the host
+can read or write, registers and memories alike, lives in the line-clock
+domain, behind a pair of asynchronous FIFOs. This page specifies what is seen
+at the ports and in the registers, in enough detail to verify from. The
+function of the generator itself (frames, phase, output words) is in the plan.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``line_clk``
+     - in
+     -
+     - Line clock, 77.76 MHz (12.86 ns), from the SerDes transmit PLL
+   * - ``ctrl_clk``
+     - in
+     -
+     - Control clock, 50 MHz (20 ns), asynchronous to ``line_clk``
+   * - ``line_rst_n``
+     - in
+     - async
+     - Line-domain reset, active low
+   * - ``ctrl_rst_n``
+     - in
+     - async
+     - Control-domain reset, active low
+   * - ``serdes_data[127:0]``
+     - out
+     - line
+     - One 4x-oversampled output word per line clock; bit 0 is sent first
+   * - ``serdes_interp[5:0]``
+     - out
+     - line
+     - Interpolator code, the fraction of a quarter UI in 1/64 steps
+   * - ``marker[15:0]``
+     - out
+     - line
+     - Event markers for the analyzer, aligned with ``serdes_data``
+   * - ``cfg_in_data[31:0]``
+     - in
+     - ctrl
+     - Configuration stream data
+   * - ``cfg_in_valid``
+     - in
+     - ctrl
+     - Configuration stream valid
+   * - ``cfg_in_ready``
+     - out
+     - ctrl
+     - Configuration stream ready
+   * - ``cfg_out_data[31:0]``
+     - out
+     - ctrl
+     - Read-back stream data
+   * - ``cfg_out_valid``
+     - out
+     - ctrl
+     - Read-back stream valid
+   * - ``cfg_out_ready``
+     - in
+     - ctrl
+     - Read-back stream ready
+   * - ``scan_en``
+     - in
+     - both
+     - Scan shift enable (0 in functional mode)
+   * - ``test_mode``
+     - in
+     - both
+     - Test mode: bypasses the reset synchronizers, opens the clock gates
+   * - ``scan_in[15:0]``
+     - in
+     - both
+     - Scan chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     - both
+     - Scan chain outputs
+
+Both streams use the usual valid/ready rule. A word is transferred on a
+rising edge of ``ctrl_clk`` at which valid and ready are both high. A sender
+that raises valid keeps the word and valid unchanged until the transfer.
+Ready may change at any time and never depends combinationally on valid.
+``scan_en`` and ``test_mode`` must be 0 in functional operation. The shift
+mode is described in the plan.
+
+Packets
+-------
+
+Every packet starts with a header word. Write packets carry data words after
+the header, read packets carry none. The port handles one packet at a time.
+It accepts the next header only after the previous packet's response has been
+fully transferred on the read-back stream.
+
+.. list-table:: Header word
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:28
+     - opcode
+     - 1 register write, 2 register read, 3 memory write, 4 memory read
+   * - 27:24
+     - target
+     - Register packets: 0. Memory packets: 0 to 3 for TB0 to TB3, 4 for PRF
+   * - 23:16
+     - count
+     - Number of words minus one (1 to 256 words)
+   * - 15:0
+     - address
+     - First register address, or first memory word (0 to 511)
+
+A packet covers the words ``address`` to ``address + count``, in increasing
+order. A register packet wraps from 0xFFFF to 0x0000. A memory packet must
+stay inside the memory, so that ``address + count`` is at most 511.
+
+Responses
+---------
+
+Each packet produces exactly one response. A read packet (opcode 2 or 4)
+returns ``count + 1`` data words followed by a status word. Every other packet
+returns the status word alone. The status word repeats the header with the
+status code in bits 27:24, in place of the target.
+
+.. list-table:: Status codes
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Code
+     - Name
+     - Cause and effect
+   * - 0
+     - OK
+     - The packet was carried out in full
+   * - 1
+     - BAD_OPCODE
+     - Opcode 0 or 5 to 15. The header is the whole packet, and nothing is
+       written
+   * - 2
+     - BAD_TARGET
+     - Register packet with a target other than 0, or memory packet with a
+       target above 4. Write data words are taken and discarded, and read data
+       words are returned as zero
+   * - 3
+     - BAD_RANGE
+     - Memory packet with ``address + count`` above 511. Handled as BAD_TARGET
+   * - 4
+     - TIMEOUT
+     - A write packet's next data word did not arrive within 4,096 cycles of
+       ``ctrl_clk`` after the previous word. The packet ends there. Words
+       received before the time-out have been written
+   * - 5
+     - ABORTED
+     - The line domain was reset during the packet. See Resets below
+
+Registers at unmapped addresses read as zero and ignore writes, with status
+OK. A write to a read-only register is ignored.
+
+Registers
+---------
+
+All registers are 32 bits wide and live in the line domain. Fields not listed
+read as zero. "Shadow" registers are written by the host and take effect only
+when a commit applies (next section). They read back the value written.
+Reset values are zero unless the table gives another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 18 8 65
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x534A5447
+   * - 0x001
+     - INFO
+     - RO
+     - [3:0] number of tones (TONES)
+   * - 0x002
+     - RESET_FLAGS
+     - RW1C
+     - [0] the line domain was reset (1 after every line reset); [1] the
+       control domain was reset
+   * - 0x003
+     - STATUS
+     - RO
+     - [0] generator running; [1] commit pending; [2] profile playing;
+       [3] profile done
+   * - 0x004
+     - EVENTS
+     - RW1C
+     - [0] the phase was clamped
+   * - 0x005
+     - FRAME_COUNT
+     - RO
+     - Frames started since the generator started
+   * - 0x006
+     - POINTER
+     - RO
+     - [9:0] pointer value in use
+   * - 0x008
+     - GEN_CTRL
+     - RW
+     - [0] run. Takes effect at once, not through a commit
+   * - 0x009
+     - COMMIT
+     - WO
+     - Any write requests a commit
+   * - 0x010
+     - PTR_VALUE
+     - shadow
+     - [9:0] pointer value at generator start. Writes above 782 are ignored
+   * - 0x011
+     - PTR_CTRL
+     - shadow
+     - [2:0] mode; [3] polarity (0 increment, 1 decrement); [4] alternate
+   * - 0x012
+     - PTR_PERIOD
+     - shadow
+     - [15:0] frames between regular adjustments; values below 4 act as 4
+   * - 0x013
+     - PTR_BURST
+     - shadow
+     - [15:0] periods with adjustment; [31:16] periods without
+   * - 0x014
+     - PTR_EXTRA
+     - shadow
+     - [15:0] N, every Nth regular adjustment is doubled or omitted; 0 acts as 1
+   * - 0x015
+     - PTR_NDF
+     - shadow
+     - [9:0] new pointer value; [16] request an NDF event. Values above 782
+       make the request void
+   * - 0x020
+     - B1_ERR
+     - shadow
+     - [7:0] error mask; [31:16] interval in frames, 0 is off
+   * - 0x021
+     - B1_LIMIT
+     - shadow
+     - [15:0] number of errors, 0 is unlimited
+   * - 0x022, 0x023
+     - B2_ERR, B2_LIMIT
+     - shadow
+     - As B1
+   * - 0x024, 0x025
+     - B3_ERR, B3_LIMIT
+     - shadow
+     - As B1
+   * - 0x026
+     - BIT_ERR
+     - shadow
+     - [31:0] interval in line bits, 0 is off; 1 to 31 act as 32
+   * - 0x027
+     - BIT_LIMIT
+     - shadow
+     - [15:0] number of errors, 0 is unlimited
+   * - 0x030 to 0x037
+     - counters
+     - RO
+     - B1, B2 and B3 errors, bit errors, increments, decrements, NDF events,
+       clamped words, each counted since the generator started
+   * - 0x040 + 4t
+     - TONE_FREQ_LO
+     - shadow
+     - Tone t frequency word, bits 31:0
+   * - 0x041 + 4t
+     - TONE_FREQ_HI
+     - shadow
+     - [15:0] frequency word, bits 47:32
+   * - 0x042 + 4t
+     - TONE_AMP
+     - shadow
+     - [23:0] amplitude in 1/256 UI
+   * - 0x043 + 4t
+     - TONE_CTRL
+     - shadow
+     - [0] enable
+   * - 0x060
+     - PRF_CTRL
+     - shadow
+     - [0] play; [1] loop; [2] pointer steps
+   * - 0x061
+     - PRF_FIRST
+     - shadow
+     - [8:0] first profile word
+   * - 0x062
+     - PRF_LAST
+     - shadow
+     - [8:0] last profile word
+   * - 0x063
+     - PRF_HOLD_UNIT
+     - shadow
+     - [15:0] output words per hold step; reset value 1, 0 acts as 1
+   * - 0x064
+     - PRF_POSITION
+     - RO
+     - [8:0] profile word in use; [16] done
+
+Tone registers exist for t below TONES. Addresses of absent tones are
+unmapped. The counters wrap at 2\ :sup:`32` and clear when the generator
+starts. In a RW1C register, a host write of 1 clears the bit, and an event in
+the same cycle sets it again, so no event is lost.
+
+Commits
+-------
+
+A write to COMMIT copies every shadow register into the active set that the
+generator uses. While the generator runs, the copy is made at the next frame
+start, so that the frame sequencer and the phase path change on the same
+word, and ``marker[1]`` flags that word. While it is stopped, the copy is made
+at once. From the commit until the copy, STATUS[1] is 1 and the register bank
+takes no further command, so a write that follows a commit in the stream
+always belongs to the next commit. The command FIFO then fills, and
+``cfg_in_ready`` falls, for at most one frame (125 us).
+
+Registers fall into groups: pointer (0x010 to 0x015), B1, B2, B3, bit errors
+(0x026, 0x027) and profile (0x060 to 0x063). A commit restarts the schedule of
+each group that was written since the previous commit, at the frame where the
+commit applies. Other groups carry on. A tone restarts only when its enable
+goes from 0 to 1. Frequency and amplitude changes keep its phase running.
+GEN_CTRL starts every schedule from frame 0 with the active set.
+
+Order where requests meet
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Host access to a template bank, and the frame sequencer's read of the
+       same bank
+     - The frame sequencer has priority on port 0. The host access waits for a
+       cycle that the sequencer leaves free, at most 36 cycles. Which frame
+       first uses a word written during the run is free, but a word is never
+       mixed from old and new data
+   * - Host write of a PRF word, and the playback read of that word in the
+       same cycle
+     - The playback read returns the new data
+   * - Host write of a PRF word, and a playback read of it in another cycle
+     - Each read returns the memory's content at that cycle, in order
+   * - Register write, and a commit
+     - In stream order. A write before the commit is in it, a write after it
+       is in the next one
+   * - RW1C clear, and an event that sets the bit in the same cycle
+     - The bit stays set
+   * - Packet, and a reset of either domain
+     - See Resets
+
+Resets
+------
+
+``line_rst_n`` and ``ctrl_rst_n`` are asynchronous and active low. Each is
+synchronized to its own clock for assertion as well as release, so that every
+flip-flop, and every memory input, changes only just after an edge of its own
+clock. Both clocks must run during a reset. A reset must be held low for at
+least 16 cycles of ``ctrl_clk`` and 16 cycles of ``line_clk`` (320 ns in
+functional mode), which covers the synchronizers and the flush handshake
+between the domains. In ``test_mode`` the synchronizers are bypassed and the
+tester drives the resets directly.
+
+A line reset alone returns every register to its reset value, so the
+generator stops, ``serdes_data``, ``serdes_interp`` and ``marker`` are zero
+from the fourth ``line_clk`` edge after assertion, and RESET_FLAGS[0] reads 1. Memory
+contents are kept. The line domain's FIFO halves are cleared. The control
+domain is not reset, and handles the packet in progress as follows:
+
+- ``cfg_in_ready`` is low from at most eight ``ctrl_clk`` cycles after the line
+  reset asserts until the line domain is out of reset and has answered the
+  flush.
+- The port keeps its count of the packet. When ready returns it takes the
+  packet's remaining data words and discards them, then sends status ABORTED.
+- A read packet's response is completed to its full length. Data words that
+  the line domain did not return are sent as zero, and the status word says
+  ABORTED.
+- Which words of an interrupted write were written before the reset is free.
+
+A control reset alone clears the packet parser and the read-back stream, so
+both streams restart at a packet boundary, and the host must restart them too.
+The line domain is not reset. Its access engine stops at a word boundary,
+with no further register or memory write from the interrupted packet, drops
+read data that has not been sent, and clears its FIFO halves. RESET_FLAGS[1]
+is set. The generator runs on with its registers unchanged, and a pending
+commit still applies.
+
+With both resets together, both domains start afresh. In every case,
+``cfg_in_ready`` and ``cfg_out_valid`` stay low until both domains are out of
+reset and both have acknowledged the flush, so no port accepts a transfer
+while the logic behind it is in reset. A header offered in the first cycle
+after a reset ends is taken as soon as ready rises.

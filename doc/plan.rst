@@ -1,0 +1,650 @@
+Semeru-JTG plan
+===============
+
+Semeru-JTG generates the OC-48 test signal of the test set. The frame
+sequencer builds STS-48 frames from overhead templates and a PRBS-31 payload,
+32 bits per line clock. The edge placer delays that line data through a
+1,024-word buffer whose read point follows a phase word, and sends one
+4x-oversampled 128-bit word per line clock to the transmit SerDes, with a
+6-bit interpolator code for the remaining fraction of a quarter UI. The phase
+word is the sum of two sinusoidal tones and a played-back profile. The host
+configures the block through in-band packets, described in the interface
+specification.
+
+The block is one flat partition, ``semeru_jtg``, in sky130hd. Its line clock is
+77.76 MHz (12.86 ns), so 32 bits per cycle carry the OC-48 rate of
+2,488.32 Mb/s and a frame of 125 us takes exactly 9,720 cycles.
+
+Line data
+---------
+
+Frame layout
+~~~~~~~~~~~~
+
+An STS-48 frame has 9 rows of 4,320 bytes. We number them in the order they
+are sent. In each row, the first 144 bytes are transport overhead (TOH) and
+the remaining 4,176 bytes are the synchronous payload envelope area. Bytes
+are interleaved over the 48 STS-1 slots, so byte ``b`` of a row belongs to
+slot ``b mod 48``. All 48 STS-1s share one pointer, one SPE alignment and one
+template layout, so the four bytes of a 32-bit word always belong to one
+column of four neighbouring slots and are of one kind. No byte-level muxing
+is needed anywhere in the block.
+
+Words are numbered from the generator start. Line word ``m`` belongs to frame
+``j = m div 9720`` at frame word ``i = m mod 9720``, with row ``r = i div
+1080`` and word ``x = i mod 1080`` within the row. Byte 0 of a word sits in
+bits 31:24 and is sent first, and every byte is sent most significant bit
+first, so bit 31 of a word leaves first.
+
+.. list-table:: Words of a row
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Word ``x``
+     - Area
+     - Position
+   * - 0 to 35
+     - TOH
+     - TOH column ``tc = x div 12`` (0 to 2), slot group ``g = x mod 12``
+   * - 36 to 1079
+     - SPE area
+     - column ``c = (x - 36) div 12`` (0 to 86), slot group ``g = (x - 36) mod 12``
+
+Slot group ``g`` holds slots ``4g`` to ``4g + 3``. A "column" is the 12 words
+of one ``tc`` or one ``c`` in one row, and every rule below acts on whole
+columns.
+
+Template banks
+~~~~~~~~~~~~~~
+
+The four template banks TB0 to TB3 hold the overhead of one frame each, and
+frame ``j`` reads bank ``j mod 4``, so the host programs a four-frame
+sequence. Bank words 0 to 323 hold the TOH and 324 to 431 the path overhead
+(POH). Words 432 to 511 are not read by the generator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bank word
+     - Content
+   * - ``36 r + x`` (x below 36)
+     - TOH word ``x`` of row ``r``
+   * - ``324 + 12 p + g``
+     - POH row ``p`` (0 J1, 1 B3, 2 C2, 3 G1, 4 F2, 5 H4, 6 Z3, 7 Z4, 8 Z5) of
+       slot group ``g``
+
+Transport overhead
+~~~~~~~~~~~~~~~~~~
+
+TOH words come from the template, except the following, which the sequencer
+makes itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Row, TOH column
+     - Bytes
+     - Value
+   * - 0, 0
+     - A1
+     - 0xF6 in every byte
+   * - 0, 1
+     - A2
+     - 0x28 in every byte
+   * - 1, 0, group 0 byte 0
+     - B1
+     - B1 value of the frame, XOR the B1 mask in a B1 error frame
+   * - 3, 0
+     - H1
+     - ``{NDF[3:0], 2'b00, v[9:8]}`` in every byte
+   * - 3, 1
+     - H2
+     - ``v[7:0]`` in every byte
+   * - 3, 2
+     - H3
+     - Template, or SPE bytes in a decrement frame
+   * - 4, 0
+     - B2
+     - B2 value of each slot, XOR the B2 mask in a B2 error frame
+
+The pointer word carries NDF = 0110 and ``v = P``, the pointer in use for the
+frame. In an increment frame ``v = P XOR 10'b1010101010`` (I bits inverted),
+in a decrement frame ``v = P XOR 10'b0101010101`` (D bits inverted), and in an
+NDF frame NDF = 1001 and ``v`` is the new value. The pointer in use for the
+next frame is ``(P + 1) mod 783`` after an increment, ``(P + 782) mod 783``
+after a decrement, and the new value after an NDF. At generator start
+``P = PTR_VALUE``. J0 and Z0 (row 0, TOH column 2) come from the template.
+
+SPE columns and the path overhead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SPE area column ``(r, c)`` has pointer offset ``o = 87 ((r + 6) mod 9) +
+c``, so offsets 0 to 521 lie in rows 3 to 8 and 522 to 782 in rows 0 to 2 of
+the next frame. Rows 3 to 8 of frame ``j`` and rows 0 to 2 of frame ``j + 1``
+form pointer window ``j``.
+
+Every SPE byte column carries an SPE position ``s`` from 0 to 782, counted as
+follows:
+
+- At generator start, the first SPE column of frame 0 (row 0, c = 0, offset
+  522) has ``s = (522 - P) mod 783``.
+- Each following SPE byte column has ``s`` one higher, modulo 783.
+- In an increment frame, column (3, c = 0) is a stuff column. It holds 0x00,
+  has no ``s`` and is not counted.
+- In a decrement frame, the H3 column (row 3, TOH column 2) is an SPE byte
+  column. It takes the next ``s`` and is counted.
+- In an NDF frame with new value ``P'``, the SPE column at offset ``P'`` of the
+  frame's pointer window has ``s = 0``, and counting goes on from there.
+
+Without an NDF this puts J1 at offset ``P`` of every window. A column with
+``s mod 87 = 0`` holds POH row ``s div 87`` from the template of the frame in
+which the column is sent, except POH row 1, which carries the B3 value of each
+slot (XOR the B3 mask in a B3 error frame). Columns with ``s mod 87`` equal to
+29 or 58 are fixed stuff and hold 0x00. All other SPE columns carry payload.
+
+Payload
+~~~~~~~
+
+Payload words carry a PRBS-31 sequence, ``b[n] = b[n - 31] XOR b[n - 28]``,
+which starts from all ones before the first bit at generator start. It
+advances by 32 bits on each payload word only, and its first bit goes into
+bit 31 of the word. The sequence runs on across frames.
+
+Parity bytes
+~~~~~~~~~~~~
+
+All three are bit-interleaved parity over 8 bits (BIP-8), the XOR of the bytes
+they cover. Each covers the bytes as sent, including parity bytes and inserted
+parity errors, and starts from zero at generator start.
+
+- B1 covers every byte of the previous frame after scrambling, before bit
+  errors. The B1 value of frame 0 is 0x00.
+- B2 of slot ``q`` covers every byte of slot ``q`` in the previous frame
+  before scrambling, except rows 0 to 2 of the TOH.
+- B3 of slot ``q`` covers every byte of the previous SPE of slot ``q`` before
+  scrambling: the SPE byte columns from one ``s = 0`` column up to the next,
+  that one excluded. The B3 value is latched when the ``s = 0`` column starts
+  and inserted at the ``s = 87`` column.
+
+Scrambler
+~~~~~~~~~
+
+The frame-synchronous scrambler ``1 + x^6 + x^7`` starts from all ones at bit
+31 of frame word 36 (the first word after row 0's TOH) and runs to the end of
+the frame. Its output sequence is ``c[n] = c[n - 6] XOR c[n - 7]`` with
+``c[0..6] = 1``, so it begins 1111111 0000001 0000011. Each bit of words 36 to
+9,719 is XORed with the scrambler's next bit. Words 0 to 35 are sent as they
+are.
+
+Overlay engine
+--------------
+
+Pointer sequences
+~~~~~~~~~~~~~~~~~
+
+The overlay engine decides at each frame start whether the frame is an
+increment, decrement, NDF or plain frame. Any two action frames are at least
+4 frames apart (3 plain frames between). A schedule restarts at the frame
+``j0`` where a commit applies with the pointer group written. It starts at
+``js = max(j0, last action + 4)``. If PTR_NDF[16] is set and the value is
+valid, frame ``js`` is an NDF frame, and the adjustments below start at
+``jb = js + 4``, else at ``jb = js``. With period ``T = max(PTR_PERIOD, 4)``
+and ``N = max(PTR_EXTRA, 1)``, regular slot ``k`` (k = 0, 1, ...) is frame
+``jb + kT``.
+
+.. list-table:: PTR_CTRL modes
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Mode
+     - Sequence
+     - Frames with an adjustment
+   * - 0
+     - Off
+     - None
+   * - 1
+     - Single adjustment
+     - ``jb`` only
+   * - 2
+     - Periodic
+     - Every regular slot
+   * - 3
+     - Periodic plus one
+     - Every regular slot, and after every Nth (k = N - 1, 2N - 1, ...) an
+       extra one at its frame + 4. The extra is made only if T is 8 or more
+   * - 4
+     - Periodic with one missing
+     - Every regular slot except k = N - 1, 2N - 1, ...
+   * - 5
+     - Burst pattern
+     - Of every PTR_BURST[15:0] + PTR_BURST[31:16] regular slots, the first
+       PTR_BURST[15:0]. The 87-3 pattern is 87 and 3
+   * - 6
+     - Opposite pair
+     - ``jb`` and ``jb + 4``, the second of opposite polarity
+   * - 7
+     - Off
+     - None
+
+PTR_CTRL[3] gives the polarity. With PTR_CTRL[4] set in modes 2 to 5, the
+adjustment of regular slot ``k`` has the other polarity when ``k`` is odd, and
+an extra adjustment has its slot's polarity. At generator start the schedule
+starts at frame 0 from the active set.
+
+An increment frame's stuff column and a decrement frame's H3 column begin
+with the event's first word, frame words 3,276 and 3,264. An NDF frame's
+event word is its first H1 word, frame word 3,240.
+
+Error insertion
+~~~~~~~~~~~~~~~
+
+A B1, B2 or B3 schedule restarted at frame ``j0`` with interval ``I`` (not 0)
+makes frames ``j0``, ``j0 + I``, ``j0 + 2I`` and so on error frames, until
+LIMIT error frames have been made (0 is no limit). In a B1 error frame the B1
+byte is XORed with the mask. In a B2 error frame every B2 byte is. In a B3
+error frame every B3 byte sent in that frame is, and the counter counts each
+such column.
+
+Bit errors invert single line bits after scrambling. Counting line bits from
+bit 31 of the first word of frame ``j0``, the bits at positions ``E - 1``,
+``2E - 1`` and so on are inverted, with ``E = max(BIT_ERR, 32)``, until LIMIT
+bits have been inverted. At most one bit per word is inverted.
+
+Phase path
+----------
+
+Phase word
+~~~~~~~~~~
+
+The phase ``phi`` of output word ``n`` is a 23-bit two's complement number in
+units of 1/256 UI, from -16,384 UI to just under +16,384 UI. A positive phase
+delays the line data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 22:13
+     - ``k``
+     - Signed word offset, -512 to +511
+   * - 12:8
+     - ``u``
+     - UI within the word, 0 to 31
+   * - 7:6
+     - ``q``
+     - Quarter UI, 0 to 3
+   * - 5:0
+     - ``f``
+     - Interpolator code, 1/64 of a quarter UI
+
+Tones
+~~~~~
+
+Tone ``t`` has a 48-bit accumulator. On the first output word ``n_on`` for
+which the tone is active (the frame start where its enable applies),
+``acc(n_on) = 0``. While it stays active, ``acc(n + 1) = acc(n) + F(n) mod
+2^48``, with ``F(n)`` the frequency word active for word ``n``. A tone of
+frequency ``f_tone`` thus needs ``F = f_tone 2^48 / 77.76 MHz``, about 3.62
+per hertz.
+
+The sample is made from the top 18 bits ``a = acc[47:30]``. The quadrant is
+``a[17:16]``. In quadrants 1 and 3 the position is mirrored, ``pos =
+~a[15:0]``, otherwise ``pos = a[15:0]``. The quarter-wave table, held in logic,
+has ``S[i] = round(32768 sin(pi i / 512))`` for ``i = 0`` to 256, and its slope
+is ``D[i] = S[i + 1] - S[i]`` (1 to 201). With ``x = pos[15:8]`` and ``y =
+pos[7:0]``, the magnitude is ``mag = S[x] + floor(D[x] y / 256)``, at most
+32,767. The tone's contribution is ``floor(mag A / 32768)`` with ``A`` the
+active 24-bit amplitude, negated in quadrants 2 and 3. It is zero for a word
+on which the tone is not active.
+
+A tone is active from the frame start where its enable applies as 1 to the
+frame start where it applies as 0. The pipeline behind the accumulator carries
+valid bits, so a tone that is switched off feeds exactly zero from that word
+on and its clock gate closes once the pipeline has drained. A tone that is
+switched on starts from ``acc = 0`` and no stale sample ever reaches the sum.
+
+Profile player
+~~~~~~~~~~~~~~
+
+The PRF memory holds profile entries. An entry's bit 31 selects a ramp, bits
+30:24 hold ``h`` and bits 23:0 a signed value ``v``. The entry lasts ``(h + 1)
+U`` output words, with ``U = max(PRF_HOLD_UNIT, 1)``. In a step entry the
+profile value is ``v`` on each of its words. In a ramp entry the value
+increases by ``v`` on each of its words, starting from the value of the word
+before. Values are 24-bit two's complement and wrap.
+
+Playback restarts at the frame start where a commit applies with the profile
+group written, and at generator start. If PRF_CTRL[0] is 0, the profile value
+is zero from that word. Otherwise playback begins with the entry at PRF_FIRST
+and a previous value of zero, and steps through the following addresses
+(511 wraps to 0) up to PRF_LAST. It then starts again at PRF_FIRST if
+PRF_CTRL[1] is set, or keeps the last value for good and sets the done flag.
+Wander steps are step entries, MTIE-shaped profiles are series of ramps.
+
+Entries are read from port 1 of the PRF macro a few cycles ahead of use, one
+per cycle at most. The host writes PRF through port 0. When both address the
+same word in one cycle, the wrapper forwards the host's write data to the
+playback read, so the playback gets the new data.
+
+Pointer steps
+~~~~~~~~~~~~~
+
+With PRF_CTRL[2] set, each increment adds +8 UI (2,048) and each decrement
+-8 UI to a 24-bit step value, which a profile restart clears. The step belongs
+to the event's first word ``m_ev``, and that word's time in the buffer is
+``512 + k`` words, which moves with the phase. A step therefore enters the
+phase on the first output word ``n``, from the event frame's start on, for
+which ``n - 512 - k(n - 1) >= m_ev``, where ``k(n - 1)`` is the word offset of
+the previous word's phase. This condition is applied once, on a signed
+distance, so a read point that skips or repeats a word never loses or
+doubles a step. ``k(-1)`` is 0.
+
+Sum and clamp
+~~~~~~~~~~~~~
+
+``phi`` is the sum of the tone contributions, the profile value and the step
+value, clamped to -2\ :sup:`22` and 2\ :sup:`22` - 1. A clamped word sets
+EVENTS[0], counts in the clamp counter and raises ``marker[9]``.
+
+Edge placer
+-----------
+
+The output is the line bit stream delayed by ``512`` words plus the phase.
+Let ``L[b]`` be line bit ``b``, so that bit ``32 m + e`` is the ``e``-th bit
+sent of line word ``m`` (word bit ``31 - e``). Sample ``z`` (0 to 127) of
+output word ``n`` is
+
+``serdes_data[z] = L[floor((128 n + z - 65536 - floor(phi / 64)) / 4)]``
+
+with ``phi`` the phase of word ``n``, and ``serdes_interp = phi[5:0]``. At zero
+phase, sample ``z`` is line word ``n - 512`` bit ``floor(z / 4)``, each bit
+repeated four times. Sample 0 is sent first.
+
+The samples of one output word come from two line words, ``w - 1`` and ``w``,
+with ``w = n - 512 - k``. Across the whole range these reach from word ``n -
+1024`` to word ``n``, 1,025 words. The buffer macros EPA (even words) and EPB
+(odd words) hold 1,024 words and are written one word late, so the oldest word
+survives its last read, and the newest words are also kept in flip-flops,
+from which any pair word that the macros can't yet return is taken.
+
+Output words 0 to 1,023 after generator start are idle, with ``serdes_data``
+and ``serdes_interp`` zero, and so are all words while the generator is
+stopped. From word 1,024 on every sample refers to a line word of the run.
+
+Markers
+-------
+
+``marker`` carries, with each output word ``n``, flags about line word ``n``
+(bits 0 to 8, the word as written into the buffer, so the analyzer sees each
+event 512 + k words ahead of its data) and about output word ``n``
+(bits 9 to 15). All bits are zero while the generator is stopped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Bit
+     - Set on word ``n`` when
+   * - 0
+     - line word ``n`` is the first word of a frame
+   * - 1
+     - a commit applied at this word
+   * - 2
+     - line word ``n`` is the first word of an increment's stuff column
+   * - 3
+     - line word ``n`` is the first word of a decrement's H3 column
+   * - 4
+     - line word ``n`` is the first H1 word of an NDF frame
+   * - 5
+     - line word ``n`` carries an erred B1
+   * - 6
+     - line word ``n`` is the first B2 word of a B2 error frame
+   * - 7
+     - line word ``n`` is the first word of an erred B3 column
+   * - 8
+     - line word ``n`` has an inverted bit
+   * - 9
+     - the phase of word ``n`` was clamped
+   * - 10 to 12
+     - tone 0, 1 or 2 is active for word ``n`` (0 for an absent tone)
+   * - 13
+     - the profile plays for word ``n`` (enabled and not done)
+   * - 14
+     - a pointer step entered the phase at word ``n``
+   * - 15
+     - output word ``n`` is valid, not idle
+
+Start and stop
+--------------
+
+Writing 1 to GEN_CTRL[0] starts the generator at word 0 of frame 0, with
+every unit at its start state: pointer ``P = PTR_VALUE``, PRBS and parity at
+their start values, every schedule at frame 0, tones at ``acc = 0`` and the
+profile at PRF_FIRST. Writing 0 stops it at once, and the outputs are zero
+from at most 16 cycles later. The next start begins afresh.
+
+Timing of the pipeline
+----------------------
+
+Word ``n`` enters the frame sequencer and the tone accumulators in the same
+cycle, and reaches the pins 12 cycles later together with its marker bits.
+Active registers change for every unit on the same word, because a commit
+applies at a frame start for all of them at once.
+
+.. list-table:: Phase path stages
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - 0
+     - 48-bit phase accumulator, add with wrap in one cycle
+   * - 1
+     - quadrant fold and quarter-wave table (sample and slope)
+   * - 2, 3
+     - interpolation product, then sum and quadrant sign
+   * - 4, 5
+     - amplitude product, partial then final
+   * - 6
+     - sum of tones, profile and steps, and clamp
+   * - 7
+     - buffer read addresses, shift and code split
+   * - 8
+     - SRAM read
+   * - 9
+     - read data captured
+   * - 10
+     - bit shift within the two-word window
+   * - 11
+     - 4x oversample and quarter-UI shift
+   * - 12
+     - output register at the pins
+
+That is 12 cycles from an accumulator update to the pins, one under the cap of
+13 that the frame path's depth sets. No stage may be added. The shift amount
+is registered in several copies, one for each slice of the shifter, because
+it fans out to over a thousand mux inputs. An assertion in the RTL checks the
+depth on every run.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 36 30
+
+   * - Module
+     - Clock
+     - Work
+     - Memories
+   * - ``cfg_port``
+     - control
+     - packet parser, time-out, responses
+     -
+   * - ``cdc_fifo``
+     - both
+     - command and response FIFOs, flush
+     -
+   * - ``reg_bank``
+     - line
+     - registers, commits, host memory access
+     - host side of TB0-TB3, PRF
+   * - ``frame_seq``
+     - line
+     - frame words, pointer, parity, scrambler, PRBS
+     - TB0-TB3
+   * - ``overlay``
+     - line
+     - pointer sequences, error schedules
+     -
+   * - ``tone_nco``
+     - line
+     - one tone, TONES copies
+     -
+   * - ``profile_player``
+     - line
+     - profile playback and pointer steps
+     - PRF port 1
+   * - ``phase_sum``
+     - line
+     - sum and clamp
+     -
+   * - ``edge_placer``
+     - line
+     - line buffer, shifter, output register
+     - EPA, EPB
+   * - ``marker_out``
+     - line
+     - marker register
+     -
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_512x32``,
+``clock_gate`` (sky130_fd_sc_hd__sdlclkp), ``sync_2ff`` and ``reset_sync``.
+All seven SRAMs are ``sky130_sram_2kbyte_1rw1r_32x512_8`` on ``line_clk``.
+Their reads give data after the falling edge, and every read is captured in a
+flip-flop next to the macro. Port 1 of the template banks is tied off.
+
+Clocks, resets and crossings
+----------------------------
+
+Packets are parsed on ``ctrl_clk`` and cross to ``line_clk`` as commands
+through an asynchronous FIFO with Gray pointers, and responses return through
+a second one. Nothing else crosses. Each flip-flop is reset only by its own
+domain's synchronized reset, and a reset of one domain reaches the other as a
+flush request through a synchronizer on the other's clock. The pointer
+synchronizers have two more stages than the flush synchronizer, so a pointer
+cleared by a reset always arrives after the flush that blocks it. The
+interface specification gives the outcome of each reset.
+
+Modes
+~~~~~
+
+In the functional mode ``func``, ``scan_en`` and ``test_mode`` are 0. In the
+shift mode ``shift`` both clocks run at 50 ns (20 MHz), ``scan_en`` and
+``test_mode`` are 1, the clock gates pass the clock and the reset
+synchronizers are bypassed. Scan ports in ``shift`` have 20% of the period
+(10 ns) as input and output delay. Full scan uses muxed scan flip-flops in 16
+chains of at most 700 flip-flops, each on one clock, with the test pins at
+the west edge. No chain ends on a synchronizer's first stage.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are inferred by synthesis for enabled register groups. Two kinds
+are placed by hand, one that stops the generator's units while it is stopped,
+and one per tone that stops a switched-off tone once its pipeline has
+drained.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline follows from a starting utilization of 46%, counted as the
+synthesized standard cells plus the macros over the core, and a 5:1 strip.
+The seven macros take 1,991,770 um\ :sup:`2`. With about 350,000 um\ :sup:`2`
+of cells the core is about 5.09 mm\ :sup:`2`, or 5,045 x 1,009 um. The flow
+recomputes it from each synthesis.
+
+Macro row
+~~~~~~~~~
+
+The macros form one row, west to east TB0 (R0), TB1 (MY), EPA (R0), PRF (R0),
+EPB (MY), TB2 (R0), TB3 (MY). Port 0 (address, control and both data buses)
+sits on a macro's south and west sides, port 1 has its data on the north side
+and its address on the east side. With these orientations every port 0 faces
+the south band and every port 1 data bus the north band. TB0 and TB1, and TB2
+and TB3, stand back to back with their unused port-1 sides facing, so those
+gaps and the two end gaps carry only tie-offs and a few side pins. They are
+12 um wide and hold no rows. The row takes 4,782 um, and the four channels
+TB1-EPA, EPA-PRF, PRF-EPB and EPB-TB2 carry the active ports' side pins and
+all traffic across the row. They are sized from track counts and the first
+global route. PRF sits at the centre with the line buffer on both sides, so
+the phase word reaches both buffer macros and the shifter over the shortest
+wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Contents
+   * - North band, about 130 um
+     - buffer read capture and shifter above EPA, PRF and EPB, and one output
+       flip-flop under each SerDes pin along the whole edge
+   * - Macro row
+     - the seven SRAMs and the channels between them
+   * - South band, about 430 um
+     - frame sequencer under the row's centre; overlay engine, modulator,
+       register bank, configuration port and FIFOs west of centre near their
+       pins; marker flip-flops at the south-east corner
+
+The marker flip-flops already sit at the south-east corner in the base
+revision, so the ECO revision moves pins and wires, not registers.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Pins
+   * - North
+     - ``serdes_data`` spread over the macro row, bit 0 at the west end;
+       ``serdes_interp`` and ``line_clk`` at the centre
+   * - South
+     - ``cfg_*`` and ``ctrl_clk``, west of the east 400 um
+   * - East
+     - ``marker[15:0]`` at the south band's height (ECO revision: the south
+       edge's east 400 um)
+   * - West
+     - resets, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the clock pin, so the block's clock insertion delay is
+spent inside them. A SerDes output flop launched at insertion delay ``L`` has
+``12.86 - 5.14 - L`` for its clock-to-output, buffering and wire to the pin,
+which is 4.72 ns at ``L = 3.0`` ns in the base revision and 3.43 ns after the
+ECO raises the budget to 50%. The insertion delay is aimed at 3.0 ns, under
+the 3.5 ns limit, to keep that room.
+
+Power
+~~~~~
+
+Signals use met1 to met4. Power uses met1 rails and met4 straps. The SRAM
+supply rings can only be reached by via4 from met5, so the block also draws
+the chip's met5 straps over its own area, east to west, and joins them by
+via4 to its met4 straps and to every SRAM ring. These met5 straps are the
+block's supply pins, and the chip grid continues them at the strip's east and
+west edges, which are the feed points of the IR check. Each SRAM draws 6 mW.
+The static drop limit is 3% (54 mV) on each rail.
