@@ -161,14 +161,19 @@ status code in bits 27:24, in place of the target.
    * - 4
      - TIMEOUT
      - A write packet's next data word did not arrive within 4,096 cycles of
-       ``ctrl_clk`` after the previous word. The packet ends there. Words
-       received before the time-out have been written
+       ``ctrl_clk`` in which the host offered no word, counted from the
+       header or the previous word. The packet ends there. Words received
+       before the time-out have been written
    * - 5
      - ABORTED
      - The line domain was reset during the packet. See Resets below
 
-Registers at unmapped addresses read as zero and ignore writes, with status
-OK. A write to a read-only register is ignored.
+Where several codes apply, ABORTED wins over TIMEOUT, and TIMEOUT over
+BAD_TARGET and BAD_RANGE. Registers at unmapped addresses read as zero and
+ignore writes, with status OK. A write to a read-only register is ignored.
+The status of a write packet is sent once its last word has been carried out
+in the line domain, so OK after a COMMIT write means that the commit has
+applied.
 
 Registers
 ---------
@@ -403,7 +408,8 @@ read data that has not been sent, and clears its FIFO halves. RESET_FLAGS[1]
 is set. The generator runs on with its registers unchanged, and a pending
 commit still applies.
 
-With both resets together, both domains start afresh. In every case,
+With both resets together, both domains start afresh and RESET_FLAGS reads
+1. In every case,
 ``cfg_in_ready`` and ``cfg_out_valid`` stay low until both domains are out of
 reset and both have acknowledged the flush, so no port accepts a transfer
 while the logic behind it is in reset. A header offered in the first cycle
