@@ -228,7 +228,8 @@ and ``N = max(PTR_EXTRA, 1)``, regular slot ``k`` (k = 0, 1, ...) is frame
      - Off
      - None
 
-PTR_CTRL[3] gives the polarity. With PTR_CTRL[4] set in modes 2 to 5, the
+An NDF request is carried out in every mode, 0 and 7 included. PTR_CTRL[3]
+gives the polarity. With PTR_CTRL[4] set in modes 2 to 5, the
 adjustment of regular slot ``k`` has the other polarity when ``k`` is odd, and
 an extra adjustment has its slot's polarity. At generator start the schedule
 starts at frame 0 from the active set.
@@ -246,6 +247,11 @@ LIMIT error frames have been made (0 is no limit). In a B1 error frame the B1
 byte is XORed with the mask. In a B2 error frame every B2 byte is. In a B3
 error frame every B3 byte sent in that frame is, and the counter counts each
 such column.
+
+Each counter counts on the word that raises its marker bit, so B1 and B2
+count once per error frame, B3 once per erred column, and bit errors once
+per bit. An error frame counts even with a zero mask, and a B3 limit counts
+error frames, also one that happens to carry no B3 column.
 
 Bit errors invert single line bits after scrambling. Counting line bits from
 bit 31 of the first word of frame ``j0``, the bits at positions ``E - 1``,
@@ -324,7 +330,11 @@ is zero from that word. Otherwise playback begins with the entry at PRF_FIRST
 and a previous value of zero, and steps through the following addresses
 (511 wraps to 0) up to PRF_LAST. It then starts again at PRF_FIRST if
 PRF_CTRL[1] is set, or keeps the last value for good and sets the done flag.
-Wander steps are step entries, MTIE-shaped profiles are series of ramps.
+A ramp that loops goes on from the last word's value, and only a restart
+sets the previous value back to zero. A restart puts PRF_POSITION at
+PRF_FIRST, even with play off. When playback is done, PRF_POSITION stays at
+PRF_LAST with its done bit set. Wander steps are step entries, MTIE-shaped
+profiles are series of ramps.
 
 Entries are read from port 1 of the PRF macro a few cycles ahead of use, one
 per cycle at most. The host writes PRF through port 0. When both address the
@@ -334,7 +344,7 @@ playback read, so the playback gets the new data.
 Pointer steps
 ~~~~~~~~~~~~~
 
-With PRF_CTRL[2] set, each increment adds +8 UI (2,048) and each decrement
+With PRF_CTRL[2] set, whether or not the profile plays, each increment adds +8 UI (2,048) and each decrement
 -8 UI to a 24-bit step value, which a profile restart clears. The step belongs
 to the event's first word ``m_ev``, and that word's time in the buffer is
 ``512 + k`` words, which moves with the phase. A step therefore enters the
@@ -426,7 +436,10 @@ Writing 1 to GEN_CTRL[0] starts the generator at word 0 of frame 0, with
 every unit at its start state: pointer ``P = PTR_VALUE``, PRBS and parity at
 their start values, every schedule at frame 0, tones at ``acc = 0`` and the
 profile at PRF_FIRST. Writing 0 stops it at once, and the outputs are zero
-from at most 16 cycles later. The next start begins afresh.
+from at most 16 cycles later. A commit still pending then applies at once.
+The next start begins afresh. FRAME_COUNT reads 1 from word 0 of the run on,
+and POINTER changes at the start of the frame after an action. EVENTS is not
+cleared by a start.
 
 Timing of the pipeline
 ----------------------
