@@ -1,0 +1,21 @@
+# Tool invocations for the project's make files
+
+THREADS ?= 8
+
+# Synthesis: $(call synthesize,top,sources,sdc,libraries,tech lef,out dir,log)
+synthesize = env SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) SYNTH_LIBS="$(4)" \
+	SYNTH_TECH_LEF=$(5) SYNTH_OUT=$(6) SYNTH_TONES=$(TONES) THREADS=$(THREADS) \
+	gatesyn tools/synth.tcl > $(7) 2>&1
+
+# Place and route session: $(call layout_session,script,log)
+layout_session = laypnr -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+
+# Simulation: $(call simulate,file list,top,seed)
+simulate = poppy sim -f $(1) --top $(2) --seed $(3)
+
+# Equivalence of the synthesized netlist with the RTL:
+# $(call check_equivalence,top,sources,netlist,hints dir,libraries,work dir)
+check_equivalence = tools/equivalence.sh $(1) "$(2)" $(3) $(4) "$(5)" $(6) $(THREADS)
+
+# SDC queries that matched nothing in a layout log: $(call check_sdc_matches,logs)
+check_sdc_matches = tools/sdc_matches.sh $(1)
