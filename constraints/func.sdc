@@ -1,0 +1,24 @@
+# semeru_jtg, functional mode
+
+set line_period 12.86
+set ctrl_period 20.0
+
+# Port budgets in percent of the period
+# The ECO revision's SDC sets serdes_output_pct before it sources this file.
+if {![info exists serdes_output_pct]} {
+    set serdes_output_pct 40.0
+}
+set marker_output_pct 35.0
+set cfg_input_pct 45.0
+set cfg_output_pct 45.0
+set scan_port_pct 20.0
+
+source [file join [file dirname [info script]] semeru_jtg.sdc]
+
+# Test controls
+# Functional operation holds scan shift off, so every scan flop loads its
+# functional input.
+set_case_analysis 0 [get_ports scan_en]
+# Functional operation holds test mode off, so the reset synchronizers and the
+# clock gates' enables are in use.
+set_case_analysis 0 [get_ports test_mode]

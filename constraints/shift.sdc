@@ -1,0 +1,20 @@
+# semeru_jtg, scan shift mode
+
+set line_period 50.0
+set ctrl_period 50.0
+
+# Port budgets in percent of the period
+set serdes_output_pct 20.0
+set marker_output_pct 20.0
+set cfg_input_pct 20.0
+set cfg_output_pct 20.0
+set scan_port_pct 20.0
+
+source [file join [file dirname [info script]] semeru_jtg.sdc]
+
+# Test controls
+# Shift holds scan_en high, so every flop loads its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# Shift holds test_mode high, which opens the clock gates and bypasses the
+# reset synchronizers.
+set_case_analysis 1 [get_ports test_mode]

@@ -1,0 +1,56 @@
+# Settings of semeru_jtg shared by every stage
+
+set design semeru_jtg
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+set build $::env(BUILD)
+file mkdir $build/reports
+
+source $flow_dir/lib/read.tcl
+source $flow_dir/lib/write.tcl
+source $flow_dir/lib/report.tcl
+
+# Kit
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+
+set lef_files [list \
+    $platform/lef/sky130_fd_sc_hd.tlef \
+    $platform/lef/sky130_fd_sc_hd_merged.lef \
+    $sram_dir/lef/$sram_master.lef]
+
+# Corners
+# The SRAM has a typical view only, so both corners read it; the SDC derates
+# it by 10%. The copy under build/ lacks the 0.04 ns pin slew limit that no
+# cell can meet.
+set sram_lib $build/views/${sram_master}_TT_1p8V_25C.lib
+set corners {ss_100C_1v60 ff_n40C_1v95}
+set corner_libs [dict create \
+    ss_100C_1v60 [list $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib $sram_lib] \
+    ff_n40C_1v95 [list $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib $sram_lib]]
+set setup_corner ss_100C_1v60
+
+# Constraints
+set sdc_file(func) [file normalize $flow_dir/../constraints/func.sdc]
+set sdc_file(shift) [file normalize $flow_dir/../constraints/shift.sdc]
+
+# Cells
+set site unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set tie_master sky130_fd_sc_hd__conb_1
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_p_*
+    sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__lpflow_*
+}
+
+# Supplies
+set power_net VPWR
+set ground_net VGND
+
+# Routing
+set signal_layers met1-met4
+set clock_layers met3-met4
+set top_signal_layer met4
