@@ -356,7 +356,7 @@ Order where requests meet
    * - Host access to a template bank, and the frame sequencer's read of the
        same bank
      - The frame sequencer has priority on port 0. The host access waits for a
-       cycle that the sequencer leaves free, at most 36 cycles. Which frame
+       cycle that the sequencer leaves free, at most 48 cycles. Which frame
        first uses a word written during the run is free, but a word is never
        mixed from old and new data
    * - Host write of a PRF word, and the playback read of that word in the
