@@ -7,11 +7,14 @@ sequencer builds STS-48 frames from overhead templates and a PRBS-31 payload,
 1,024-word buffer whose read point follows a phase word, and sends one
 4x-oversampled 128-bit word per line clock to the transmit SerDes, with a
 6-bit interpolator code for the remaining fraction of a quarter UI. The phase
-word is the sum of two sinusoidal tones and a played-back profile. The host
+word is the sum of sinusoidal tones and a played-back profile. The host
 configures the block through in-band packets, described in the interface
 specification.
 
-The block is one flat partition, ``semeru_jtg``, in sky130hd. Its line clock is
+The number of tones is the parameter TONES, from 1 to 3. The first
+synthesis gave 22,629 cells with one tone, 25,571 with two and 28,392 with
+three, so TONES is 3, the count nearest the planned 35,000 cells. The block
+is one flat partition, ``semeru_jtg``, in sky130hd. Its line clock is
 77.76 MHz (12.86 ns), so 32 bits per cycle carry the OC-48 rate of
 2,488.32 Mb/s and a frame of 125 us takes exactly 9,720 cycles.
 

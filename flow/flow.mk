@@ -1,7 +1,7 @@
 # Implementation flow of semeru_jtg, from the RTL to placement
 
 DESIGN := semeru_jtg
-TONES ?= 2
+TONES ?= 3
 VARIANT ?= base
 BUILD ?= build/$(DESIGN)/$(VARIANT)
 export BUILD

@@ -2,7 +2,7 @@
 module semeru_jtg
   import semeru_pkg::*;
 #(
-  parameter int TONES = 2
+  parameter int TONES = 3
 ) (
   input  logic         line_clk,
   input  logic         ctrl_clk,

@@ -27,3 +27,40 @@ reason = "the macro view limits input slew to 0.04 ns, which no kit cell meets; 
 # IR feed points: the met5 straps continue into the chip grid at the strip's east and west edges
 [power]
 mode = "func"
+
+# Crossings
+# Each reset is sampled by its own clock for assertion and release.
+[[crossing]]
+scheme = "reset"
+from = ["line_rst_n", "ctrl_rst_n"]
+modes = ["func"]
+reason = "each reset enters its domain only through a two-stage synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["line_rst_n", "ctrl_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers so that the tester drives each domain's reset directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_fifo.wr_gray_q", "u_cmd_fifo.rd_gray_q", "u_rsp_fifo.wr_gray_q", "u_rsp_fifo.rd_gray_q"]
+stages = 4
+reason = "Gray-coded FIFO pointers change one bit per step, and their four stages put them behind the link flags"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_fifo.wr_up_q", "u_cmd_fifo.rd_up_q", "u_rsp_fifo.wr_up_q", "u_rsp_fifo.rd_up_q"]
+reason = "link flags are levels that stay put for at least 16 cycles of either clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_fifo.memory_q", "u_rsp_fifo.memory_q"]
+reason = "a FIFO word is read only after the synchronized Gray pointer shows it written"
+
+# Scan, added by the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; functional mode holds scan_en and test_mode low"
