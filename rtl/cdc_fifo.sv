@@ -104,10 +104,11 @@ module cdc_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      memory_q <= '0;
-    end else if (wr_fire) begin
+  // The words have no reset. The reader can still pop entries written before
+  // a writer reset until it sees the writer go down, and those must keep the
+  // data that was written, not read back as zero.
+  always_ff @(posedge wr_clk) begin
+    if (wr_fire) begin
       memory_q[wr_pointer_q[INDEX_BITS-1:0]] <= wr_data;
     end
   end
