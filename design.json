@@ -25,26 +25,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "line_clk", "period_ns": 12.86, "target_ns": 12.86},
-    {"port": "ctrl_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "line_clk",
+      "period_ns": 12.86,
+      "target_ns": 12.86
+    },
+    {
+      "port": "ctrl_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "line_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "line_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ctrl_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ctrl_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "semeru_tb",
-    "files": ["model/semeru_model_pkg.sv", "tb/semeru_tb_pkg.sv", "tb/semeru_tb.sv"],
+    "files": [
+      "model/semeru_model_pkg.sv",
+      "tb/semeru_tb_pkg.sv",
+      "tb/semeru_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=config",
+      "+test=pointer",
+      "+test=errors",
+      "+test=tones",
+      "+test=profile",
+      "+test=clamp",
+      "+test=collision",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/semeru_model_pkg.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/semeru_jtg/setup.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_line_mbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/semeru_jtg/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_mbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
