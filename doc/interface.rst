@@ -232,7 +232,8 @@ Reset values are zero unless the table gives another.
    * - 0x010
      - PTR_VALUE
      - shadow
-     - [9:0] pointer value at generator start. Writes above 782 are ignored
+     - [9:0] pointer value at generator start. A write whose bits 9:0 are
+       above 782 is ignored and does not count as a write of the group
    * - 0x011
      - PTR_CTRL
      - shadow
@@ -332,7 +333,9 @@ A write to COMMIT copies every shadow register into the active set that the
 generator uses. While the generator runs, the copy is made at the next frame
 start, so that the frame sequencer and the phase path change on the same
 word, and ``marker[1]`` flags that word. While it is stopped, the copy is made
-at once. From the commit until the copy, STATUS[1] is 1 and the register bank
+at once. A commit that reaches the register bank in the last few cycles before a
+frame start may wait for the following one. From the commit until the copy,
+STATUS[1] is 1 and the register bank
 takes no further command, so a write that follows a commit in the stream
 always belongs to the next commit. The command FIFO then fills, and
 ``cfg_in_ready`` falls, for at most one frame (125 us).
@@ -402,9 +405,11 @@ domain is not reset, and handles the packet in progress as follows:
 
 A control reset alone clears the packet parser and the read-back stream, so
 both streams restart at a packet boundary, and the host must restart them too.
-The line domain is not reset. Its access engine stops at a word boundary,
-with no further register or memory write from the interrupted packet, drops
-read data that has not been sent, and clears its FIFO halves. RESET_FLAGS[1]
+The line domain is not reset. Its access engine stops at a word boundary
+once it sees the flush, a few line cycles after the reset asserts. Words that
+had already reached the command FIFO may be carried out in those cycles, with
+the data that the host sent, and no later word is. The engine drops read data
+that has not been sent and clears its FIFO halves. RESET_FLAGS[1]
 is set. The generator runs on with its registers unchanged, and a pending
 commit still applies.
 

@@ -442,7 +442,9 @@ profile at PRF_FIRST. Writing 0 stops it at once, and the outputs are zero
 from at most 16 cycles later. A commit still pending then applies at once.
 The next start begins afresh. FRAME_COUNT reads 1 from word 0 of the run on,
 and POINTER changes at the start of the frame after an action. EVENTS is not
-cleared by a start.
+cleared by a start. While the generator is stopped, STATUS[3:2] and
+PRF_POSITION read 0, and the counters hold their values. Events of the last
+few words before a stop may be left out of the counts.
 
 Timing of the pipeline
 ----------------------
