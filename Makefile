@@ -2,3 +2,19 @@
 
 include tools/tools.mk
 include flow/flow.mk
+
+# Continuous integration: sign-off of the sources, the flow through
+# placement with its checks, equivalence, and the early sign-off
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+CI_OUT = build/signoff_ci
+CI_GROUPS ?= lock,design,bench
+
+.PHONY: ci ci-signoff check-tools
+check-tools:
+	tools/check_tools.sh
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_GROUPS) --out $(CI_OUT)
+
+ci:
+	.ci/run
