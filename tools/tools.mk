@@ -19,3 +19,7 @@ check_equivalence = tools/equivalence.sh $(1) "$(2)" $(3) $(4) "$(5)" $(6) $(THR
 
 # SDC queries that matched nothing in a layout log: $(call check_sdc_matches,logs)
 check_sdc_matches = tools/sdc_matches.sh $(1)
+
+# Four-state simulation from X with the kit's cell models and cell timing
+# off: $(call simulate_cells,file list,top,log)
+simulate_cells = poppy sim -f $(1) --top $(2) --seed 1 -nospecify --timescale 1ns/1ps --threads $(THREADS) > $(3) 2>&1
