@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/checks.mk
 
 # Continuous integration: sign-off of the sources, the flow through
 # placement with its checks, equivalence, and the early sign-off
