@@ -8,7 +8,7 @@ include flow/checks.mk
 # placement with its checks, equivalence, and the early sign-off
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 CI_OUT = build/signoff_ci
-CI_GROUPS ?= lock,design,bench
+CI_GROUPS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-signoff check-tools
 check-tools:
