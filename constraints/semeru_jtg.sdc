@@ -45,12 +45,25 @@ set_output_delay -clock ctrl_clk -max [expr {$cfg_output_pct / 100.0 * $ctrl_per
 set_output_delay -clock ctrl_clk -min 0.0 $cfg_outputs
 
 # Scan chains
-set scan_inputs [get_ports {scan_in[*]}]
+# Chain 15 holds the ctrl_clk flops and chains 0 to 14 the line_clk flops.
+set line_scan_inputs {}
+set line_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend line_scan_inputs "scan_in\[$chain\]"
+    lappend line_scan_outputs "scan_out\[$chain\]"
+}
+set scan_inputs [get_ports $line_scan_inputs]
 set_input_delay -clock line_clk -max [expr {$scan_port_pct / 100.0 * $line_period}] $scan_inputs
 set_input_delay -clock line_clk -min 0.0 $scan_inputs
-set scan_outputs [get_ports {scan_out[*]}]
+set scan_outputs [get_ports $line_scan_outputs]
 set_output_delay -clock line_clk -max [expr {$scan_port_pct / 100.0 * $line_period}] $scan_outputs
 set_output_delay -clock line_clk -min 0.0 $scan_outputs
+set ctrl_scan_input [get_ports {scan_in[15]}]
+set_input_delay -clock ctrl_clk -max [expr {$scan_port_pct / 100.0 * $ctrl_period}] $ctrl_scan_input
+set_input_delay -clock ctrl_clk -min 0.0 $ctrl_scan_input
+set ctrl_scan_output [get_ports {scan_out[15]}]
+set_output_delay -clock ctrl_clk -max [expr {$scan_port_pct / 100.0 * $ctrl_period}] $ctrl_scan_output
+set_output_delay -clock ctrl_clk -min 0.0 $ctrl_scan_output
 
 # Crossings are bounded by the faster clock's period
 set crossing_delay [expr {min($line_period, $ctrl_period)}]

@@ -1,4 +1,4 @@
-# Implementation flow of semeru_jtg, from the RTL to placement
+# Implementation flow of semeru_jtg, from the RTL to the GDS and its views
 
 DESIGN := semeru_jtg
 TONES ?= 3
@@ -15,9 +15,10 @@ CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIB = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 KIT_SRAM_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LIB = $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
+KIT_SRAM_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+SRAM_LEF = $(BUILD)/views/$(SRAM).lef
 TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
-LEF_FILES = $(TECH_LEF) $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+LEF_FILES = $(TECH_LEF) $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
 
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/semeru_jtg.sdc
 NETLIST = $(BUILD)/synth/$(DESIGN).v
@@ -25,7 +26,8 @@ STAGE_SCRIPTS = flow/semeru_jtg/setup.tcl $(wildcard flow/lib/*.tcl) $(CONSTRAIN
 LOGS = $(BUILD)/logs
 
 .PHONY: synth floorplan scan power place picture groute equivalence \
-	check-timing check-floorplan test-floorplan-check ci-flow early
+	check-timing check-floorplan test-floorplan-check check-scan test-scan-check ci-flow early \
+	layout netlist abstract sdc spef liberty views power-sources
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -42,13 +44,21 @@ $(SRAM_LIB): $(KIT_SRAM_LIB)
 	mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
+# Run-time SRAM abstract
+# The kit's LEF gives no gate area on the macro's inputs, so the antenna
+# check would pass wires into them that break the rule in the GDS. The copy
+# gives each input the gate area of a small cell input.
+$(SRAM_LEF): $(KIT_SRAM_LEF)
+	mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
 # Synthesis
 $(NETLIST): $(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl $(SRAM_LIB)
 	mkdir -p $(LOGS)
 	$(call synthesize,$(DESIGN),$(RTL_SOURCES),constraints/func.sdc,$(SLOW_LIB) $(SRAM_LIB),$(TECH_LEF),$(BUILD)/synth,$(LOGS)/1_synth.log)
 
 # Layout stages, each from the one before
-$(BUILD)/2_1_floorplan.odb: $(NETLIST) flow/semeru_jtg/floorplan.tcl $(STAGE_SCRIPTS)
+$(BUILD)/2_1_floorplan.odb: $(NETLIST) $(SRAM_LEF) flow/semeru_jtg/floorplan.tcl $(STAGE_SCRIPTS)
 	$(call layout_session,flow/semeru_jtg/floorplan.tcl,$(LOGS)/2_1_floorplan.log)
 
 $(BUILD)/2_2_scan.odb: $(BUILD)/2_1_floorplan.odb flow/semeru_jtg/scan.tcl $(STAGE_SCRIPTS)
@@ -57,8 +67,90 @@ $(BUILD)/2_2_scan.odb: $(BUILD)/2_1_floorplan.odb flow/semeru_jtg/scan.tcl $(STA
 $(BUILD)/2_3_power.odb: $(BUILD)/2_2_scan.odb flow/semeru_jtg/power.tcl $(STAGE_SCRIPTS)
 	$(call layout_session,flow/semeru_jtg/power.tcl,$(LOGS)/2_3_power.log)
 
-$(BUILD)/3_place.odb: $(BUILD)/2_3_power.odb flow/semeru_jtg/place.tcl $(STAGE_SCRIPTS)
+$(BUILD)/2_4_io_flops.odb: $(BUILD)/2_3_power.odb flow/semeru_jtg/io_flops.tcl $(STAGE_SCRIPTS)
+	$(call layout_session,flow/semeru_jtg/io_flops.tcl,$(LOGS)/2_4_io_flops.log)
+
+$(BUILD)/3_1_global_place.odb: $(BUILD)/2_4_io_flops.odb flow/semeru_jtg/global_place.tcl $(STAGE_SCRIPTS)
+	$(call layout_session,flow/semeru_jtg/global_place.tcl,$(LOGS)/3_1_global_place.log)
+
+$(BUILD)/3_2_scan_chains.odb: $(BUILD)/3_1_global_place.odb flow/semeru_jtg/scan_chains.tcl $(STAGE_SCRIPTS)
+	$(call layout_session,flow/semeru_jtg/scan_chains.tcl,$(LOGS)/3_2_scan_chains.log)
+
+$(BUILD)/3_place.odb: $(BUILD)/3_2_scan_chains.odb flow/semeru_jtg/place.tcl $(STAGE_SCRIPTS)
 	$(call layout_session,flow/semeru_jtg/place.tcl,$(LOGS)/3_place.log)
+
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_place.odb flow/semeru_jtg/cts.tcl $(STAGE_SCRIPTS)
+	$(call layout_session,flow/semeru_jtg/cts.tcl,$(LOGS)/4_1_cts.log)
+
+$(BUILD)/4_2_repair.odb: $(BUILD)/4_1_cts.odb flow/semeru_jtg/repair.tcl $(STAGE_SCRIPTS)
+	$(call layout_session,flow/semeru_jtg/repair.tcl,$(LOGS)/4_2_repair.log)
+
+$(BUILD)/4_3_shift.odb: $(BUILD)/4_2_repair.odb flow/semeru_jtg/shift.tcl $(STAGE_SCRIPTS)
+	$(call layout_session,flow/semeru_jtg/shift.tcl,$(LOGS)/4_3_shift.log)
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_3_shift.odb flow/semeru_jtg/global_route.tcl $(STAGE_SCRIPTS)
+	$(call layout_session,flow/semeru_jtg/global_route.tcl,$(LOGS)/5_1_grt.log)
+	cat $(BUILD)/reports/5_1_grt.regions.rpt
+	python3 flow/lib/congestion_map.py $(BUILD)/reports/5_1_grt.outline $(BUILD)/reports/5_1_grt.guides \
+		$(BUILD)/reports/5_1_grt.congestion.rpt $(BUILD)/5_1_grt_congestion.png
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/semeru_jtg/route.tcl $(STAGE_SCRIPTS)
+	$(call layout_session,flow/semeru_jtg/route.tcl,$(LOGS)/5_2_route.log)
+
+$(BUILD)/5_3_clock_balance.odb: $(BUILD)/5_2_route.odb flow/semeru_jtg/clock_balance.tcl $(STAGE_SCRIPTS)
+	$(call layout_session,flow/semeru_jtg/clock_balance.tcl,$(LOGS)/5_3_clock_balance.log)
+
+$(BUILD)/6_1_fill.odb: $(BUILD)/5_3_clock_balance.odb flow/semeru_jtg/fill.tcl $(STAGE_SCRIPTS)
+	$(call layout_session,flow/semeru_jtg/fill.tcl,$(LOGS)/6_1_fill.log)
+
+$(BUILD)/6_final.odb: $(BUILD)/6_1_fill.odb flow/semeru_jtg/final.tcl $(STAGE_SCRIPTS)
+	$(call layout_session,flow/semeru_jtg/final.tcl,$(LOGS)/6_final.log)
+
+# Final layout under the names that sign-off reads
+$(BUILD)/final.def: $(BUILD)/6_final.odb
+	cp $(BUILD)/6_final.def $@
+
+# KLayout's technology with the fill layers mapped to the kit's fill
+# datatype; the stock file leaves them unmapped.
+KLAYOUT_TECH = $(BUILD)/views/sky130hd.lyt
+FILL_LAYERS = 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28'
+$(KLAYOUT_TECH): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	mkdir -p $(@D)
+	sed "s|'via.pin : 68/58')|'via.pin : 68/58';$(FILL_LAYERS))|" $< > $@
+	grep -q 'met5.FILL' $@
+
+CELL_GDS = $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+$(BUILD)/final.gds: $(BUILD)/final.def $(KLAYOUT_TECH) flow/lib/merge_gds.py
+	klayout -zz -rd def_file=$(BUILD)/final.def -rd tech=$(KLAYOUT_TECH) -rd lefs="$(abspath $(LEF_FILES))" \
+		-rd gds="$(CELL_GDS)" -rd gds_out=$@ -r flow/lib/merge_gds.py > $(LOGS)/final_gds.log 2>&1
+
+# Picture of the final layout
+$(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/lib/picture.tcl flow/lib/shrink_picture.py
+	env QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF=$(BUILD)/6_final.def PNG=$@ \
+		openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(LOGS)/6_final_picture.log 2>&1
+	klayout -zz -rd picture=$@ -r flow/lib/shrink_picture.py >> $(LOGS)/6_final_picture.log 2>&1
+
+# Hand-off views: netlist, abstract and constraints, then parasitics and a
+# timing view for each corner, each corner in a session of its own
+VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEWS = $(BUILD)/views
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).views.sdc &: \
+		$(BUILD)/6_final.odb flow/semeru_jtg/handoff.tcl
+	$(call layout_session,flow/semeru_jtg/handoff.tcl,$(LOGS)/handoff.log)
+
+$(VIEWS)/$(DESIGN).%.lib $(VIEWS)/$(DESIGN).%.spef &: $(BUILD)/6_final.odb $(VIEWS)/$(DESIGN).views.sdc \
+		flow/semeru_jtg/corner_view.tcl
+	env CORNER=$* $(call layout_session,flow/semeru_jtg/corner_view.tcl,$(LOGS)/view_$*.log)
+
+netlist: $(VIEWS)/$(DESIGN).v
+abstract: $(VIEWS)/$(DESIGN).lef
+sdc: $(VIEWS)/$(DESIGN).func.sdc
+spef: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN).$(corner).spef)
+liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN).$(corner).lib)
+views: netlist abstract sdc spef liberty
+
+layout: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/6_final.png $(BUILD)/5_1_grt.odb
 
 # Picture of the placed layout, about 1000 pixels wide
 $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/lib/picture.tcl flow/lib/shrink_picture.py
@@ -101,8 +193,30 @@ test-floorplan-check: $(BUILD)/3_place.odb flow/check_floorplan.tcl tests/break_
 	grep -q 'pin marker\[0\] is on the north side, not east' $(LOGS)/check_floorplan_broken.log
 	echo "Check: the floorplan check fails the broken copy"
 
-ci-flow: check-timing check-floorplan test-floorplan-check
+check-scan: $(BUILD)/3_place.odb flow/check_scan.tcl
+	env CHECK_DEF=$(BUILD)/3_place.def \
+		$(call layout_session,flow/check_scan.tcl,$(LOGS)/check_scan.log) || \
+		{ grep -h '^Check: FAIL' $(LOGS)/check_scan.log; exit 1; }
+	grep -h '^Check: [0-9]* scan chains' $(LOGS)/check_scan.log
+
+# The scan check must fail a copy in which two chains of unlike clocks cross
+test-scan-check: $(BUILD)/3_place.odb flow/check_scan.tcl tests/break_scan.py
+	mkdir -p $(BUILD)/tests
+	python3 tests/break_scan.py $(BUILD)/3_place.def $(BUILD)/scan_chains.txt $(BUILD)/tests/broken_scan.def
+	if env CHECK_DEF=$(BUILD)/tests/broken_scan.def \
+		$(call layout_session,flow/check_scan.tcl,$(LOGS)/check_scan_broken.log); then \
+		echo "Check: FAIL the scan check passed a broken copy"; exit 1; fi
+	grep -h '^Check: FAIL' $(LOGS)/check_scan_broken.log
+	grep -q 'chain 0 mixes line_clk and ctrl_clk' $(LOGS)/check_scan_broken.log
+	echo "Check: the scan check fails the broken copy"
+
+ci-flow: check-timing check-floorplan test-floorplan-check check-scan test-scan-check
 
 # Early sign-off of constraints and taps on the placed layout
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/3_place.def --out build/signoff_early
+
+# Feed points for the sign-off configuration's [power] sources
+power-sources: $(BUILD)/6_final.odb flow/semeru_jtg/power_sources.tcl
+	$(call layout_session,flow/semeru_jtg/power_sources.tcl,$(LOGS)/power_sources.log)
+	cat $(BUILD)/reports/power_sources.toml

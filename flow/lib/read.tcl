@@ -29,11 +29,15 @@ proc read_netlist {netlist} {
     read_constraints func
 }
 
-# The database that an earlier stage saved
+# The database that an earlier stage saved; behind the clock tree the
+# clocks are propagated
 proc read_stage {stage {mode func}} {
     global build signal_layers clock_layers
     read_db $build/$stage.odb
     read_timing_libraries
     read_constraints $mode
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }

@@ -44,3 +44,43 @@ proc report_stage {stage} {
     report_cell_usage > $base.cells.rpt
     report_design_area
 }
+
+# Clock arrival at the clock pins of registers and macros, by root clock:
+# late figures at the slow corner, early ones at the fast corner
+proc report_clock_latency_summary {file} {
+    set arrivals {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[is_clock_gate $master] || [repeater_kind $master] ne ""} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            if {[[$iterm getMTerm] getSigType] ne "CLOCK" && $pin ni {clk0 clk1}} {
+                continue
+            }
+            set root [lindex [clock_root $iterm] 0]
+            if {$root eq ""} {
+                continue
+            }
+            set sta_pin [get_pins "[$inst getName]/$pin"]
+            dict lappend arrivals $root [list [get_property $sta_pin arrival_max_rise] \
+                                             [get_property $sta_pin arrival_min_rise]]
+        }
+    }
+    set report [open $file w]
+    puts $report [format "%-10s %6s %8s %8s %8s %8s %8s" clock pins late_min late_mean late_max spread early_min]
+    dict for {root values} $arrivals {
+        set late [lmap value $values {lindex $value 0}]
+        set early [lmap value $values {lindex $value 1}]
+        set low [tcl::mathfunc::min {*}$late]
+        set high [tcl::mathfunc::max {*}$late]
+        puts $report [format "%-10s %6d %8.3f %8.3f %8.3f %8.3f %8.3f" $root [llength $late] $low \
+                          [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] $high [expr {$high - $low}] \
+                          [tcl::mathfunc::min {*}$early]]
+    }
+    close $report
+}

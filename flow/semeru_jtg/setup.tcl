@@ -8,17 +8,21 @@ file mkdir $build/reports
 source $flow_dir/lib/read.tcl
 source $flow_dir/lib/write.tcl
 source $flow_dir/lib/report.tcl
+source $flow_dir/lib/placement.tcl
+source $flow_dir/lib/clock_nets.tcl
+source $flow_dir/lib/congestion.tcl
+source [file join $flow_dir .. tools layout.tcl]
 
 # Kit
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 
+# The SRAM's abstract is the run-time copy with gate areas on its inputs.
 set lef_files [list \
     $platform/lef/sky130_fd_sc_hd.tlef \
     $platform/lef/sky130_fd_sc_hd_merged.lef \
-    $sram_dir/lef/$sram_master.lef]
+    $build/views/$sram_master.lef]
 
 # Corners
 # The SRAM has a typical view only, so both corners read it; the SDC derates
@@ -31,6 +35,17 @@ set corner_libs [dict create \
     ff_n40C_1v95 [list $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib $sram_lib]]
 set setup_corner ss_100C_1v60
 
+# Hand-off corners with their extraction rules
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+array set rc_rules [list \
+    max $rules_dir/rules.openrcx.sky130A.max.calibre \
+    nom $rules_dir/rules.openrcx.sky130A.nom.calibre \
+    min $rules_dir/rules.openrcx.sky130A.min.calibre]
+set view_corners [dict create \
+    ss_100C_1v60 [list max $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib] \
+    tt_025C_1v80 [list nom $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib] \
+    ff_n40C_1v95 [list min $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib]]
+
 # Constraints
 set sdc_file(func) [file normalize $flow_dir/../constraints/func.sdc]
 set sdc_file(shift) [file normalize $flow_dir/../constraints/shift.sdc]
@@ -40,6 +55,12 @@ set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set tie_master sky130_fd_sc_hd__conb_1
+set fill_cells {
+    sky130_fd_sc_hd__fill_8
+    sky130_fd_sc_hd__fill_4
+    sky130_fd_sc_hd__fill_2
+    sky130_fd_sc_hd__fill_1
+}
 set dont_use_cells {
     sky130_fd_sc_hd__probe_p_*
     sky130_fd_sc_hd__probec_p_*

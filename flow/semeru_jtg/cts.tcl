@@ -1,0 +1,367 @@
+# Clock trees of semeru_jtg: the line clock's trunk by hand and trees below it
+
+source [file join [file dirname [info script]] setup.tcl]
+read_stage 3_place
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+
+# Trunk geometry
+# The trunk runs along the middle of each band, which has eight columns of
+# equal width. It halves at every level, and every column is two buffers
+# from the pin. The south half reaches its band down the two channels beside
+# PRF.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        lappend macros [list [[$inst getBBox] xMin] $inst]
+    }
+}
+set macros [lmap entry [lsort -integer -index 0 $macros] {lindex $entry 1}]
+set row_bottom [[[lindex $macros 0] getBBox] yMin]
+set row_top [[[lindex $macros 0] getBBox] yMax]
+set row_middle [expr {($row_bottom + $row_top) / 2}]
+set north_y [expr {($row_top + [$core yMax]) / 2}]
+set south_y [expr {([$core yMin] + $row_bottom) / 2}]
+set prf [lsearch -exact [lmap inst $macros {$inst getName}] u_prf.u_macro]
+if {$prf < 1 || $prf > [llength $macros] - 2} {
+    error "u_prf.u_macro has no neighbour on each side"
+}
+set west_channel [expr {([[[lindex $macros [expr {$prf - 1}]] getBBox] xMax] + [[[lindex $macros $prf] getBBox] xMin]) / 2}]
+set east_channel [expr {([[[lindex $macros $prf] getBBox] xMax] + [[[lindex $macros [expr {$prf + 1}]] getBBox] xMin]) / 2}]
+set drop_y [expr {$row_bottom - round(10.0 * $dbu)}]
+set columns 8
+set column_width [expr {double([$core dx]) / $columns}]
+proc column_x {index count} {
+    global core
+    return [expr {round([$core xMin] + ($index + 0.5) * [$core dx] / $count)}]
+}
+
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+
+# Line clock sinks by region
+# A region is a column of the north band, or one half of a column of the
+# south band, where the registers are densest. SRAM clock pins count where
+# the pin is, so port 0's go south and port 1's north. A gate on the line
+# clock serves its registers region by region, with a copy for each further
+# region, and a gate behind it gets a copy of its own.
+set line_net [[$block findBTerm line_clk] getNet]
+proc region_of {iterm} {
+    global row_middle south_y core columns column_width
+    set box [$iterm getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set column [expr {int((([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $column_width)}]
+    set column [expr {min(max($column, 0), $columns - 1)}]
+    if {$y > $row_middle} {
+        return [list north $column 0]
+    }
+    return [list south $column [expr {$y > $south_y}]]
+}
+set free_sinks {}
+set gated_sinks {}
+set nested_gates {}
+set gates {}
+foreach iterm [clock_sinks $line_net] {
+    set inst [$iterm getInst]
+    if {![is_clock_gate [$inst getMaster]]} {
+        dict lappend free_sinks [region_of $iterm] $iterm
+        continue
+    }
+    lappend gates $inst
+    foreach load [clock_sinks [[$inst findITerm GCLK] getNet]] {
+        if {[is_clock_gate [[$load getInst] getMaster]]} {
+            lappend nested_gates [list [region_of $load] $inst $load]
+        } else {
+            dict lappend gated_sinks [list [region_of $load] $inst] $load
+        }
+    }
+}
+set regions [dict keys $free_sinks]
+foreach key [dict keys $gated_sinks] {
+    lappend regions [lindex $key 0]
+}
+foreach entry $nested_gates {
+    lappend regions [lindex $entry 0]
+}
+
+# Trunk buffers
+# Every branch of the trunk has a buffer of its own at the node that it
+# leaves, so that no buffer drives more than one long wire.
+index_rows
+proc trunk_buffer {name master x y input} {
+    global block
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm X] connect $output
+    place_on_free_site $inst $x $y FIRM
+    return $output
+}
+
+# The pin drives the first branches alone, which stand beside it.
+set pin [[$block findBTerm line_clk] getBBox]
+set root_x [$pin xCenter]
+set root $line_net
+
+# Nodes of each band by level and index
+set needed {}
+foreach region $regions {
+    lassign $region band column row
+    dict set needed [list $band 1 [expr {$column / 4}]] 1
+    dict set needed [list $band 2 [expr {$column / 2}]] 1
+}
+proc node_place {band level index} {
+    global north_y south_y drop_y west_channel east_channel
+    if {$band eq "south" && $level == 1} {
+        return [list [expr {$index == 0 ? $west_channel : $east_channel}] $drop_y]
+    }
+    return [list [column_x $index [expr {1 << $level}]] [expr {$band eq "north" ? $north_y : $south_y}]]
+}
+set node_net {}
+set trunk_nets {}
+foreach band {north south} {
+    for {set level 1} {$level <= 2} {incr level} {
+        for {set index 0} {$index < (1 << $level)} {incr index} {
+            if {![dict exists $needed [list $band $level $index]]} {
+                continue
+            }
+            if {$level == 1} {
+                set parent_net $root
+                set from [list $root_x $north_y]
+            } else {
+                set parent [list $band 1 [expr {$index / 2}]]
+                set parent_net [dict get $node_net $parent]
+                set from [node_place {*}$parent]
+            }
+            set net [trunk_buffer clock_trunk_${band}_${level}_$index $trunk_buffer {*}$from $parent_net]
+            dict set node_net [list $band $level $index] $net
+            lappend trunk_nets $net
+        }
+    }
+}
+proc column_feed {region} {
+    global node_net
+    lassign $region band column row
+    return [dict get $node_net [list $band 2 [expr {$column / 2}]]]
+}
+proc column_node {region} {
+    lassign $region band column row
+    return [node_place $band 2 [expr {$column / 2}]]
+}
+
+# Taps
+# Each region has a tap buffer for its free registers and a gate for each
+# group of gated ones, side by side at the trunk node, so that any of them
+# can be delayed alone when the trees are balanced.
+set tap_inputs {}
+set tree_nets {}
+dict for {region sinks} $free_sinks {
+    set tap [trunk_buffer clock_tap_[join $region _] $trunk_buffer {*}[column_node $region] [column_feed $region]]
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $tap
+    }
+    lappend tap_inputs [[net_driver $tap] getInst]
+    lappend tree_nets $tap
+}
+
+proc gate_copy {gate name region {place {}}} {
+    global block
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach iterm [$gate getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm getNet] ne "NULL" && $pin ni {CLK GCLK}} {
+            [$copy findITerm $pin] connect [$iterm getNet]
+        }
+    }
+    set output [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]_$name]
+    $output setSigType CLOCK
+    [$copy findITerm GCLK] connect $output
+    [$copy findITerm CLK] connect [column_feed $region]
+    if {$place eq ""} {
+        set place [column_node $region]
+    }
+    place_on_free_site $copy {*}$place
+    return $copy
+}
+proc move_loads {loads net} {
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Gates at the trunk's ends drive a tree each, so they take the strongest
+# gate of the kind.
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+foreach gate $gates {
+    if {[$gate getMaster] ne $gate_master} {
+        $gate swapMaster $gate_master
+    }
+}
+
+set kept {}
+dict for {key sinks} $gated_sinks {
+    lassign $key region gate
+    if {![dict exists $kept $gate]} {
+        dict set kept $gate 1
+        set clock [$gate findITerm CLK]
+        $clock disconnect
+        $clock connect [column_feed $region]
+        place_on_free_site $gate {*}[column_node $region]
+        set copy $gate
+        set output [[$gate findITerm GCLK] getNet]
+    } else {
+        set copy [gate_copy $gate [$gate getName]_[join $region _] $region]
+        set output [[$copy findITerm GCLK] getNet]
+        move_loads $sinks $output
+    }
+    lappend tap_inputs $copy
+    lappend tree_nets $output
+}
+# A copy for a gate further down stands beside that gate, on a long feed.
+set index 0
+foreach entry $nested_gates {
+    lassign $entry region gate load
+    set copy [gate_copy $gate [$gate getName]_nested_$index $region [[$load getInst] getLocation]]
+    move_loads [list $load] [[$copy findITerm GCLK] getNet]
+    lappend tap_inputs $copy
+    incr index
+}
+foreach gate $gates {
+    if {![dict exists $kept $gate]} {
+        set net [[$gate findITerm GCLK] getNet]
+        odb::dbInst_destroy $gate
+        odb::dbNet_destroy $net
+    }
+}
+puts "Clock trunk: [llength $trunk_nets] trunk nets, [llength $tap_inputs] taps and gates at its ends"
+
+# Nets behind the gates further down
+proc gated_nets {net} {
+    set nets {}
+    foreach iterm [clock_sinks $net] {
+        set inst [$iterm getInst]
+        if {[is_clock_gate [$inst getMaster]]} {
+            set output [[$inst findITerm GCLK] getNet]
+            if {$output ne "NULL"} {
+                lappend nets $output {*}[gated_nets $output]
+            }
+        }
+    }
+    return $nets
+}
+foreach inst $tap_inputs {
+    lappend tree_nets {*}[gated_nets [output_net $inst]]
+}
+set tree_nets [lsort -unique $tree_nets]
+set ctrl_net [[$block findBTerm ctrl_clk] getNet]
+lappend tree_nets $ctrl_net {*}[gated_nets $ctrl_net]
+
+# Trunk wires at twice the spacing, against crosstalk
+create_ndr -name clock_trunk -spacing *2
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Trees below the taps
+estimate_parasitics -placement
+build_clock_trees 0.15 -clk_nets [lmap net $tree_nets {$net getName}] \
+    -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] -sink_clustering_size 20
+
+# The tree builder starts each tree with a buffer of its own. Below a tap
+# buffer it only repeats the tap and costs a stage, so it goes again. Gates
+# keep theirs, since they are too weak for the wire to their registers.
+set repeats {}
+foreach inst $tap_inputs {
+    if {[is_clock_gate [$inst getMaster]]} {
+        continue
+    }
+    set loads [clock_sinks [output_net $inst]]
+    if {[llength $loads] == 1 && [repeater_kind [[[lindex $loads 0] getInst] getMaster]] eq "buffer"} {
+        lappend repeats [[[lindex $loads 0] getInst] getName]
+    }
+}
+if {[llength $repeats]} {
+    remove_buffers {*}$repeats
+}
+puts "Clock trunk: [llength $repeats] tree roots that repeat their tap removed"
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balancing the taps
+# Each tap or gate copy is delayed by pads ahead of its input until the mean
+# arrival of its registers is within reach of the latest. The trunk has a
+# fixed depth, and the trees below differ in depth with their register
+# counts. Pads are chosen by their delay at the slow corner, refined from
+# those already placed, and never reach past the target.
+set reach 0.08
+set pad_delay [dict create sky130_fd_sc_hd__clkbuf_2 0.25 sky130_fd_sc_hd__clkdlybuf4s25_1 0.6 \
+                   sky130_fd_sc_hd__clkdlybuf4s50_1 1.0]
+set pads {}
+set target {}
+for {set round 0} {$round < 10} {incr round} {
+    set arrivals {}
+    foreach inst $tap_inputs {
+        dict set arrivals $inst [mean_arrival $inst]
+    }
+    if {$target eq ""} {
+        set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+        dict for {inst arrival} $arrivals {
+            puts [format "Clock trunk: %-40s mean arrival %.3f ns" [$inst getName] $arrival]
+        }
+    }
+    set padded 0
+    dict for {inst arrival} $arrivals {
+        set short [expr {$target - $arrival}]
+        if {$short < $reach} {
+            continue
+        }
+        set pick {}
+        dict for {master delay} $pad_delay {
+            if {$delay <= $short && ($pick eq "" || $delay > [dict get $pad_delay $pick])} {
+                set pick $master
+            }
+        }
+        if {$pick eq ""} {
+            continue
+        }
+        set location [$inst getLocation]
+        set cell [insert_buffer -buffer_cell $pick -load_pins [list "[$inst getName]/[clock_input $inst]"] \
+                      -buffer_name clock_pad -net_name clock_pad_net]
+        if {[catch {$cell getName}]} {
+            set cell [$block findInst [get_full_name $cell]]
+        }
+        place_on_free_site $cell {*}$location
+        lappend pads $cell
+        incr padded
+    }
+    if {$padded == 0} {
+        break
+    }
+    estimate_parasitics -placement
+    set measured {}
+    foreach cell $pads {
+        set name [$cell getName]
+        dict lappend measured [[$cell getMaster] getName] \
+            [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    }
+    dict for {master delays} $measured {
+        dict set pad_delay $master [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+    }
+}
+puts [format "Clock trunk: %d cells pad the taps to a mean arrival of %.3f ns" [llength $pads] $target]
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew -digits 3 > $build/reports/4_1_cts.skew.rpt
+report_clock_latency_summary $build/reports/4_1_cts.latency.rpt
+report_cts -out_file $build/reports/4_1_cts.cts.rpt
+report_stage 4_1_cts
+save_stage 4_1_cts
