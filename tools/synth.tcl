@@ -40,6 +40,9 @@ set_design_rules -same_polarity
 # Clock gates on register enables
 set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_1
 
+# The SDC sources the sign-off command's clock-arrival helper, so its folder
+# is opened first.
+read_sdc -read_dir /opt/signoff /opt/signoff/sdc.tcl
 read_sdc -read_dir [file dirname $env(SYNTH_SDC)] $env(SYNTH_SDC)
 
 synthesize -stages $out/stages
