@@ -13,7 +13,9 @@ set cfg_input_pct 45.0
 set cfg_output_pct 45.0
 set scan_port_pct 20.0
 
-source [file join [file dirname [info script]] semeru_jtg.sdc]
+# Functional ports are budgeted against the clock pin, scan ports against
+# the mean clock arrival.
+set functional_reference pin
 
 # Test controls
 # Functional operation holds scan shift off, so every scan flop loads its
@@ -22,3 +24,6 @@ set_case_analysis 0 [get_ports scan_en]
 # Functional operation holds test mode off, so the reset synchronizers and the
 # clock gates' enables are in use.
 set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] semeru_jtg.sdc]
+

@@ -26,23 +26,37 @@ set sram_cells [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
+# Port references
+# The sign-off helper gives a clock's mean arrival at its registers as a
+# reference pin once the tree is built, and the clock itself before that.
+source /opt/signoff/sdc.tcl
+set line_mean [at_mean_arrival line_clk]
+set ctrl_mean [at_mean_arrival ctrl_clk]
+if {$functional_reference eq "mean"} {
+    set line_functional $line_mean
+    set ctrl_functional $ctrl_mean
+} else {
+    set line_functional [list -clock line_clk]
+    set ctrl_functional [list -clock ctrl_clk]
+}
+
 # SerDes words and interpolator code
 set serdes_ports [get_ports {serdes_data[*] serdes_interp[*]}]
-set_output_delay -clock line_clk -max [expr {$serdes_output_pct / 100.0 * $line_period}] $serdes_ports
-set_output_delay -clock line_clk -min 0.0 $serdes_ports
+set_output_delay {*}$line_functional -max [expr {$serdes_output_pct / 100.0 * $line_period}] $serdes_ports
+set_output_delay {*}$line_functional -min 0.0 $serdes_ports
 
 # Marker bus
 set marker_ports [get_ports {marker[*]}]
-set_output_delay -clock line_clk -max [expr {$marker_output_pct / 100.0 * $line_period}] $marker_ports
-set_output_delay -clock line_clk -min 0.0 $marker_ports
+set_output_delay {*}$line_functional -max [expr {$marker_output_pct / 100.0 * $line_period}] $marker_ports
+set_output_delay {*}$line_functional -min 0.0 $marker_ports
 
 # Configuration and read-back streams
 set cfg_inputs [get_ports {cfg_in_data[*] cfg_in_valid cfg_out_ready}]
-set_input_delay -clock ctrl_clk -max [expr {$cfg_input_pct / 100.0 * $ctrl_period}] $cfg_inputs
-set_input_delay -clock ctrl_clk -min 0.0 $cfg_inputs
+set_input_delay {*}$ctrl_functional -max [expr {$cfg_input_pct / 100.0 * $ctrl_period}] $cfg_inputs
+set_input_delay {*}$ctrl_functional -min 0.0 $cfg_inputs
 set cfg_outputs [get_ports {cfg_out_data[*] cfg_out_valid cfg_in_ready}]
-set_output_delay -clock ctrl_clk -max [expr {$cfg_output_pct / 100.0 * $ctrl_period}] $cfg_outputs
-set_output_delay -clock ctrl_clk -min 0.0 $cfg_outputs
+set_output_delay {*}$ctrl_functional -max [expr {$cfg_output_pct / 100.0 * $ctrl_period}] $cfg_outputs
+set_output_delay {*}$ctrl_functional -min 0.0 $cfg_outputs
 
 # Scan chains
 # Chain 15 holds the ctrl_clk flops and chains 0 to 14 the line_clk flops.
@@ -53,17 +67,17 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend line_scan_outputs "scan_out\[$chain\]"
 }
 set scan_inputs [get_ports $line_scan_inputs]
-set_input_delay -clock line_clk -max [expr {$scan_port_pct / 100.0 * $line_period}] $scan_inputs
-set_input_delay -clock line_clk -min 0.0 $scan_inputs
+set_input_delay {*}$line_mean -max [expr {$scan_port_pct / 100.0 * $line_period}] $scan_inputs
+set_input_delay {*}$line_mean -min 0.0 $scan_inputs
 set scan_outputs [get_ports $line_scan_outputs]
-set_output_delay -clock line_clk -max [expr {$scan_port_pct / 100.0 * $line_period}] $scan_outputs
-set_output_delay -clock line_clk -min 0.0 $scan_outputs
+set_output_delay {*}$line_mean -max [expr {$scan_port_pct / 100.0 * $line_period}] $scan_outputs
+set_output_delay {*}$line_mean -min 0.0 $scan_outputs
 set ctrl_scan_input [get_ports {scan_in[15]}]
-set_input_delay -clock ctrl_clk -max [expr {$scan_port_pct / 100.0 * $ctrl_period}] $ctrl_scan_input
-set_input_delay -clock ctrl_clk -min 0.0 $ctrl_scan_input
+set_input_delay {*}$ctrl_mean -max [expr {$scan_port_pct / 100.0 * $ctrl_period}] $ctrl_scan_input
+set_input_delay {*}$ctrl_mean -min 0.0 $ctrl_scan_input
 set ctrl_scan_output [get_ports {scan_out[15]}]
-set_output_delay -clock ctrl_clk -max [expr {$scan_port_pct / 100.0 * $ctrl_period}] $ctrl_scan_output
-set_output_delay -clock ctrl_clk -min 0.0 $ctrl_scan_output
+set_output_delay {*}$ctrl_mean -max [expr {$scan_port_pct / 100.0 * $ctrl_period}] $ctrl_scan_output
+set_output_delay {*}$ctrl_mean -min 0.0 $ctrl_scan_output
 
 # Crossings are bounded by the faster clock's period
 set crossing_delay [expr {min($line_period, $ctrl_period)}]

@@ -10,7 +10,8 @@ set cfg_input_pct 20.0
 set cfg_output_pct 20.0
 set scan_port_pct 20.0
 
-source [file join [file dirname [info script]] semeru_jtg.sdc]
+# In shift every port is budgeted against the mean clock arrival.
+set functional_reference mean
 
 # Test controls
 # Shift holds scan_en high, so every flop loads its scan input.
@@ -18,3 +19,6 @@ set_case_analysis 1 [get_ports scan_en]
 # Shift holds test_mode high, which opens the clock gates and bypasses the
 # reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] semeru_jtg.sdc]
+

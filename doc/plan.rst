@@ -565,10 +565,14 @@ Modes
 In the functional mode ``func``, ``scan_en`` and ``test_mode`` are 0. In the
 shift mode ``shift`` both clocks run at 50 ns (20 MHz), ``scan_en`` and
 ``test_mode`` are 1, the clock gates pass the clock and the reset
-synchronizers are bypassed. Scan ports in ``shift`` have 20% of the period
-(10 ns) as input and output delay. Full scan uses muxed scan flip-flops in 16
-chains of at most 700 flip-flops, each on one clock, with the test pins at
-the west edge. No chain ends on a synchronizer's first stage.
+synchronizers are bypassed. In ``shift`` every port has 20% of the period
+(10 ns) as input and output delay, and the scan ports have 20% of their
+clock's period in ``func`` too, all counted from the mean clock arrival at
+the registers. Full scan uses muxed scan flip-flops in 16 chains of at most
+700 flip-flops, each on one clock, with the test pins at the west edge.
+Chains 0 to 14 hold the ``line_clk`` flip-flops and chain 15 the
+``ctrl_clk`` ones. A synchronizer's stages stay together and in order within
+a chain, so no chain ends on any stage but a synchronizer's last.
 
 Clock gating
 ~~~~~~~~~~~~

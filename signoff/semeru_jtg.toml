@@ -112,3 +112,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; functional mode holds scan_en and test_mode low"
+
+# Scan ports in functional mode, and every port in shift, from the plan's
+# Modes section: 20% of the period, against the mean clock arrival
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
