@@ -8,7 +8,7 @@ include flow/checks.mk
 # placement with its checks, equivalence, and the early sign-off
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 CI_OUT = build/signoff_ci
-CI_GROUPS ?= lock,design,bench,mutants
+CI_GROUPS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-signoff check-tools
 check-tools:
@@ -19,3 +19,12 @@ ci-signoff:
 
 ci:
 	.ci/run
+
+# Whole sign-off of the base revision from the RTL: layout, hand-off views,
+# the sign-off command and our own checks, each run even when another fails
+.PHONY: signoff
+signoff: layout views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
+	$(MAKE) ci-checks || status=1; \
+	exit $$status

@@ -670,3 +670,10 @@ via4 to its met4 straps and to every SRAM ring. These met5 straps are the
 block's supply pins, and the chip grid continues them at the strip's east and
 west edges, which are the feed points of the IR check. Each SRAM draws 6 mW.
 The static drop limit is 3% (54 mV) on each rail.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 821b2ec, after the first whole sign-off run
+(run F1) asked for no RTL change. From then on an RTL change needs a reason
+from a report, a review or a failing test, named in its commit message.
