@@ -56,3 +56,12 @@ and area is the standard-cell area in um2 without the macros.
      - 0
      - 400,713
      - signoff_f1.rst
+   * - F2
+     - make signoff on F1's layout, SIGNOFF PASS with record; own clock check fails
+     - +0.650
+     - 0
+     - +0.134
+     - 26
+     - 0
+     - 400,713
+     - signoff_f1.rst

@@ -75,3 +75,13 @@ estimated wires before routing again.
 Global routing of this layout left 26 tracks of overflow (21 in the south
 band, 5 at the PRF-EPB channel's mouth), all on the met4 strap pairs' via
 stacks, and detailed routing ended with no violation.
+
+Run F2: make signoff
+--------------------
+
+``make signoff`` then ran on the same layout, with nothing to rebuild, in
+24 minutes: the sign-off command gave SIGNOFF PASS with 30 checks passed,
+record included (the figures lie within 2% of runs/signoff.csv). Of our own
+checks, the scan flush and the four-state reset passed and failed their
+broken copies, and the clock check failed on the same 3.745 ns as above, so
+the target exits with an error, as it must while that miss is open.

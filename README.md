@@ -36,7 +36,7 @@ RTL is frozen at commit 821b2ec.
 ## Status
 
 The base revision's layout passes the whole sign-off command (SIGNOFF PASS in
-run F1, with the figures above), but it is **not signed off**: our own clock
+run F1, with the figures above, and again in `make signoff`, run F2), but it is **not signed off**: our own clock
 check finds the line clock's latest insertion delay at the slow corner
 3.745 ns, over the 3.5 ns limit, and that miss stands in `signoff/pending`.
 Our scan flush, four-state reset and floorplan checks pass.
