@@ -13,7 +13,8 @@ specification.
 
 The number of tones is the parameter TONES, from 1 to 3. The first
 synthesis gave 22,629 cells with one tone, 25,571 with two and 28,392 with
-three, so TONES is 3, the count nearest the planned 35,000 cells. The block
+three, so TONES is 3, the largest count allowed, and the planned size of
+the block is about 28,400 cells (the ceiling is twice that). The block
 is one flat partition, ``semeru_jtg``, in sky130hd. Its line clock is
 77.76 MHz (12.86 ns), so 32 bits per cycle carry the OC-48 rate of
 2,488.32 Mb/s and a frame of 125 us takes exactly 9,720 cycles.

@@ -23,8 +23,8 @@ moves, tone samples in every quadrant, profile entries and the commit rules.
 Testbench
 ---------
 
-The testbench (``semeru_tb``) was written from the specification by an
-engineer who did not write the RTL. It drives the configuration stream as a
+The testbench (``semeru_tb``) was written from the specification,
+separately from the RTL. It drives the configuration stream as a
 host would, and its receive analyzer rebuilds the line bits from every
 oversampled word and checks whole frames independently of the model. Each
 run has a watchdog and ends in BENCH PASS.

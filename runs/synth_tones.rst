@@ -3,8 +3,9 @@ Run S1: first synthesis and the number of tones
 
 The first synthesis of the whole design was made for each allowed number of
 tones, at the slow corner with the line clock's 12.86 ns, before any layout.
-The sizing parameter TONES was then set to the count that comes nearest the
-planned 35,000 cells.
+The sizing parameter TONES was then set to the count that came nearest the
+35,000 cells first planned. The specification's planned size is now that of
+three tones, about 28,400 cells.
 
 .. list-table::
    :header-rows: 1
