@@ -9,18 +9,18 @@ set block [ord::get_db_block]
 
 # The taps were balanced on estimated wires, which read the long trees and
 # the north trunk up to 0.4 ns slower than extraction does, so the taps come
-# apart once routed. Here each tap or gate at the trunk's ends takes further
+# apart once routed. Here each tap at the trunk's ends takes further
 # pads, one a round, until the mean arrival of its registers is within reach
 # of the latest tap's at the start. The target stays put, since pads load
 # the trunk and move it.
 
-# Taps and gates at the trunk's ends, with the pads ahead of them; antenna
+# Taps at the trunk's ends, with the pads ahead of them; antenna
 # repair may have put repeaters or diodes on the trunk, which belong to no
 # tap
 proc taps {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![is_clock_gate [$inst getMaster]] && ![string match clock_tap_* [$inst getName]]} {
+        if {![string match clock_tap_* [$inst getName]]} {
             continue
         }
         set pads {}

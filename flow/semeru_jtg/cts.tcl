@@ -78,13 +78,16 @@ foreach iterm [clock_sinks $line_net] {
         }
     }
 }
-set regions [dict keys $free_sinks]
-foreach key [dict keys $gated_sinks] {
-    lappend regions [lindex $key 0]
+set region_pins $free_sinks
+dict for {key sinks} $gated_sinks {
+    dict lappend region_pins [lindex $key 0] {*}$sinks
 }
 foreach entry $nested_gates {
-    lappend regions [lindex $entry 0]
+    foreach iterm [clock_sinks [[[[lindex $entry 2] getInst] findITerm GCLK] getNet]] {
+        dict lappend region_pins [region_of $iterm] $iterm
+    }
 }
+set regions [dict keys $region_pins]
 
 # Trunk buffers
 # Every branch of the trunk has a buffer of its own at the node that it
@@ -152,23 +155,62 @@ proc column_node {region} {
     return [node_place $band 2 [expr {$column / 2}]]
 }
 
+proc centre_of {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
 # Taps
-# Each region has a tap buffer for its free registers and a gate for each
-# group of gated ones, side by side at the trunk node, so that any of them
-# can be delayed alone when the trees are balanced.
+# Each region has one tap buffer at its trunk node, which drives the
+# region's free registers and its gates. The regions are balanced against
+# each other ahead of their taps.
 set tap_inputs {}
 set tree_nets {}
-dict for {region sinks} $free_sinks {
+set tap_net {}
+foreach region [lsort $regions] {
     set tap [trunk_buffer clock_tap_[join $region _] $trunk_buffer {*}[column_node $region] [column_feed $region]]
-    foreach iterm $sinks {
-        $iterm disconnect
-        $iterm connect $tap
-    }
+    dict set tap_net $region $tap
     lappend tap_inputs [[net_driver $tap] getInst]
     lappend tree_nets $tap
 }
 
-proc gate_copy {gate name region {place {}}} {
+proc move_loads {loads net} {
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+# Leaf clusters
+# Halves a group of clock pins across its longer side until no part holds
+# more than the limit.
+proc leaf_clusters {iterms limit} {
+    if {[llength $iterms] <= $limit} {
+        return [list $iterms]
+    }
+    set points {}
+    foreach iterm $iterms {
+        lappend points [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lmap point [lsort -integer -index $index $points] {lindex $point 0}]
+    set parts [expr {([llength $iterms] + $limit - 1) / $limit}]
+    set half [expr {(($parts + 1) / 2) * [llength $iterms] / $parts}]
+    return [concat [leaf_clusters [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                [leaf_clusters [lrange $sorted $half end] $limit]]
+}
+
+
+# A gate's copy takes every input of the gate but its clock.
+proc gate_copy {gate name clock place} {
     global block
     set copy [odb::dbInst_create $block [$gate getMaster] $name]
     foreach iterm [$gate getITerms] {
@@ -180,65 +222,72 @@ proc gate_copy {gate name region {place {}}} {
     set output [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]_$name]
     $output setSigType CLOCK
     [$copy findITerm GCLK] connect $output
-    [$copy findITerm CLK] connect [column_feed $region]
-    if {$place eq ""} {
-        set place [column_node $region]
-    }
+    [$copy findITerm CLK] connect $clock
     place_on_free_site $copy {*}$place
     return $copy
 }
-proc move_loads {loads net} {
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $net
+
+# The gate itself serves its first cluster, so that its name stays.
+proc cluster_gate {gate clock place} {
+    global gate_used
+    if {![dict exists $gate_used $gate]} {
+        dict set gate_used $gate 0
+        set input [$gate findITerm CLK]
+        $input disconnect
+        $input connect $clock
+        place_on_free_site $gate {*}$place
+        return $gate
     }
+    dict incr gate_used $gate
+    set count [dict get $gate_used $gate]
+    return [gate_copy $gate [$gate getName]_leaf_$count $clock $place]
 }
 
-# Gates at the trunk's ends drive a tree each, so they take the strongest
-# gate of the kind.
+# Gates at the leaves
+# A gate with a tree behind it costs the gate and a root buffer on top of
+# the tree's levels. Each cluster of gated registers gets a copy of its gate
+# beside it in place of a leaf buffer, so that gated registers are as deep as
+# free ones. The tree builder counts the gate's delay when it balances.
+# Each copy drives its cluster's wire alone, so it takes the strongest gate.
+set leaf_size 16
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 foreach gate $gates {
     if {[$gate getMaster] ne $gate_master} {
         $gate swapMaster $gate_master
     }
 }
-
-set kept {}
+set gate_used {}
+set gate_cells {}
 dict for {key sinks} $gated_sinks {
     lassign $key region gate
-    if {![dict exists $kept $gate]} {
-        dict set kept $gate 1
-        set clock [$gate findITerm CLK]
-        $clock disconnect
-        $clock connect [column_feed $region]
-        place_on_free_site $gate {*}[column_node $region]
-        set copy $gate
-        set output [[$gate findITerm GCLK] getNet]
-    } else {
-        set copy [gate_copy $gate [$gate getName]_[join $region _] $region]
-        set output [[$copy findITerm GCLK] getNet]
-        move_loads $sinks $output
+    foreach cluster [leaf_clusters $sinks $leaf_size] {
+        set copy [cluster_gate $gate [dict get $tap_net $region] [centre_of $cluster]]
+        move_loads $cluster [[$copy findITerm GCLK] getNet]
+        lappend gate_cells $copy
     }
-    lappend tap_inputs $copy
-    lappend tree_nets $output
 }
-# A copy for a gate further down stands beside that gate, on a long feed.
-set index 0
+
+# A gate behind a gate goes to the leaves as a pair, the outer gate's copy
+# driving the inner one's.
 foreach entry $nested_gates {
-    lassign $entry region gate load
-    set copy [gate_copy $gate [$gate getName]_nested_$index $region [[$load getInst] getLocation]]
-    move_loads [list $load] [[$copy findITerm GCLK] getNet]
-    lappend tap_inputs $copy
-    incr index
-}
-foreach gate $gates {
-    if {![dict exists $kept $gate]} {
-        set net [[$gate findITerm GCLK] getNet]
-        odb::dbInst_destroy $gate
-        odb::dbNet_destroy $net
+    lassign $entry load_region outer load
+    set inner [$load getInst]
+    set inner_sinks [clock_sinks [[$inner findITerm GCLK] getNet]]
+    foreach cluster [leaf_clusters $inner_sinks $leaf_size] {
+        set region [region_of [lindex $cluster 0]]
+        set place [centre_of $cluster]
+        set outer_copy [cluster_gate $outer [dict get $tap_net $region] $place]
+        set inner_copy [cluster_gate $inner [[$outer_copy findITerm GCLK] getNet] $place]
+        move_loads $cluster [[$inner_copy findITerm GCLK] getNet]
+        lappend gate_cells $outer_copy $inner_copy
     }
 }
-puts "Clock trunk: [llength $trunk_nets] trunk nets, [llength $tap_inputs] taps and gates at its ends"
+
+dict for {region sinks} $free_sinks {
+    move_loads $sinks [dict get $tap_net $region]
+}
+puts "Clock trunk: [llength $gate_cells] gates at the leaves, for [llength $gates] gates in the netlist"
+puts "Clock trunk: [llength $trunk_nets] trunk nets, [llength $tap_inputs] taps"
 
 # Nets behind the gates further down
 proc gated_nets {net} {
@@ -253,9 +302,6 @@ proc gated_nets {net} {
         }
     }
     return $nets
-}
-foreach inst $tap_inputs {
-    lappend tree_nets {*}[gated_nets [output_net $inst]]
 }
 set tree_nets [lsort -unique $tree_nets]
 set ctrl_net [[$block findBTerm ctrl_clk] getNet]

@@ -6,6 +6,39 @@ read_stage 2_4_io_flops
 # conb_1 beside some cells breaks npc.2, so it keeps a site free each side.
 set_placement_padding -masters $tie_master -left 1 -right 1
 
+# Read capture beside each macro
+# An SRAM's read data comes after the falling edge, so its capture flops have
+# half a cycle. The placer pulled the template banks' capture flops up to
+# 1.6 mm toward the frame sequencer, and the line buffers' toward the
+# shifter. Each wrapper's cells are held to a strip along the macro's side
+# that carries the captured port: south for the template banks' port 0,
+# north for the line buffers' port 1.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set capture_depth [expr {round(100.0 * $dbu)}]
+set capture_gap [expr {round(2.0 * $dbu)}]
+foreach {wrapper side} {u_tb0 south u_tb1 south u_tb2 south u_tb3 south u_epa north u_epb north} {
+    set box [[$block findInst $wrapper.u_macro] getBBox]
+    if {$side eq "south"} {
+        set y0 [expr {[$box yMin] - $capture_gap - $capture_depth}]
+        set y1 [expr {[$box yMin] - $capture_gap}]
+    } else {
+        set y0 [expr {[$box yMax] + $capture_gap}]
+        set y1 [expr {[$box yMax] + $capture_gap + $capture_depth}]
+    }
+    set region [odb::dbRegion_create $block ${wrapper}_capture]
+    odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
+    set group [odb::dbGroup_create $region ${wrapper}_capture]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match $wrapper.* [$inst getName]] && [$inst getName] ne "$wrapper.u_macro"} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts "Global placement: $members cells of $wrapper held $side of its macro"
+}
+
 # The logic gathers in the south band's middle at the target density, where
 # global routing overflowed met1 and met3 at 0.5.
 global_placement -timing_driven -density 0.4 -skip_routability

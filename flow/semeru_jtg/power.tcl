@@ -28,11 +28,13 @@ set channel_west [expr {[lindex $macro_west 1] + $macro_width}]
 set channel [expr {[lindex $macro_west 2] - $channel_west}]
 
 # Straps
-# The met4 straps come in VPWR and VGND pairs 5 um apart. Their pitch divides
-# a macro plus a channel seven times, so that every channel holds one pair
-# for its rows.
+# The met4 straps come in VPWR and VGND pairs. Their pitch divides a macro
+# plus a channel evenly, so that every channel holds one pair for its rows.
+# The two straps of a pair stand 15 um apart, in different routing cells:
+# 5 um apart, both via stacks fell into one cell, which then overflowed on
+# met1 in the south band.
 set met4_width 1.6
-set met4_spacing 5.0
+set met4_spacing 15.0
 set met4_pitch [expr {round(($macro_width + $channel) / 7 / 0.005) * 0.005}]
 set pair_offset [expr {$channel_west + ($channel - 2 * $met4_width - $met4_spacing) / 2}]
 set core_west [expr {double([[$block getCoreArea] xMin]) / $dbu}]
