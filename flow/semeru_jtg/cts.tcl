@@ -42,8 +42,9 @@ set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 # Line clock sinks by region
-# A region is a column of the north band, or one half of a column of the
-# south band, where the registers are densest. SRAM clock pins count where
+# A region is a column of the north band, or one quarter of a column of the
+# south band, where the registers are densest: a region of 850 registers
+# needed a level more in its tree than the rest. SRAM clock pins count where
 # the pin is, so port 0's go south and port 1's north. A gate on the line
 # clock serves its registers region by region, with a copy for each further
 # region, and a gate behind it gets a copy of its own.
@@ -52,12 +53,13 @@ proc region_of {iterm} {
     global row_middle south_y core columns column_width
     set box [$iterm getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set column [expr {int((([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $column_width)}]
-    set column [expr {min(max($column, 0), $columns - 1)}]
+    set position [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $column_width}]
+    set column [expr {min(max(int($position), 0), $columns - 1)}]
     if {$y > $row_middle} {
-        return [list north $column 0]
+        return [list north $column 0 0]
     }
-    return [list south $column [expr {$y > $south_y}]]
+    set half [expr {min(max(int(2 * ($position - $column)), 0), 1)}]
+    return [list south $column [expr {$y > $south_y}] $half]
 }
 set free_sinks {}
 set gated_sinks {}
