@@ -131,24 +131,31 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/lib/picture.tcl flow/lib/shrink_
 		openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(LOGS)/6_final_picture.log 2>&1
 	klayout -zz -rd picture=$@ -r flow/lib/shrink_picture.py >> $(LOGS)/6_final_picture.log 2>&1
 
-# Hand-off views: netlist, abstract and constraints, then parasitics and a
-# timing view for each corner, each corner in a session of its own
+# Hand-off views: netlists, abstract and the constraints of each mode, then
+# parasitics and a timing view for each corner, each corner in a session of
+# its own
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS = $(BUILD)/views
-$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).views.sdc &: \
-		$(BUILD)/6_final.odb flow/semeru_jtg/handoff.tcl
-	$(call layout_session,flow/semeru_jtg/handoff.tcl,$(LOGS)/handoff.log)
+FUNC_SDC ?= $(firstword $(wildcard constraints/$(VARIANT)/func.sdc) constraints/func.sdc)
+SHIFT_SDC ?= $(firstword $(wildcard constraints/$(VARIANT)/shift.sdc) constraints/shift.sdc)
+
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pg.v $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).views.sdc &: \
+		$(BUILD)/6_final.odb flow/semeru_jtg/handoff.tcl $(CONSTRAINTS) $(FUNC_SDC)
+	env MODE=func SDC=$(FUNC_SDC) $(call layout_session,flow/semeru_jtg/handoff.tcl,$(LOGS)/handoff_func.log)
+
+$(VIEWS)/$(DESIGN).shift.sdc: $(BUILD)/6_final.odb flow/semeru_jtg/handoff.tcl $(CONSTRAINTS) $(SHIFT_SDC)
+	env MODE=shift SDC=$(SHIFT_SDC) $(call layout_session,flow/semeru_jtg/handoff.tcl,$(LOGS)/handoff_shift.log)
 
 $(VIEWS)/$(DESIGN).%.lib $(VIEWS)/$(DESIGN).%.spef &: $(BUILD)/6_final.odb $(VIEWS)/$(DESIGN).views.sdc \
 		flow/semeru_jtg/corner_view.tcl
 	env CORNER=$* $(call layout_session,flow/semeru_jtg/corner_view.tcl,$(LOGS)/view_$*.log)
 
-netlist: $(VIEWS)/$(DESIGN).v
+netlist: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pg.v
 abstract: $(VIEWS)/$(DESIGN).lef
-sdc: $(VIEWS)/$(DESIGN).func.sdc
+sdc: $(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).shift.sdc
 spef: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN).$(corner).spef)
 liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN).$(corner).lib)
-views: netlist abstract sdc spef liberty
+views: $(BUILD)/final.gds netlist abstract sdc spef liberty
 
 layout: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/6_final.png $(BUILD)/5_1_grt.odb
 

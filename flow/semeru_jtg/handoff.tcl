@@ -1,16 +1,23 @@
-# Hand-off views of semeru_jtg shared by all corners: netlist, abstract and
-# constraints
+# Hand-off views of semeru_jtg shared by all corners: netlists, abstract and
+# the constraints of one mode (MODE, from the SDC file given as SDC)
 
 source [file join [file dirname [info script]] setup.tcl]
+set mode $::env(MODE)
+set sdc_file($mode) [file normalize $::env(SDC)]
 set ::clock_tree_built 1
-read_stage 6_final
+read_stage 6_final $mode
 
 set views $build/views
-write_verilog -remove_cells $fill_cells $views/$design.v
-write_abstract_lef -bloat_occupied_layers $views/$design.lef
+write_sdc $views/$design.$mode.sdc
+if {$mode ne "func"} {
+    exit
+}
 
-# Functional constraints as the layout reads them
-write_sdc $views/$design.func.sdc
+# Netlists without and with supply connections
+write_verilog -remove_cells $fill_cells $views/$design.v
+write_verilog -include_pwr_gnd -remove_cells $fill_cells $views/$design.pg.v
+
+write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
 # The timing views take the functional constraints without the driving
 # cells, which name the slow library and would add its port buffer to every
