@@ -190,9 +190,10 @@ proc move_loads {loads net} {
 }
 # Leaf clusters
 # Halves a group of clock pins across its longer side until no part holds
-# more than the limit.
-proc leaf_clusters {iterms limit} {
-    if {[llength $iterms] <= $limit} {
+# more than the limit, nor spans more than the span limit (half perimeter,
+# in database units) if one is given.
+proc leaf_clusters {iterms limit {span_limit 0}} {
+    if {[llength $iterms] <= 1} {
         return [list $iterms]
     }
     set points {}
@@ -201,13 +202,17 @@ proc leaf_clusters {iterms limit} {
     }
     set xs [lmap point $points {lindex $point 1}]
     set ys [lmap point $points {lindex $point 2}]
-    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                     >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $iterms] <= $limit && ($span_limit == 0 || $dx + $dy <= $span_limit)} {
+        return [list $iterms]
+    }
+    set index [expr {$dx >= $dy ? 1 : 2}]
     set sorted [lmap point [lsort -integer -index $index $points] {lindex $point 0}]
-    set parts [expr {([llength $iterms] + $limit - 1) / $limit}]
+    set parts [expr {max(([llength $iterms] + $limit - 1) / $limit, 2)}]
     set half [expr {(($parts + 1) / 2) * [llength $iterms] / $parts}]
-    return [concat [leaf_clusters [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                [leaf_clusters [lrange $sorted $half end] $limit]]
+    return [concat [leaf_clusters [lrange $sorted 0 [expr {$half - 1}]] $limit $span_limit] \
+                [leaf_clusters [lrange $sorted $half end] $limit $span_limit]]
 }
 
 
@@ -250,21 +255,37 @@ proc cluster_gate {gate clock place} {
 # the tree's levels. Each cluster of gated registers gets a copy of its gate
 # beside it in place of a leaf buffer, so that gated registers are as deep as
 # free ones. The tree builder counts the gate's delay when it balances.
-# Each copy drives its cluster's wire alone, so it takes the strongest gate.
-set leaf_size 16
+# Each copy drives its cluster's wire alone, so it takes the strongest gate,
+# and its cluster is small enough for that gate to hold the clock pins'
+# slew under the specification's 150 ps at the typical corner: on the first
+# layout with this tree, copies that drove 15 or 16 registers over about
+# 115 um gave 200 to 350 ps, and those with 7 to 10 registers within 70 um
+# 100 to 130 ps.
+set leaf_size 8
+set leaf_span [expr {round(80.0 * $dbu)}]
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-foreach gate $gates {
+foreach gate [concat $gates [lmap entry $nested_gates {[lindex $entry 2] getInst}]] {
     if {[$gate getMaster] ne $gate_master} {
         $gate swapMaster $gate_master
+    }
+}
+
+# A copy whose registers lie in a fence (the SRAM capture strips) joins
+# that fence, so that legalisation keeps it beside them.
+proc join_fence {copy cluster} {
+    set group [[[lindex $cluster 0] getInst] getGroup]
+    if {$group ne "NULL" && [$copy getGroup] eq "NULL"} {
+        $group addInst $copy
     }
 }
 set gate_used {}
 set gate_cells {}
 dict for {key sinks} $gated_sinks {
     lassign $key region gate
-    foreach cluster [leaf_clusters $sinks $leaf_size] {
+    foreach cluster [leaf_clusters $sinks $leaf_size $leaf_span] {
         set copy [cluster_gate $gate [dict get $tap_net $region] [centre_of $cluster]]
         move_loads $cluster [[$copy findITerm GCLK] getNet]
+        join_fence $copy $cluster
         lappend gate_cells $copy
     }
 }
@@ -275,12 +296,14 @@ foreach entry $nested_gates {
     lassign $entry load_region outer load
     set inner [$load getInst]
     set inner_sinks [clock_sinks [[$inner findITerm GCLK] getNet]]
-    foreach cluster [leaf_clusters $inner_sinks $leaf_size] {
+    foreach cluster [leaf_clusters $inner_sinks $leaf_size $leaf_span] {
         set region [region_of [lindex $cluster 0]]
         set place [centre_of $cluster]
         set outer_copy [cluster_gate $outer [dict get $tap_net $region] $place]
         set inner_copy [cluster_gate $inner [[$outer_copy findITerm GCLK] getNet] $place]
         move_loads $cluster [[$inner_copy findITerm GCLK] getNet]
+        join_fence $outer_copy $cluster
+        join_fence $inner_copy $cluster
         lappend gate_cells $outer_copy $inner_copy
     }
 }
@@ -316,9 +339,20 @@ foreach net $trunk_nets {
 }
 
 # Trees below the taps
+# The tree builder sizes clock gates down where their branch is early; on
+# the first layout with this tree it left 55 copies at sdlclkp_1, whose
+# clock pins then read up to 195 ps of slew at the typical corner. The gates
+# at the leaves keep their size through it.
+foreach gate $gate_cells {
+    $gate setDoNotTouch 1
+}
 estimate_parasitics -placement
 build_clock_trees 0.15 -clk_nets [lmap net $tree_nets {$net getName}] \
     -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] -sink_clustering_size 20
+
+foreach gate $gate_cells {
+    $gate setDoNotTouch 0
+}
 
 # The tree builder starts each tree with a buffer of its own. Below a tap
 # buffer it only repeats the tap and costs a stage, so it goes again. Gates
