@@ -631,6 +631,19 @@ wires.
 The marker flip-flops already sit at the south-east corner in the base
 revision, so the ECO revision moves pins and wires, not registers.
 
+An SRAM's read data comes after the falling edge, so its capture flops have
+half a cycle. Each wrapper's cells are held to a 100 um strip along the
+macro's side that carries the captured port, south of TB0 to TB3 and north
+of EPA and EPB. Without it the placer pulled the template banks' capture
+flops up to 1.6 mm toward the frame sequencer. The rest of the logic is
+left to the placer. It fills the south band from about 1.2 to 3.7 mm, and
+the band's west end and east third hold little more than the capture strips
+and the marker register. The frame sequencer, overlay, tones, profile player
+and register bank all feed the line buffer and shifter at the centre, and
+the register bank feeds every unit, so moving a unit into the empty third
+would only lengthen those paths. The placement study is in the run record
+of run G1.
+
 Pins
 ~~~~
 
@@ -661,10 +674,47 @@ which is 4.72 ns at ``L = 3.0`` ns in the base revision and 3.43 ns after the
 ECO raises the budget to 50%. The insertion delay is aimed at 3.0 ns, under
 the 3.5 ns limit, to keep that room.
 
+Clock tree
+~~~~~~~~~~
+
+The line clock enters at the north edge's centre and must reach registers
+along the whole 5 mm strip. A trunk of clkbuf_16 buffers, placed by script,
+fans out in two levels, with one buffer for each long wire. The first level
+stands beside the pin and drives to the middle of each half of the north
+band, and down the two channels beside PRF for the south band. The second
+drives from there to four nodes per band, each serving two columns of the
+strip. The north band
+is split into eight columns and the south band into 32 regions (a quarter
+column in each half of its height), and each region has a tap buffer at its
+trunk node. Below a tap, the tree builder makes a balanced tree to the
+region's free registers and to its clock gates. Every clock gate is copied
+to the leaves: each cluster of up to 8 gated registers within 80 um (half
+perimeter) gets its own copy of its gate, the strongest of the kit
+(sdlclkp_4), beside it in place of a leaf buffer, so a gated register is no
+deeper than a free one. A copy whose registers lie in an SRAM capture strip
+joins that strip's fence. A tone gate behind the generator gate becomes a
+pair of copies per cluster. The copies keep their size through the tree
+builder, which would otherwise size early ones down. The cluster size is set
+by the specification's 150 ps limit on clock-pin slew at the typical corner:
+copies that drove 16 registers over about 115 um read 200 to 350 ps there
+(run C4). Delay pads ahead of the taps then bring each region's
+mean arrival to the latest region's, first on estimated wires and again
+after routing on extracted ones.
+
+The insertion delay limit is 3.5 ns at ss_100C_1v60 with the late derate,
+and the skew limit 0.6 ns. The stock tree without the trunk read 5.3 to
+5.5 ns on this placement. The runs that brought the trunk and leaves to the
+present figures are recorded as runs C1 to C3. ``ctrl_clk`` serves only the
+configuration port and the FIFOs' sides near the south pins, and its tree
+comes from the tree builder alone.
+
 Power
 ~~~~~
 
-Signals use met1 to met4. Power uses met1 rails and met4 straps. The SRAM
+Signals use met1 to met4. Power uses met1 rails and met4 straps in VPWR
+and VGND pairs, one pair in each channel and six more over each macro pitch,
+with the two straps of a pair 15 um apart so that their via stacks fall in
+different routing cells. The SRAM
 supply rings can only be reached by via4 from met5, so the block also draws
 the chip's met5 straps over its own area, east to west, and joins them by
 via4 to its met4 straps and to every SRAM ring. These met5 straps are the
