@@ -3,6 +3,8 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
+include flow/views.mk
+include flow/eco.mk
 
 # Continuous integration: sign-off of the sources, the flow through
 # placement with its checks, equivalence, and the early sign-off
@@ -20,11 +22,37 @@ ci-signoff:
 ci:
 	.ci/run
 
-# Whole sign-off of the base revision from the RTL: layout, hand-off views,
-# the sign-off command and our own checks, each run even when another fails
-.PHONY: signoff
-signoff: layout views
+# Whole sign-off of both revisions from the RTL: the base revision's layout
+# and views, the ECO revision's stages on the base's final database and its
+# views, the sign-off command on each, and our own checks, each run even when
+# another fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+SIGNOFF_OUT = build/signoff_full
+SIGNOFF_ECO_OUT = build/signoff_eco
+
+.PHONY: signoff signoff-base signoff-eco release
+signoff: layout views eco-views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+signoff-base:
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) ci-checks || status=1; \
+	$(MAKE) check-views || status=1; \
+	exit $$status
+
+signoff-eco:
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
+
+# Release bars of both revisions, on layouts that make signoff has built
+release:
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --release --out build/release_base || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco --release --out build/release_eco || status=1; \
 	exit $$status

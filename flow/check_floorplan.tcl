@@ -127,6 +127,12 @@ foreach row [$block getRows] {
 }
 
 # Pins by edge
+# The ECO revision moves the marker pins to the south edge's east 400 um
+# (MARKER_EDGE=south).
+set marker_edge east
+if {[info exists ::env(MARKER_EDGE)]} {
+    set marker_edge $::env(MARKER_EDGE)
+}
 set die_east [$die xMax]
 set die_north [$die yMax]
 set east_reach [expr {$die_east - round(400.0 * $dbu)}]
@@ -152,7 +158,7 @@ foreach bterm [$block getBTerms] {
     switch -glob $name {
         serdes_data* - serdes_interp* - line_clk { set wanted north }
         cfg_* - ctrl_clk { set wanted south }
-        marker* { set wanted east }
+        marker* { set wanted $marker_edge }
         default { set wanted west }
     }
     if {$side ne $wanted} {
@@ -162,6 +168,9 @@ foreach bterm [$block getBTerms] {
         if {[$box xMax] > $east_reach} {
             fail "pin $name lies in the south edge's east 400 um"
         }
+    }
+    if {[string match marker* $name] && $marker_edge eq "south" && [$box xMin] < $east_reach} {
+        fail "pin $name lies west of the south edge's east 400 um"
     }
     if {[string match serdes_interp* $name] || $name eq "line_clk"} {
         if {abs([$box xCenter] - $centre) > round(50.0 * $dbu)} {
@@ -190,17 +199,24 @@ foreach bterm [$block getBTerms] {
 if {[lindex [split $signal_layers -] end] ne $top_signal_layer || [lindex [split $clock_layers -] end] ne $top_signal_layer} {
     fail "the flow routes above $top_signal_layer"
 }
+# Wires are read through a decoder, since a routed layout (the ECO
+# revision's) has them and dbWire gives no shapes.
+set top_level [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[[$shape getTechLayer] getRoutingLevel] > 4} {
-                fail "net [$net getName] is routed above $top_signal_layer"
-                break
-            }
+    if {$wire eq "NULL"} {
+        continue
+    }
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+            fail "net [$net getName] is routed above $top_signal_layer"
+            break
         }
     }
 }

@@ -58,7 +58,11 @@ $(NETLIST): $(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl $(SRAM_LIB)
 	$(call synthesize,$(DESIGN),$(RTL_SOURCES),constraints/func.sdc,$(SLOW_LIB) $(SRAM_LIB),$(TECH_LEF),$(BUILD)/synth,$(LOGS)/1_synth.log)
 
 # Layout stages, each from the one before
+# The ECO revision makes its last three stages from the base revision's
+# final database (flow/eco.mk), so these rules are the base's alone.
+ifneq ($(VARIANT),eco)
 $(BUILD)/2_1_floorplan.odb: $(NETLIST) $(SRAM_LEF) flow/semeru_jtg/floorplan.tcl $(STAGE_SCRIPTS)
+	mkdir -p $(LOGS)
 	$(call layout_session,flow/semeru_jtg/floorplan.tcl,$(LOGS)/2_1_floorplan.log)
 
 $(BUILD)/2_2_scan.odb: $(BUILD)/2_1_floorplan.odb flow/semeru_jtg/scan.tcl $(STAGE_SCRIPTS)
@@ -105,6 +109,8 @@ $(BUILD)/6_1_fill.odb: $(BUILD)/5_3_clock_balance.odb flow/semeru_jtg/fill.tcl $
 
 $(BUILD)/6_final.odb: $(BUILD)/6_1_fill.odb flow/semeru_jtg/final.tcl $(STAGE_SCRIPTS)
 	$(call layout_session,flow/semeru_jtg/final.tcl,$(LOGS)/6_final.log)
+
+endif
 
 # Final layout under the names that sign-off reads
 $(BUILD)/final.def: $(BUILD)/6_final.odb
@@ -157,7 +163,9 @@ spef: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN).$(corner).spef)
 liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN).$(corner).lib)
 views: $(BUILD)/final.gds netlist abstract sdc spef liberty
 
+ifneq ($(VARIANT),eco)
 layout: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/6_final.png $(BUILD)/5_1_grt.odb
+endif
 
 # Picture of the placed layout, about 1000 pixels wide
 $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/lib/picture.tcl flow/lib/shrink_picture.py

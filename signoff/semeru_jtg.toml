@@ -14,13 +14,16 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/semeru_jtg/$variant/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # Modes
+# Each revision has its own constraints folder: the ECO revision's
+# functional SDC budgets the SerDes outputs at 50% of the line period, which
+# is tighter than the specification's 40%.
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/$variant/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/$variant/shift.sdc"]
 
 # SRAM input pins carry a 0.04 ns slew limit in the macro's view
 [[timing.macro_pin]]
