@@ -9,8 +9,9 @@ check_placement -verbose
 check_antennas -report_file $build/reports/6_final.antenna.rpt
 save_stage 6_final
 
-# Extraction drops the router's patches, so it follows the save.
-extract_for_timing $rc_rules(max)
+# Extraction drops the router's patches, so it follows the save. It is the
+# one that the port report of the base read, so that both compare.
+read_extraction 6_final
 report_clock_latency_summary $build/reports/6_final.latency.rpt
 report_clock_skew -digits 3 > $build/reports/6_final.skew.rpt
 report_port_paths $build/reports/6_final.ports.rpt

@@ -1,3 +1,17 @@
+# Extracted wires at both corners, the slow corner with the maximum rules
+# and the fast one with the minimum, as the port report reads them before
+# and after the ECO
+proc read_extraction {name} {
+    global rc_rules build
+    foreach {corner rc} {ss_100C_1v60 max ff_n40C_1v95 min} {
+        extract_parasitics -ext_model_file $rc_rules($rc)
+        write_spef $build/reports/$name.$corner.spef
+    }
+    foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+        read_spef -corner $corner $build/reports/$name.$corner.spef
+    }
+}
+
 # Worst paths to the SerDes and marker pins: setup at the slow corner and
 # hold at the fast one, in functional mode
 

@@ -12,25 +12,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# Port paths of the base under this revision's constraints, with its metal
+# fill, as the final report reads the ECO
+read_extraction 5_2_route.base
+report_port_paths $build/reports/5_2_route.base.ports.rpt
+
 # Fillers and metal fill, laid again after the route
 remove_fillers
 foreach fill [$block getFills] {
     odb::dbFill_destroy $fill
 }
-
-# Extracted wires at both corners
-proc read_extraction {name} {
-    global rc_rules build
-    foreach {corner rc} {ss_100C_1v60 max ff_n40C_1v95 min} {
-        extract_parasitics -ext_model_file $rc_rules($rc)
-        write_spef $build/reports/$name.$corner.spef
-    }
-    foreach corner {ss_100C_1v60 ff_n40C_1v95} {
-        read_spef -corner $corner $build/reports/$name.$corner.spef
-    }
-}
-read_extraction 5_2_route.base
-report_port_paths $build/reports/5_2_route.base.ports.rpt
 
 # Cells as the base has them
 set before {}
