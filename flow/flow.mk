@@ -137,6 +137,19 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/lib/picture.tcl flow/lib/shrink_
 		openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(LOGS)/6_final_picture.log 2>&1
 	klayout -zz -rd picture=$@ -r flow/lib/shrink_picture.py >> $(LOGS)/6_final_picture.log 2>&1
 
+# Picture of the line clock's tree on the final layout, as flight lines
+CLOCK_PICTURE_FILES = flow/pictures/clock_lines.tcl flow/lib/clock_nets.tcl flow/pictures/clock_picture.py
+$(BUILD)/6_final_clock.png: $(BUILD)/6_final.odb $(CLOCK_PICTURE_FILES)
+	env CLOCK_DB=$< LINES=$(BUILD)/reports/6_final.clock_lines.txt \
+		$(call layout_session,flow/pictures/clock_lines.tcl,$(LOGS)/6_final_clock_picture.log)
+	klayout -zz -rd lines_file=$(BUILD)/reports/6_final.clock_lines.txt -rd picture=$@ \
+		-r flow/pictures/clock_picture.py >> $(LOGS)/6_final_clock_picture.log 2>&1
+
+# Pictures for the run records: final layout and clock tree, and the
+# congestion map of the base revision's global route
+.PHONY: pictures
+pictures: $(BUILD)/6_final.png $(BUILD)/6_final_clock.png $(if $(filter base,$(VARIANT)),$(BUILD)/5_1_grt.odb)
+
 # Hand-off views: netlists, abstract and the constraints of each mode, then
 # parasitics and a timing view for each corner, each corner in a session of
 # its own
