@@ -53,5 +53,5 @@ for to_cells in (False, True):
         painter.setPen(pen)
         painter.drawLine(point(x0, y0), point(x1, y1))
 painter.end()
-image.save(picture)
+image.convertToFormat(pya.QImage.Format_Indexed8).save(picture)
 print(f"Clock picture: {len(lines)} lines drawn into {picture}")
