@@ -41,6 +41,7 @@ signoff-base:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) ci-checks || status=1; \
+	$(MAKE) check-floorplan test-floorplan-check || status=1; \
 	$(MAKE) check-views || status=1; \
 	exit $$status
 
