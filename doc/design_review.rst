@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each finding below came with a failing case, was
+The plan was reviewed before design work, in three reviews that read only
+the requirements and the plan. Each finding below came with a failing case, was
 checked against the SRAM's LEF and model, and changed the plan. A second set
 of cases was raised later from the plan alone and is handled in the same
 table. The last column names the bench run or flow run that covers the case.

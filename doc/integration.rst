@@ -1,15 +1,28 @@
 Integration notes
 =================
 
-These notes are for the chip's top-level owner. They give what the partition
-``semeru_jtg`` expects of its surroundings and what it hands over. Figures
-name the run that made them (see runs/).
+``semeru_jtg`` is a hard partition of the chip, a strip of 5,039.3 x
+1,017.28 um in sky130hd with seven SRAMs in one row. Its signals use met1 to
+met4, and its supply pins are the chip's met5 straps over its own area. The
+top sees it through the views below, which count every figure from the
+block's pins. These notes give what the block expects of the top and what it
+hands over, for the base revision and the ECO revision.
+
+Figures stand only in the tables, and each table names the layout and build
+that it comes from. Two sources are used:
+
+- **Base**: the base layout of run R1, ``make signoff`` from a clean
+  checkout of commit 13a1f4a, with its views checked by ``make
+  check-views`` as described below.
+- **ECO**: the ECO layout of the same run, made on that base layout by
+  ``make eco-layout`` and checked the same way.
 
 Hand-off views
 --------------
 
-``make layout views`` builds every view of the base revision under
-``build/semeru_jtg/base/``:
+``make views`` writes the base revision's views into
+``build/semeru_jtg/base/views/``, and ``make eco-views`` the ECO revision's
+into ``build/semeru_jtg/eco/views/``. Views are built, never committed.
 
 .. list-table::
    :header-rows: 1
@@ -18,55 +31,323 @@ Hand-off views
    * - File
      - Contents
    * - ``final.gds``
-     - layout, with the kit's cells and the SRAM views merged and the pin
-       shapes on the pin datatype
+     - layout with the kit's cells and the SRAM layouts merged, pin shapes
+       on the drawing datatype as well as the pin datatype
    * - ``views/semeru_jtg.v``
-     - final netlist, scan chains and clock tree included
+     - final netlist without supply connections, scan chains and clock tree
+       included, fill cells left out
+   * - ``views/semeru_jtg.pg.v``
+     - the same netlist with ``VPWR`` and ``VGND`` as ports and every cell's
+       and SRAM's supply pins joined, for the top's LVS and power checks
    * - ``views/semeru_jtg.lef``
-     - abstract with pins and obstructions
+     - abstract with the pins, the met5 supply straps and obstructions over
+       every layer in use
    * - ``views/semeru_jtg.CORNER.lib``
-     - timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each
-       written in a session of its own
+     - timing view at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each
+       written in a layout session that loads that corner alone
    * - ``views/semeru_jtg.CORNER.spef``
-     - extracted parasitics at each corner
-   * - ``views/semeru_jtg.func.sdc``, ``views/semeru_jtg.views.sdc``
-     - functional constraints, and the copy without driving cells from
-       which the timing models were written
+     - extracted parasitics at each corner (max, nominal and min rules)
+   * - ``views/semeru_jtg.func.sdc``, ``views/semeru_jtg.shift.sdc``
+     - constraints of each mode as the layout reads them, with the mean
+       clock arrival written out as a register clock pin
+   * - ``views/semeru_jtg.views.sdc``
+     - the functional constraints without the driving cells, from which the
+       timing views are written
+
+The driving cells of ``func.sdc`` and ``shift.sdc`` name the slow library.
+A top that reads either file at another corner must drop those lines, as
+``views.sdc`` does.
+
+The timing views follow three rules that matter at the top:
+
+- Delay arcs (clock to output, clock tree) are nominal. The top's own
+  on-chip variation derate applies to them as to any cell, and with the
+  block's 5% it reproduces the block's own figures.
+- Setup and hold arcs already hold the block's derates. Clock uncertainty
+  is the top's to add.
+- Every arc counts from the clock's edge at the clock pin. The tables
+  cover a range of slews and loads, and ``views.rpt`` compares them at zero
+  input slew and 0.020 pF of load, the values of ``views.sdc``.
+
+Time the top with propagated clocks. With ideal clocks, our timer reads the
+views' clock tree arcs as latency and moves the block's clock pin earlier by
+the insertion delay.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` reads the views as the top would and fails on any
+fault. It also runs each check on broken copies and fails if the check
+passes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - What it holds
+   * - ``check-views-lef``
+     - Every pin of the LEF has the name, direction, layer, shape and place
+       of the final DEF's pin, the macro's size is the die, each pin lies on
+       its edge below, and ``VPWR`` and ``VGND`` exist as met5 straps across
+       the whole width.
+   * - ``check-views-liberty``
+     - At each corner, the block is timed from its final database with that
+       corner's SPEF, ``views.sdc`` and propagated clocks, and the view is
+       timed as the only cell of a top with the same clocks, loads and
+       derates. Every port's clock to output (max and min), setup and hold
+       must agree within 20 ps, and so must each clock's insertion delay.
+       The check also fails a view without arcs for a port group, a view
+       whose conditions are not its corner's, a view that lies nearer
+       another corner's block figures than its own, and a ``views.sdc``
+       that holds a driving cell or differs from ``func.sdc`` in anything
+       else. The table goes to ``$(BUILD)/reports/views.rpt``.
+   * - ``test-views-lef-check``, ``test-views-liberty-check``
+     - The checks must fail a LEF with pins moved, restacked and dropped, a
+       LEF one site wider than the die, a slow view with one SerDes arc
+       30 ps late, a typical view without marker arcs, the slow figures
+       under the fast view's name, and a slow driving cell in ``views.sdc``.
+
+The 20 ps tolerance is about three times the largest difference seen on the
+base layout (7 ps, at ``scan_out`` at ss_100C_1v60), which we take to come
+from interpolation in the views' tables. The faults that matter at the top are far larger: a
+view without the derate is off by 5% of the clock to output (70 ps at
+ff_n40C_1v95), and a fast view written with the slow corner loaded is off
+by over 1 ns. 20 ps also stays under the 50 ps hold uncertainty of both
+clocks.
+
+Both revisions pass all of these checks (sources above). They do not look
+at the GDS, the netlists, the SPEF on its own or the shift SDC, nor at the
+views' tables away from zero input slew and 0.020 pF. The SRAMs have a
+typical view only, but no timed path runs between a port and an SRAM, so
+the port figures do not rest on that view.
 
 Pins
 ----
 
-Signal pins lie on met2 (north and south edges) and met3 (east and west
-edges). The SerDes bus spreads over the macro row's width with bit 0 at the
-west end, ``serdes_interp`` and ``line_clk`` sit at the north centre, the
-configuration streams and ``ctrl_clk`` on the south edge west of its east
-400 um, ``marker`` on the east edge at the south band's height, and the
-resets and test pins on the west edge. Each SerDes output comes straight
-from a flip-flop placed under its pin, and the marker flip-flops sit at the
-south-east corner.
+North and south pins are met2 shapes of 0.14 x 0.49 um, and east and west
+pins are met3 shapes of 0.8 x 0.3 um, each at the die's edge. Places are
+the shape centres, from the die's south-west corner, in the base revision.
+Each SerDes output comes straight from a flip-flop under its pin, and the
+marker flip-flops sit at the south-east corner in both revisions.
 
-Timing at the boundary
-----------------------
+.. list-table:: Pins of the base revision (source: Base)
+   :header-rows: 1
+   :widths: 10 30 60
 
-Port budgets count from the clock pin. The line clock's insertion delay
-inside the block, a mean of 3.37 ns at ss_100C_1v60 in run F1, is spent
-inside the 12.86 ns period, so the top needs no latency allowance for the
-SerDes and marker outputs. The configuration streams are on ``ctrl_clk``,
-whose tree is about 1.3 ns at the slow corner.
+   * - Edge
+     - Pins
+     - Places
+   * - North
+     - ``serdes_data[127:0]``
+     - x = 36.11 um (bit 0) to 5,003.19 um (bit 127), 39.11 um apart
+   * - North
+     - ``serdes_interp[5:0]``, ``line_clk``
+     - x = 2,512.75 um (bit 0) to 2,524.25 um, 2.3 um apart, then
+       ``line_clk`` at x = 2,526.55 um
+   * - South
+     - ``cfg_in_data[31:0]``, ``cfg_in_valid``, ``cfg_in_ready``,
+       ``ctrl_clk``, ``cfg_out_data[31:0]``, ``cfg_out_valid``,
+       ``cfg_out_ready``
+     - in that order from x = 1,514.09 um to 1,854.49 um, 5.06 um apart
+   * - East
+     - ``marker[15:0]``
+     - y = 19.38 um (bit 0) to 444.38 um (bit 15), about 28.3 um apart
+   * - West
+     - ``line_rst_n``, ``ctrl_rst_n``, ``scan_en``, ``test_mode``
+     - y = 11.90, 24.14, 37.06 and 49.30 um
+   * - West
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - y = 62.22 um (``scan_in[0]``) to 451.86 um (``scan_out[15]``),
+       12.24 um apart
+   * - Both ends
+     - ``VPWR``, ``VGND``
+     - met5 straps across the whole width, see Power
 
-Both resets are asynchronous inputs that the block synchronizes for
-assertion and release. They must be held low for at least 16 cycles of each
-clock, with both clocks running. ``scan_en`` and ``test_mode`` must be tied
-low in functional operation.
+The ECO revision moves only the marker bus. Every other pin keeps its shape
+and place.
+
+.. list-table:: Marker pins of the ECO revision (source: ECO)
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Edge
+     - Pins
+     - Places
+   * - South
+     - ``marker[15:0]``, met2 shapes of 0.14 x 0.49 um
+     - x = 4,651.75 um (bit 0) to 5,026.65 um (bit 15), about 25 um apart,
+       inside the south edge's east 400 um
+
+Clocks
+------
+
+The line clock is 77.76 MHz (12.86 ns) and the control clock 50 MHz
+(20 ns), asynchronous to each other, and each enters at its own pin. The
+block's clock tree delays each clock to its registers by the insertion
+delay below, and the top's tree must allow for it. If the top balances the block's registers against its
+own, the block's clock pin must see its edge earlier by the insertion
+delay. If it drives the pin as a plain sink, every port figure of the views
+already counts the delay, since the port budgets count from the pin.
+
+.. list-table:: Insertion delay at the block's registers, in ns (source: Base; the ECO revision's figures are the same)
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Corner
+     - ``line_clk`` earliest
+     - ``line_clk`` latest
+     - ``line_clk`` spread
+     - ``ctrl_clk`` earliest
+     - ``ctrl_clk`` latest
+     - ``ctrl_clk`` spread
+   * - ss_100C_1v60
+     - 2.319
+     - 2.683
+     - 0.364
+     - 0.976
+     - 0.996
+     - 0.020
+   * - tt_025C_1v80
+     - 1.257
+     - 1.462
+     - 0.205
+     - 0.552
+     - 0.565
+     - 0.014
+   * - ff_n40C_1v95
+     - 0.825
+     - 0.970
+     - 0.145
+     - 0.376
+     - 0.387
+     - 0.011
+
+These are the views' clock tree arcs, from an ideal edge at the pin without
+derate, and equal the block's own arrivals (``views.rpt``). Our clock check
+of run R1 counts with the buf_4 driver of the functional SDC and the 5%
+derate, so it reads later. It gives the line clock's latest arrival at
+3.072 ns at ss_100C_1v60, within the specification's 3.5 ns, 1.674 ns at
+tt_025C_1v80 and 1.111 ns at ff_n40C_1v95, and its skew at 0.383, 0.215 and
+0.152 ns. The ECO revision keeps the base's clock tree cell for cell, so
+its figures are the same.
+
+Port budgets
+------------
+
+Functional ports are budgeted against an ideal edge at the clock pin, so
+the block's insertion delay is spent inside the budget. Scan ports, and
+every port in shift mode, are budgeted against the mean clock arrival at the
+block's registers, which the written SDC names as one register's clock pin.
+Minimum delays are 0 throughout.
+
+.. list-table:: Port budgets of the specification
+   :header-rows: 1
+   :widths: 28 12 30 30
+
+   * - Ports
+     - Clock
+     - Functional mode
+     - Shift mode (both clocks 50 ns)
+   * - ``serdes_data``, ``serdes_interp``
+     - line
+     - output delay 40% (5.144 ns) against the pin; ECO revision 50%
+       (6.43 ns)
+     - 20% (10 ns) against the mean arrival
+   * - ``marker``
+     - line
+     - output delay 35% (4.501 ns) against the pin
+     - 20% (10 ns) against the mean arrival
+   * - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``
+     - control
+     - input delay 45% (9 ns) against the pin
+     - 20% (10 ns) against the mean arrival
+   * - ``cfg_out_data``, ``cfg_out_valid``, ``cfg_in_ready``
+     - control
+     - output delay 45% (9 ns) against the pin
+     - 20% (10 ns) against the mean arrival
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - line
+     - 20% (2.572 ns) against the mean arrival
+     - 20% (10 ns) against the mean arrival
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - control
+     - 20% (4 ns) against the mean arrival
+     - 20% (10 ns) against the mean arrival
+
+The functional constraints drive every input from a buf_4 of the slow
+library and load every output with 0.020 pF.
+
+The views give the block's side of each budget. For example, a SerDes
+output changes at most 4.697 ns after the line clock's edge at the pin at
+ss_100C_1v60 (the view's nominal figure, to which the top adds its own
+derate), which leaves 12.86 - 0.39 - 4.697 = 7.773 ns of the period to the
+top. The top must meet the views' setup and hold figures with
+its own tree, wires and uncertainty.
+
+.. list-table:: Port timing of the views, worst port of each group, in ns (source: Base, views.rpt)
+   :header-rows: 1
+   :widths: 24 22 18 18 18
+
+   * - Group
+     - Figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``serdes_data``
+     - clock to output, max / min
+     - 4.697 / 3.323
+     - 2.426 / 1.742
+     - 1.549 / 1.132
+   * - ``serdes_interp``
+     - clock to output, max / min
+     - 4.143 / 3.482
+     - 2.196 / 1.831
+     - 1.428 / 1.193
+   * - ``marker`` (base)
+     - clock to output, max / min
+     - 5.023 / 3.500
+     - 2.611 / 1.826
+     - 1.673 / 1.180
+   * - ``marker`` (ECO)
+     - clock to output, max / min
+     - 4.798 / 3.731
+     - 2.503 / 1.939
+     - 1.613 / 1.251
+   * - ``cfg_out_data``, ``cfg_out_valid``, ``cfg_in_ready``
+     - clock to output, max / min
+     - 5.252 / 2.110
+     - 2.718 / 1.108
+     - 1.713 / 0.731
+   * - ``scan_out``
+     - clock to output, max / min
+     - 5.938 / 3.321
+     - 3.099 / 1.747
+     - 1.973 / 1.142
+   * - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``
+     - setup / hold
+     - 5.379 / -1.362
+     - 2.583 / -0.622
+     - 1.641 / -0.383
+   * - ``scan_in``
+     - setup / hold
+     - 0.895 / 1.704
+     - 0.390 / 0.945
+     - 0.209 / 0.641
+
+A negative setup lets data arrive after the edge at the pin, and a positive
+hold asks the top to hold it that long after the edge, because the block's
+registers see the edge one insertion delay later.
 
 Power
 -----
 
 The block draws the chip's met5 straps over its own area and uses them as
 its supply pins. The chip grid continues them at the strip's east and west
-edges, and the block's IR figure is computed with the feed there.
+edges, and the block's IR drop is computed with one feed point 1 um inside
+the die at each end of each strap.
 
-.. list-table::
+.. list-table:: Supply grid (source: Base)
    :header-rows: 1
    :widths: 20 20 25 35
 
@@ -81,24 +362,83 @@ edges, and the block's IR figure is computed with the feed there.
    * - met4
      - 1.6 um
      - 104.745 um
-     - VPWR and VGND pairs 5 um apart, one pair in every channel
+     - ``VPWR`` and ``VGND`` pairs 15 um apart, one pair in every channel
    * - met5
      - 6.0 um
      - 100 um for each net
-     - 10 straps per net, east to west across the whole width, joined by
-       via4 to the met4 straps and to every SRAM ring
+     - 10 straps per net across the whole width (``VPWR`` centred at
+       y = 25.44 um and every 100 um above, ``VGND`` at 75.44 um and every
+       100 um above), joined by via4 to the met4 straps and to every SRAM
+       ring
 
-With 119.6 mW of total power on the sustained workload, each SRAM at 6 mW,
-the worst static drop was 19.9 mV (1.1%) in run F1. The limit is 3% per
-rail. The drops of the block and of the chip grid add, so the chip grid has
-1.9% of the supply for its own share.
+The SRAMs' supply pins (``vccd1``, ``vssd1``) join ``VPWR`` and ``VGND``
+inside the block. With 123 mW of total power on the sustained workload
+(tt_025C_1v80), each SRAM at 6 mW, the worst static drop was 20.1 mV
+(1.12%, ``VPWR``, at PRF) and 18.1 mV (1.01%, ``VGND``) in run R1, in
+both revisions. That
+figure is an estimate, because the SRAMs have a typical view only. The
+limit is 3% per rail, and the drops of the block and of the chip grid add,
+so the chip grid has 1.88% of the supply for its own share.
 
-Scan
-----
+Resets
+------
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` at the west edge.
-Chains 0 to 14 hold the ``line_clk`` flip-flops (423 or 424 each) and chain
-15 the ``ctrl_clk`` ones (455). In shift mode both clocks run at 20 MHz,
-``scan_en`` and ``test_mode`` are 1, and every scan port has 10 ns of input
-and output delay. The chain order is written to
-``build/semeru_jtg/base/scan_chains.txt``.
+``line_rst_n`` and ``ctrl_rst_n`` are asynchronous and active low. The block
+synchronizes each to its own clock for assertion as well as release, so the
+top may drive them from any clock or none. Both clocks must run during a
+reset, and each reset must be held low for at least 16 cycles of each clock,
+which is 320 ns in functional mode. A line reset sets ``serdes_data``,
+``serdes_interp`` and ``marker`` to zero from the fourth line clock edge
+after it asserts. In ``test_mode`` the synchronizers are bypassed and the
+tester drives each domain's reset directly. The interface specification
+gives the outcome of each reset for packets in flight.
+
+Scan and test mode
+------------------
+
+``scan_en`` and ``test_mode`` must be tied low in functional operation. In
+shift mode both clocks run at 20 MHz, both pins are 1, the clock gates pass
+the clock and the reset synchronizers are bypassed. Sixteen muxed-scan
+chains run from ``scan_in[i]`` to ``scan_out[i]`` on the west edge, each on
+one clock. The chain order is written to ``$(BUILD)/scan_chains.txt``.
+
+.. list-table:: Scan chains (source: Base)
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Flip-flops
+   * - 0 to 14
+     - ``line_clk``
+     - 423 or 424 each
+   * - 15
+     - ``ctrl_clk``
+     - 455
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Base
+     - ECO
+   * - ``marker[15:0]`` pins
+     - east edge, met3, at the south band's height
+     - south edge, met2, in the east 400 um
+   * - SerDes output budget
+     - 40% (5.144 ns) against the pin
+     - 50% (6.43 ns) against the pin
+   * - Marker clock to output
+     - see Port budgets
+     - 0.23 ns earlier (max) and 0.23 ns later (min) at ss_100C_1v60
+   * - Other pins, clock insertion delays, SerDes and configuration
+       figures, supply pins
+     - see the tables above
+     - the same as the base's (source: ECO)
+   * - Views
+     - ``make views``
+     - ``make eco-views``

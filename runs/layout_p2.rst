@@ -64,6 +64,6 @@ routing ended with no violation. Lower layer reserves and a keep-out over the
 strap columns did not clear it, and the keep-out cost 0.7 ns of setup, so it
 was dropped. The PRF-EPB channel carries about 100 of the nets that cross
 the row, against about 3 in each outer channel. Detailed routing was started
-with this overflow against the flow's rule of zero, and the map is in
-``pictures/base_congestion.png``. A strap pitch that leaves the south band's
+with this overflow against the flow's rule of zero. (The map in
+``pictures/base_congestion.png`` is now that of run R1's base layout.) A strap pitch that leaves the south band's
 via stacks fewer, or a wider PRF-EPB channel, is the next change to try.

@@ -65,3 +65,76 @@ and area is the standard-cell area in um2 without the macros.
      - 0
      - 400,713
      - signoff_f1.rst
+   * - C1
+     - clock tree with gates at the leaves, routed
+     - not recorded
+     - 0
+     - not recorded
+     - 32
+     - 0
+     - not recorded
+     - clock_c1.rst
+   * - C2
+     - C1 tree on the G1 placement, routed
+     - +0.586 at global route
+     - 0
+     - not recorded
+     - 16
+     - 0
+     - not recorded
+     - clock_c1.rst, route_g1.rst
+   * - G1
+     - global route, overflow and placement study on C2
+     - +0.175 to +0.621
+     - 0
+     - not recorded
+     - 11 to 19
+     - -
+     - not recorded
+     - route_g1.rst
+   * - C3
+     - south tree regions in quarter columns, routed
+     - +0.519
+     - 0
+     - +0.136
+     - 9
+     - 0
+     - not recorded
+     - clock_c1.rst
+   * - F3
+     - whole sign-off of C3, SIGNOFF FAIL (clock-pin slew, record)
+     - +0.765
+     - 0
+     - +0.110
+     - 9
+     - 0
+     - 397,320
+     - signoff_r1.rst
+   * - C4
+     - gate clusters of 8 within 80 um for the clock-pin slew, routed
+     - +0.587
+     - 0
+     - +0.095
+     - 13
+     - 0
+     - 416,482
+     - clock_c1.rst
+   * - E1
+     - ECO revision on C4's layout, routed
+     - +0.587 (SerDes outputs +1.347 at 50%)
+     - 0
+     - +0.095
+     - -
+     - 0
+     - 416,482
+     - eco_e1.rst
+   * - R1
+     - make signoff from a clean checkout of 13a1f4a, both revisions
+       SIGNOFF PASS with record
+     - +0.587
+     - 0
+     - +0.095
+     - 13
+     - 0
+     - 416,482
+     - signoff_r1.rst
