@@ -138,3 +138,13 @@ and area is the standard-cell area in um2 without the macros.
      - 0
      - 416,482
      - signoff_r1.rst
+   * - R1 release
+     - make release on R1's build: signoff run --release, both revisions
+       SIGNOFF PASS
+     - +0.587
+     - 0
+     - +0.095
+     - 13
+     - 0
+     - 416,482
+     - signoff_r1.rst

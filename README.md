@@ -55,6 +55,9 @@ networks equal to the base's, and instances touched within 3%. The new
 budget needed no timing repair; only the 16 marker port buffers moved
 (runs/eco_e1.rst).
 
+**Release bars:** `make release` (`signoff run --release` on each
+revision) ended in SIGNOFF PASS for both, on run R1's build and record.
+
 Open:
 - Global routing of the base leaves 13 tracks of overflow over the adjusted
   capacity (met1 10, met3 3) on single met4 straps in the south band's
@@ -62,8 +65,6 @@ Open:
   clean. Three recorded attempts and seven tried changes did not reach zero
   (runs/route_g1.rst), and the row stays in `signoff/pending`. The ECO
   revision routes only its 32 touched nets incrementally.
-- `signoff run --release`: see runs/signoff_r1.rst for its outcome on both
-  revisions.
 
 Closed: specification and review table, reference model, RTL (frozen at
 821b2ec), testbench with ten runs, coverage of 99.9% of lines and 99.0% of
