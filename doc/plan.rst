@@ -704,9 +704,22 @@ after routing on extracted ones.
 The insertion delay limit is 3.5 ns at ss_100C_1v60 with the late derate,
 and the skew limit 0.6 ns. The stock tree without the trunk read 5.3 to
 5.5 ns on this placement. The runs that brought the trunk and leaves to the
-present figures are recorded as runs C1 to C3. ``ctrl_clk`` serves only the
+present figures are recorded as runs C1 to C4. ``ctrl_clk`` serves only the
 configuration port and the FIFOs' sides near the south pins, and its tree
 comes from the tree builder alone.
+
+ECO revision
+~~~~~~~~~~~~
+
+The ECO revision is a scripted stage on the base's final database, not a
+second layout from the RTL, so the base ships as frozen and the ECO keeps
+its clock tree, SRAM places and logic. The stage reads the ECO's
+constraints (SerDes outputs at 50%), repairs setup by sizing and
+data-path buffering alone with every clock cell and net held, moves the
+marker pins and their port buffers, legalizes only the cells that changed,
+and routes again the nets whose pins changed or moved. Fill, final
+database, GDS and views then follow the base's rules. Our own checks hold
+the clock networks equal to the base's and the instances touched to 3%.
 
 Power
 ~~~~~
