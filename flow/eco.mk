@@ -12,7 +12,7 @@ ECO_MAKE = $(MAKE) VARIANT=eco BUILD=$(ECO_BUILD) BASE_BUILD=$(BASE_BUILD) CLOCK
 
 .PHONY: eco-layout eco-views eco-checks eco-ci-checks eco-check-views eco-stages eco-own-checks \
 	check-eco-clock test-eco-clock-check check-eco-touched test-eco-touched-check \
-	check-eco-floorplan test-eco-floorplan-check
+	check-eco-floorplan test-eco-floorplan-check check-eco-macros test-eco-macros-check
 
 eco-layout: layout
 	$(ECO_MAKE) eco-stages
@@ -62,7 +62,7 @@ eco-stages: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/6_final.png $(BUILD)/
 eco-own-checks:
 	status=0; \
 	for check in check-eco-clock test-eco-clock-check check-eco-touched test-eco-touched-check \
-		check-eco-floorplan test-eco-floorplan-check; do \
+		check-eco-floorplan test-eco-floorplan-check check-eco-macros test-eco-macros-check; do \
 		$(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
@@ -73,7 +73,7 @@ eco-own-checks:
 ECO_TOUCHED_LIMIT = 3
 
 # $(call eco_table,check script,database,table,log[,reference])
-eco_table = env CHECK_DB=$(2) TABLE=$(3) $(if $(5),REFERENCE=$(5)) TOUCHED_LIMIT=$(ECO_TOUCHED_LIMIT) \
+eco_table = env CHECK_DB=$(2) TABLE=$(3) $(if $(5),REFERENCE=$(5)) TOUCHED_LIMIT=$(ECO_TOUCHED_LIMIT) SRAM_MASTER=$(SRAM) \
 	$(call layout_session,$(1),$(4))
 
 # $(call eco_verdict,status,log,passing line)
@@ -127,6 +127,32 @@ test-eco-touched-check: $(BUILD)/6_final.odb $(ECO_CHECKS)/base.cells.txt $(ECO_
 	grep -h '^Check: FAIL' $(ECO_CHECKS)/tests/cells.log
 	grep -q '^Check: FAIL .* instances touched .*, over the limit' $(ECO_CHECKS)/tests/cells.log
 	echo "Check: the count of touched instances fails the broken copy"
+
+# SRAMs at the base's place and orientation
+ECO_MACROS_FILES = flow/eco/check_macros.tcl
+$(ECO_CHECKS)/base.macros.txt: $(BASE_BUILD)/6_final.odb $(ECO_MACROS_FILES)
+	mkdir -p $(@D)
+	$(call eco_table,flow/eco/check_macros.tcl,$<,$@,$(ECO_CHECKS)/base_macros.log) || \
+		{ grep -h '^Check:' $(ECO_CHECKS)/base_macros.log; rm -f $@; exit 1; }
+
+check-eco-macros: $(BUILD)/6_final.odb $(ECO_CHECKS)/base.macros.txt $(ECO_MACROS_FILES)
+	status=0; $(call eco_table,flow/eco/check_macros.tcl,$<,$(ECO_CHECKS)/eco.macros.txt,$(ECO_CHECKS)/eco_macros.log,$(ECO_CHECKS)/base.macros.txt) || status=$$?; \
+		$(call eco_verdict,$$status,$(ECO_CHECKS)/eco_macros.log,[0-9]* SRAMs at their base place and orientation)
+
+# The check must fail a copy of the ECO with one SRAM moved by 5 um and
+# another flipped.
+test-eco-macros-check: $(BUILD)/6_final.odb $(ECO_CHECKS)/base.macros.txt $(ECO_MACROS_FILES) tests/break_eco_macros.tcl
+	mkdir -p $(ECO_CHECKS)/tests
+	env CHECK_DB=$< BROKEN_DB=$(ECO_CHECKS)/tests/broken_macros.odb SRAM_MASTER=$(SRAM) \
+		$(call layout_session,tests/break_eco_macros.tcl,$(ECO_CHECKS)/tests/break_macros.log)
+	grep -h '^Broken:' $(ECO_CHECKS)/tests/break_macros.log
+	if $(call eco_table,flow/eco/check_macros.tcl,$(ECO_CHECKS)/tests/broken_macros.odb,$(ECO_CHECKS)/tests/broken.macros.txt,$(ECO_CHECKS)/tests/macros.log,$(ECO_CHECKS)/base.macros.txt); then \
+		echo "Check: FAIL the SRAM check passed the broken copy"; exit 1; fi
+	grep -h '^Check: FAIL' $(ECO_CHECKS)/tests/macros.log
+	grep -q '^Check: FAIL SRAM .* is at (.*) um, in the base at (.*) um' $(ECO_CHECKS)/tests/macros.log
+	grep -q '^Check: FAIL SRAM .* is [RM][XY0-9]*, in the base [RM]' $(ECO_CHECKS)/tests/macros.log
+	grep -q '^Check: FAIL 2 differences from the base' $(ECO_CHECKS)/tests/macros.log
+	echo "Check: the SRAM check fails the broken copy"
 
 # Floorplan targets with the marker pins on the south edge; the synthesized
 # netlist is the base's
