@@ -9,6 +9,7 @@ module cdc_fifo #(
   parameter int POINTER_STAGES = 4,
   parameter int LINK_STAGES = 2
 ) (
+  input  logic             test_mode,
   input  logic             wr_clk,
   input  logic             wr_rst_n,
   input  logic             wr_valid,
@@ -47,7 +48,7 @@ module cdc_fifo #(
   logic [POINTER_BITS-1:0] rd_gray_seen;
   logic [POINTER_BITS-1:0] wr_pointer_next;
   logic [POINTER_BITS-1:0] rd_pointer_next;
-  logic [DEPTH-1:0][WIDTH-1:0] memory_q;
+  logic [DEPTH-1:0][WIDTH-1:0] memory;
   logic                    wr_fire;
   logic                    rd_fire;
 
@@ -106,11 +107,29 @@ module cdc_fifo #(
 
   // The words have no reset. The reader can still pop entries written before
   // a writer reset until it sees the writer go down, and those must keep the
-  // data that was written, not read back as zero.
-  always_ff @(posedge wr_clk) begin
-    if (wr_fire) begin
-      memory_q[wr_pointer_q[INDEX_BITS-1:0]] <= wr_data;
+  // data that was written, not read back as zero. Each word has a clock gate
+  // that opens only for its own write.
+  for (genvar w = 0; w < DEPTH; w++) begin : g_memory
+    logic             selected;
+    logic             word_clk;
+    logic [WIDTH-1:0] word_q;
+
+    assign selected = wr_fire && (wr_pointer_q[INDEX_BITS-1:0] == INDEX_BITS'(w));
+
+    clock_gate u_word_gate (
+      .clk(wr_clk),
+      .enable(selected),
+      .test_enable(test_mode),
+      .gclk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (selected) begin
+        word_q <= wr_data;
+      end
     end
+
+    assign memory[w] = word_q;
   end
 
   // Read side link
@@ -152,7 +171,7 @@ module cdc_fifo #(
   assign rd_valid = rd_linked && (rd_gray_q != wr_gray_seen);
   assign rd_fire = rd_valid && rd_ready;
   assign rd_pointer_next = rd_pointer_q + 1'b1;
-  assign rd_data = memory_q[rd_pointer_q[INDEX_BITS-1:0]];
+  assign rd_data = memory[rd_pointer_q[INDEX_BITS-1:0]];
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin

@@ -6,6 +6,7 @@
 module overlay (
   input logic clk,
   input logic rst_n,
+  input logic test_mode,
   input logic gen_run,
   input logic cfg_apply,
   input semeru_pkg::restart_t restart,
@@ -417,34 +418,38 @@ module overlay (
   assign decrement_event = count_frame & (frame_action == ACTION_DEC);
   assign ndf_event = count_frame & (frame_action == ACTION_NDF);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      counts <= '0;
-    end else if (starting) begin
-      counts <= '0;
-    end else begin
-      if (b1_event) begin
-        counts.b1_errors <= counts.b1_errors + 32'd1;
-      end
-      if (b2_event) begin
-        counts.b2_errors <= counts.b2_errors + 32'd1;
-      end
-      if (b3_event) begin
-        counts.b3_errors <= counts.b3_errors + 32'd1;
-      end
-      if (bit_event) begin
-        counts.bit_errors <= counts.bit_errors + 32'd1;
-      end
-      if (increment_event) begin
-        counts.increments <= counts.increments + 32'd1;
-      end
-      if (decrement_event) begin
-        counts.decrements <= counts.decrements + 32'd1;
-      end
-      if (ndf_event) begin
-        counts.ndf_events <= counts.ndf_events + 32'd1;
+  // Each counter steps only on its event, so each has a clock gate of its
+  // own. Events and counters keep the order of the counts' fields, with the
+  // B1 errors in the top slice.
+  logic [6:0]       count_events;
+  logic [6:0][31:0] count_values;
+
+  assign count_events = {b1_event, b2_event, b3_event, bit_event, increment_event, decrement_event, ndf_event};
+
+  for (genvar c = 0; c < 7; c++) begin : g_count
+    logic        count_clk;
+    logic [31:0] count_q;
+
+    clock_gate u_count_gate (
+      .clk(clk),
+      .enable(starting || count_events[c]),
+      .test_enable(test_mode),
+      .gclk(count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count_q <= '0;
+      end else if (starting) begin
+        count_q <= '0;
+      end else if (count_events[c]) begin
+        count_q <= count_q + 32'd1;
       end
     end
+
+    assign count_values[c] = count_q;
   end
+
+  assign counts = count_values;
 
 endmodule

@@ -7,6 +7,7 @@
 module profile_player (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_mode,
   input  logic                     gen_run,
   input  logic                     cfg_apply,
   input  semeru_pkg::restart_t     restart,
@@ -153,17 +154,23 @@ module profile_player (
   assign write_slot = count_q - {2'b0, pop};
 
   // The first new entry lands in the cycle that the old playback ends, so the
-  // queue is cleared to hold that entry alone.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // queue is cleared to hold that entry alone. The entries change only on a
+  // push, a pop or a restart, so they sit behind a clock gate.
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(gen_run && (restart_q[3] || push || pop)),
+    .test_enable(test_mode),
+    .gclk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_q <= '0;
-      count_q <= '0;
-    end else if (!gen_run) begin
-      count_q <= '0;
-    end else if (restart_q[3]) begin
+    end else if (gen_run && restart_q[3]) begin
       queue_q[0] <= incoming;
-      count_q <= {2'b0, push};
-    end else begin
+    end else if (gen_run) begin
       for (int slot = 0; slot < DEPTH; slot++) begin
         if (push && write_slot == 3'(slot)) begin
           queue_q[slot] <= incoming;
@@ -171,6 +178,17 @@ module profile_player (
           queue_q[slot] <= queue_q[slot + 1];
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_q <= '0;
+    end else if (!gen_run) begin
+      count_q <= '0;
+    end else if (restart_q[3]) begin
+      count_q <= {2'b0, push};
+    end else begin
       count_q <= count_q + {2'b0, push} - {2'b0, pop};
     end
   end

@@ -10,6 +10,7 @@ module reg_bank
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        test_mode,
   input  logic                        cmd_valid,
   input  logic [32:0]                 cmd_data,
   output logic                        cmd_ready,
@@ -167,6 +168,8 @@ module reg_bank
   logic        apply;
   logic        flags_write;
   logic        events_write;
+  logic        shadow_clk;
+  logic        active_clk;
 
   assign link_ok = cmd_linked && rsp_linked;
   assign link_lost = link_ok_q && !link_ok;
@@ -395,7 +398,17 @@ module reg_bank
   end
 
   // Shadow registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Register writes are rare against the line clock, so the shadow set and
+  // the active set each sit behind a clock gate, opened by a write and by a
+  // commit.
+  clock_gate u_shadow_gate (
+    .clk(clk),
+    .enable(reg_write),
+    .test_enable(test_mode),
+    .gclk(shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
       pointer_shadow_q <= '0;
       error_shadow_q <= '0;
@@ -503,7 +516,14 @@ module reg_bank
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_active_gate (
+    .clk(clk),
+    .enable(apply),
+    .test_enable(test_mode),
+    .gclk(active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       pointer_active_q <= '0;
       error_active_q <= '0;

@@ -177,6 +177,7 @@ module semeru_jtg
 
   // Crossings
   cdc_fifo #(.WIDTH(33)) u_cmd_fifo (
+    .test_mode(test_mode),
     .wr_clk(ctrl_clk),
     .wr_rst_n(ctrl_rst_sync_n),
     .wr_valid(cmd_wr_valid),
@@ -192,6 +193,7 @@ module semeru_jtg
   );
 
   cdc_fifo #(.WIDTH(33)) u_rsp_fifo (
+    .test_mode(test_mode),
     .wr_clk(line_clk),
     .wr_rst_n(line_rst_sync_n),
     .wr_valid(rsp_wr_valid),
@@ -210,6 +212,7 @@ module semeru_jtg
   reg_bank #(.TONES(TONES)) u_reg_bank (
     .clk(line_clk),
     .rst_n(line_rst_sync_n),
+    .test_mode(test_mode),
     .cmd_valid(cmd_rd_valid),
     .cmd_data(cmd_rd_data),
     .cmd_ready(cmd_rd_ready),
@@ -254,6 +257,7 @@ module semeru_jtg
   frame_seq u_frame_seq (
     .clk(gen_clk),
     .rst_n(line_rst_sync_n),
+    .test_mode(test_mode),
     .gen_run(gen_run),
     .pointer_cfg(pointer_cfg),
     .frame_start(frame_start),
@@ -285,6 +289,7 @@ module semeru_jtg
   overlay u_overlay (
     .clk(gen_clk),
     .rst_n(line_rst_sync_n),
+    .test_mode(test_mode),
     .gen_run(gen_run),
     .cfg_apply(cfg_apply),
     .restart(restart),
@@ -320,6 +325,7 @@ module semeru_jtg
   profile_player u_profile_player (
     .clk(gen_clk),
     .rst_n(line_rst_sync_n),
+    .test_mode(test_mode),
     .gen_run(gen_run),
     .cfg_apply(cfg_apply),
     .restart(restart),
