@@ -290,21 +290,31 @@ dict for {key sinks} $gated_sinks {
     }
 }
 
-# A gate behind a gate goes to the leaves as a pair, the outer gate's copy
-# driving the inner one's.
+# A gate behind a gate gets a copy at each cluster of its registers, and
+# the outer gate a copy for each cluster of up to eight such copies, which
+# it drives. Behind the generator gate, which is open in most cycles, this
+# takes one open copy for every eight gated clusters in place of one each.
+set inner_copies {}
 foreach entry $nested_gates {
     lassign $entry load_region outer load
     set inner [$load getInst]
+    set outer_net [[$outer findITerm GCLK] getNet]
     set inner_sinks [clock_sinks [[$inner findITerm GCLK] getNet]]
     foreach cluster [leaf_clusters $inner_sinks $leaf_size $leaf_span] {
         set region [region_of [lindex $cluster 0]]
-        set place [centre_of $cluster]
-        set outer_copy [cluster_gate $outer [dict get $tap_net $region] $place]
-        set inner_copy [cluster_gate $inner [[$outer_copy findITerm GCLK] getNet] $place]
+        set inner_copy [cluster_gate $inner $outer_net [centre_of $cluster]]
         move_loads $cluster [[$inner_copy findITerm GCLK] getNet]
-        join_fence $outer_copy $cluster
         join_fence $inner_copy $cluster
-        lappend gate_cells $outer_copy $inner_copy
+        lappend gate_cells $inner_copy
+        dict lappend inner_copies [list $region $outer] [$inner_copy findITerm CLK]
+    }
+}
+dict for {key inputs} $inner_copies {
+    lassign $key region outer
+    foreach cluster [leaf_clusters $inputs $leaf_size $leaf_span] {
+        set outer_copy [cluster_gate $outer [dict get $tap_net $region] [centre_of $cluster]]
+        move_loads $cluster [[$outer_copy findITerm GCLK] getNet]
+        lappend gate_cells $outer_copy
     }
 }
 
@@ -314,23 +324,26 @@ dict for {region sinks} $free_sinks {
 puts "Clock trunk: [llength $gate_cells] gates at the leaves, for [llength $gates] gates in the netlist"
 puts "Clock trunk: [llength $trunk_nets] trunk nets, [llength $tap_inputs] taps"
 
-# Nets behind the gates further down
-proc gated_nets {net} {
-    set nets {}
-    foreach iterm [clock_sinks $net] {
-        set inst [$iterm getInst]
-        if {[is_clock_gate [$inst getMaster]]} {
-            set output [[$inst findITerm GCLK] getNet]
-            if {$output ne "NULL"} {
-                lappend nets $output {*}[gated_nets $output]
-            }
-        }
+# The control clock's gates (the command FIFO's words) get copies at the
+# leaves in the same way, so that the FIFO's registers are as deep as the
+# port registers, and its tree is built on the pin's net alone.
+set ctrl_net [[$block findBTerm ctrl_clk] getNet]
+foreach iterm [clock_sinks $ctrl_net] {
+    set gate [$iterm getInst]
+    if {![is_clock_gate [$gate getMaster]]} {
+        continue
     }
-    return $nets
+    if {[$gate getMaster] ne $gate_master} {
+        $gate swapMaster $gate_master
+    }
+    foreach cluster [leaf_clusters [clock_sinks [[$gate findITerm GCLK] getNet]] $leaf_size $leaf_span] {
+        set copy [cluster_gate $gate $ctrl_net [centre_of $cluster]]
+        move_loads $cluster [[$copy findITerm GCLK] getNet]
+        lappend gate_cells $copy
+    }
 }
 set tree_nets [lsort -unique $tree_nets]
-set ctrl_net [[$block findBTerm ctrl_clk] getNet]
-lappend tree_nets $ctrl_net {*}[gated_nets $ctrl_net]
+lappend tree_nets $ctrl_net
 
 # Trunk wires at twice the spacing, against crosstalk
 create_ndr -name clock_trunk -spacing *2
