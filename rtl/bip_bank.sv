@@ -4,7 +4,7 @@
 module bip_bank (
   input logic clk,
   input logic rst_n,
-  input logic test_mode,
+  input logic scan_en,
   input logic clear,
   input logic update,
   input logic start,
@@ -31,14 +31,14 @@ module bip_bank (
     clock_gate u_sum_gate (
       .clk(clk),
       .enable(clear || selected),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk(sum_clk)
     );
 
     clock_gate u_value_gate (
       .clk(clk),
       .enable(clear || (selected && start)),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk(value_clk)
     );
 

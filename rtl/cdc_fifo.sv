@@ -9,7 +9,7 @@ module cdc_fifo #(
   parameter int POINTER_STAGES = 4,
   parameter int LINK_STAGES = 2
 ) (
-  input  logic             test_mode,
+  input  logic             scan_en,
   input  logic             wr_clk,
   input  logic             wr_rst_n,
   input  logic             wr_valid,
@@ -119,7 +119,7 @@ module cdc_fifo #(
     clock_gate u_word_gate (
       .clk(wr_clk),
       .enable(selected),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk(word_clk)
     );
 

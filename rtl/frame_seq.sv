@@ -7,7 +7,7 @@
 module frame_seq (
   input logic clk,
   input logic rst_n,
-  input logic test_mode,
+  input logic scan_en,
   input logic gen_run,
   input semeru_pkg::pointer_cfg_t pointer_cfg,
   output logic frame_start,
@@ -609,7 +609,7 @@ module frame_seq (
   bip_bank u_b2 (
     .clk(clk),
     .rst_n(rst_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .clear(~gen_run),
     .update(finish_s5.parity.b2_cover),
     .start(finish_s5.parity.b2_start),
@@ -622,7 +622,7 @@ module frame_seq (
   bip_bank u_b3 (
     .clk(clk),
     .rst_n(rst_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .clear(~gen_run),
     .update(finish_s5.parity.b3_cover),
     .start(finish_s5.parity.b3_start),

@@ -6,7 +6,7 @@
 module overlay (
   input logic clk,
   input logic rst_n,
-  input logic test_mode,
+  input logic scan_en,
   input logic gen_run,
   input logic cfg_apply,
   input semeru_pkg::restart_t restart,
@@ -433,7 +433,7 @@ module overlay (
     clock_gate u_count_gate (
       .clk(clk),
       .enable(starting || count_events[c]),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk(count_clk)
     );
 

@@ -7,7 +7,7 @@
 module profile_player (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     test_mode,
+  input  logic                     scan_en,
   input  logic                     gen_run,
   input  logic                     cfg_apply,
   input  semeru_pkg::restart_t     restart,
@@ -161,7 +161,7 @@ module profile_player (
   clock_gate u_queue_gate (
     .clk(clk),
     .enable(gen_run && (restart_q[3] || push || pop)),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(queue_clk)
   );
 

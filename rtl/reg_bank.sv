@@ -10,7 +10,7 @@ module reg_bank
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
-  input  logic                        test_mode,
+  input  logic                        scan_en,
   input  logic                        cmd_valid,
   input  logic [32:0]                 cmd_data,
   output logic                        cmd_ready,
@@ -404,7 +404,7 @@ module reg_bank
   clock_gate u_shadow_gate (
     .clk(clk),
     .enable(reg_write),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(shadow_clk)
   );
 
@@ -519,7 +519,7 @@ module reg_bank
   clock_gate u_active_gate (
     .clk(clk),
     .enable(apply),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(active_clk)
   );
 

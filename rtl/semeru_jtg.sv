@@ -151,7 +151,7 @@ module semeru_jtg
   clock_gate u_gen_gate (
     .clk(line_clk),
     .enable(gen_clock_enable),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(gen_clk)
   );
 
@@ -177,7 +177,7 @@ module semeru_jtg
 
   // Crossings
   cdc_fifo #(.WIDTH(33)) u_cmd_fifo (
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .wr_clk(ctrl_clk),
     .wr_rst_n(ctrl_rst_sync_n),
     .wr_valid(cmd_wr_valid),
@@ -193,7 +193,7 @@ module semeru_jtg
   );
 
   cdc_fifo #(.WIDTH(33)) u_rsp_fifo (
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .wr_clk(line_clk),
     .wr_rst_n(line_rst_sync_n),
     .wr_valid(rsp_wr_valid),
@@ -212,7 +212,7 @@ module semeru_jtg
   reg_bank #(.TONES(TONES)) u_reg_bank (
     .clk(line_clk),
     .rst_n(line_rst_sync_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .cmd_valid(cmd_rd_valid),
     .cmd_data(cmd_rd_data),
     .cmd_ready(cmd_rd_ready),
@@ -257,7 +257,7 @@ module semeru_jtg
   frame_seq u_frame_seq (
     .clk(gen_clk),
     .rst_n(line_rst_sync_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .gen_run(gen_run),
     .pointer_cfg(pointer_cfg),
     .frame_start(frame_start),
@@ -289,7 +289,7 @@ module semeru_jtg
   overlay u_overlay (
     .clk(gen_clk),
     .rst_n(line_rst_sync_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .gen_run(gen_run),
     .cfg_apply(cfg_apply),
     .restart(restart),
@@ -315,7 +315,7 @@ module semeru_jtg
       .clk(gen_clk),
       .rst_n(line_rst_sync_n),
       .gen_run(gen_run),
-      .test_mode(test_mode),
+      .scan_en(scan_en),
       .cfg(tone_cfg[t]),
       .contribution(tone_contribution[t]),
       .active(tone_active[t])
@@ -325,7 +325,7 @@ module semeru_jtg
   profile_player u_profile_player (
     .clk(gen_clk),
     .rst_n(line_rst_sync_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .gen_run(gen_run),
     .cfg_apply(cfg_apply),
     .restart(restart),

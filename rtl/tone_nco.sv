@@ -7,7 +7,7 @@ module tone_nco (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  gen_run,
-  input  logic                  test_mode,
+  input  logic                  scan_en,
   input  semeru_pkg::tone_cfg_t cfg,
   output logic signed [24:0]    contribution,
   output logic                  active
@@ -43,7 +43,7 @@ module tone_nco (
   clock_gate u_tone_gate (
     .clk        (clk),
     .enable     (word_on || (|valid_q) || active),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (tone_clk)
   );
 

@@ -49,7 +49,7 @@ puts "Scan: $swapped flops swapped for their scan twins"
 
 # Test enable of the inferred clock gates
 # Synthesis ties SCE of the gates that it infers to 0. They take the net of
-# the RTL's own gates instead, so test mode opens every gate alike.
+# the RTL's own gates instead, so the scan enable opens every gate alike.
 set test_enable NULL
 foreach inst [$block getInsts] {
     if {[string match *sdlclkp* [[$inst getMaster] getName]] && [string match u_gen_gate* [$inst getName]]} {
