@@ -99,9 +99,9 @@ set_false_path -hold -from $reset_ports
 # other, and FIFO words are read on the other clock only once their pointer
 # has passed one. The command FIFO is written on ctrl_clk, the response FIFO
 # on line_clk.
-set ctrl_to_line [get_cells {u_cmd_fifo.wr_gray_q* u_cmd_fifo.wr_up_q* u_cmd_fifo.g_memory*
+set ctrl_to_line [get_cells {u_cmd_fifo.wr_gray_q* u_cmd_fifo.wr_up_q* u_cmd_fifo.g_memory*.word_q*
                              u_rsp_fifo.rd_gray_q* u_rsp_fifo.rd_up_q*}]
-set line_to_ctrl [get_cells {u_rsp_fifo.wr_gray_q* u_rsp_fifo.wr_up_q* u_rsp_fifo.g_memory*
+set line_to_ctrl [get_cells {u_rsp_fifo.wr_gray_q* u_rsp_fifo.wr_up_q* u_rsp_fifo.g_memory*.word_q*
                              u_cmd_fifo.rd_gray_q* u_cmd_fifo.rd_up_q*}]
 # Crossing from ctrl_clk into line_clk, bounded in place of a setup check.
 set_max_delay $crossing_delay -ignore_clock_latency -from $ctrl_to_line -to [get_clocks line_clk]

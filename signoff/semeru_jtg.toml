@@ -106,7 +106,7 @@ reason = "link flags are levels that stay put for at least 16 cycles of either c
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cmd_fifo.g_memory", "u_rsp_fifo.g_memory"]
+from = ["u_cmd_fifo.g_memory[*].word_q", "u_rsp_fifo.g_memory[*].word_q"]
 reason = "a FIFO word is read only after the synchronized Gray pointer shows it written"
 
 # Scan, added by the layout
