@@ -111,6 +111,75 @@ for {set round 0} {$round < $rounds} {incr round} {
     detailed_route -output_drc $build/reports/5_3_clock_balance.drc.rpt -verbose 0
 }
 
+# Early leaves
+# Below a tap, the tree builder balances a gate copy by the gate's own
+# delay, and a copy that drives further gates comes out early: on the
+# first layout with shared generator copies, the tone registers behind
+# them arrived 0.59 ns ahead of the latest register, against a skew limit
+# of 0.6 ns. Each copy whose registers reach more than 0.35 ns ahead of
+# the latest takes one pad, no larger than its own latest register leaves
+# room for.
+set leaf_skew 0.35
+extract_for_timing $rc_rules(max)
+set line_net [[$block findBTerm line_clk] getNet]
+set latest 0.0
+foreach pin [register_pins $line_net] {
+    set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}]
+}
+if {![dict exists $pad_delay sky130_fd_sc_hd__clkbuf_2]} {
+    dict set pad_delay sky130_fd_sc_hd__clkbuf_2 0.25
+}
+proc leaf_copies {net} {
+    set copies {}
+    foreach iterm [clock_sinks $net] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[is_clock_gate $master]} {
+            lappend copies $inst
+        } elseif {[repeater_kind $master] ne ""} {
+            lappend copies {*}[leaf_copies [output_net $inst]]
+        }
+    }
+    return $copies
+}
+global_route -start_incremental
+set touched {}
+foreach inst [leaf_copies $line_net] {
+    set arrivals [lmap pin [register_pins [output_net $inst]] {get_property [get_pins $pin] arrival_max_rise}]
+    if {![llength $arrivals]} {
+        continue
+    }
+    set short [expr {$latest - $leaf_skew - [tcl::mathfunc::min {*}$arrivals]}]
+    set room [expr {$latest - [tcl::mathfunc::max {*}$arrivals]}]
+    set pick {}
+    dict for {master delay} $pad_delay {
+        if {$delay <= $room && $delay <= $short + 0.15 && ($pick eq "" || $delay > [dict get $pad_delay $pick])} {
+            set pick $master
+        }
+    }
+    if {$short <= 0 || $pick eq ""} {
+        continue
+    }
+    set cell [insert_buffer -buffer_cell $pick -load_pins [list "[$inst getName]/CLK"] \
+                  -buffer_name clock_leaf_pad -net_name clock_leaf_pad_net]
+    if {[catch {$cell getName}]} {
+        set cell [$block findInst [get_full_name $cell]]
+    }
+    place_on_free_site $cell {*}[$inst getLocation]
+    lappend touched [[$cell findITerm A] getNet]
+}
+puts [format "Clock balance: %d early leaf copies padded, latest register %.3f ns" [llength $touched] $latest]
+foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_connect
+global_route -end_incremental
+if {[llength $touched]} {
+    detailed_route -output_drc $build/reports/5_3_clock_balance.drc.rpt -verbose 0
+}
+
 # Electrical and hold repair on extracted wires
 # A few nets that passed on global routes, with their margin, break the
 # slew limit once routed, and a few paths from the scan inputs lose their
