@@ -104,3 +104,74 @@ Bench runs are the ``+test=`` names of the top-level testbench.
      - Assertion is synchronized as well as release, and the minimum reset
        length covers those cycles.
      - ``resets`` (words outside the interrupted access keep their values)
+
+Release 1.1 clock gating
+------------------------
+
+The clock gates of release 1.1 and the power target changed the plan, so
+the changed sections were reviewed in the same way, from the requirements
+and the plan alone. The review raised seven cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 33 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A gate whose enable follows the run state is a cycle late, so
+       edge 1 of a run is lost and word 0 runs on the last run's state.
+     - high
+     - None needed. The generator gate opens two cycles before
+       ``gen_run`` and stays open 16 cycles after a stop. The plan now
+       says so.
+     - ``tones`` (stop and restart mid-frame, every word against the
+       model), ``workload``
+   * - G2
+     - Leaf clusters sized for 150 ps at the typical corner read more at
+       the slow corner.
+     - high
+     - None needed. The 150 ps limit on clock-pin slew is the
+       specification's, at tt_025C_1v80. At the other corners the SDC's
+       1.5 ns and Liberty's limits hold, and no SDC line limits clock
+       paths alone.
+     - sign-off ``clocks`` (129.8 ps at tt in run L1) and ``electrical``
+   * - G3
+     - A register behind two gates is a gate deeper than a free one, so
+       skew or insertion delay grows.
+     - medium
+     - The plan now says the tree builder balances the difference below
+       the tap.
+     - sign-off ``clocks`` (skew 0.387 ns, insertion 2.745 ns at ss in
+       run L1), ``check-clocks``
+   * - G4
+     - With ``test_mode`` as the gates' test enable, every gate is open in
+       a capture cycle, so a stuck enable is never observed.
+     - medium
+     - Every gate takes ``scan_en`` as its test enable.
+     - ``check-scan-flush`` (shift through every gate), sign-off
+       ``structure``
+   * - G5
+     - A gate that never closes changes no value, so no bench run sees it.
+     - medium
+     - None in this release, since the testbench is held fixed. The
+       power check sees it as logic power, and surviving mutants are
+       listed in the verification notes.
+     - sign-off ``power`` and ``mutants``
+   * - G6
+     - The plan still names the release 1.0 freeze, so the ECO's frozen
+       items would be compared with a base that has other clock cells.
+     - medium
+     - The plan names the release 1.1 RTL as the freeze, and both
+       revisions are built again from it.
+     - ``make signoff`` (both revisions), sign-off ``frozen``
+   * - G7
+     - A spread from the mean is not the skew, which is the latest
+       arrival less the earliest.
+     - low
+     - The plan names the figure as the sign-off's port skew, which is
+       measured from the mean. Skew is checked as the spread.
+     - sign-off ``clocks`` (port skew and skew), ``check-clocks``

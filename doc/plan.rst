@@ -578,10 +578,77 @@ a chain, so no chain ends on any stage but a synchronizer's last.
 Clock gating
 ~~~~~~~~~~~~
 
-Clock gates are inferred by synthesis for enabled register groups. Two kinds
-are placed by hand, one that stops the generator's units while it is stopped,
-and one per tone that stops a switched-off tone once its pipeline has
-drained.
+Two gates stop whole units: the generator gate stops the generator's
+units while it is stopped, and each tone has one that stops it once its
+pipeline has drained. The generator gate opens two cycles before
+``gen_run`` rises, so every unit loads its start state before word 0, and
+stays open 16 cycles after a stop, so the outputs drain to zero. Below them, every register group that loads in few
+cycles has a gate of its own, opened by the group's load condition. The
+table lists them with the share of the workload's line-clock cycles in
+which they open (run L1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 40 12
+
+   * - Group
+     - Bits
+     - Gate opens on
+     - Open
+   * - B2 and B3 sums, one gate per group of four slots
+     - 24 x 32
+     - an update of that group, or the clear
+     - 0.076
+   * - B2 and B3 latched values, one gate per group
+     - 24 x 32
+     - the group's start word, or the clear
+     - under 0.001
+   * - register bank's shadow set
+     - 514
+     - any register write
+     - under 0.001
+   * - register bank's active set
+     - 514
+     - a commit
+     - under 0.001
+   * - FIFO words, one gate per word of each FIFO
+     - 16 x 33
+     - a write to that word
+     - 0.004 (command), under 0.001 (response)
+   * - overlay counters, one gate per counter
+     - 7 x 32
+     - the counter's event, or the generator start
+     - under 0.001
+   * - profile player's entry queue
+     - 168
+     - a push, a pop or a restart
+     - 0.001
+
+Synthesis infers gates only for the SRAM capture registers and the
+configuration port's held input word (27 gates, 288 bits), so these groups
+have ``clock_gate`` instances in the RTL. The gate
+only stops the clock; each register keeps its load condition as well, so a
+gate that opens more often than needed changes no value. Every gate takes
+``scan_en`` as its test enable, so the clocks run through all of them while
+the chains shift, and in a capture cycle each gate follows its own enable,
+which scan then observes.
+
+The groups that stay on a running clock are those that change in most
+cycles (the edge placer's samples, the tone accumulators, the frame
+pipeline), and two that shift a rarely changing value every cycle (the
+marker delay line and the tones' amplitude pipeline), for which an enable
+gives no saving.
+
+Power target
+~~~~~~~~~~~~
+
+Power is judged on the sustained workload of the testbench at
+tt_025C_1v80. Release 1.0 drew 123.03 mW, of which the SRAMs' model took
+72.29 mW and the standard cells 50.74 mW, with 20.21 mW in the clock
+network and 23.11 mW in the registers (run R1). Most of the register power
+was the clock pins of registers that did not change. The logic power
+(``power_mw - macro_power_mw``) must be at most 43.0 mW, 15% below
+release 1.0. The SRAMs' share is left out, since no logic change moves it.
 
 Floorplan
 ---------
@@ -692,21 +759,32 @@ to the leaves: each cluster of up to 8 gated registers within 80 um (half
 perimeter) gets its own copy of its gate, the strongest of the kit
 (sdlclkp_4), beside it in place of a leaf buffer, so a gated register is no
 deeper than a free one. A copy whose registers lie in an SRAM capture strip
-joins that strip's fence. A tone gate behind the generator gate becomes a
-pair of copies per cluster. The copies keep their size through the tree
-builder, which would otherwise size early ones down. The cluster size is set
+joins that strip's fence. A gate behind the generator gate gets a copy at
+each of its clusters, and these copies take one copy of the generator gate
+for each group of up to eight within 80 um, which drives them. Such a
+register is one gate deeper than a free one, and the tree builder balances
+the difference below the tap. A closed
+copy costs about 2 uW and an open one about 10 uW, so sharing the open
+outer copy matters. The copies keep their size through the tree builder,
+which would otherwise size early ones down. The cluster size is set
 by the specification's 150 ps limit on clock-pin slew at the typical corner:
 copies that drove 16 registers over about 115 um read 200 to 350 ps there
 (run C4). Delay pads ahead of the taps then bring each region's
 mean arrival to the latest region's, first on estimated wires and again
-after routing on extracted ones.
+after routing on extracted ones. After routing, a gate copy whose
+registers arrive more than 0.35 ns ahead of the latest register also
+takes a pad, since the tree builder balances a copy that drives further
+gates by one gate's delay and leaves it early (run L2).
 
 The insertion delay limit is 3.5 ns at ss_100C_1v60 with the late derate,
 and the skew limit 0.6 ns. The stock tree without the trunk read 5.3 to
 5.5 ns on this placement. The runs that brought the trunk and leaves to the
 present figures are recorded as runs C1 to C4. ``ctrl_clk`` serves only the
-configuration port and the FIFOs' sides near the south pins, and its tree
-comes from the tree builder alone.
+configuration port and the FIFOs' sides near the south pins. Its tree comes
+from the tree builder, with the command FIFO's word gates copied to the
+leaves in the same way as on the line clock. With trees behind those gates
+instead, the port skew at ss_100C_1v60 (each port register's arrival
+against the mean of the port registers, limit 0.6 ns) was 0.67 ns (run L1).
 
 ECO revision
 ~~~~~~~~~~~~
@@ -741,3 +819,7 @@ RTL freeze
 The RTL was frozen at commit 821b2ec, after the first whole sign-off run
 (run F1) asked for no RTL change. From then on an RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
+Release 1.1 changed it, for the clock gates above, on the power report of
+run L0, and its RTL is the new freeze. Both revisions are built again from
+it, and the ECO revision's frozen items are compared with the 1.1 base.
+The testbench stayed as it was.

@@ -71,6 +71,12 @@ run has a watchdog and ends in BENCH PASS.
        around a FIFO transfer (S2). The second seed starts from a random
        state
 
+Release 1.1 kept the testbench and the model as they were. Its clock gates
+stop the clocks of registers that keep their own load conditions, so a gate
+that opens more often than it should changes no value, and no bench run can
+see it (design review case G5). The sign-off's power figure on the workload
+is what shows such a gate.
+
 The ten runs take about 11 s of simulation together. The RTL holds an
 assertion in ``edge_placer`` that checks the 12-cycle depth of the phase path
 on every run.
@@ -80,8 +86,11 @@ Mutants
 
 The mutant draw over all modules catches 27 of 30 (85% needed) and the draw
 over control logic 18 of 20 (70% needed). With seed 2 the figures are 28 of
-30 and 18 of 20. We looked at each survivor, and believe that none of the
-following can be reached at the ports:
+30 and 18 of 20. We looked at each survivor. All but one can't be reached
+at the ports, for the reasons below. Bit 10 of the B3 limit's non-zero test
+can be reached by a limit of exactly 1,024 error frames, which no bench run
+sets, so it is reachable and untested in this release. The test is added
+when the testbench is next opened.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +115,8 @@ following can be reached at the ports:
      - Every start reloads it when the interval is not zero, and it is unused
        when the interval is zero
    * - Bit 10 of the B3 limit's non-zero test (seed 2)
-     - It matters only for a limit of exactly 1,024 error frames
+     - Reachable and untested: a limit of exactly 1,024 error frames shows
+       it, and no bench run uses that limit
    * - ``profile_player``'s read flags without their reset (seed 2)
      - Both are cleared in the two warm-up cycles before every run
    * - ``reg_bank``'s restart flags without their reset (seed 2)
