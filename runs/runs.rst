@@ -148,3 +148,51 @@ and area is the standard-cell area in um2 without the macros.
      - 0
      - 416,482
      - signoff_r1.rst
+   * - L0
+     - clock power of R1 by unit, word and clock-cell level, no new layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - power_l0.rst
+   * - L1a
+     - clock gates of 122ec63 with trees behind the control clock's gates,
+       routed; port skew of ctrl_clk 0.668 ns (limit 0.6)
+     - +0.379
+     - 0
+     - +0.112
+     - not recorded
+     - 0
+     - not recorded
+     - power_l1.rst
+   * - L1
+     - leaf copies on the control clock and shared generator copies
+       (feeb7eb), routed; logic power 36.71 mW
+     - +0.932
+     - 0
+     - +0.123
+     - 118
+     - 0
+     - 426,610
+     - power_l1.rst
+   * - F4
+     - whole sign-off of L1, SIGNOFF FAIL (FIFO crossing entry, record)
+     - +0.932
+     - 0
+     - +0.123
+     - 118
+     - 0
+     - 426,610
+     - power_l2.rst
+   * - L2
+     - scan_en as the gates' test enable, pads ahead of early gate copies
+       (de3cf8a), routed; logic power 37.50 mW, skew 0.472 ns
+     - +1.334
+     - 0
+     - +0.063
+     - 27
+     - 0
+     - not recorded
+     - power_l2.rst

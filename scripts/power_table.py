@@ -153,16 +153,41 @@ def main():
         word[2] += clock_share
         word[3] = max(word[3], change_share)
 
+    # Clock gates and their copies count with the unit whose name they carry
+    gate_power = collections.defaultdict(float)
+    for name, (master, pins) in cells.items():
+        if "dlclkp" in master and name in power:
+            gate_power[unit_of(name)] += float(power[name]["total_w"])
+
     print(f"{registers} registers, {full} of them clocked in nine cycles of ten or more\n")
     rows = []
     for unit, (count, internal, free, clock) in sorted(units.items(), key=lambda item: -item[1][1]):
-        rows.append([unit, count, f"{internal * 1e3:.3f}", free, f"{clock / count:.3f}"])
-    print(table(["Unit", "Registers", "Internal mW", "Full clock", "Clock share"], rows))
+        rows.append([unit, count, f"{internal * 1e3:.3f}", free, f"{clock / count:.3f}",
+                     f"{gate_power.get(unit, 0.0) * 1e3:.3f}"])
+    print(table(["Unit", "Registers", "Internal mW", "Full clock", "Clock share", "Gates mW"], rows))
     print()
     rows = []
     for word, (count, internal, clock, change) in sorted(words.items(), key=lambda item: -item[1][1])[:args.words]:
         rows.append([word, count, f"{internal * 1e3:.3f}", f"{clock / count:.3f}", f"{change:.4f}"])
     print(table(["Register word", "Bits", "Internal mW", "Clock share", "Largest bit change share"], rows))
+    print()
+
+    # Clock gates
+    # Copies at the leaves carry their gate's name with a _leaf_N suffix, and
+    # gates of one array share a row.
+    gates = collections.defaultdict(lambda: [set(), 0, 0.0, 0.0])
+    for name, (master, pins) in cells.items():
+        if "sdlclkp" not in master and "dlclkp" not in master:
+            continue
+        gate = re.sub(r"_leaf_\d+$", "", name)
+        row = gates[re.sub(r"\$_\d+$", "$_*", re.sub(r"\[\d+\]", "[*]", re.sub(r"\.u_cell$", "", gate)))]
+        row[0].add(gate)
+        row[1] += 1
+        row[2] += rate(f"{name}.GCLK") / 2 / LINE_HZ
+        row[3] += float(power[name]["total_w"]) if name in power else 0.0
+    rows = [[gate, len(names), copies, f"{opened / copies:.3f}", f"{total * 1e3:.3f}"]
+            for gate, (names, copies, opened, total) in sorted(gates.items())]
+    print(table(["Clock gate", "Gates", "Cells", "Open share", "Power mW"], rows))
     print()
 
     # Clock cells
