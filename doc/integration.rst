@@ -11,9 +11,9 @@ hands over, for the base revision and the ECO revision.
 Figures stand only in the tables, and each table names the layout and build
 that it comes from. Two sources are used:
 
-- **Base**: the base layout of run R1, ``make signoff`` from a clean
-  checkout of commit 13a1f4a, with its views checked by ``make
-  check-views`` as described below.
+- **Base**: the base layout of run R2, ``make signoff`` from a clean
+  checkout of commit f9c7e0e (release 1.1), with its views checked by
+  ``make check-views`` as described below.
 - **ECO**: the ECO layout of the same run, made on that base layout by
   ``make eco-layout`` and checked the same way.
 
@@ -202,34 +202,34 @@ already counts the delay, since the port budgets count from the pin.
      - ``ctrl_clk`` latest
      - ``ctrl_clk`` spread
    * - ss_100C_1v60
-     - 2.319
-     - 2.683
-     - 0.364
-     - 0.976
-     - 0.996
-     - 0.020
+     - 2.197
+     - 2.647
+     - 0.449
+     - 1.062
+     - 1.169
+     - 0.107
    * - tt_025C_1v80
-     - 1.257
-     - 1.462
-     - 0.205
-     - 0.552
-     - 0.565
-     - 0.014
+     - 1.176
+     - 1.437
+     - 0.261
+     - 0.579
+     - 0.636
+     - 0.057
    * - ff_n40C_1v95
-     - 0.825
-     - 0.970
-     - 0.145
-     - 0.376
+     - 0.775
+     - 0.954
+     - 0.178
      - 0.387
-     - 0.011
+     - 0.427
+     - 0.040
 
 These are the views' clock tree arcs, from an ideal edge at the pin without
 derate, and equal the block's own arrivals (``views.rpt``). Our clock check
-of run R1 counts with the buf_4 driver of the functional SDC and the 5%
+of run R2 counts with the buf_4 driver of the functional SDC and the 5%
 derate, so it reads later. It gives the line clock's latest arrival at
-3.072 ns at ss_100C_1v60, within the specification's 3.5 ns, 1.674 ns at
-tt_025C_1v80 and 1.111 ns at ff_n40C_1v95, and its skew at 0.383, 0.215 and
-0.152 ns. The ECO revision keeps the base's clock tree cell for cell, so
+3.036 ns at ss_100C_1v60, within the specification's 3.5 ns, 1.648 ns at
+tt_025C_1v80 and 1.094 ns at ff_n40C_1v95, and its skew at 0.472, 0.274 and
+0.187 ns. The ECO revision keeps the base's clock tree cell for cell, so
 its figures are the same.
 
 Port budgets
@@ -279,9 +279,9 @@ The functional constraints drive every input from a buf_4 of the slow
 library and load every output with 0.020 pF.
 
 The views give the block's side of each budget. For example, a SerDes
-output changes at most 4.697 ns after the line clock's edge at the pin at
+output changes at most 4.479 ns after the line clock's edge at the pin at
 ss_100C_1v60 (the view's nominal figure, to which the top adds its own
-derate), which leaves 12.86 - 0.39 - 4.697 = 7.773 ns of the period to the
+derate), which leaves 12.86 - 0.39 - 4.479 = 7.991 ns of the period to the
 top. The top must meet the views' setup and hold figures with
 its own tree, wires and uncertainty.
 
@@ -296,44 +296,44 @@ its own tree, wires and uncertainty.
      - ff_n40C_1v95
    * - ``serdes_data``
      - clock to output, max / min
-     - 4.697 / 3.323
-     - 2.426 / 1.742
-     - 1.549 / 1.132
+     - 4.479 / 3.249
+     - 2.340 / 1.705
+     - 1.505 / 1.114
    * - ``serdes_interp``
      - clock to output, max / min
-     - 4.143 / 3.482
-     - 2.196 / 1.831
-     - 1.428 / 1.193
+     - 4.274 / 3.513
+     - 2.269 / 1.856
+     - 1.474 / 1.212
    * - ``marker`` (base)
      - clock to output, max / min
-     - 5.023 / 3.500
-     - 2.611 / 1.826
-     - 1.673 / 1.180
+     - 4.828 / 3.365
+     - 2.508 / 1.752
+     - 1.607 / 1.131
    * - ``marker`` (ECO)
      - clock to output, max / min
-     - 4.798 / 3.731
-     - 2.503 / 1.939
-     - 1.613 / 1.251
+     - 4.843 / 3.588
+     - 2.496 / 1.861
+     - 1.592 / 1.199
    * - ``cfg_out_data``, ``cfg_out_valid``, ``cfg_in_ready``
      - clock to output, max / min
-     - 5.252 / 2.110
-     - 2.718 / 1.108
-     - 1.713 / 0.731
+     - 5.084 / 2.082
+     - 2.593 / 1.107
+     - 1.640 / 0.736
    * - ``scan_out``
      - clock to output, max / min
-     - 5.938 / 3.321
-     - 3.099 / 1.747
-     - 1.973 / 1.142
+     - 5.752 / 3.713
+     - 3.005 / 1.943
+     - 1.931 / 1.250
    * - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``
      - setup / hold
-     - 5.379 / -1.362
-     - 2.583 / -0.622
-     - 1.641 / -0.383
+     - 5.730 / -1.158
+     - 2.688 / -0.575
+     - 1.679 / -0.365
    * - ``scan_in``
      - setup / hold
-     - 0.895 / 1.704
-     - 0.390 / 0.945
-     - 0.209 / 0.641
+     - 1.129 / 1.492
+     - 0.506 / 0.853
+     - 0.277 / 0.582
 
 A negative setup lets data arrive after the edge at the pin, and a positive
 hold asks the top to hold it that long after the edge, because the block's
@@ -372,13 +372,12 @@ the die at each end of each strap.
        ring
 
 The SRAMs' supply pins (``vccd1``, ``vssd1``) join ``VPWR`` and ``VGND``
-inside the block. With 123 mW of total power on the sustained workload
-(tt_025C_1v80), each SRAM at 6 mW, the worst static drop was 20.1 mV
-(1.12%, ``VPWR``, at PRF) and 18.1 mV (1.01%, ``VGND``) in run R1, in
-both revisions. That
-figure is an estimate, because the SRAMs have a typical view only. The
-limit is 3% per rail, and the drops of the block and of the chip grid add,
-so the chip grid has 1.88% of the supply for its own share.
+inside the block. With 109.8 mW of total power on the sustained workload
+(tt_025C_1v80), each SRAM at 6 mW, the worst static drop was 19.0 mV
+(1.06%, ``VPWR``, at PRF) and 15.9 mV (0.88%, ``VGND``) in run R2 (base).
+That figure is an estimate, because the SRAMs have a typical view only.
+The limit is 3% per rail, and the drops of the block and of the chip grid
+add, so the chip grid has 1.94% of the supply for its own share.
 
 Resets
 ------
@@ -398,7 +397,9 @@ Scan and test mode
 
 ``scan_en`` and ``test_mode`` must be tied low in functional operation. In
 shift mode both clocks run at 20 MHz, both pins are 1, the clock gates pass
-the clock and the reset synchronizers are bypassed. Sixteen muxed-scan
+the clock and the reset synchronizers are bypassed. The gates take
+``scan_en`` as their test enable, so in a capture cycle each gate follows
+its own enable. Sixteen muxed-scan
 chains run from ``scan_in[i]`` to ``scan_out[i]`` on the west edge, each on
 one clock. The chain order is written to ``$(BUILD)/scan_chains.txt``.
 
@@ -434,7 +435,7 @@ Revisions
      - 50% (6.43 ns) against the pin
    * - Marker clock to output
      - see Port budgets
-     - 0.23 ns earlier (max) and 0.23 ns later (min) at ss_100C_1v60
+     - 0.02 ns later (max) and 0.22 ns later (min) at ss_100C_1v60
    * - Other pins, clock insertion delays, SerDes and configuration
        figures, supply pins
      - see the tables above

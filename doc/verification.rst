@@ -85,8 +85,9 @@ Mutants
 -------
 
 The mutant draw over all modules catches 27 of 30 (85% needed) and the draw
-over control logic 18 of 20 (70% needed). With seed 2 the figures are 28 of
-30 and 18 of 20. We looked at each survivor. All but one can't be reached
+over control logic 18 of 20 (70% needed), on release 1.0's RTL and again on
+release 1.1's (run R2), with the same survivors. With seed 2, on release
+1.0's RTL, the figures are 28 of 30 and 18 of 20. We looked at each survivor. All but one can't be reached
 at the ports, for the reasons below. Bit 10 of the B3 limit's non-zero test
 can be reached by a limit of exactly 1,024 error frames, which no bench run
 sets, so it is reachable and untested in this release. The test is added
@@ -126,8 +127,15 @@ when the testbench is next opened.
 Coverage
 --------
 
-The ten runs reach 99.9% of the RTL's lines and 99.0% of its branches, with
-no exclusions, as measured by the sign-off command's coverage check.
+The ten runs reach 99.9% of the RTL's lines and 97.8% of its branches, with
+no exclusions, as measured by the sign-off command's coverage check (run
+R2; release 1.0 reached 99.0% of the branches). Seven of the 13 branches
+not reached came with release 1.1. They are the arms in which a register
+behind one of its clock gates keeps its value, in ``bip_bank``,
+``cdc_fifo``, ``overlay``, ``profile_player`` and ``reg_bank``. Such a
+gate passes an edge only when its group loads, so the arm can't be taken
+while the registers capture their data inputs. It stays in the RTL because
+the plan keeps each register's load condition behind its gate.
 
 Own checks
 ----------

@@ -196,3 +196,13 @@ and area is the standard-cell area in um2 without the macros.
      - 0
      - not recorded
      - power_l2.rst
+   * - R2
+     - make signoff from a clean checkout of f9c7e0e, both revisions
+       SIGNOFF PASS with record; logic power 37.50 mW
+     - +1.334
+     - 0
+     - +0.063
+     - 27
+     - 0
+     - 430,244
+     - signoff_r2.rst
