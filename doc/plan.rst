@@ -797,7 +797,8 @@ data-path buffering alone with every clock cell and net held, moves the
 marker pins and their port buffers, legalizes only the cells that changed,
 and routes again the nets whose pins changed or moved. Fill, final
 database, GDS and views then follow the base's rules. Our own checks hold
-the clock networks equal to the base's and the instances touched to 3%.
+the clock networks equal to the base's, the seven SRAMs at the base's
+places and orientations, and the instances touched to 3%.
 
 Power
 ~~~~~
@@ -820,6 +821,6 @@ The RTL was frozen at commit 821b2ec, after the first whole sign-off run
 (run F1) asked for no RTL change. From then on an RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
 Release 1.1 changed it, for the clock gates above, on the power report of
-run L0, and its RTL is the new freeze. Both revisions are built again from
+run L0, and its RTL, at commit edefbe8, is the new freeze. Both revisions are built again from
 it, and the ECO revision's frozen items are compared with the 1.1 base.
 The testbench stayed as it was.
