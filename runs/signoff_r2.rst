@@ -146,6 +146,32 @@ cell area (um2)                 416,482      430,244
 global-route overflow           13           27
 ==============================  ===========  ===========
 
+Setup and hold slack in ns at every corner and mode (base, sign-off's
+figures; the ECO's are equal):
+
+=========================  ===========  ===========
+Check                      Release 1.0  Release 1.1
+=========================  ===========  ===========
+setup, func, ss_100C_1v60  +0.587       +1.334
+setup, func, tt_025C_1v80  +4.052       +4.442
+setup, func, ff_n40C_1v95  +4.639       +4.894
+setup, shift, ss_100C_1v60 +21.264      +22.001
+setup, shift, tt_025C_1v80 +22.622      +23.012
+setup, shift, ff_n40C_1v95 +23.209      +23.464
+hold, func, ss_100C_1v60   +0.381       +0.397
+hold, func, tt_025C_1v80   +0.176       +0.134
+hold, func, ff_n40C_1v95   +0.095       +0.063
+hold, shift, ss_100C_1v60  +0.509       +0.397
+hold, shift, tt_025C_1v80  +0.190       +0.134
+hold, shift, ff_n40C_1v95  +0.095       +0.063
+=========================  ===========  ===========
+
+The pins, the SerDes pins' spread along the north edge and the scan chains
+(15 chains of 423 or 424 flops on ``line_clk``, one of 455 on ``ctrl_clk``)
+are those of release 1.0 (the pin places of the two base DEFs are equal);
+the floorplan check and the scan flush passed on
+both revisions.
+
 Registers and clock gates by unit in release 1.1 (run L0 has release
 1.0's):
 
