@@ -206,3 +206,13 @@ and area is the standard-cell area in um2 without the macros.
      - 0
      - 430,244
      - signoff_r2.rst
+   * - R2 release
+     - make release on R2's build: signoff run --release, both revisions
+       SIGNOFF PASS
+     - +1.334
+     - 0
+     - +0.063
+     - 27
+     - 0
+     - 430,244
+     - signoff_r2.rst

@@ -79,6 +79,25 @@ Lines from the reports (base; the ECO's are the same unless given):
 The power and IR figures rest on the SRAMs' typical-only model and the
 6 mW that the specification gives each macro, so they are estimates.
 
+Release bars
+------------
+
+Right after the make, ``make release`` ran ``signoff run --release`` on
+each revision in the same checkout and build, with the record just
+written (06:16 to 07:02 UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Verdict
+   * - base
+     - SIGNOFF PASS semeru_jtg-base: 30 passed (record included);
+       not applicable: frozen, rebuilt, levels, faults
+   * - eco
+     - SIGNOFF PASS semeru_jtg-eco: 31 passed (frozen and record
+       included); not applicable: rebuilt, levels, faults
+
 Own checks in the same run
 --------------------------
 
