@@ -198,7 +198,8 @@ Reset values are zero unless the table gives another.
    * - 0x001
      - INFO
      - RO
-     - [3:0] number of tones (TONES)
+     - [3:0] number of tones (TONES); [7:4] metal revision, 1 in the
+       metal-fix revision and 0 in the base and ECO revisions
    * - 0x002
      - RESET_FLAGS
      - RW1C
@@ -208,7 +209,8 @@ Reset values are zero unless the table gives another.
      - STATUS
      - RO
      - [0] generator running; [1] commit pending; [2] profile playing;
-       [3] profile done
+       [3] profile done; [7:4] limit reached for B1, B2, B3 and bit errors,
+       in the metal-fix revision only (0 in the base and ECO revisions)
    * - 0x004
      - EVENTS
      - RW1C
@@ -346,6 +348,50 @@ each group that was written since the previous commit, at the frame where the
 commit applies. Other groups carry on. A tone restarts only when its enable
 goes from 0 to 1. Frequency and amplitude changes keep its phase running.
 GEN_CTRL starts every schedule from frame 0 with the active set.
+
+Limit reached
+-------------
+
+In the metal-fix revision, STATUS[7:4] tells the host that a limited error
+burst is over, so it polls one register instead of reading and comparing the
+counters. Bit 4 belongs to B1, bit 5 to B2, bit 6 to B3 and bit 7 to bit
+errors. A bit reads 1 while the group's active LIMIT is not 0 and the group
+has made LIMIT errors since its schedule last restarted, which is the
+condition under which the schedule holds back further errors. A group with
+LIMIT 0 or interval 0 never sets its bit.
+
+The bits change on line-clock edges, as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - First cycle in which the bit reads the new value
+   * - LIMIT-th B1, B2 or B3 error frame
+     - 1, from the cycle in which word 1 of that frame enters the frame
+       sequencer (the error is decided in word 0's cycle)
+   * - LIMIT-th inverted bit
+     - 1, from the cycle after the word that carries that bit enters the
+       frame sequencer
+   * - A commit that wrote the group applies at a frame start
+     - 0, in the cycle in which word 0 of that frame enters the frame
+       sequencer. The bit reads 1 again from word 1 when LIMIT is 1 and that
+       frame (or, for bit errors, word 0) is an error frame
+   * - The generator starts
+     - 0 (the schedule restarts at word 0 of frame 0 with no errors made)
+   * - The generator stops
+     - 0, from the second line cycle in which ``gen_run`` is low, and while
+       the generator stays stopped
+
+Because the counters count on the word that raises the marker bit, further
+down the pipeline, STATUS[4] to STATUS[6] read 1 before the matching counter
+reaches LIMIT. For example,
+with B1_ERR interval 8 and B1_LIMIT 3 from a generator start, frames 0, 8 and
+16 are B1 error frames and STATUS[4] reads 1 from word 1 of frame 16 until a
+commit that wrote the B1 group applies or the generator stops. A second group
+left unlimited keeps its bit at 0. INFO[7:4] reads 1 in the metal-fix
+revision, so the host can tell the revisions apart.
 
 Order where requests meet
 -------------------------

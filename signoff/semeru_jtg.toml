@@ -1,17 +1,10 @@
 # Semeru-JTG sign-off, base revision and the ECO revision as variant "eco"
-include = ["signoff/semeru_jtg.limits.toml", "signoff/$variant.toml"]
+include = ["signoff/semeru_jtg.limits.toml", "signoff/common.toml", "signoff/$variant.toml"]
 name = "semeru_jtg-$variant"
 design = "design.json"
 
 [vars]
 variant = "base"
-
-# SRAM macros, all seven of the kit's dual-port 512x32
-# The layout reads a run-time copy of the kit's LEF that gives every input
-# pin a gate area of 0.06 um2, which the kit's LEF lacks.
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/semeru_jtg/$variant/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # Modes
 # Each revision has its own constraints folder: the ECO revision's
@@ -24,108 +17,3 @@ sdc = ["constraints/$variant/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/$variant/shift.sdc"]
-
-# SRAM input pins carry a 0.04 ns slew limit in the macro's view
-[[timing.macro_pin]]
-name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*", "*u_macro/din0*", "*u_macro/csb0", "*u_macro/csb1", "*u_macro/web0"]
-reason = "the macro view limits input slew to 0.04 ns, which no kit cell meets; the constraints hold these pins to 1.5 ns"
-
-# IR feed points: the met5 straps continue into the chip grid at the strip's east and west edges,
-# one point 1 um inside the die at each end of each strap
-[power]
-mode = "func"
-sources.VPWR = [
-    ["met5", 1.000, 925.440],
-    ["met5", 5038.300, 925.440],
-    ["met5", 1.000, 825.440],
-    ["met5", 5038.300, 825.440],
-    ["met5", 1.000, 725.440],
-    ["met5", 5038.300, 725.440],
-    ["met5", 1.000, 625.440],
-    ["met5", 5038.300, 625.440],
-    ["met5", 1.000, 525.440],
-    ["met5", 5038.300, 525.440],
-    ["met5", 1.000, 425.440],
-    ["met5", 5038.300, 425.440],
-    ["met5", 1.000, 325.440],
-    ["met5", 5038.300, 325.440],
-    ["met5", 1.000, 225.440],
-    ["met5", 5038.300, 225.440],
-    ["met5", 1.000, 125.440],
-    ["met5", 5038.300, 125.440],
-    ["met5", 1.000, 25.440],
-    ["met5", 5038.300, 25.440],
-]
-sources.VGND = [
-    ["met5", 1.000, 975.440],
-    ["met5", 5038.300, 975.440],
-    ["met5", 1.000, 875.440],
-    ["met5", 5038.300, 875.440],
-    ["met5", 1.000, 775.440],
-    ["met5", 5038.300, 775.440],
-    ["met5", 1.000, 675.440],
-    ["met5", 5038.300, 675.440],
-    ["met5", 1.000, 575.440],
-    ["met5", 5038.300, 575.440],
-    ["met5", 1.000, 475.440],
-    ["met5", 5038.300, 475.440],
-    ["met5", 1.000, 375.440],
-    ["met5", 5038.300, 375.440],
-    ["met5", 1.000, 275.440],
-    ["met5", 5038.300, 275.440],
-    ["met5", 1.000, 175.440],
-    ["met5", 5038.300, 175.440],
-    ["met5", 1.000, 75.440],
-    ["met5", 5038.300, 75.440],
-]
-
-# Crossings
-# Each reset is sampled by its own clock for assertion and release.
-[[crossing]]
-scheme = "reset"
-from = ["line_rst_n", "ctrl_rst_n"]
-modes = ["func"]
-reason = "each reset enters its domain only through a two-stage synchronizer on its own clock"
-
-[[crossing]]
-scheme = "other"
-from = ["line_rst_n", "ctrl_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers so that the tester drives each domain's reset directly"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cmd_fifo.wr_gray_q", "u_cmd_fifo.rd_gray_q", "u_rsp_fifo.wr_gray_q", "u_rsp_fifo.rd_gray_q"]
-stages = 4
-reason = "Gray-coded FIFO pointers change one bit per step, and their four stages put them behind the link flags"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cmd_fifo.wr_up_q", "u_cmd_fifo.rd_up_q", "u_rsp_fifo.wr_up_q", "u_rsp_fifo.rd_up_q"]
-reason = "link flags are levels that stay put for at least 16 cycles of either clock"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cmd_fifo.g_memory[*].word_q", "u_rsp_fifo.g_memory[*].word_q"]
-reason = "a FIFO word is read only after the synchronized Gray pointer shows it written"
-
-# Scan, added by the layout
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are added after synthesis; functional mode holds scan_en and test_mode low"
-
-# Scan ports in functional mode, and every port in shift, from the plan's
-# Modes section: 20% of the period, against the mean clock arrival
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_pct = [0.0, 20.0]
-output_pct = [0.0, 20.0]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_pct = [0.0, 20.0]
-output_pct = [0.0, 20.0]

@@ -1,0 +1,147 @@
+--- a/rtl/error_schedule.sv
++++ b/rtl/error_schedule.sv
+@@ -7,7 +7,8 @@
+   input logic restart,
+   input semeru_pkg::parity_cfg_t cfg,
+   output logic error,
+-  output logic [7:0] mask
++  output logic [7:0] mask,
++  output logic limit_reached
+ );
+ 
+   logic [15:0] wait_frames;
+@@ -22,6 +23,8 @@
+     error_next = hit & ~reached;
+   end
+ 
++  assign limit_reached = reached;
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       wait_frames <= '0;
+--- a/rtl/overlay.sv
++++ b/rtl/overlay.sv
+@@ -24,7 +24,8 @@
+   output logic bit_error,
+   output logic [4:0] bit_error_position,
+   input logic b3_column_error,
+-  output semeru_pkg::overlay_counts_t counts
++  output semeru_pkg::overlay_counts_t counts,
++  output logic [3:0] limit_reached
+ );
+ 
+   import semeru_pkg::*;
+@@ -297,7 +298,8 @@
+     .restart(b1_restart),
+     .cfg(error_cfg.b1),
+     .error(b1_error),
+-    .mask(b1_mask)
++    .mask(b1_mask),
++    .limit_reached(limit_reached[0])
+   );
+ 
+   error_schedule u_b2 (
+@@ -308,7 +310,8 @@
+     .restart(b2_restart),
+     .cfg(error_cfg.b2),
+     .error(b2_error),
+-    .mask(b2_mask)
++    .mask(b2_mask),
++    .limit_reached(limit_reached[1])
+   );
+ 
+   error_schedule u_b3 (
+@@ -319,7 +322,8 @@
+     .restart(b3_restart),
+     .cfg(error_cfg.b3),
+     .error(b3_error),
+-    .mask(b3_mask)
++    .mask(b3_mask),
++    .limit_reached(limit_reached[2])
+   );
+ 
+   // Bit errors at E - 1, 2E - 1, ... from the restart word
+@@ -355,6 +359,7 @@
+   end
+ 
+   assign bit_reached = (error_cfg.bit_limit != 16'd0) & (bit_made == error_cfg.bit_limit);
++  assign limit_reached[3] = bit_reached & ~bit_restart;
+ 
+   // E - 32 lags the settings by a cycle, which only the restart word would
+   // see, and that word takes its own values above.
+--- a/rtl/reg_bank.sv
++++ b/rtl/reg_bank.sv
+@@ -28,6 +28,7 @@
+   output tone_cfg_t [TONES-1:0]       tone_cfg,
+   output profile_cfg_t                profile_cfg,
+   input  overlay_counts_t             counts,
++  input  logic [3:0]                  limit_reached,
+   input  logic [31:0]                 clamp_count,
+   input  logic                        clamp_event,
+   input  logic [31:0]                 frame_count,
+@@ -162,6 +163,7 @@
+   logic        granted;
+   logic [31:0] host_rdata;
+   logic [31:0] read_word;
++  (* keep *) logic [3:0] read_extra;
+   logic        commit_write;
+   logic        apply_now;
+   logic        apply_frame;
+@@ -331,7 +333,7 @@
+       rsp_data_q <= {1'b0, host_rdata};
+     end else if (reg_read_step) begin
+       rsp_valid_q <= 1'b1;
+-      rsp_data_q <= {1'b0, read_word};
++      rsp_data_q <= {1'b0, read_word[31:8], read_word[7:4] | read_extra, read_word[3:0]};
+     end else if (token_push) begin
+       rsp_valid_q <= 1'b1;
+       rsp_data_q <= {1'b1, 32'h0};
+@@ -340,6 +342,20 @@
+     end
+   end
+ 
++  // Fields of the metal-fix revision
++  // They are ORed into the read word after the case, and the kept nets
++  // hold synthesis to that form, so the fix can reuse the read
++  // multiplexer and the data input of the earlier revisions.
++  localparam logic [3:0] METAL_REVISION = 4'd1;
++
++  always_comb begin
++    case (address_q)
++      ADDR_INFO:   read_extra = METAL_REVISION;
++      ADDR_STATUS: read_extra = limit_reached;
++      default:     read_extra = 4'h0;
++    endcase
++  end
++
+   // Register read
+   always_comb begin
+     case (address_q)
+--- a/rtl/semeru_jtg.sv
++++ b/rtl/semeru_jtg.sv
+@@ -58,6 +58,7 @@
+ 
+   // Status to the register bank
+   overlay_counts_t counts;
++  (* keep *) logic [3:0] limit_reached;
+   logic [31:0]     clamp_count;
+   logic            clamp_event;
+   logic [31:0]     frame_count;
+@@ -230,6 +231,7 @@
+     .tone_cfg(tone_cfg),
+     .profile_cfg(profile_cfg),
+     .counts(counts),
++    .limit_reached(limit_reached),
+     .clamp_count(clamp_count),
+     .clamp_event(clamp_event),
+     .frame_count(frame_count),
+@@ -307,7 +309,8 @@
+     .bit_error(bit_error),
+     .bit_error_position(bit_error_position),
+     .b3_column_error(b3_column_error),
+-    .counts(counts)
++    .counts(counts),
++    .limit_reached(limit_reached)
+   );
+ 
+   for (genvar t = 0; t < TONES; t++) begin : g_tone

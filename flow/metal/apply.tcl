@@ -1,0 +1,260 @@
+# Metal fix: the mapped gates of the change built from free spares near
+# their pins, on the ECO revision's final database. No cell is added,
+# moved or resized; only connections change.
+
+source [file join [file dirname [info script]] .. semeru_jtg setup.tcl]
+
+read_db $::env(ECO_DB)
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Gates of the change, one a line: kind, then pin and net pairs
+set gates {}
+foreach line [split [string trim [read [open $::env(MAPPED)]]] "\n"] {
+    lappend gates [dict create kind [lindex $line 0] pins [lrange $line 1 end]]
+}
+
+# Spare cells by kind, and which are free
+# A spare is free while every input sits on a tie cell's net.
+set pin_names {
+    inv   {A A Y Y}
+    buf   {A A Y X}
+    nand2 {A A B B Y Y}
+    nor2  {A A B B Y Y}
+    and2  {A A B B Y X}
+    or2   {A A B B Y X}
+    xor2  {A A B B Y X}
+    xnor2 {A A B B Y Y}
+    mux2  {A A0 B A1 S S Y X}
+}
+
+proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $::tie_master} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set free {}
+set spare_count 0
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_([a-z]+)_([0-9]+)_([a-z0-9]+)_([0-9]+)$} [$inst getName] -> region group kind index]} {
+        continue
+    }
+    incr spare_count
+    if {![dict exists $pin_names $kind]} {
+        continue
+    }
+    set used 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && ![tied $iterm]} {
+            set used 1
+        }
+    }
+    if {!$used} {
+        set box [$inst getBBox]
+        dict lappend free $kind [list $inst [$box xCenter] [$box yCenter]]
+    }
+}
+puts "Fix: $spare_count spare cells, free by kind: [lsort [dict keys $free]]"
+if {$spare_count == 0} {
+    puts "Fix: FAIL the database has no spare cells"
+    exit 1
+}
+
+# Places of the fixed ends: drivers of old nets and the registers
+proc net_place {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            return [list [$box xCenter] [$box yCenter]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [$box xCenter] [$box yCenter]]
+    }
+    return {}
+}
+
+set fixed {}
+foreach gate $gates {
+    dict for {pin net} [dict get $gate pins] {
+        if {[dict exists $fixed $net]} {
+            continue
+        }
+        if {[string match old:* $net]} {
+            set old [$block findNet [string range $net 4 end]]
+            if {$old eq "NULL"} {
+                puts "Fix: FAIL net [string range $net 4 end] is not in the database"
+                exit 1
+            }
+            dict set fixed $net [net_place $old]
+        } elseif {[string match reg:* $net]} {
+            set register [$block findInst [string range $net 4 end]]
+            if {$register eq "NULL"} {
+                puts "Fix: FAIL register [string range $net 4 end] is not in the database"
+                exit 1
+            }
+            set box [$register getBBox]
+            dict set fixed $net [list [$box xCenter] [$box yCenter]]
+        }
+    }
+}
+
+# Each gate's place is the mean of the places of its nets' other ends,
+# found by repeated averaging from the fixed ends
+set place {}
+for {set round 0} {$round < 30} {incr round} {
+    set net_places $fixed
+    set index 0
+    foreach gate $gates {
+        if {[dict exists $place $index]} {
+            dict for {pin net} [dict get $gate pins] {
+                if {![dict exists $fixed $net]} {
+                    dict lappend net_places $net {*}[dict get $place $index]
+                }
+            }
+        }
+        incr index
+    }
+    set index 0
+    foreach gate $gates {
+        set xs 0.0
+        set ys 0.0
+        set count 0
+        dict for {pin net} [dict get $gate pins] {
+            if {[dict exists $net_places $net]} {
+                foreach {x y} [dict get $net_places $net] {
+                    set xs [expr {$xs + $x}]
+                    set ys [expr {$ys + $y}]
+                    incr count
+                }
+            }
+        }
+        if {$count > 0} {
+            dict set place $index [list [expr {round($xs / $count)}] [expr {round($ys / $count)}]]
+        }
+        incr index
+    }
+}
+
+# Nearest free spare of each gate's kind, the gates with the farthest
+# choice first
+proc nearest {kind x y} {
+    global free
+    set best {}
+    set best_distance {}
+    set position 0
+    foreach candidate [dict get $free $kind] {
+        lassign $candidate inst sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best $position
+            set best_distance $distance
+        }
+        incr position
+    }
+    return [list $best $best_distance]
+}
+
+set chosen {}
+set pending [lsort -integer [dict keys $place]]
+if {[llength $pending] != [llength $gates]} {
+    puts "Fix: FAIL [expr {[llength $gates] - [llength $pending]}] gates have no place"
+    exit 1
+}
+while {[llength $pending] > 0} {
+    set worst {}
+    set worst_distance -1
+    foreach index $pending {
+        set kind [dict get [lindex $gates $index] kind]
+        if {![dict exists $free $kind] || [llength [dict get $free $kind]] == 0} {
+            puts "Fix: FAIL no free spare $kind is left"
+            exit 1
+        }
+        lassign [dict get $place $index] x y
+        lassign [nearest $kind $x $y] position distance
+        if {$distance > $worst_distance} {
+            set worst $index
+            set worst_distance $distance
+        }
+    }
+    set kind [dict get [lindex $gates $worst] kind]
+    lassign [dict get $place $worst] x y
+    lassign [nearest $kind $x $y] position distance
+    dict set chosen $worst [lindex [dict get $free $kind] $position 0]
+    dict set free $kind [lreplace [dict get $free $kind] $position $position]
+    set pending [lsearch -all -inline -integer -not $pending $worst]
+}
+
+# Connections
+set changed {}
+set created {}
+proc fix_net {name} {
+    global block changed created
+    if {[string match old:* $name]} {
+        set net [$block findNet [string range $name 4 end]]
+    } elseif {[dict exists $created $name]} {
+        set net [dict get $created $name]
+    } else {
+        set net_name metal_fix_[regsub -all {[^A-Za-z0-9_]} [string range $name 4 end] _]
+        set net [odb::dbNet_create $block $net_name]
+        $net setSigType SIGNAL
+        dict set created $name $net
+    }
+    dict set changed [$net getName] 1
+    return $net
+}
+
+set report [open $::env(USED_REPORT) w]
+set index 0
+foreach gate $gates {
+    set inst [dict get $chosen $index]
+    set kind [dict get $gate kind]
+    $inst setDoNotTouch 0
+    set names [dict get $pin_names $kind]
+    dict for {pin net_name} [dict get $gate pins] {
+        set iterm [$inst findITerm [dict get $names $pin]]
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+            dict set changed [$old getName] 1
+            $old setDoNotTouch 0
+            $iterm disconnect
+        }
+        if {[string match reg:* $net_name]} {
+            set register [$block findInst [string range $net_name 4 end]]
+            set data [$register findITerm D]
+            dict set changed [[$data getNet] getName] 1
+            $data disconnect
+            set net [fix_net $net_name]
+            $data connect $net
+        } else {
+            set net [fix_net $net_name]
+        }
+        $iterm connect $net
+    }
+    set box [$inst getBBox]
+    lassign [dict get $place $index] x y
+    puts $report [format "%s %s %.2f %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double(abs([$box xCenter] - $x) + abs([$box yCenter] - $y)) / $dbu}]]
+    incr index
+}
+close $report
+
+set out [open $::env(CHANGED_NETS) w]
+foreach name [lsort [dict keys $changed]] {
+    puts $out $name
+}
+close $out
+puts "Fix: [llength $gates] spares used, [dict size $created] nets made, [dict size $changed] nets to route"
+
+write_db $::env(PATCHED_DB)
+write_def $::env(PATCHED_DEF)

@@ -1,0 +1,29 @@
+# Semeru-JTG sign-off, metal-fix revision: the ECO revision's final layout
+# changed in metal and via layers only, to the patched RTL
+include = ["signoff/semeru_jtg.limits.toml", "signoff/common.toml"]
+name = "semeru_jtg-metal"
+design = "eco/metal/design.json"
+
+[vars]
+variant = "metal"
+
+# Modes, under the ECO revision's constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/eco/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eco/shift.sdc"]
+
+[files]
+synth = "build/semeru_jtg/metal/synth/semeru_jtg.v"
+def = "build/semeru_jtg/metal/final.def"
+gds = "build/semeru_jtg/metal/final.gds"
+
+# Frozen since the ECO revision's final layout
+[frozen]
+start = "build/semeru_jtg/eco/final.def"
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["via3", "met4", "via4", "met5"]
+reason = """Spare cells of the base layout take the new logic, so connections change and the changed nets are routed again on met1 to met3 with every other net held. Cells, their places and the fill cells stay, which keeps the base layers. The changed nets route without met4, so met4 and via3 stay with via4 and met5, and only the masks from li1 to met3 and their vias change. Metal fill near the new wiring on met1 to met3 is removed."""
