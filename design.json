@@ -63,6 +63,7 @@
       "+test=config",
       "+test=pointer",
       "+test=errors",
+      "+test=limits",
       "+test=tones",
       "+test=profile",
       "+test=clamp",

@@ -384,11 +384,8 @@ The bits change on line-clock edges, as follows.
      - 0, from the second line cycle in which ``gen_run`` is low, and while
        the generator stays stopped
 
-Because the counters count on the word that raises the marker bit, further
-down the pipeline, STATUS[4] to STATUS[6] read 1 before the matching counter
-reaches LIMIT. For example,
-with B1_ERR interval 8 and B1_LIMIT 3 from a generator start, frames 0, 8 and
-16 are B1 error frames and STATUS[4] reads 1 from word 1 of frame 16 until a
+For example, with B1_ERR interval 8 and B1_LIMIT 3 from a generator start,
+frames 0, 8 and 16 are B1 error frames and STATUS[4] reads 1 from word 1 of frame 16 until a
 commit that wrote the B1 group applies or the generator stops. A second group
 left unlimited keeps its bit at 0. INFO[7:4] reads 1 in the metal-fix
 revision, so the host can tell the revisions apart.

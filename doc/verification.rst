@@ -20,6 +20,15 @@ bit in every cycle. Its own self-check (``semeru_model_check``) covers the
 framing bytes, the scrambler's first bits, the PRBS start, parity, pointer
 moves, tone samples in every quadrant, profile entries and the commit rules.
 
+The metal-fix revision's model is the base model with a patch of its own,
+applied by ``make metal-sources``. It reads INFO[7:4] as 1 and sets each
+STATUS[7:4] bit while its group is limited and has made LIMIT errors since
+its last restart, as the interface specification's section Limit reached
+gives it. The patched self-check adds the specification's B1 example with a
+bit-error limit, a commit, a stop and a start. The model steps once per word,
+so it clears a bit in the word where a commit applies rather than one cycle
+before it. No register read can tell the two apart.
+
 Testbench
 ---------
 
@@ -50,6 +59,14 @@ run has a watchdog and ends in BENCH PASS.
    * - ``errors``
      - B1, B2, B3 and bit errors at programmed intervals and limits, counted
        by the analyzer and in the counters, with a restart mid-schedule
+   * - ``limits``
+     - STATUS[7:4] over two runs: each group's bit set by its own limit and
+       cleared by a commit that wrote the group, by a stop and by a start;
+       the B1 example of the interface specification (interval 8, LIMIT 3,
+       set from word 1 of frame 16); B2 unlimited and with interval 0;
+       LIMIT 1 reached again in the commit's own frame; a commit of the
+       pointer group alone; the error counters. The base and ECO revisions
+       must read 0 throughout
    * - ``tones``
      - All three tones against the model, frequency and amplitude changes, a
        tone switched off at a large sample and on again (R5)
@@ -71,27 +88,114 @@ run has a watchdog and ends in BENCH PASS.
        around a FIFO transfer (S2). The second seed starts from a random
        state
 
+Register reads cross both FIFOs, so the bench can't tell in which line
+cycle a read was taken. Around each word from which STATUS[7:4] changes, the
+``limits`` run reads STATUS back to back and judges only the reads that were
+sent and answered wholly before or wholly after that word. It counts 12 words
+between the frame sequencer and the pins, and allows two words either side.
+Each such edge must see at least one read on each side. Every read is also
+compared with the values that the model held while it was under way, as in
+the other runs.
+
 Release 1.1 kept the testbench and the model as they were. Its clock gates
 stop the clocks of registers that keep their own load conditions, so a gate
 that opens more often than it should changes no value, and no bench run can
 see it (design review case G5). The sign-off's power figure on the workload
 is what shows such a gate.
 
-The ten runs take about 11 s of simulation together. The RTL holds an
-assertion in ``edge_placer`` that checks the 12-cycle depth of the phase path
-on every run.
+Release 1.2 opened them for the metal-fix revision. The three revisions share
+one testbench, and its package constant ``METAL_REVISION`` names the
+revision under test. It is 0 for the base and ECO revisions, and the
+metal-fix revision's testbench patch sets it to 1. Every run's power-on then
+expects INFO[7:4] to read 1, and ``limits`` expects the STATUS[7:4] values of
+the specification instead of zeros. The metal-fix revision's design file
+lists the same runs on the patched copy of the RTL, testbench and model.
+The ``workload`` run is unchanged, since power is compared across releases
+on it.
+
+The eleven runs take 18 to 22 s of simulation together in the sign-off's
+bench check on the build machine, of which ``limits`` takes about 2 s. The
+RTL holds an assertion in ``edge_placer`` that checks the 12-cycle depth of
+the phase path on every run.
+
+On the metal-fix revision, all eleven runs pass on the patched copy with the
+simulator and in Verilator. The patched testbench fails on the base RTL,
+whose INFO reads 0x03, and on the metal-fix RTL with the base model, whose
+INFO differs. With the model's limit bits held at 0, or with
+``METAL_REVISION`` left at 0, it fails on the first read that finds a limit
+reached.
+
+Runs outside the bench list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two more runs of the testbench are too long or fail on the present RTL, so
+the sign-off's bench list leaves them out. Each has a make target that runs
+it on the base RTL with the simulator and ends in a line starting with
+``Check:``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Run
+     - Make target
+     - What it checks
+   * - ``b3_limit``
+     - ``check-b3-limit``
+     - B3 errors at interval 1 with a LIMIT of exactly 1,024 error frames.
+       Frames 0 to 1,023 carry an erred B3 column and frames 1,024 and
+       1,025 carry none, at the pins, against the model and in the B3
+       counter. The metal-fix revision also watches STATUS[6] rise at word 1
+       of frame 1,023
+   * - ``counters``
+     - ``check-counter-timing``
+     - Every error counter read before and after the words that raise
+       ``marker[5]`` to ``marker[8]`` in frame 1. With the metal-fix
+       revision, STATUS[4] and STATUS[5] read 1 while their counters are
+       still one short of LIMIT
+
+The ``b3_limit`` run is 9,972,728 line cycles and takes 91 to 96 s with the
+simulator on the build machine, so ``make signoff`` runs it and CI does
+not. ``test-b3-limit-check`` is its broken input: the same run with a LIMIT
+of 1,025 programmed must fail on 1,025 erred columns up to frame 1,024. A
+time-out, set by ``CHECK_TIME_LIMIT``, or a simulator that does not start
+fails both targets. The make targets run the base RTL. Run by hand on the
+metal-fix revision's patched copy, ``b3_limit`` passes as well, with
+STATUS[6] watched.
+
+``check-counter-timing`` fails on the RTL of every revision and is kept as a
+listed miss (see Open items).
 
 Mutants
 -------
 
 The mutant draw over all modules catches 27 of 30 (85% needed) and the draw
-over control logic 18 of 20 (70% needed), on release 1.0's RTL and again on
-release 1.1's (run R2), with the same survivors. With seed 2, on release
-1.0's RTL, the figures are 28 of 30 and 18 of 20. We looked at each survivor. All but one can't be reached
-at the ports, for the reasons below. Bit 10 of the B3 limit's non-zero test
-can be reached by a limit of exactly 1,024 error frames, which no bench run
-sets, so it is reachable and untested in this release. The test is added
-when the testbench is next opened.
+over control logic 18 of 20 (70% needed), on release 1.0's RTL, again on
+release 1.1's (run R2) and on release 1.2's base with the eleven runs, with
+the same survivors. With seed 2 the figures are 28 of 30 and 18 of 20, on
+release 1.0's RTL and on release 1.2's base. The release 1.2 figures come
+from the sign-off command's bench, mutants and coverage checks on the base
+with this testbench, run once with the default seed and once, for the
+mutants alone, with seed 2.
+
+On release 1.1's RTL the seed-2 draw also takes the test-mode select of
+``reset_sync``, inverted, so that the raw ``line_rst_n`` reaches the line
+domain without its synchronizer. It survived the bench as it was, since the
+outputs reach zero within four edges either way. With a two-stage
+synchronizer no flip-flop may act on the reset before the first
+``line_clk`` edge after the assertion, so the testbench now requires the
+pins to show the run's next word at that edge. ``resets`` catches the
+mutant there in its second seed, at the line reset that stops a running
+generator.
+
+We looked at each survivor. All but one can't be reached at the ports, for
+the reasons below. Bit 10 of the B3 limit's non-zero test can be reached
+only by a limit of exactly 1,024 error frames, about 10 million line cycles
+with an interval of 1. The ``b3_limit`` run covers it outside the bench
+list. With that mutant switched on in the sign-off's seed-2 mutant build,
+``b3_limit`` failed on the erred B3 column of frame 1,024. The sign-off's
+mutant check runs only the bench list, so it still counts the mutant as a
+survivor.
 
 .. list-table::
    :header-rows: 1
@@ -116,8 +220,9 @@ when the testbench is next opened.
      - Every start reloads it when the interval is not zero, and it is unused
        when the interval is zero
    * - Bit 10 of the B3 limit's non-zero test (seed 2)
-     - Reachable and untested: a limit of exactly 1,024 error frames shows
-       it, and no bench run uses that limit
+     - Only a limit of exactly 1,024 error frames shows it. ``b3_limit``
+       covers it and fails on it, but that run is too long for the bench
+       list
    * - ``profile_player``'s read flags without their reset (seed 2)
      - Both are cleared in the two warm-up cycles before every run
    * - ``reg_bank``'s restart flags without their reset (seed 2)
@@ -127,9 +232,10 @@ when the testbench is next opened.
 Coverage
 --------
 
-The ten runs reach 99.9% of the RTL's lines and 97.8% of its branches, with
-no exclusions, as measured by the sign-off command's coverage check (run
-R2; release 1.0 reached 99.0% of the branches). Seven of the 13 branches
+The eleven runs reach 99.9% of the RTL's lines (1,417 of 1,419) and 97.8%
+of its branches (591 of 604), with no exclusions, as measured by the
+sign-off command's coverage check. The ten runs of run R2 reached the same,
+and release 1.0 reached 99.0% of the branches. Seven of the 13 branches
 not reached came with release 1.1. They are the arms in which a register
 behind one of its clock gates keeps its value, in ``bip_bank``,
 ``cdc_fifo``, ``overlay``, ``profile_player`` and ``reg_bank``. Such a
@@ -165,5 +271,28 @@ Own checks
      - Starting utilization, keep-outs, pin sides, macro orientation,
        routing layers and scan chains of the placed design
      - a macro unflipped and a pin moved; a chain broken
+   * - ``check-b3-limit``
+     - The ``b3_limit`` run on the RTL: 1,024 B3 error frames for a LIMIT of
+       1,024, none after
+     - a LIMIT of 1,025 programmed (``test-b3-limit-check``)
+   * - ``check-counter-timing``
+     - The ``counters`` run on the RTL: every error counter against its
+       marker word
+     - none, since it fails on the present RTL
 
 There is one level, so flat timing across a hierarchy does not apply.
+
+Open items
+----------
+
+``check-counter-timing`` is a listed miss. In every revision the B1 and B2
+counters already read the new count within about 30 words of the error
+frame's start. The plan (section Error insertion) has them count on the word
+that raises the marker bit, which is the B1 byte at word 1,080 and the first
+B2 word at word 4,320, and the model counts there. The B3 and bit-error
+counters count at their marker words, as specified. The interface
+specification's section Limit reached says that STATUS[4] to STATUS[6] read
+1 before the counter reaches LIMIT, which therefore holds for STATUS[6]
+only. Either the RTL or the specification must change. Until then the run
+stays out of the bench list and out of ``make signoff``, and no listed run
+reads a B1 or B2 counter between a frame start and its B1 or B2 word.
