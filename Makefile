@@ -5,6 +5,9 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/views.mk
 include flow/eco.mk
+include flow/metal.mk
+include flow/metal_checks.mk
+include flow/bench.mk
 
 # Continuous integration: sign-off of the sources, the flow through
 # placement with its checks, equivalence, and the early sign-off
@@ -22,19 +25,22 @@ ci-signoff:
 ci:
 	.ci/run
 
-# Whole sign-off of both revisions from the RTL: the base revision's layout
-# and views, the ECO revision's stages on the base's final database and its
-# views, the sign-off command on each, and our own checks, each run even when
-# another fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Whole sign-off of the three revisions from the RTL: the base revision's layout
+# and views, the ECO revision's stages on the base's final database, the
+# metal fix's on the ECO's, their views, the sign-off command on each, and
+# our own checks, each run even when another fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT = build/signoff_full
 SIGNOFF_ECO_OUT = build/signoff_eco
+SIGNOFF_METAL_CONFIG = signoff/metal.toml
+SIGNOFF_METAL_OUT = build/signoff_metal
 
-.PHONY: signoff signoff-base signoff-eco release
-signoff: layout views eco-views
+.PHONY: signoff signoff-base signoff-eco signoff-metal release
+signoff: layout views eco-views metal-views
 	status=0; \
 	$(MAKE) signoff-base || status=1; \
 	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) signoff-metal || status=1; \
 	exit $$status
 
 signoff-base:
@@ -43,6 +49,7 @@ signoff-base:
 	$(MAKE) ci-checks || status=1; \
 	$(MAKE) check-floorplan test-floorplan-check || status=1; \
 	$(MAKE) check-views || status=1; \
+	$(MAKE) check-b3-limit test-b3-limit-check || status=1; \
 	exit $$status
 
 signoff-eco:
@@ -51,9 +58,16 @@ signoff-eco:
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
-# Release bars of both revisions, on layouts that make signoff has built
+signoff-metal:
+	status=0; \
+	signoff run $(SIGNOFF_METAL_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_METAL_OUT) || status=1; \
+	$(MAKE) metal-checks || status=1; \
+	exit $$status
+
+# Release bars of the three revisions, on layouts that make signoff has built
 release:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --release --out build/release_base || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco --release --out build/release_eco || status=1; \
+	signoff run $(SIGNOFF_METAL_CONFIG) --release --out build/release_metal || status=1; \
 	exit $$status

@@ -7,19 +7,27 @@ METAL_PATCHES = $(sort $(wildcard eco/metal/*.patch))
 
 .PHONY: metal-sources
 
-# Patched copy of the RTL, testbench and model
+# Patched copies of the RTL, and of the testbench and model
 # Each patch applies to a fresh copy, so a patch that no longer fits the
-# sources stops the build.
-$(METAL_SOURCES)/.patched: $(METAL_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.sv)
-	rm -rf $(METAL_SOURCES)
+# sources stops the build. The RTL has a copy of its own, so that a bench
+# change does not synthesize the fix again.
+$(METAL_SOURCES)/rtl/.patched: eco/metal/rtl.patch $(wildcard rtl/*.sv)
+	rm -rf $(@D)
 	mkdir -p $(METAL_SOURCES)
-	cp -r rtl tb model $(METAL_SOURCES)/
-	for patch in $(METAL_PATCHES); do \
+	cp -r rtl $(METAL_SOURCES)/
+	patch --no-backup-if-mismatch -s -p1 -d $(METAL_SOURCES) < eco/metal/rtl.patch
+	touch $@
+
+$(METAL_SOURCES)/tb/.patched: $(filter-out eco/metal/rtl.patch,$(METAL_PATCHES)) $(wildcard tb/*.sv model/*.sv)
+	rm -rf $(METAL_SOURCES)/tb $(METAL_SOURCES)/model
+	mkdir -p $(METAL_SOURCES)
+	cp -r tb model $(METAL_SOURCES)/
+	for patch in $(filter-out eco/metal/rtl.patch,$(METAL_PATCHES)); do \
 		patch --no-backup-if-mismatch -s -p1 -d $(METAL_SOURCES) < $$patch || exit 1; \
 	done
 	touch $@
 
-metal-sources: $(METAL_SOURCES)/.patched
+metal-sources: $(METAL_SOURCES)/rtl/.patched $(METAL_SOURCES)/tb/.patched
 
 # Synthesis of the patched copy
 # Its netlist is what sign-off compares the metal fix with, and where the
@@ -27,7 +35,7 @@ metal-sources: $(METAL_SOURCES)/.patched
 METAL_RTL = $(patsubst rtl/%,$(METAL_SOURCES)/rtl/%,$(RTL_SOURCES))
 METAL_NETLIST = $(METAL_BUILD)/synth/$(DESIGN).v
 
-$(METAL_NETLIST): $(METAL_SOURCES)/.patched $(CONSTRAINTS) tools/synth.tcl $(SRAM_LIB)
+$(METAL_NETLIST): $(METAL_SOURCES)/rtl/.patched $(CONSTRAINTS) tools/synth.tcl $(SRAM_LIB)
 	mkdir -p $(METAL_BUILD)/logs
 	$(call synthesize,$(DESIGN),$(METAL_RTL),constraints/func.sdc,$(SLOW_LIB) $(SRAM_LIB),$(TECH_LEF),$(METAL_BUILD)/synth,$(METAL_BUILD)/logs/1_synth.log)
 
@@ -41,9 +49,9 @@ ECO_FINAL = build/$(DESIGN)/eco
 METAL_MAKE = $(MAKE) VARIANT=metal BUILD=$(METAL_BUILD) ECO_FINAL=$(ECO_FINAL) CLOCK_STAGES=6_final \
 	FUNC_SDC=constraints/eco/func.sdc SHIFT_SDC=constraints/eco/shift.sdc
 
-# Metal layers that the fix may use; met4 only where the nets can't
-# route below it
-METAL_TOP_LAYER ?= met3
+# Top layer of the fix's wiring. Old nets that the fix taps are routed
+# again whole, and some had met4 wiring, so met4 changes in any case.
+METAL_TOP_LAYER ?= met4
 
 .PHONY: metal-layout metal-views metal-stages
 metal-layout: eco-layout $(METAL_NETLIST)
@@ -106,3 +114,14 @@ $(BUILD)/scan_chains.txt: $(ECO_FINAL)/scan_chains.txt
 
 metal-stages: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/6_final.png $(BUILD)/scan_chains.txt
 endif
+
+# The fix's own checks against the ECO revision, the checks of its views,
+# and the simulations and clock checks that the other revisions have, each
+# run even when another fails
+.PHONY: metal-checks
+metal-checks: metal-views
+	status=0; \
+	$(MAKE) metal-own-checks || status=1; \
+	$(METAL_MAKE) check-views || status=1; \
+	$(METAL_MAKE) ci-checks || status=1; \
+	exit $$status

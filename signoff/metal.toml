@@ -25,5 +25,5 @@ gds = "build/semeru_jtg/metal/final.gds"
 [frozen]
 start = "build/semeru_jtg/eco/final.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["via3", "met4", "via4", "met5"]
-reason = """Spare cells of the base layout take the new logic, so connections change and the changed nets are routed again on met1 to met3 with every other net held. Cells, their places and the fill cells stay, which keeps the base layers. The changed nets route without met4, so met4 and via3 stay with via4 and met5, and only the masks from li1 to met3 and their vias change. Metal fill near the new wiring on met1 to met3 is removed."""
+layers = ["via4", "met5"]
+reason = """Spare cells of the base layout take the new logic, so connections change, and the changed nets are routed again with every other net held. Cells, their places and the fill cells stay, which keeps the base layers. The old nets that the new logic taps are routed again whole, and some of them had met4 wiring, so met4 and via3 change with the layers below; via4 and met5 stay. Metal fill near the new wiring is removed."""

@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Fix: $spare_count spare cells, free by kind: [lsort [dict keys $free]]"
-if {$spare_count == 0} {
+if {$spare_count == 0 && ![info exists ::env(DRY_RUN)]} {
     puts "Fix: FAIL the database has no spare cells"
     exit 1
 }
@@ -108,11 +108,18 @@ foreach gate $gates {
     }
 }
 
-# Each gate's place is the mean of the places of its nets' other ends,
-# found by repeated averaging from the fixed ends
+# Each gate's place is a weighted mean of the places of its nets' other
+# ends, found by repeated averaging from the fixed ends. The old nets'
+# drivers are small cells that the fix can't size, so their ends weigh
+# eight times a new net's and the new wire on them stays short; the spares
+# drive the longer new nets.
+set fixed_weight 8
 set place {}
 for {set round 0} {$round < 30} {incr round} {
-    set net_places $fixed
+    set net_places {}
+    dict for {net point} $fixed {
+        dict set net_places $net [lrepeat $fixed_weight {*}$point]
+    }
     set index 0
     foreach gate $gates {
         if {[dict exists $place $index]} {
@@ -143,6 +150,44 @@ for {set round 0} {$round < 30} {incr round} {
         }
         incr index
     }
+}
+
+# Dry run on a database without spares: each gate's kind and the unit of
+# the nearest cell to its place
+if {[info exists ::env(DRY_RUN)]} {
+    set units {u_reg_bank regbank u_cfg_port regbank u_overlay overlay u_frame_seq frameseq
+        u_marker_out marker u_edge_placer edgeplacer}
+    set cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        foreach {prefix unit} $units {
+            if {[string match $prefix.* $name]} {
+                set box [$inst getBBox]
+                lappend cells [list [$box xCenter] [$box yCenter] $unit]
+                break
+            }
+        }
+    }
+    set out [open $::env(DRY_RUN) w]
+    set index 0
+    foreach gate $gates {
+        lassign [dict get $place $index] x y
+        set best {}
+        set best_distance {}
+        foreach cell $cells {
+            lassign $cell cx cy unit
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $unit
+                set best_distance $distance
+            }
+        }
+        puts $out [format "%-6s %-10s %9.2f %9.2f" [dict get $gate kind] $best \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr index
+    }
+    close $out
+    exit 0
 }
 
 # Nearest free spare of each gate's kind, the gates with the farthest

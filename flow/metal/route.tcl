@@ -7,8 +7,6 @@ foreach lef $lef_files {
 }
 read_def $::env(SCRATCH_DEF)
 
-# The fix keeps off met4 unless the nets can't route without it, so that
-# its masks stay as they are.
 set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal met1-$top_layer
 
