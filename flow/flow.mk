@@ -58,9 +58,9 @@ $(NETLIST): $(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl $(SRAM_LIB)
 	$(call synthesize,$(DESIGN),$(RTL_SOURCES),constraints/func.sdc,$(SLOW_LIB) $(SRAM_LIB),$(TECH_LEF),$(BUILD)/synth,$(LOGS)/1_synth.log)
 
 # Layout stages, each from the one before
-# The ECO revision makes its last three stages from the base revision's
-# final database (flow/eco.mk), so these rules are the base's alone.
-ifneq ($(VARIANT),eco)
+# The ECO and metal-fix revisions make their stages from earlier final
+# databases (flow/eco.mk, flow/metal.mk), so these rules are the base's alone.
+ifeq ($(VARIANT),base)
 $(BUILD)/2_1_floorplan.odb: $(NETLIST) $(SRAM_LEF) flow/semeru_jtg/floorplan.tcl $(STAGE_SCRIPTS)
 	mkdir -p $(LOGS)
 	$(call layout_session,flow/semeru_jtg/floorplan.tcl,$(LOGS)/2_1_floorplan.log)
@@ -77,10 +77,13 @@ $(BUILD)/2_4_io_flops.odb: $(BUILD)/2_3_power.odb flow/semeru_jtg/io_flops.tcl $
 $(BUILD)/3_1_global_place.odb: $(BUILD)/2_4_io_flops.odb flow/semeru_jtg/global_place.tcl $(STAGE_SCRIPTS)
 	$(call layout_session,flow/semeru_jtg/global_place.tcl,$(LOGS)/3_1_global_place.log)
 
-$(BUILD)/3_2_scan_chains.odb: $(BUILD)/3_1_global_place.odb flow/semeru_jtg/scan_chains.tcl $(STAGE_SCRIPTS)
-	$(call layout_session,flow/semeru_jtg/scan_chains.tcl,$(LOGS)/3_2_scan_chains.log)
+$(BUILD)/3_2_spares.odb: $(BUILD)/3_1_global_place.odb flow/semeru_jtg/spares.tcl $(STAGE_SCRIPTS)
+	$(call layout_session,flow/semeru_jtg/spares.tcl,$(LOGS)/3_2_spares.log)
 
-$(BUILD)/3_place.odb: $(BUILD)/3_2_scan_chains.odb flow/semeru_jtg/place.tcl $(STAGE_SCRIPTS)
+$(BUILD)/3_3_scan_chains.odb: $(BUILD)/3_2_spares.odb flow/semeru_jtg/scan_chains.tcl $(STAGE_SCRIPTS)
+	$(call layout_session,flow/semeru_jtg/scan_chains.tcl,$(LOGS)/3_3_scan_chains.log)
+
+$(BUILD)/3_place.odb: $(BUILD)/3_3_scan_chains.odb flow/semeru_jtg/place.tcl $(STAGE_SCRIPTS)
 	$(call layout_session,flow/semeru_jtg/place.tcl,$(LOGS)/3_place.log)
 
 $(BUILD)/4_1_cts.odb: $(BUILD)/3_place.odb flow/semeru_jtg/cts.tcl $(STAGE_SCRIPTS)
@@ -176,7 +179,7 @@ spef: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN).$(corner).spef)
 liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN).$(corner).lib)
 views: $(BUILD)/final.gds netlist abstract sdc spef liberty
 
-ifneq ($(VARIANT),eco)
+ifeq ($(VARIANT),base)
 layout: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/6_final.png $(BUILD)/5_1_grt.odb
 endif
 

@@ -1,7 +1,7 @@
 # Placement of semeru_jtg, timed at the slow corner
 
 source [file join [file dirname [info script]] setup.tcl]
-read_stage 3_2_scan_chains
+read_stage 3_3_scan_chains
 
 # conb_1 beside some cells breaks npc.2, so it keeps a site free each side.
 set_placement_padding -masters $tie_master -left 1 -right 1

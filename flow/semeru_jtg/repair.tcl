@@ -7,6 +7,14 @@ source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 read_stage 4_1_cts func
 
+# Spare flip-flops stay at their size once the tree holds them, since a
+# metal fix can't resize them later.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_flop_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 set_placement_padding -masters $tie_master -left 1 -right 1
 estimate_parasitics -placement
 

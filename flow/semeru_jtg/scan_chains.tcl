@@ -1,7 +1,7 @@
 # Scan chains of semeru_jtg, stitched by location after global placement
 
 source [file join [file dirname [info script]] setup.tcl]
-read_stage 3_1_global_place
+read_stage 3_2_spares
 
 set block [ord::get_db_block]
 set longest_chain 700
@@ -239,4 +239,4 @@ foreach chain [lsort -integer -index 0 [lsort -real -index 1 $chains]] {
 }
 close $report
 
-save_stage 3_2_scan_chains
+save_stage 3_3_scan_chains
