@@ -175,3 +175,104 @@ and the plan alone. The review raised seven cases.
      - The plan names the figure as the sign-off's port skew, which is
        measured from the mean. Skew is checked as the spread.
      - sign-off ``clocks`` (port skew and skew), ``check-clocks``
+
+Release 1.2 spares and the metal-fix revision
+---------------------------------------------
+
+Spare cells in the floorplan and a third revision made in metal alone
+changed the architecture, so the plan's new sections were reviewed before
+the work, from the requirements and the plan. Cases P1 to P5 came from that
+review; P6 to P10 were found while the stages were written and tried.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 33 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Each read-back data bit has about 43 sources. Copying the changed
+       registers' whole fan-in cones back to register outputs needs a few
+       hundred cells, far more than the spares beside the register bank.
+     - high
+     - The new logic starts at existing nets that the equivalence checker
+       proves equal to the signals it needs, and the spare rule is sized
+       by a dry run of the change on release 1.1's ECO database.
+     - the dry run (plan, Spare cells), the fix's log
+   * - P2
+     - A new net of about 170 um from the overlay to a spare beside the
+       register bank, joined on met3 before its driver, breaks the antenna
+       ratio, and the base repairs antennas with diode cells, which a metal
+       fix may not add.
+     - high
+     - Two diodes in every spare group.
+     - sign-off ``antenna`` on the metal-fix revision
+   * - P3
+     - An incremental route moves a line-clock trunk wire while cells,
+       places and sinks stay, so the frozen clock-tree item and a clock
+       check by cells pass, with 0.063 ns of hold at ff and no cell to
+       repair it.
+     - high
+     - The changed nets are routed with every other net held as a special
+       net, and the clock check compares the clock nets' wiring with the
+       ECO revision's.
+     - ``check-metal-clock``, ``test-metal-clock-check`` (a clock wire
+       moved by a track)
+   * - P4
+     - A B3 limit of 1,024 needs about 10 million cycles, past the
+       sign-off bench's 40 s, which gate simulation and mutants repeat.
+     - high
+     - An RTL simulation of its own in ``make signoff``, outside CI. The
+       sign-off's mutant check can't see it, so that mutant stays a
+       survivor there with this reason.
+     - ``check-b3-limit``, ``test-b3-limit-check``
+   * - P5
+     - One sticky event bit shared by four groups and set at every held-back
+       slot is set again in every frame once any group is exhausted, so the
+       host can't tell which burst ended.
+     - medium
+     - One read-only status bit per group, STATUS[7:4].
+     - ``limits``
+   * - P6
+     - Random words give an address decode one hit in 65,536, so
+       simulation alone finds no register whose next state changed and
+       pairs nets that differ only in such cases.
+     - high
+     - The equivalence checker names the changed registers, its
+       counterexamples join the words, every pairing is proved, and the
+       whole new logic is proved before it is built. A form that the proof
+       refutes is not tried again.
+     - the fix's log, sign-off ``equiv`` and ``rtl``
+   * - P7
+     - The patched RTL synthesizes to another read multiplexer, so a walk
+       back from the changed registers through the new netlist rebuilds it
+       (52 gates, and 97 with the new fields ORed in after the case).
+     - high
+     - Each changed register keeps its old data input and takes one more
+       term, and the patch keeps its new fields on nets of their own.
+       The change then needs 17 gates of the new netlist.
+     - the fix's log
+   * - P8
+     - Density fill laid again after the fix changes met4 and met5 fill,
+       which the frozen layers item compares.
+     - medium
+     - No fill is added. Only fill within spacing of the new wiring is
+       removed.
+     - sign-off ``frozen`` (via4, met5), ``drc``
+   * - P9
+     - The repair behind the tree resizes the free spare flip-flops (41 of
+       43 to sdfrtp_1), which a fix can't undo.
+     - medium
+     - The spare flip-flops are dont_touch from the repair on. The tree
+       builder still sees them free.
+     - sign-off ``frozen`` (clock_tree), ``check-metal-spares``
+   * - P10
+     - Old nets that the fix taps are routed again whole, and some carried
+       met4 wiring, so a route held to met3 removes met4 shapes and the
+       frozen met4 item fails.
+     - medium
+     - The fix may use met4, and the frozen layers are via4 and met5.
+     - sign-off ``frozen``

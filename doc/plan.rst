@@ -800,6 +800,125 @@ database, GDS and views then follow the base's rules. Our own checks hold
 the clock networks equal to the base's, the seven SRAMs at the base's
 places and orientations, and the instances touched to 3%.
 
+Spare cells
+~~~~~~~~~~~
+
+The base layout carries spare cells so that a later stepping, whose base
+layers are frozen, can still take a functional change in metal alone. They
+come in groups of one fixed mix: three inverters, three NAND2, three NOR2,
+one each of AND2, OR2, XOR2, XNOR2 and MUX2, a buffer, two antenna diodes
+and a scan flip-flop with reset (sdfrtp), all at drive 2, since a spare
+can't be resized once the base layers are frozen and may have to drive a
+few hundred um of new wire. A metal fix can't add a diode either, so the
+diodes are there for long new nets into spare inputs. One tie cell per
+group holds the gates' inputs low, and the gates and ties are dont_touch.
+The flip-flop's data is tied low and its reset held inactive. It hangs on
+its clock's port net before the tree is built, so the tree gives it a
+branch, and it joins a scan chain of its own clock, so using one later
+needs no new clock wiring and keeps the chains whole. The repair after the
+tree leaves the spare flip-flops at their size.
+
+The groups go where late changes are likely, by the data flow: the
+register bank and configuration port (the host's window on every change),
+the overlay engine's schedules, the frame sequencer's control, the marker
+register, the edge placer's control and the north band's shifter. The
+table gives the rule. A stage between global placement and scan stitching
+clusters each region's registers and puts each group as a compact block in
+the nearest 40 um window that stays under 35% density with the group in it,
+inside a 120 um surround under 40%, so that groups keep out of the south
+band's densest rows and of the SRAM channels but stay close enough to their
+logic for a fix's wires to be short. Instances are named
+``spare_<region>_<group>_<kind>_<index>``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Region
+     - Groups
+     - Flop clock
+     - Serves
+   * - Register bank, read path
+     - 2
+     - line
+     - read-back data and address registers
+   * - Register bank
+     - 6
+     - line
+     - shadow and active registers
+   * - Configuration port
+     - 3
+     - control
+     - packet parser
+   * - Overlay engine, error schedules
+     - 2
+     - line
+     - B1, B2 and B3 schedules, bit-error count
+   * - Overlay engine
+     - 6
+     - line
+     - pointer schedule and counters
+   * - Frame sequencer
+     - 6
+     - line
+     - row, column and pointer control, line flags
+   * - Marker register
+     - 4
+     - line
+     - marker outputs
+   * - Edge placer control
+     - 5
+     - line
+     - line-buffer addressing and output valid
+   * - North band
+     - 6
+     - line
+     - shifter and SerDes output flops
+
+The counts were set by a dry run of release 1.2's change on release 1.1's
+ECO database, before the rule was fixed. The change needs 49 two-input
+gates when mapped to NAND2, NOR2 and inverters (22, 15 and 12), of which
+34 fall at the register bank's read path, 12 at the overlay's error
+schedules and 3 at the frame sequencer. The first rule had two of each
+kind per group and six register-bank groups, which left 12 of each kind
+there against the 11 to 12 that the change needs. Each region now has its
+need twice over. The first try of the fix on the new base missed setup by
+0.62 ns, on the read-back register's old data input: its driver, an
+o21ai_0 beside the register, had to reach the nearest free NOR2 200 um
+away. So two groups of the register bank go right beside the read-back and
+address registers, and two of the overlay's beside the error schedules,
+where any change to the register map or to error insertion lands. The 40 groups hold 720 spares and 40 tie cells, about 2%
+of the standard cells.
+
+Metal-fix revision
+~~~~~~~~~~~~~~~~~~
+
+The metal-fix revision is a scripted stage on the ECO revision's final
+database that changes connections and metal only. Its RTL, testbench and
+model are the earlier revisions' with patches from ``eco/metal``. The
+patched RTL is synthesized, and an equivalence run against the ECO
+revision's routed netlist names the registers whose next state changed
+(the read-back data register bits 7:4). A changed register keeps its old
+data input and takes one more term, OR or AND. The term is built from
+existing nets that random words, joined by the equivalence checker's
+counterexamples, nominate as equal to signals of the patched netlist, and
+each nomination, and at the end the whole new logic, is proved by the
+equivalence checker. So only the difference is built. The patch ORs the
+new fields into the read word after the case and keeps two nets of the
+patched synthesis, so that the earlier revisions' read multiplexer serves
+unchanged. The new logic is mapped to NAND2, NOR2 and inverters and each
+gate takes the nearest free spare of its kind to the weighted mean of its
+pins, with the old nets' drivers weighted high, since those small cells
+can't be sized.
+
+The changed nets are then routed with every other net held: in a scratch
+layout every other net is a special net whose wiring is the same metal, so
+the router can't move it, clock trunks included. The new wiring is spliced
+into the patched layout and metal fill within spacing of it is removed. No
+cell is added, moved, resized or removed, and via4 and met5 stay as they
+are. The old nets that the fix taps are routed again whole, and some had
+met4 wiring, so met4 changes with the layers below it.
+
 Power
 ~~~~~
 
