@@ -15,12 +15,17 @@ SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 CI_OUT = build/signoff_ci
 CI_GROUPS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-signoff check-tools
+.PHONY: ci ci-signoff ci-signoff-metal check-tools
 check-tools:
 	tools/check_tools.sh
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_GROUPS) --out $(CI_OUT)
+
+# The metal-fix revision's bench on its patched copy
+ci-signoff-metal: metal-sources
+	$(METAL_MAKE) $(METAL_BUILD)/views/$(SRAM).lef
+	signoff run signoff/metal.toml --only design,bench --out build/signoff_ci_metal
 
 ci:
 	.ci/run

@@ -807,9 +807,10 @@ The base layout carries spare cells so that a later stepping, whose base
 layers are frozen, can still take a functional change in metal alone. They
 come in groups of one fixed mix: three inverters, three NAND2, three NOR2,
 one each of AND2, OR2, XOR2, XNOR2 and MUX2, a buffer, two antenna diodes
-and a scan flip-flop with reset (sdfrtp), all at drive 2, since a spare
+and a scan flip-flop with reset (sdfrtp). All are at drive 2, since a spare
 can't be resized once the base layers are frozen and may have to drive a
-few hundred um of new wire. A metal fix can't add a diode either, so the
+few hundred um of new wire, and the buffer is at drive 4 for the longest
+new nets. A metal fix can't add a diode either, so the
 diodes are there for long new nets into spare inputs. One tie cell per
 group holds the gates' inputs low, and the gates and ties are dont_touch.
 The flip-flop's data is tied low and its reset held inactive. It hangs on
@@ -824,10 +825,11 @@ the overlay engine's schedules, the frame sequencer's control, the marker
 register, the edge placer's control and the north band's shifter. The
 table gives the rule. A stage between global placement and scan stitching
 clusters each region's registers and puts each group as a compact block in
-the nearest 40 um window that stays under 35% density with the group in it,
-inside a 120 um surround under 40%, so that groups keep out of the south
-band's densest rows and of the SRAM channels but stay close enough to their
-logic for a fix's wires to be short. Instances are named
+the nearest 40 um window that stays under 35% density with the group in it
+(50% for the targeted groups below), inside a surround 5 points looser, so
+that groups keep out of the south band's densest rows and of the SRAM
+channels but stay close enough to their logic for a fix's wires to be
+short. A register counts for the first row of the table that it matches. Instances are named
 ``spare_<region>_<group>_<kind>_<index>``.
 
 .. list-table::
@@ -839,23 +841,23 @@ logic for a fix's wires to be short. Instances are named
      - Flop clock
      - Serves
    * - Register bank, read path
-     - 2
+     - 4
      - line
      - read-back data and address registers
    * - Register bank
-     - 6
+     - 4
      - line
      - shadow and active registers
    * - Configuration port
      - 3
      - control
      - packet parser
-   * - Overlay engine, error schedules
-     - 2
+   * - Overlay engine, limit compares
+     - 3
      - line
-     - B1, B2 and B3 schedules, bit-error count
+     - error counts of the four schedules and the active limits
    * - Overlay engine
-     - 6
+     - 5
      - line
      - pointer schedule and counters
    * - Frame sequencer
@@ -886,8 +888,20 @@ need twice over. The first try of the fix on the new base missed setup by
 0.62 ns, on the read-back register's old data input: its driver, an
 o21ai_0 beside the register, had to reach the nearest free NOR2 200 um
 away. So two groups of the register bank go right beside the read-back and
-address registers, and two of the overlay's beside the error schedules,
-where any change to the register map or to error insertion lands. The 40 groups hold 720 spares and 40 tie cells, about 2%
+address registers, where any change to the register map lands, at up to
+50% density. The next try met setup but broke the slew and capacitance
+limits of the small cells in the limit compares (a nor4_1 with 20 fF of
+headroom), whose nets the fix taps: the overlay's targeted groups had
+followed the schedules' registers, not the compares between the counts and
+the active limits. So three of the overlay's groups serve those operands,
+also at up to 50%. The third try missed setup by 0.02 ns and broke the
+limits of spare NOR2 gates (86 fF at ss) on the 700 um from the limit
+compares to the read-back register, and the read-side gates had spread
+over groups far apart, since two groups there hold 18 logic spares against
+the 34 gates that the dry run put at the read path. So the read path has
+four groups, the buffer of every group has drive 4, and the fix puts a
+spare buffer behind any spare NAND2 or NOR2 whose sinks lie over 150 um
+away. The 40 groups hold 720 spares and 40 tie cells, about 2%
 of the standard cells.
 
 Metal-fix revision

@@ -85,25 +85,47 @@ $(PATCH)/mapped.json: $(PATCH)/patch.json flow/metal/map_patch.py
 	python3 flow/metal/map_patch.py --patch $(PATCH)/patch.v --report $(PATCH)/patch.json --gates NAND,NOR \
 		--folder $(PATCH)/map --out $(PATCH)/mapped.json
 
-# Spares connected
-$(BUILD)/5_1_patch.def $(BUILD)/reports/changed_nets.txt $(BUILD)/reports/spares_used.txt &: \
-		$(PATCH)/mapped.json $(ECO_FINAL)/6_final.odb flow/metal/apply.tcl $(SRAM_LEF)
+# Spares connected, and the changed nets routed with every other net held
+# A spare's pin can lie under a held net's metal, which the router could
+# route over while the spare was unused, and then has no access; or the
+# changed nets can meet in a crowded spot that the router can't clear.
+# The spares there are left out and the fix is built again, up to four
+# times.
+METAL_ATTEMPTS = 4
+$(BUILD)/5_2_route.def $(BUILD)/reports/changed_nets.txt $(BUILD)/reports/spares_used.txt &: \
+		$(PATCH)/mapped.json $(ECO_FINAL)/6_final.odb flow/metal/apply.tcl flow/metal/hold_nets.py \
+		flow/metal/route.tcl flow/metal/route_faults.py $(SRAM_LEF)
 	mkdir -p $(BUILD)/reports
-	env MAPPED=$(PATCH)/mapped.txt PATCHED_DB=$(BUILD)/5_1_patch.odb PATCHED_DEF=$(BUILD)/5_1_patch.def \
-		CHANGED_NETS=$(BUILD)/reports/changed_nets.txt USED_REPORT=$(BUILD)/reports/spares_used.txt \
-		$(call metal_session,flow/metal/apply.tcl,$(METAL_LOGS)/5_1_patch.log) || \
-		{ grep -h '^Fix:' $(METAL_LOGS)/5_1_patch.log; exit 1; }
-	grep -h '^Fix:' $(METAL_LOGS)/5_1_patch.log
-
-# Route of the changed nets with every other net held
-$(BUILD)/5_2_route.def: $(BUILD)/5_1_patch.def $(BUILD)/reports/changed_nets.txt flow/metal/hold_nets.py flow/metal/route.tcl
-	python3 flow/metal/hold_nets.py hold --layout $(BUILD)/5_1_patch.def --changed $(BUILD)/reports/changed_nets.txt \
-		--out $(BUILD)/5_2_scratch.def
-	env SCRATCH_DEF=$(BUILD)/5_2_scratch.def TOP_LAYER=$(METAL_TOP_LAYER) ROUTED_DEF=$(BUILD)/5_2_scratch_routed.def \
-		DRC_REPORT=$(BUILD)/reports/5_2_route.drc.rpt ANTENNA_REPORT=$(BUILD)/reports/5_2_route.antenna.rpt \
-		$(call layout_session,flow/metal/route.tcl,$(METAL_LOGS)/5_2_route.log)
-	python3 flow/metal/hold_nets.py splice --layout $(BUILD)/5_1_patch.def --changed $(BUILD)/reports/changed_nets.txt \
-		--routed $(BUILD)/5_2_scratch_routed.def --out $@
+	: > $(BUILD)/reports/spares_shut_in.txt
+	for attempt in $$(seq $(METAL_ATTEMPTS)); do \
+		env MAPPED=$(PATCH)/mapped.txt PATCHED_DB=$(BUILD)/5_1_patch.odb PATCHED_DEF=$(BUILD)/5_1_patch.def \
+			CHANGED_NETS=$(BUILD)/reports/changed_nets.txt USED_REPORT=$(BUILD)/reports/spares_used.txt \
+			EXCLUDED=$(BUILD)/reports/spares_shut_in.txt \
+			$(call metal_session,flow/metal/apply.tcl,$(METAL_LOGS)/5_1_patch.log) || \
+			{ grep -h '^Fix:' $(METAL_LOGS)/5_1_patch.log; exit 1; }; \
+		grep -h '^Fix:' $(METAL_LOGS)/5_1_patch.log; \
+		python3 flow/metal/hold_nets.py hold --layout $(BUILD)/5_1_patch.def \
+			--changed $(BUILD)/reports/changed_nets.txt --out $(BUILD)/5_2_scratch.def || exit 1; \
+		if env SCRATCH_DEF=$(BUILD)/5_2_scratch.def TOP_LAYER=$(METAL_TOP_LAYER) ROUTED_DEF=$(BUILD)/5_2_scratch_routed.def \
+			DRC_REPORT=$(BUILD)/reports/5_2_route.drc.rpt ANTENNA_REPORT=$(BUILD)/reports/5_2_route.antenna.rpt \
+			$(call layout_session,flow/metal/route.tcl,$(METAL_LOGS)/5_2_route.log); then \
+			shut=$$(python3 flow/metal/route_faults.py $(BUILD)/reports/5_2_route.drc.rpt \
+				$(BUILD)/reports/changed_nets.txt $(BUILD)/reports/spares_used.txt) || exit 1; \
+			if [ -z "$$shut" ]; then \
+				python3 flow/metal/hold_nets.py splice --layout $(BUILD)/5_1_patch.def \
+					--changed $(BUILD)/reports/changed_nets.txt --routed $(BUILD)/5_2_scratch_routed.def \
+					--out $(BUILD)/5_2_route.def; \
+				exit $$?; \
+			fi; \
+			echo "Fix: attempt $$attempt: route faults on changed nets beside" $$shut; \
+		else \
+			shut=$$(grep -o 'No access point for [^/ ]*' $(METAL_LOGS)/5_2_route.log | awk '{print $$NF}' | sort -u); \
+			if [ -z "$$shut" ]; then echo "Fix: FAIL the route stopped (log $(METAL_LOGS)/5_2_route.log)"; exit 1; fi; \
+			echo "Fix: attempt $$attempt: no pin access on" $$shut; \
+		fi; \
+		echo "$$shut" >> $(BUILD)/reports/spares_shut_in.txt; \
+	done; \
+	echo "Fix: FAIL spares still shut in after $(METAL_ATTEMPTS) attempts"; exit 1
 
 $(BUILD)/6_final.odb: $(BUILD)/5_2_route.def flow/metal/final.tcl $(SRAM_LIB)
 	$(call metal_session,flow/metal/final.tcl,$(METAL_LOGS)/6_final.log)

@@ -41,6 +41,12 @@ proc tied {iterm} {
     return 0
 }
 
+# Spares whose pins the router found shut in on an earlier attempt
+set excluded {}
+if {[info exists ::env(EXCLUDED)] && [file exists $::env(EXCLUDED)]} {
+    set excluded [split [string trim [read [open $::env(EXCLUDED)]]]]
+}
+
 set free {}
 set spare_count 0
 foreach inst [$block getInsts] {
@@ -48,7 +54,7 @@ foreach inst [$block getInsts] {
         continue
     }
     incr spare_count
-    if {![dict exists $pin_names $kind]} {
+    if {![dict exists $pin_names $kind] || [$inst getName] in $excluded} {
         continue
     }
     set used 0
@@ -239,6 +245,114 @@ while {[llength $pending] > 0} {
     set pending [lsearch -all -inline -integer -not $pending $worst]
 }
 
+# Improvement by moves and swaps
+# The greedy choice scatters a chain of gates over several groups. Each
+# gate may move to a free spare of its kind, or swap with another gate of
+# its kind, where that shortens the nets' bounding boxes; nets of old
+# drivers count eight times, as in the places above.
+proc spare_place {inst} {
+    set box [$inst getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+set net_pins {}
+set index 0
+foreach gate $gates {
+    dict for {pin net} [dict get $gate pins] {
+        dict lappend net_pins $net $index
+    }
+    incr index
+}
+proc net_cost {net} {
+    global net_pins fixed chosen fixed_weight
+    set xs {}
+    set ys {}
+    if {[dict exists $fixed $net]} {
+        lassign [dict get $fixed $net] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach index [dict get $net_pins $net] {
+        lassign [spare_place [dict get $chosen $index]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {[string match old:* $net] ? $fixed_weight * $length : $length}]
+}
+proc gate_cost {indexes} {
+    global gates
+    set nets {}
+    foreach index $indexes {
+        foreach net [dict values [dict get [lindex $gates $index] pins]] {
+            dict set nets $net 1
+        }
+    }
+    set cost 0
+    foreach net [dict keys $nets] {
+        set cost [expr {$cost + [net_cost $net]}]
+    }
+    return $cost
+}
+for {set pass 0} {$pass < 6} {incr pass} {
+    set moves 0
+    set index 0
+    foreach gate $gates {
+        set kind [dict get $gate kind]
+        set current [dict get $chosen $index]
+        set own [gate_cost [list $index]]
+        set best_gain 0
+        set best {}
+        lassign [dict get $place $index] x y
+        set candidates [lsort -integer -index 1 [lmap spare [dict get $free $kind] {
+            lassign $spare inst sx sy
+            list $inst [expr {abs($sx - $x) + abs($sy - $y)}]
+        }]]
+        foreach candidate [lrange $candidates 0 11] {
+            dict set chosen $index [lindex $candidate 0]
+            set gain [expr {$own - [gate_cost [list $index]]}]
+            if {$gain > $best_gain} {
+                set best_gain $gain
+                set best [list move [lindex $candidate 0]]
+            }
+        }
+        dict set chosen $index $current
+        set other_index 0
+        foreach other $gates {
+            if {$other_index != $index && [dict get $other kind] eq $kind} {
+                set before [gate_cost [list $index $other_index]]
+                set other_inst [dict get $chosen $other_index]
+                dict set chosen $index $other_inst
+                dict set chosen $other_index $current
+                set gain [expr {$before - [gate_cost [list $index $other_index]]}]
+                dict set chosen $index $current
+                dict set chosen $other_index $other_inst
+                if {$gain > $best_gain} {
+                    set best_gain $gain
+                    set best [list swap $other_index]
+                }
+            }
+            incr other_index
+        }
+        if {[lindex $best 0] eq "move"} {
+            set position [lsearch -index 0 [dict get $free $kind] [lindex $best 1]]
+            dict set free $kind [lreplace [dict get $free $kind] $position $position \
+                [list $current {*}[spare_place $current]]]
+            dict set chosen $index [lindex $best 1]
+            incr moves
+        } elseif {[lindex $best 0] eq "swap"} {
+            set other_index [lindex $best 1]
+            dict set chosen $index [dict get $chosen $other_index]
+            dict set chosen $other_index $current
+            incr moves
+        }
+        incr index
+    }
+    puts "Fix: pass $pass of the improvement, $moves moves and swaps"
+    if {$moves == 0} {
+        break
+    }
+}
+
 # Connections
 set changed {}
 set created {}
@@ -258,6 +372,7 @@ proc fix_net {name} {
     return $net
 }
 
+set tapped {}
 set report [open $::env(USED_REPORT) w]
 set index 0
 foreach gate $gates {
@@ -282,6 +397,9 @@ foreach gate $gates {
             $data connect $net
         } else {
             set net [fix_net $net_name]
+            if {[string match old:* $net_name]} {
+                dict lappend tapped [$net getName] $iterm
+            }
         }
         $iterm connect $net
     }
@@ -292,6 +410,118 @@ foreach gate $gates {
         [expr {double(abs([$box xCenter] - $x) + abs([$box yCenter] - $y)) / $dbu}]]
     incr index
 }
+
+# Drive of long nets
+# Old nets driven by a cell of drive 0 or 1 whose new sinks lie over 40 um
+# away take a spare buffer, or two spare inverters, within 100 um of the
+# driver. The driver then sees a short stub, and a spare drives the long
+# new wire. New nets whose sinks lie over 150 um from a spare NAND2 or NOR2
+# driver take a spare buffer within 80 um too, since those gates' limits
+# (86 fF for a NOR2 at ss) fall short of a few hundred um of wire. An AND2
+# or OR2 with its inputs joined serves as a buffer where no buffer is free.
+set isolated 0
+proc isolate {net sinks x y near} {
+    global free block changed isolated report dbu
+    set stages {}
+    foreach kind {buf and2 or2} {
+        if {[llength $stages] == 0 && [dict exists $free $kind] && [llength [dict get $free $kind]] > 0} {
+            lassign [nearest $kind $x $y] position distance
+            if {$distance <= $near} {
+                lappend stages [lindex [dict get $free $kind] $position 0]
+                dict set free $kind [lreplace [dict get $free $kind] $position $position]
+            }
+        }
+    }
+    if {[llength $stages] == 0 && [dict exists $free inv] && [llength [dict get $free inv]] > 1} {
+        lassign [nearest inv $x $y] position distance
+        if {$distance <= $near} {
+            foreach step {0 1} {
+                lassign [nearest inv $x $y] position distance
+                lappend stages [lindex [dict get $free inv] $position 0]
+                dict set free inv [lreplace [dict get $free inv] $position $position]
+            }
+        }
+    }
+    if {[llength $stages] == 0} {
+        return 0
+    }
+    set input $net
+    set step 0
+    foreach stage $stages {
+        $stage setDoNotTouch 0
+        set stage_out [$stage findITerm [expr {[string match *inv* [[$stage getMaster] getName]] ? "Y" : "X"}]]
+        foreach stage_in [$stage getITerms] {
+            if {![$stage_in isInputSignal]} {
+                continue
+            }
+            set tie [$stage_in getNet]
+            dict set changed [$tie getName] 1
+            $tie setDoNotTouch 0
+            $stage_in disconnect
+            $stage_in connect $input
+        }
+        set input [odb::dbNet_create $block metal_fix_drive_${isolated}_$step]
+        $input setSigType SIGNAL
+        dict set changed [$input getName] 1
+        $stage_out connect $input
+        set stage_box [$stage getBBox]
+        puts $report [format "%s %s %.2f %.2f %.2f" [$stage getName] [[$stage getMaster] getName] \
+            [expr {double([$stage_box xMin]) / $dbu}] [expr {double([$stage_box yMin]) / $dbu}] \
+            [expr {double(abs([$stage_box xCenter] - $x) + abs([$stage_box yCenter] - $y)) / $dbu}]]
+        incr step
+    }
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $input
+    }
+    incr isolated
+    return 1
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return {}
+}
+
+proc farthest {sinks x y} {
+    set far 0
+    foreach sink $sinks {
+        set box [[$sink getInst] getBBox]
+        set far [expr {max($far, abs([$box xCenter] - $x) + abs([$box yCenter] - $y))}]
+    }
+    return $far
+}
+
+set near [expr {round(100.0 * $dbu)}]
+dict for {name sinks} $tapped {
+    set net [$block findNet $name]
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {_[01]$} [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set box [[$driver getInst] getBBox]
+    set far [farthest $sinks [$box xCenter] [$box yCenter]]
+    if {$far > round(40.0 * $dbu) && ![isolate $net $sinks [$box xCenter] [$box yCenter] $near]} {
+        puts "Fix: no free buffer within 100 um of the driver of $name, whose new sinks lie [expr {$far / $dbu}] um away"
+    }
+}
+dict for {name net} $created {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {nand2|nor2} [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set sinks [lsearch -all -inline -not -exact [$net getITerms] $driver]
+    set box [[$driver getInst] getBBox]
+    set far [farthest $sinks [$box xCenter] [$box yCenter]]
+    if {$far > round(150.0 * $dbu) && ![isolate $net $sinks [$box xCenter] [$box yCenter] [expr {round(80.0 * $dbu)}]]} {
+        puts "Fix: no free buffer within 80 um of the driver of [$net getName], whose sinks lie [expr {$far / $dbu}] um away"
+    }
+}
+puts "Fix: $isolated nets take a spare buffer beside their driver"
 close $report
 
 set out [open $::env(CHANGED_NETS) w]
@@ -299,7 +529,7 @@ foreach name [lsort [dict keys $changed]] {
     puts $out $name
 }
 close $out
-puts "Fix: [llength $gates] spares used, [dict size $created] nets made, [dict size $changed] nets to route"
+puts "Fix: [llength $gates] spares for the logic, [dict size $created] nets made, [dict size $changed] nets to route"
 
 write_db $::env(PATCHED_DB)
 write_def $::env(PATCHED_DEF)

@@ -58,6 +58,9 @@ def parse_liberty(path):
                     match = re.match(r'function\s*:\s*"([^"]*)"', text)
                     if match:
                         cell["pins"][pin]["function"] = match.group(1)
+                    match = re.match(r'max_capacitance\s*:\s*([\d.eE+-]+)', text)
+                    if match:
+                        cell["pins"][pin]["max_capacitance"] = float(match.group(1))
             depth += text.count("{") - text.count("}")
             if pin is not None and depth <= pin_depth:
                 pin = None
@@ -307,6 +310,8 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rounds", type=int, default=30)
+    parser.add_argument("--weak-capacitance", type=float, default=0.05,
+                        help="drivers whose limit in the Liberty given lies below this (pF) are not tapped")
     parser.add_argument("--module", required=True, help="Verilog of the new logic")
     parser.add_argument("--report", required=True, help="JSON of registers, inputs and gates")
     args = parser.parse_args()
@@ -443,8 +448,15 @@ def main():
         old_sim = Simulator(old, shared)
         new_sim = Simulator(new, shared)
 
+        # Nets of cells that can take little more load are no inputs: the
+        # fix's wire to a spare would break their capacitance limit.
         by_signature = {}
         for net in sorted(set(old.driver) | set(old.loads)):
+            driver = old.driver.get(net)
+            if driver and driver[0] != "=assign":
+                pin = cells.get(old.insts[driver[0]][0], {}).get("pins", {}).get(driver[1], {})
+                if pin.get("max_capacitance", 1.0) < args.weak_capacitance:
+                    continue
             signature = old_sim.value(net)
             if signature in (0, MASK):
                 continue

@@ -18,18 +18,19 @@ set core [$block getCoreArea]
 # at the overlay's error schedules and 3 at the frame sequencer. The
 # register bank gets eight line-clock groups so that each of those kinds is
 # there twice over. A register's pattern counts for the first row that it
-# matches. Two groups of each go right beside the read-back register and
-# the error schedules, where any change to the register map or to error
-# insertion lands: the fix's last gate takes the old data input, whose
-# driver is a small cell beside the register. The edge placer's control lies
+# matches. Four groups go right beside the read-back register, where any
+# change to the register map lands and the dry run put 34 gates: the fix's last gate takes the old data
+# input, whose driver is a small cell beside the register. Three go among
+# the error schedules' counts and the active limits, where the limit
+# compares sit, since a change to error insertion taps those small cells. The edge placer's control lies
 # partly south of the line buffer and partly in the north band, and the
 # frame sequencer's line flags sit east of it, beside their users.
 set spare_rule {
-    regbank     line_clk  2  0.5   {u_reg_bank.rsp_data_q* u_reg_bank.address_q*}
-    regbank     line_clk  6  0.35  {u_reg_bank.*}
+    regbank     line_clk  4  0.5   {u_reg_bank.rsp_data_q* u_reg_bank.address_q*}
+    regbank     line_clk  4  0.35  {u_reg_bank.*}
     regbank     ctrl_clk  3  0.35  {u_cfg_port.*}
-    overlay     line_clk  2  0.5   {u_overlay.u_b?.* u_overlay.bit_made*}
-    overlay     line_clk  6  0.35  {u_overlay.*}
+    overlay     line_clk  3  0.5   {u_overlay.u_b?.made* u_overlay.bit_made* u_reg_bank.error_active_q*}
+    overlay     line_clk  5  0.35  {u_overlay.*}
     frameseq    line_clk  6  0.35  {
         u_frame_seq.running* u_frame_seq.row* u_frame_seq.column* u_frame_seq.group*
         u_frame_seq.first_word* u_frame_seq.toh_address* u_frame_seq.bank* u_frame_seq.frame_base*
@@ -53,8 +54,9 @@ set spare_rule {
 
 # Group mix
 # A metal fix can add no cell, diodes included. Every spare has drive 2,
-# since it can't be sized later and may drive a few hundred um of new wire.
-# The flops are left free, so timing repair behind the tree still sizes them.
+# since it can't be sized later and may drive a few hundred um of new wire,
+# but the buffer has drive 4 for the longest nets: a fix's wire from the
+# overlay to the register bank runs about 700 um.
 set spare_mix {
     inv    sky130_fd_sc_hd__inv_2     3
     nand2  sky130_fd_sc_hd__nand2_2   3
@@ -64,7 +66,7 @@ set spare_mix {
     xor2   sky130_fd_sc_hd__xor2_2    1
     xnor2  sky130_fd_sc_hd__xnor2_2   1
     mux2   sky130_fd_sc_hd__mux2_2    1
-    buf    sky130_fd_sc_hd__buf_2     1
+    buf    sky130_fd_sc_hd__buf_4     1
     diode  sky130_fd_sc_hd__diode_2   2
     flop   sky130_fd_sc_hd__sdfrtp_2  1
 }
