@@ -148,10 +148,19 @@ $(BUILD)/6_final_clock.png: $(BUILD)/6_final.odb $(CLOCK_PICTURE_FILES)
 	klayout -zz -rd lines_file=$(BUILD)/reports/6_final.clock_lines.txt -rd picture=$@ \
 		-r flow/pictures/clock_picture.py >> $(LOGS)/6_final_clock_picture.log 2>&1
 
-# Pictures for the run records: final layout and clock tree, and the
-# congestion map of the base revision's global route
+# Picture of the spare cells on the final layout, those that a metal fix
+# uses marked
+SPARE_PICTURE_FILES = flow/pictures/spare_boxes.tcl flow/pictures/spare_picture.py
+$(BUILD)/6_final_spares.png: $(BUILD)/6_final.odb $(SPARE_PICTURE_FILES)
+	env SPARE_DB=$< BOXES=$(BUILD)/reports/6_final.spares.txt \
+		$(call layout_session,flow/pictures/spare_boxes.tcl,$(LOGS)/6_final_spare_picture.log)
+	klayout -zz -rd boxes_file=$(BUILD)/reports/6_final.spares.txt -rd picture=$@ \
+		-r flow/pictures/spare_picture.py >> $(LOGS)/6_final_spare_picture.log 2>&1
+
+# Pictures for the run records: final layout, clock tree and spares, and
+# the congestion map of the base revision's global route
 .PHONY: pictures
-pictures: $(BUILD)/6_final.png $(BUILD)/6_final_clock.png $(if $(filter base,$(VARIANT)),$(BUILD)/5_1_grt.odb)
+pictures: $(BUILD)/6_final.png $(BUILD)/6_final_clock.png $(BUILD)/6_final_spares.png $(if $(filter base,$(VARIANT)),$(BUILD)/5_1_grt.odb)
 
 # Hand-off views: netlists, abstract and the constraints of each mode, then
 # parasitics and a timing view for each corner, each corner in a session of
