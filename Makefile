@@ -41,7 +41,7 @@ SIGNOFF_METAL_CONFIG = signoff/metal.toml
 SIGNOFF_METAL_OUT = build/signoff_metal
 
 .PHONY: signoff signoff-base signoff-eco signoff-metal release
-signoff: layout views eco-views metal-views
+signoff: layout views eco-views metal-views metal-sources
 	status=0; \
 	$(MAKE) signoff-base || status=1; \
 	$(MAKE) signoff-eco || status=1; \
@@ -65,6 +65,7 @@ signoff-eco:
 
 signoff-metal:
 	status=0; \
+	$(MAKE) metal-sources || status=1; \
 	signoff run $(SIGNOFF_METAL_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_METAL_OUT) || status=1; \
 	$(MAKE) metal-checks || status=1; \
 	exit $$status
