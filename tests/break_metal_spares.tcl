@@ -6,12 +6,14 @@ read_db $::env(CHECK_DB)
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# The first spare by name in use
+# The first spare gate by name in use
+# Spare flip-flops sit in the scan chains, so they never look idle.
 set names [lsort [lmap inst [$block getInsts] {$inst getName}]]
 set spare {}
 foreach name $names {
     set inst [$block findInst $name]
-    if {[llength [spare_parts $name]] && ![is_tie [$inst getMaster]] && ![spare_idle $inst]} {
+    if {[llength [spare_parts $name]] && ![is_tie [$inst getMaster]] && ![string match *_flop_* $name]
+        && ![spare_idle $inst]} {
         set spare $inst
         break
     }
