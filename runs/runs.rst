@@ -216,3 +216,44 @@ and area is the standard-cell area in um2 without the macros.
      - 0
      - 430,244
      - signoff_r2.rst
+   * - D1
+     - dry run of release 1.2's metal fix on release 1.1's ECO database:
+       49 spare gates, 34 at the register bank
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - metal_d1.rst
+   * - M1
+     - metal fix on the ECO revision of this session's bases, tries 1 to
+       13; setup met, slew and capacitance at ss still over on 17 spare
+       pins
+     - +0.157 (flow)
+     - 0
+     - +0.114 (flow)
+     - -
+     - 0
+     - -
+     - metal_m1.rst
+   * - SP1
+     - spare cells in the base, 40 groups (720 spares, 40 ties), routed
+     - +1.352
+     - 0
+     - +0.110
+     - 40
+     - 0
+     - 437,146
+     - spares_sp1.rst
+   * - R3
+     - make signoff from a clean checkout of ab012a0, the metal fix's
+       sign-off again at 142c25b: base and ECO SIGNOFF PASS, metal fix
+       SIGNOFF OPEN (electrical at ss)
+     - +1.352 (metal fix +0.555)
+     - 0
+     - +0.110
+     - 40
+     - 0
+     - 437,146
+     - signoff_r3.rst
