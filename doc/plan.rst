@@ -920,15 +920,22 @@ each nomination, and at the end the whole new logic, is proved by the
 equivalence checker. So only the difference is built. The patch ORs the
 new fields into the read word after the case and keeps two nets of the
 patched synthesis, so that the earlier revisions' read multiplexer serves
-unchanged. The new logic is mapped to NAND2, NOR2 and inverters and each
-gate takes the nearest free spare of its kind to the weighted mean of its
-pins, with the old nets' drivers weighted high, since those small cells
-can't be sized.
+unchanged. Nets of cells with under 50 fF of capacitance limit are not
+tapped. The new logic is mapped to NAND2, NOR2 and inverters, and each gate
+takes a free spare of its kind near the weighted mean of its pins, with the
+old nets' drivers weighted high, since those small cells can't be sized;
+moves and swaps between spares then shorten the nets. A spare buffer (or an
+AND2 or OR2 with joined inputs, or two inverters) goes behind an old driver
+of drive 0 or 1 whose new sinks lie over 40 um away, and behind a spare
+NAND2 or NOR2 whose sinks lie over 150 um away.
 
 The changed nets are then routed with every other net held: in a scratch
 layout every other net is a special net whose wiring is the same metal, so
-the router can't move it, clock trunks included. The new wiring is spliced
-into the patched layout and metal fill within spacing of it is removed. No
+the router can't move it, clock trunks included. A spare whose pin lies
+under a held net's metal, or beside a fault that the router leaves on the
+changed nets, is left out and the fix built again. The new wiring is
+spliced into the patched layout and metal fill within spacing of it is
+removed. No
 cell is added, moved, resized or removed, and via4 and met5 stay as they
 are. The old nets that the fix taps are routed again whole, and some had
 met4 wiring, so met4 changes with the layers below it.
