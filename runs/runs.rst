@@ -257,3 +257,13 @@ and area is the standard-cell area in um2 without the macros.
      - 0
      - 437,146
      - signoff_r3.rst
+   * - R3 release
+     - make release on R3's build: base and ECO SIGNOFF PASS, metal fix
+       SIGNOFF FAIL on electrical
+     - +1.352 (metal fix +0.555)
+     - 0
+     - +0.110
+     - 40
+     - 0
+     - 437,146
+     - signoff_r3.rst

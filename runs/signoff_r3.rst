@@ -96,4 +96,16 @@ or via4, new paths' worst setup +0.157 ns at ss and hold +0.204 ns at ff.
 Each check was also seen to fail its broken copy.
 
 Not run in R3: ``check-counter-timing``, which fails on every revision
-and is a listed miss. The release bars follow in the README.
+and is a listed miss.
+
+Release bars
+------------
+
+``make release`` ran on the same build at 142c25b from 13:16 to 14:29 UTC
+(73 minutes)::
+
+    SIGNOFF PASS semeru_jtg-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS semeru_jtg-eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL semeru_jtg-metal (not signed off): 30 passed; failed: electrical; not applicable: rebuilt, levels, faults
+
+The metal fix fails its release bar on the open electrical item alone.

@@ -88,7 +88,10 @@ nets changed with none on a clock, met5 or via4, and the new paths' slack
 at both corners; the hand-off views and their checks, scan flush and
 four-state reset pass as for the other revisions.
 
-**Release bars:** `make release` runs on run R3's build; the metal fix can't pass them while its electrical item is open. Their result is in runs/signoff_r3.rst once the run ends.
+**Release bars:** `make release` on run R3's build (73 minutes) ended in
+SIGNOFF PASS for the base (30 passed) and the ECO revision (31 passed), the
+record included, and in SIGNOFF FAIL for the metal fix (30 passed, failed:
+electrical), since a release bar admits no open item.
 
 Open:
 - Slew and capacitance of the metal fix at ss_100C_1v60, above, in
