@@ -21,17 +21,19 @@
        wait_frames <= '0;
 --- a/rtl/overlay.sv
 +++ b/rtl/overlay.sv
-@@ -24,7 +24,8 @@
+@@ -24,7 +24,10 @@
    output logic bit_error,
    output logic [4:0] bit_error_position,
    input logic b3_column_error,
 -  output semeru_pkg::overlay_counts_t counts
++  input logic b1_word_error,
++  input logic b2_word_error,
 +  output semeru_pkg::overlay_counts_t counts,
 +  output logic [3:0] limit_reached
  );
  
    import semeru_pkg::*;
-@@ -297,7 +298,8 @@
+@@ -297,7 +300,8 @@
      .restart(b1_restart),
      .cfg(error_cfg.b1),
      .error(b1_error),
@@ -41,7 +43,7 @@
    );
  
    error_schedule u_b2 (
-@@ -308,7 +310,8 @@
+@@ -308,7 +312,8 @@
      .restart(b2_restart),
      .cfg(error_cfg.b2),
      .error(b2_error),
@@ -51,7 +53,7 @@
    );
  
    error_schedule u_b3 (
-@@ -319,7 +322,8 @@
+@@ -319,7 +324,8 @@
      .restart(b3_restart),
      .cfg(error_cfg.b3),
      .error(b3_error),
@@ -61,7 +63,7 @@
    );
  
    // Bit errors at E - 1, 2E - 1, ... from the restart word
-@@ -355,6 +359,7 @@
+@@ -355,6 +361,7 @@
    end
  
    assign bit_reached = (error_cfg.bit_limit != 16'd0) & (bit_made == error_cfg.bit_limit);
@@ -69,6 +71,22 @@
  
    // E - 32 lags the settings by a cycle, which only the restart word would
    // see, and that word takes its own values above.
+@@ -410,8 +417,13 @@
+   logic ndf_event;
+ 
+   assign count_frame = gen_run & decided;
+-  assign b1_event = count_frame & b1_error;
+-  assign b2_event = count_frame & b2_error;
++  // The B1 and B2 counters count on the word that raises marker[5] or
++  // marker[6], at its stage-6 flag, as the B3 counter does. The frame's error
++  // flag still holds at that word (word 1,080 or 4,320), so the term below
++  // equals the flag alone while the generator runs; it keeps the form that
++  // the earlier revisions' gates take with the frame start replaced.
++  assign b1_event = b1_word_error & b1_error;
++  assign b2_event = b2_word_error & b2_error;
+   assign b3_event = gen_run & b3_column_error;
+   assign bit_event = gen_run & bit_error;
+   assign increment_event = count_frame & (frame_action == ACTION_INC);
 --- a/rtl/reg_bank.sv
 +++ b/rtl/reg_bank.sv
 @@ -28,6 +28,7 @@
@@ -135,11 +153,13 @@
      .clamp_count(clamp_count),
      .clamp_event(clamp_event),
      .frame_count(frame_count),
-@@ -307,7 +309,8 @@
+@@ -307,7 +309,10 @@
      .bit_error(bit_error),
      .bit_error_position(bit_error_position),
      .b3_column_error(b3_column_error),
 -    .counts(counts)
++    .b1_word_error(line_flags.b1_error),
++    .b2_word_error(line_flags.b2_error),
 +    .counts(counts),
 +    .limit_reached(limit_reached)
    );
