@@ -940,6 +940,192 @@ cell is added, moved, resized or removed, and via4 and met5 stay as they
 are. The old nets that the fix taps are routed again whole, and some had
 met4 wiring, so met4 changes with the layers below it.
 
+Reach of spare drivers
+^^^^^^^^^^^^^^^^^^^^^^
+
+Every net of the fix is driven by a spare or by an old cell that can't be
+resized, and at ss_100C_1v60 the load on it must stay within both limits
+that the sign-off's electrical check reads for the driver's output pin:
+Liberty's max_capacitance and its max_transition (the SDC's 1.5 ns is never
+the tighter for these cells). We turn those limits into the driver's reach,
+the longest new wire that it can drive to a given number of sinks.
+
+The load at which the output transition reaches the pin's max_transition
+is interpolated in the rise and fall transition tables of every arc, at
+input slews of 0.3, 0.8 and 1.5 ns, and the smallest is kept, since 1.5 ns
+is the slowest input that a legal net delivers. For the cells below the
+two limits lie within 4% of each other. Every sink counts as 4.46 fF, the
+inv_2 input at ss and the heaviest input of the NAND2, NOR2 and inverter
+spares that the fix's logic is mapped to. A buf_4 input is 2.41 fF.
+
+Wire capacitance comes from the extraction rules that the flow and the
+sign-off read at each corner, the max rules at ss. For each signal layer
+we take a minimum-width wire over the layer below and under the layer
+above, with a neighbour on the next track on one side and none on the
+other. Met4 is taken over met3 alone, since met5 carries only straps.
+Note that the rules count routing levels from li1 (met2 is their Metal 3)
+and give coupling and fringe for each side of a wire.
+
+.. list-table:: Wire capacitance in fF/um
+   :header-rows: 1
+
+   * - Corner
+     - met1
+     - met2
+     - met3
+     - met4
+     - Average
+   * - ss_100C_1v60 (max rules)
+     - 0.234
+     - 0.211
+     - 0.271
+     - 0.198
+     - 0.234
+   * - tt_025C_1v80 (nom rules)
+     - 0.202
+     - 0.175
+     - 0.235
+     - 0.170
+     - 0.199
+
+The average weights met1 to met4 at 15, 35, 35 and 15%, for a long net that
+runs mostly on met2 and met3. That share is our assumption and was not
+measured on the fix's routing. Run R3's worst pin gives a check. The nor2_2
+tables read 2.006 ns at its 117.8 fF, against the 2.009 ns reported. If
+that net has two sinks, 117.8 fF on at most 460 um of wire means at least
+0.237 fF/um there, so on the crowded read path a reach can be a few percent
+shorter than the table says. That pin, spare_overlay_07_nor2_1, is the
+second NOR2 of its group and a nor2_2, and 86.07 fF is nor2_2's limit at
+ss.
+
+The table gives the ss figures of every spare that drives, and of three
+small cells that the fix may tap. A reach is routed wire, with the sinks at
+its end, on a net that carries nothing else. The last column is the length
+of wire that the cell can drive to one buf_4 input.
+
+.. list-table:: Reach at ss_100C_1v60
+   :header-rows: 1
+   :widths: 16 14 16 22 14 18
+
+   * - Master
+     - max_capacitance (fF)
+     - Load at slew limit (fF)
+     - Reach to 1, 2, 4 sinks (um)
+     - To a buf_4 (um)
+     - Smaller limit at tt (fF)
+   * - inv_2
+     - 209.7
+     - 207.3
+     - 868, 849, 811
+     - 877
+     - 331.4
+   * - nand2_2
+     - 184.0
+     - 180.5
+     - 754, 735, 696
+     - 762
+     - 295.7
+   * - nor2_2
+     - 86.1
+     - 84.0
+     - 341, 321, 283
+     - 349
+     - 141.9
+   * - and2_2
+     - 189.5
+     - 189.7
+     - 792, 773, 735
+     - 801
+     - 302.0
+   * - or2_2
+     - 190.4
+     - 190.7
+     - 796, 777, 739
+     - 805
+     - 298.5
+   * - xor2_2
+     - 80.6
+     - 79.3
+     - 320, 301, 263
+     - 329
+     - 130.0
+   * - xnor2_2
+     - 76.0
+     - 74.2
+     - 299, 280, 241
+     - 307
+     - 121.8
+   * - mux2_2
+     - 186.8
+     - 186.9
+     - 781, 761, 723
+     - 789
+     - 296.5
+   * - buf_4
+     - 353.4
+     - 351.9
+     - 1,487, 1,468, 1,430
+     - 1,496
+     - 559.5
+   * - sdfrtp_2
+     - 206.9
+     - 206.8
+     - 866, 847, 809
+     - 875
+     - 327.3
+   * - nor2_1
+     - 50.4
+     - 49.1
+     - 191, 172, 134
+     - 200
+     - 86.1
+   * - o21ai_0
+     - 26.6
+     - 26.0
+     - 92, 73, 35
+     - 101
+     - 50.4
+   * - nor4_1
+     - 20.2
+     - 19.6
+     - 65, 46, 8
+     - 74
+     - 36.6
+
+The table is printed by ``flow/metal/reach.py``, which reads the corners,
+rules and spare mix from the flow's own settings, also prints tt and ff,
+and can write the same figures as JSON with ``--json``.
+
+A fix must keep to these rules at ss:
+
+- A spare gate drives its new net alone while the routed wire stays within
+  its reach for the net's sinks. The stage measures the distance to the
+  farthest sink, which is shorter than the routed wire, so its threshold
+  must lie below the reach. NAND2, inverter, AND2, OR2 and MUX2 spares
+  reach 700 um or more, but NOR2, XOR2 and XNOR2 only 240 to 340 um.
+- Past the gate's reach, one spare buffer is placed near the gate, which
+  then drives only the stub to the buffer's input. A buf_4 reaches 1,430 um
+  with four sinks, so one serves any net of this block, whose longest fix
+  wire runs about 700 um. The stand-ins reach less: an AND2 or OR2 with
+  joined inputs (2.8 fF of input) about 735 um, and two inverters the
+  second inverter's 811 um.
+- Past the buffer's reach, a second buffer is placed within the first
+  one's reach. Behind a buf_4 that is only past about 2,900 um, but behind a
+  stand-in it is past 735 to 811 um, which the longest fix nets approach.
+- An old net may be tapped only if its driver's headroom at ss, the smaller
+  of its two limits at ss less the load that extraction with the max rules
+  already finds on the net, exceeds the new pins plus the new wire at
+  0.234 fF/um. Otherwise a spare buffer goes behind the driver, and the
+  buffer's input and stub must fit that headroom instead.
+
+For example, an o21ai_0 has 50.4 fF of limit at tt but 26.6 fF at ss, and
+26.0 fF at its slew limit with a 1.5 ns input. The patch search's floor of
+50 fF reads the tt Liberty, so it lets this cell through. With 12 fF
+already on its net, the o21ai_0 has 14 fF of headroom at ss, which takes
+one spare input and 40 um of wire, or a buf_4 up to 49 um away. That is
+less than the 100 um within which the stage now places the buffer behind
+an old driver.
+
 Power
 ~~~~~
 
