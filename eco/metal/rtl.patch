@@ -78,12 +78,12 @@
 -  assign b1_event = count_frame & b1_error;
 -  assign b2_event = count_frame & b2_error;
 +  // The B1 and B2 counters count on the word that raises marker[5] or
-+  // marker[6], at its stage-6 flag, as the B3 counter does. The frame's error
-+  // flag still holds at that word (word 1,080 or 4,320), so the term below
-+  // equals the flag alone while the generator runs; it keeps the form that
-+  // the earlier revisions' gates take with the frame start replaced.
-+  assign b1_event = b1_word_error & b1_error;
-+  assign b2_event = b2_word_error & b2_error;
++  // marker[6], at its stage-6 flag, as the B3 counter does. The frame's
++  // error flag still holds at that word (word 1,080 or 4,320), so it adds
++  // nothing, but it keeps the earlier revisions' gates with only the frame
++  // start swapped for the flag.
++  assign b1_event = gen_run & b1_word_error & b1_error;
++  assign b2_event = gen_run & b2_word_error & b2_error;
    assign b3_event = gen_run & b3_column_error;
    assign bit_event = gen_run & bit_error;
    assign increment_event = count_frame & (frame_action == ACTION_INC);
