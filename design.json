@@ -64,6 +64,7 @@
       "+test=pointer",
       "+test=errors",
       "+test=limits",
+      "+test=counters",
       "+test=tones",
       "+test=profile",
       "+test=clamp",
