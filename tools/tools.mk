@@ -11,7 +11,7 @@ synthesize = env SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) SYNTH_LIBS="
 layout_session = laypnr -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
 
 # Simulation: $(call simulate,file list,top,seed)
-simulate = poppy sim -f $(1) --top $(2) --seed $(3)
+simulate = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS)
 
 # Equivalence of the synthesized netlist with the RTL:
 # $(call check_equivalence,top,sources,netlist,hints dir,libraries,work dir)
