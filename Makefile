@@ -34,6 +34,8 @@ ci:
 # and views, the ECO revision's stages on the base's final database, the
 # metal fix's on the ECO's, their views, the sign-off command on each, and
 # our own checks, each run even when another fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# check-counter-timing fails on the base and ECO revisions, a listed miss,
+# so their targets exit 1 until the erratum is fixed there.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT = build/signoff_full
 SIGNOFF_ECO_OUT = build/signoff_eco
@@ -55,12 +57,14 @@ signoff-base:
 	$(MAKE) check-floorplan test-floorplan-check || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) check-b3-limit test-b3-limit-check || status=1; \
+	$(MAKE) check-counter-timing || status=1; \
 	exit $$status
 
 signoff-eco:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT) || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(ECO_MAKE) check-counter-timing || status=1; \
 	exit $$status
 
 signoff-metal:
@@ -68,6 +72,7 @@ signoff-metal:
 	$(MAKE) metal-sources || status=1; \
 	signoff run $(SIGNOFF_METAL_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_METAL_OUT) || status=1; \
 	$(MAKE) metal-checks || status=1; \
+	$(MAKE) check-counter-timing-metal || status=1; \
 	exit $$status
 
 # Release bars of the three revisions, on layouts that make signoff has built

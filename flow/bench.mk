@@ -48,11 +48,21 @@ test-b3-limit-check: $(BENCH_FILES)
 	echo "Check: the B3 limit run fails a limit of 1025"
 
 # Error counters against their marker words
-# Fails on the present RTL, whose B1 and B2 counters count at the frame
-# start. It is a listed miss, so no other target depends on it.
+# The run takes the plan's timing, so it fails on the base and ECO RTL,
+# whose B1 and B2 counters count at the error frame's start. That is a
+# listed miss. The metal fix runs it on its patched copy of the RTL,
+# testbench and model.
 COUNTERS_LOG = $(BENCH_CHECK_BUILD)/counters.log
+COUNTERS_PASS = every error counter counts at its marker word
+METAL_BENCH_SOURCES = $(patsubst %,$(METAL_SOURCES)/%,$(BENCH_SOURCES))
+
+.PHONY: check-counter-timing-metal
 
 check-counter-timing: $(BENCH_FILES)
-	status=0; $(call bench_run,+test=counters +keep_going,$(COUNTERS_LOG)) || status=$$?; \
-		grep -h 'FAULT' $(COUNTERS_LOG); \
-		$(call sim_verdict,$$status,$(COUNTERS_LOG),every error counter counts at its marker word,the counter run)
+	status=0; $(call bench_run,+test=counters +plan_timing +keep_going,$(COUNTERS_LOG)) || status=$$?; \
+		grep -h 'FAULT' $(COUNTERS_LOG) | head -n 8; \
+		grep -h 'new values from\|at the pins:' $(COUNTERS_LOG); \
+		$(call sim_verdict,$$status,$(COUNTERS_LOG),$(COUNTERS_PASS),the counter run)
+
+check-counter-timing-metal: metal-sources
+	$(METAL_MAKE) RTL_SOURCES="$(METAL_RTL)" BENCH_SOURCES="$(METAL_BENCH_SOURCES)" check-counter-timing
