@@ -326,7 +326,9 @@ Reset values are zero unless the table gives another.
 Tone registers exist for t below TONES. Addresses of absent tones are
 unmapped. The counters wrap at 2\ :sup:`32` and clear when the generator
 starts. In a RW1C register, a host write of 1 clears the bit, and an event in
-the same cycle sets it again, so no event is lost.
+the same cycle sets it again, so no event is lost. The cycle in which each
+error counter counts differs between the revisions, as given under Errata
+below.
 
 Commits
 -------
@@ -389,6 +391,44 @@ frames 0, 8 and 16 are B1 error frames and STATUS[4] reads 1 from word 1 of fram
 commit that wrote the B1 group applies or the generator stops. A second group
 left unlimited keeps its bit at 0. INFO[7:4] reads 1 in the metal-fix
 revision, so the host can tell the revisions apart.
+
+The bit is set when the frame's error is decided, at the frame start, but
+the counter counts only when the errored word passes, and that word reaches
+the pins later still. For the LIMIT-th B1 or B2 error frame the metal-fix
+revision gives the following order. Each event is named by the frame's word
+that enters the frame sequencer in the event's first cycle, and ``k`` is the
+word offset of the phase (0 at zero phase, at most 512 either way).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Event
+     - B1
+     - B2
+   * - STATUS[4] or STATUS[5] reads 1
+     - word 1
+     - word 1
+   * - The counter reads LIMIT
+     - word 1,087
+     - word 4,327
+   * - ``marker[5]`` or ``marker[6]`` at the pins (output word 1,080 or
+       4,320)
+     - word 1,092
+     - word 4,332
+   * - First errored byte at the pins (output word 1,592 + k or 4,832 + k)
+     - word 1,604 + k
+     - word 4,844 + k
+
+STATUS[4] thus leads the B1 counter by 1,086 words (14.0 us) and STATUS[5]
+leads the B2 counter by 4,326 words (55.6 us). The counter in turn leads the
+first errored byte by 517 + k words. A host that polls STATUS must wait one
+frame (125 us) after the bit rises before it stops the generator or reads
+the counters. A stop before the counter's word leaves the counter one short
+of LIMIT, and a stop before the errored bytes have left cuts them off. The
+bit-error counter counts within two cycles of its bit, so the same frame
+covers it. A B3 column can lie in the frame's last column, whose bytes leave
+the pins in the next frame, so for STATUS[6] the host waits two frames.
 
 Order where requests meet
 -------------------------
@@ -462,3 +502,50 @@ With both resets together, both domains start afresh and RESET_FLAGS reads
 reset and both have acknowledged the flush, so no port accepts a transfer
 while the logic behind it is in reset. A header offered in the first cycle
 after a reset ends is taken as soon as ready rises.
+
+Errata
+------
+
+The base and ECO revisions have the same RTL and one erratum, which the
+metal-fix revision corrects. The plan (section Error insertion) has every
+error counter count on the word that raises its marker bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Erratum
+     - Base and ECO revisions
+     - Corrected in
+   * - B1 and B2 counted at the frame start
+     - The B1 and B2 counters count an error frame as it starts, more than
+       1,000 and 4,000 words before its errored B1 and B2 words. A read in
+       between finds the frame counted, and a stop in between leaves it
+       counted although its errored bytes were never sent
+     - Metal-fix revision (INFO[7:4] reads 1)
+
+Each counter reads its new count from the cycle given below. As in the
+section Limit reached, a cycle is named by the word that enters the frame
+sequencer in it. The marker word is the word that raises the counter's
+marker bit (``marker[5]`` to ``marker[8]``), and it reaches the pins 12
+cycles after it enters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Counter
+     - Base and ECO revisions
+     - Metal-fix revision
+   * - B1 errors
+     - Word 2 of the error frame
+     - 7 cycles after the marker word (word 1,080) enters
+   * - B2 errors
+     - Word 2 of the error frame
+     - 7 cycles after the marker word (word 4,320) enters
+   * - B3 errors
+     - 7 cycles after the marker word enters, once per erred column
+     - As in the base revision
+   * - Bit errors
+     - 2 cycles after the word that carries the inverted bit enters
+     - As in the base revision
