@@ -67,6 +67,15 @@ run has a watchdog and ends in BENCH PASS.
        LIMIT 1 reached again in the commit's own frame; a commit of the
        pointer group alone; the error counters. The base and ECO revisions
        must read 0 throughout
+   * - ``counters``
+     - B1 and B2 counters of the LIMIT-th error frame read just before and
+       just after the word from which they count, with STATUS[5:4] watched
+       at word 1 and the counters read again one frame on; ``marker[5]``,
+       ``marker[6]`` and the first errored B1 and B2 bytes at their output
+       words; a commit that restarts both groups; stops before the B1 word
+       and between the B1 and B2 words. The base and ECO revisions are held
+       to their erratum (counting at word 2), the metal fix to the
+       specification
    * - ``tones``
      - All three tones against the model, frequency and amplitude changes, a
        tone switched off at a large sample and on again (R5)
@@ -113,12 +122,15 @@ lists the same runs on the patched copy of the RTL, testbench and model.
 The ``workload`` run is unchanged, since power is compared across releases
 on it.
 
-The eleven runs take 18 to 22 s of simulation together in the sign-off's
-bench check on the build machine, of which ``limits`` takes about 2 s. The
-RTL holds an assertion in ``edge_placer`` that checks the 12-cycle depth of
-the phase path on every run.
+The twelve runs take 21 to 25 s of simulation together in the sign-off's
+bench check on the build machine, against 40 s allowed. That is over two
+runs each of ``--only design,bench`` on the base revision (24.8 s and
+22.3 s) and on the metal fix (21.4 s and 25.4 s), on a shared machine.
+``counters`` takes 0.6 to 0.7 s of that, and ``pointer`` the most, 7.7 to
+11.5 s. The RTL holds an assertion in ``edge_placer`` that checks the
+12-cycle depth of the phase path on every run.
 
-On the metal-fix revision, all eleven runs pass on the patched copy with the
+On the metal-fix revision, all twelve runs pass on the patched copy with the
 simulator and in Verilator. The patched testbench fails on the base RTL,
 whose INFO reads 0x03, and on the metal-fix RTL with the base model, whose
 INFO differs. With the model's limit bits held at 0, or with
@@ -128,10 +140,10 @@ reached.
 Runs outside the bench list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two more runs of the testbench are too long or fail on the present RTL, so
-the sign-off's bench list leaves them out. Each has a make target that runs
-it on the base RTL with the simulator and ends in a line starting with
-``Check:``.
+Two make targets run the testbench outside the bench list with the
+simulator, and each ends in a line starting with ``Check:``. One run is too
+long for the list, and the other holds every revision to the
+specification's counter timing, which the base and ECO revisions fail.
 
 .. list-table::
    :header-rows: 1
@@ -147,12 +159,12 @@ it on the base RTL with the simulator and ends in a line starting with
        1,025 carry none, at the pins, against the model and in the B3
        counter. The metal-fix revision also watches STATUS[6] rise at word 1
        of frame 1,023
-   * - ``counters``
-     - ``check-counter-timing``
-     - Every error counter read before and after the words that raise
-       ``marker[5]`` to ``marker[8]`` in frame 1. With the metal-fix
-       revision, STATUS[4] and STATUS[5] read 1 while their counters are
-       still one short of LIMIT
+   * - ``counters +plan_timing``
+     - ``check-counter-timing``, and ``check-counter-timing-metal`` on the
+       metal fix's patched copy
+     - The ``counters`` run held to the specification in every revision:
+       B1 and B2 count at their marker words. It passes on the metal fix
+       and fails on the base and ECO RTL
 
 The ``b3_limit`` run is 9,972,728 line cycles and takes 91 to 96 s with the
 simulator on the build machine, so ``make signoff`` runs it and CI does
@@ -163,8 +175,29 @@ fails both targets. The make targets run the base RTL. Run by hand on the
 metal-fix revision's patched copy, ``b3_limit`` passes as well, with
 STATUS[6] watched.
 
-``check-counter-timing`` fails on the RTL of every revision and is kept as a
-listed miss (see Open items).
+``make signoff`` runs ``check-counter-timing`` for the base and the ECO
+revision and ``check-counter-timing-metal`` for the metal fix. On the base
+RTL it fails on the first read after STATUS would rise, where the counters
+already read 2::
+
+   FAULT counters as the limits of frame 1 rise: error counters 2 2 1 3, expected 1 1 1 3
+   Check: FAIL the counter run did not pass (exit 1, log build/checks/base/bench/counters.log)
+
+On the metal fix it passes::
+
+   B1 counter of frame 1: new values from a sequencer word between 1057 and 1127 of frame 1
+   B2 counter of frame 1: new values from a sequencer word between 4299 and 4370 of frame 1
+   frame 1 at the pins: marker[5] at word 1080, its B1 byte in word 1592; marker[6] at word 4320, its B2 bytes from word 4832
+   Check: every error counter counts at its marker word
+
+A register read spans about 30 words and the bench can't tell in which of
+them the line domain sampled it, so the run pins the counters' word only to
+that window. With the B1 counter moved 20 cycles late in a scratch copy of
+the metal fix, ``counters`` still passed. Moved 30 cycles late, onto the B2
+or B3 word's flag, or back to the frame start, it failed. The words in the
+interface specification's section Limit reached come from the RTL and were
+matched cycle by cycle in a simulation that probed the counters, which is
+not part of the testbench.
 
 Mutants
 -------
@@ -243,6 +276,9 @@ gate passes an edge only when its group loads, so the arm can't be taken
 while the registers capture their data inputs. It stays in the RTL because
 the plan keeps each register's load condition behind its gate.
 
+The mutant and coverage figures above predate the ``counters`` run in the
+bench list and were not measured again with it.
+
 Own checks
 ----------
 
@@ -276,23 +312,21 @@ Own checks
        1,024, none after
      - a LIMIT of 1,025 programmed (``test-b3-limit-check``)
    * - ``check-counter-timing``
-     - The ``counters`` run on the RTL: every error counter against its
-       marker word
-     - none, since it fails on the present RTL
+     - The ``counters`` run with the specification's timing: B1 and B2
+       counters against their marker words (``-metal`` on the metal fix)
+     - the base RTL, which counts at the frame start
 
 There is one level, so flat timing across a hierarchy does not apply.
 
 Open items
 ----------
 
-``check-counter-timing`` is a listed miss. In every revision the B1 and B2
-counters already read the new count within about 30 words of the error
-frame's start. The plan (section Error insertion) has them count on the word
-that raises the marker bit, which is the B1 byte at word 1,080 and the first
-B2 word at word 4,320, and the model counts there. The B3 and bit-error
-counters count at their marker words, as specified. The interface
-specification's section Limit reached says that STATUS[4] to STATUS[6] read
-1 before the counter reaches LIMIT, which therefore holds for STATUS[6]
-only. Either the RTL or the specification must change. Until then the run
-stays out of the bench list and out of ``make signoff``, and no listed run
-reads a B1 or B2 counter between a frame start and its B1 or B2 word.
+``check-counter-timing`` is a listed miss on the base and ECO revisions,
+whose RTL is frozen. Their B1 and B2 counters count at the error frame's
+start, which the interface specification lists as an erratum (section
+Errata). The plan (section Error insertion) has them count on the word that
+raises the marker bit, the B1 byte at word 1,080 and the first B2 word at
+word 4,320, and the model counts there. The metal fix counts there and
+passes. The bench list's ``counters`` run holds the base and ECO revisions
+to the erratum's timing, so a further change to their counters would still
+show.
