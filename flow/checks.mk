@@ -157,3 +157,30 @@ test-clocks-check: $(BUILD)/$(firstword $(CLOCK_STAGES)).odb $(CLOCK_FILES) test
 	grep -h '^Check: FAIL' $(CHECK_BUILD)/tests/clocks.log
 	grep -q '^Check: FAIL broken ss_100C_1v60 func line_clk: skew .* is over' $(CHECK_BUILD)/tests/clocks.log
 	echo "Check: the clock check fails the copy without a delay pad"
+
+# Pin access of the free spares on the final database, which a metal fix
+# starts from
+.PHONY: check-spare-access test-spare-access-check
+SPARE_ACCESS_FILES = flow/checks/check_spare_access.tcl
+SPARE_ACCESS_DIR = $(CHECK_BUILD)/spare_access
+
+check-spare-access: $(BUILD)/6_final.odb $(SPARE_ACCESS_FILES)
+	mkdir -p $(SPARE_ACCESS_DIR)
+	status=0; env CHECK_DB=$< ACCESS_REPORT=$(SPARE_ACCESS_DIR)/access.txt \
+		$(call layout_session,flow/checks/check_spare_access.tcl,$(SPARE_ACCESS_DIR)/access.log) || status=$$?; \
+		$(call sim_verdict,$$status,$(SPARE_ACCESS_DIR)/access.log,every signal pin,the spare access check)
+
+# It must fail a copy with another net's met1 over a free spare's output.
+test-spare-access-check: $(BUILD)/6_final.odb $(SPARE_ACCESS_FILES) tests/break_spare_access.tcl
+	mkdir -p $(SPARE_ACCESS_DIR)/tests
+	env CHECK_DB=$< BROKEN_DB=$(SPARE_ACCESS_DIR)/tests/broken.odb \
+		$(call layout_session,tests/break_spare_access.tcl,$(SPARE_ACCESS_DIR)/tests/break.log)
+	grep -h '^Broken:' $(SPARE_ACCESS_DIR)/tests/break.log
+	if env CHECK_DB=$(SPARE_ACCESS_DIR)/tests/broken.odb ACCESS_REPORT=$(SPARE_ACCESS_DIR)/tests/access.txt \
+		$(call layout_session,flow/checks/check_spare_access.tcl,$(SPARE_ACCESS_DIR)/tests/access.log); then \
+		echo "Check: FAIL the spare access check passed the broken copy"; exit 1; fi
+	grep -h '^Check: FAIL' $(SPARE_ACCESS_DIR)/tests/access.log
+	spare=$$(sed -n 's/^Broken: a met1 wire over //p' $(SPARE_ACCESS_DIR)/tests/break.log); \
+		grep -q "^$$spare shut in by .*broken_access_wire" $(SPARE_ACCESS_DIR)/tests/access.txt || \
+		{ echo "Check: FAIL the spare access check did not name $$spare"; exit 1; }
+	echo "Check: the spare access check fails the broken copy"

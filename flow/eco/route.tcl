@@ -141,7 +141,7 @@ puts "ECO: [llength $touched] nets routed again"
 global_connect
 global_route -end_incremental
 
-detailed_route -output_drc $build/reports/5_2_route.drc.rpt -verbose 1
+detailed_route_holding_spares -output_drc $build/reports/5_2_route.drc.rpt -verbose 1
 check_antennas -report_file $build/reports/5_2_route.antenna.rpt
 global_connect
 check_placement -verbose

@@ -108,7 +108,7 @@ for {set round 0} {$round < $rounds} {incr round} {
     if {$edits == 0} {
         break
     }
-    detailed_route -output_drc $build/reports/5_3_clock_balance.drc.rpt -verbose 0
+    detailed_route_holding_spares -output_drc $build/reports/5_3_clock_balance.drc.rpt -verbose 0
 }
 
 # Early leaves
@@ -177,7 +177,7 @@ foreach net [lsort -unique $touched] {
 global_connect
 global_route -end_incremental
 if {[llength $touched]} {
-    detailed_route -output_drc $build/reports/5_3_clock_balance.drc.rpt -verbose 0
+    detailed_route_holding_spares -output_drc $build/reports/5_3_clock_balance.drc.rpt -verbose 0
 }
 
 # Electrical and hold repair on extracted wires
@@ -205,7 +205,7 @@ global_route -end_incremental
 
 # Extraction drops the router's patches, so the router runs once more
 # after the last one.
-detailed_route -output_drc $build/reports/5_3_clock_balance.drc.rpt -verbose 0
+detailed_route_holding_spares -output_drc $build/reports/5_3_clock_balance.drc.rpt -verbose 0
 check_placement -verbose
 check_antennas -report_file $build/reports/5_3_clock_balance.antenna.rpt
 save_stage 5_3_clock_balance

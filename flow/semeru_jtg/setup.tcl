@@ -11,6 +11,7 @@ source $flow_dir/lib/report.tcl
 source $flow_dir/lib/placement.tcl
 source $flow_dir/lib/clock_nets.tcl
 source $flow_dir/lib/congestion.tcl
+source $flow_dir/lib/spare_access.tcl
 source [file join $flow_dir .. tools layout.tcl]
 
 # Kit
