@@ -57,6 +57,7 @@ signoff-base:
 	$(MAKE) check-floorplan test-floorplan-check || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) check-b3-limit test-b3-limit-check || status=1; \
+	$(MAKE) check-spare-access test-spare-access-check || status=1; \
 	$(MAKE) check-counter-timing || status=1; \
 	exit $$status
 

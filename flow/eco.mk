@@ -62,7 +62,8 @@ eco-stages: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/6_final.png $(BUILD)/
 eco-own-checks:
 	status=0; \
 	for check in check-eco-clock test-eco-clock-check check-eco-touched test-eco-touched-check \
-		check-eco-floorplan test-eco-floorplan-check check-eco-macros test-eco-macros-check; do \
+		check-eco-floorplan test-eco-floorplan-check check-eco-macros test-eco-macros-check \
+		check-spare-access test-spare-access-check; do \
 		$(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

@@ -76,6 +76,28 @@ foreach inst $free_spares {
 }
 pin_access
 
+# Vias of the tie nets onto the spares' inputs, where the tie's access
+# lies; a fix that takes the input takes that access over
+set itr [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set tie_vias {}
+foreach inst $free_spares {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || [$net getWire] eq "NULL" || [dict exists $tie_vias [$net getName]]} {
+            continue
+        }
+        set centres {}
+        $itr begin [$net getWire]
+        while {[$itr next $shape]} {
+            if {[$shape isVia] && [string match L1M1* [[$shape getTechVia] getName]]} {
+                lappend centres [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+            }
+        }
+        dict set tie_vias [$net getName] $centres
+    }
+}
+
 # Access points are given from the placed cell's corner
 foreach inst $free_spares {
     set corner [$inst getBBox]
@@ -94,6 +116,19 @@ foreach inst $free_spares {
             set y [expr {[$corner yMin] + $y}]
             if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
                 lappend points [list $x $y]
+            }
+        }
+        set net_name [[$iterm getNet] getName]
+        if {[$iterm isInputSignal] && [dict exists $tie_vias $net_name]} {
+            foreach centre [dict get $tie_vias $net_name] {
+                lassign $centre x y
+                foreach geometry [$iterm getGeometries] {
+                    lassign $geometry layer rect
+                    if {[$layer getName] eq "li1" && $x >= [$rect xMin] && $x <= [$rect xMax] &&
+                        $y >= [$rect yMin] && $y <= [$rect yMax]} {
+                        lappend points $centre
+                    }
+                }
             }
         }
         regexp {^(spare_[a-z]+_[0-9]+)_} [$inst getName] -> group
@@ -122,8 +157,6 @@ proc add_box {net_name x0 y0 x1 y1} {
 }
 
 # Met1 of the nets: wires, and vias that hold met1 (their whole outline)
-set itr [odb::dbWireShapeItr]
-set shape [odb::dbShape]
 set shape_count 0
 foreach net [$block getNets] {
     set name [$net getName]
@@ -197,7 +230,11 @@ foreach pin $pins {
                 if {$net_name in $own} {
                     continue
                 }
-                if {$x0 < $x + $reach_x && $x1 > $x - $reach_x && $y0 < $y + $reach_y && $y1 > $y - $reach_y} {
+                # Euclidean gap between the pad and the shape, as the
+                # spacing rule reads corners
+                set dx [expr {max(0, $x0 - ($x + $pad_x), ($x - $pad_x) - $x1)}]
+                set dy [expr {max(0, $y0 - ($y + $pad_y), ($y - $pad_y) - $y1)}]
+                if {$dx * $dx + $dy * $dy < $spacing * $spacing} {
                     set clear 0
                     dict set blockers $net_name 1
                 }
