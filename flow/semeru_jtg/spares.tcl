@@ -11,41 +11,40 @@ set core [$block getCoreArea]
 
 # Spare rule
 # A row names the region, the clock of its spare flops, its count of groups,
-# the density that its groups' windows may reach, and the registers that
-# the groups serve. The counts follow a dry run of
-# release 1.2's metal fix on release 1.1's ECO database: 49 gates (22 NAND2,
-# 15 NOR2, 12 inverters), 34 of them at the register bank's read path, 12
-# at the overlay's error schedules and 3 at the frame sequencer. The
-# register bank gets eight line-clock groups so that each of those kinds is
-# there twice over. A register's pattern counts for the first row that it
-# matches. Four groups go right beside the read-back register, where any
-# change to the register map lands and the dry run put 34 gates: the fix's last gate takes the old data
-# input, whose driver is a small cell beside the register. Three go among
-# the error schedules' counts and the active limits, where the limit
-# compares sit, since a change to error insertion taps those small cells. The edge placer's control lies
-# partly south of the line buffer and partly in the north band, and the
-# frame sequencer's line flags sit east of it, beside their users.
+# the density that its groups' windows may reach, the group mix, and the
+# registers that the groups serve. A register's pattern counts for the
+# first row that it matches. The counts follow dry runs of metal fixes on
+# earlier ECO databases (the plan's Spare cells section). Four groups go
+# right beside the read-back register, where any change to the register
+# map lands; its data input's driver is a small cell there. The limit
+# compares among the error schedules' counts and active limits are where
+# a change to the status or error insertion completes its terms, so their
+# groups hold twice the gates and buffers that release 1.3's fix needs
+# there. Crossing nets start there and at the frame sequencer's line
+# flags, whose groups carry two drive-8 buffers for nets across the block.
+# The edge placer's control lies partly south of the line buffer and
+# partly in the north band.
 set spare_rule {
-    regbank     line_clk  4  0.5   {u_reg_bank.rsp_data_q* u_reg_bank.address_q*}
-    regbank     line_clk  4  0.35  {u_reg_bank.*}
-    regbank     ctrl_clk  3  0.35  {u_cfg_port.*}
-    overlay     line_clk  3  0.5   {u_overlay.u_b?.made* u_overlay.bit_made* u_reg_bank.error_active_q*}
-    overlay     line_clk  5  0.35  {u_overlay.*}
-    frameseq    line_clk  6  0.35  {
+    regbank     line_clk  4  0.5   standard  {u_reg_bank.rsp_data_q* u_reg_bank.address_q*}
+    regbank     line_clk  4  0.35  standard  {u_reg_bank.*}
+    regbank     ctrl_clk  3  0.35  standard  {u_cfg_port.*}
+    overlay     line_clk  3  0.5   compare   {u_overlay.u_b?.made* u_overlay.bit_made* u_reg_bank.error_active_q*}
+    overlay     line_clk  5  0.35  standard  {u_overlay.*}
+    frameseq    line_clk  6  0.35  launch    {
         u_frame_seq.running* u_frame_seq.row* u_frame_seq.column* u_frame_seq.group*
         u_frame_seq.first_word* u_frame_seq.toh_address* u_frame_seq.bank* u_frame_seq.frame_base*
         u_frame_seq.frame_count* u_frame_seq.pointer* u_frame_seq.counted* u_frame_seq.stuff*
         u_frame_seq.position_* u_frame_seq.offset* u_frame_seq.spe_started* u_frame_seq.ndf_*
         u_frame_seq.preload_position* u_frame_seq.ptr_event* u_frame_seq.tb_* u_frame_seq.line_flags*
     }
-    marker      line_clk  4  0.35  {u_marker_out.*}
-    edgeplacer  line_clk  5  0.35  {
+    marker      line_clk  4  0.35  launch    {u_marker_out.*}
+    edgeplacer  line_clk  5  0.35  standard  {
         u_edge_placer.word_q* u_edge_placer.line_valid_q* u_edge_placer.line_index_q*
         u_edge_placer.ep?_p?_addr* u_edge_placer.ep?_p?_en* u_edge_placer.ep?_p0_we*
         u_edge_placer.valid_q* u_edge_placer.odd_q* u_edge_placer.even_flops_q* u_edge_placer.odd_flops_q*
         u_edge_placer.shift\[78\]_q* u_edge_placer.quarter\[789\]_q* u_edge_placer.code_q* u_edge_placer.out_valid*
     }
-    north       line_clk  6  0.35  {
+    north       line_clk  6  0.35  standard  {
         u_edge_placer.serdes_data* u_edge_placer.serdes_interp* u_edge_placer.samples_q*
         u_edge_placer.quarter10_q* u_edge_placer.shift9_q* u_edge_placer.window_q*
         u_edge_placer.newest_* u_epa.* u_epb.*
@@ -53,10 +52,12 @@ set spare_rule {
 }
 
 # Group mix
-# A metal fix can add no cell, diodes included. Every spare has drive 2,
-# since it can't be sized later and may drive a few hundred um of new wire,
-# but the buffer has drive 4 for the longest nets: a fix's wire from the
-# overlay to the register bank runs about 700 um.
+# A metal fix can add no cell, diodes included. Every gate has drive 2,
+# since it can't be sized later and may drive a few hundred um of new wire
+# (a NOR2 about 300 um at the slow corner). Buffers of drive 4 reach about
+# 1,400 um and take the nets that cross between units and the taps on
+# small old drivers, two a group; the drive-8 buffer reaches about
+# 2,500 um. The other mixes add to the standard one.
 set spare_mix {
     inv    sky130_fd_sc_hd__inv_2     3
     nand2  sky130_fd_sc_hd__nand2_2   3
@@ -66,9 +67,26 @@ set spare_mix {
     xor2   sky130_fd_sc_hd__xor2_2    1
     xnor2  sky130_fd_sc_hd__xnor2_2   1
     mux2   sky130_fd_sc_hd__mux2_2    1
-    buf    sky130_fd_sc_hd__buf_4     1
+    buf    sky130_fd_sc_hd__buf_4     2
+    buf8   sky130_fd_sc_hd__buf_8     0
     diode  sky130_fd_sc_hd__diode_2   2
     flop   sky130_fd_sc_hd__sdfrtp_2  1
+}
+set mix_additions {
+    standard {}
+    compare  {inv 2 nand2 7 nor2 3 buf 4}
+    launch   {buf8 2}
+}
+proc group_mix {name} {
+    global spare_mix mix_additions
+    set mix {}
+    foreach {type master_name count} $spare_mix {
+        if {[dict exists $mix_additions $name $type]} {
+            incr count [dict get $mix_additions $name $type]
+        }
+        lappend mix $type $master_name $count
+    }
+    return $mix
 }
 
 # Logic cells and the registers each row serves
@@ -85,7 +103,7 @@ foreach inst [$block getInsts] {
     }
     set name [string map {\\ {}} [$inst getName]]
     set row 0
-    foreach {region clock groups density patterns} $spare_rule {
+    foreach {region clock groups density mix patterns} $spare_rule {
         foreach pattern $patterns {
             if {[string match $pattern $name]} {
                 set box [$inst getBBox]
@@ -307,31 +325,37 @@ proc free_window {x y group_area window_limit} {
     return [lrange $best 1 end]
 }
 
-# Masters
+# Masters, and each mix's area with its tie cell and a site either side
 set masters {}
-set group_area 0.0
 foreach {type master_name count} $spare_mix {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
         error "no master $master_name for spare $type"
     }
     dict set masters $type $master
-    set group_area [expr {$group_area + $count * double([$master getWidth]) * [$master getHeight]}]
 }
 set tie [$db findMaster $tie_master]
-set group_area [expr {$group_area + double([$tie getWidth] + 2 * [[$tie getSite] getWidth]) * [$tie getHeight]}]
+set mix_area {}
+foreach name [dict keys $mix_additions] {
+    set area [expr {double([$tie getWidth] + 2 * [[$tie getSite] getWidth]) * [$tie getHeight]}]
+    foreach {type master_name count} [group_mix $name] {
+        set master [dict get $masters $type]
+        set area [expr {$area + $count * double([$master getWidth]) * [$master getHeight]}]
+    }
+    dict set mix_area $name $area
+}
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # One group, tied off
-proc add_group {prefix clock x y} {
-    global block masters spare_mix tie scan_enable
+proc add_group {prefix clock x y mix} {
+    global block masters tie scan_enable
     set tie_cell [odb::dbInst_create $block $tie ${prefix}_tie_0]
     set low [odb::dbNet_create $block ${prefix}_low]
     set high [odb::dbNet_create $block ${prefix}_high]
     [$tie_cell findITerm LO] connect $low
     [$tie_cell findITerm HI] connect $high
     set cells [list $tie_cell]
-    foreach {type master_name count} $spare_mix {
+    foreach {type master_name count} $mix {
         set master [dict get $masters $type]
         for {set index 0} {$index < $count} {incr index} {
             set inst [odb::dbInst_create $block $master ${prefix}_${type}_$index]
@@ -385,7 +409,7 @@ index_rows
 set table {}
 set spare_count 0
 set row 0
-foreach {region clock groups density_limit patterns} $spare_rule {
+foreach {region clock groups density_limit mix patterns} $spare_rule {
     if {![dict exists $served $row]} {
         error "no registers match the $region row of the spare rule"
     }
@@ -395,10 +419,10 @@ foreach {region clock groups density_limit patterns} $spare_rule {
     foreach centre [cluster_centres [dict get $served $row] $groups] {
         lassign $centre unit_x unit_y members
         sum_tables
-        lassign [free_window $unit_x $unit_y $group_area $density_limit] x y density surround
+        lassign [free_window $unit_x $unit_y [dict get $mix_area $mix] $density_limit] x y density surround
         set number [format %02d $next_group($region)]
         incr next_group($region)
-        set cells [add_group spare_${region}_$number $clock $x $y]
+        set cells [add_group spare_${region}_$number $clock $x $y [group_mix $mix]]
         incr spare_count [llength $cells]
         set xs {}
         set ys {}
