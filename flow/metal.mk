@@ -53,9 +53,15 @@ METAL_MAKE = $(MAKE) VARIANT=metal BUILD=$(METAL_BUILD) ECO_FINAL=$(ECO_FINAL) C
 # again whole, and some had met4 wiring, so met4 changes in any case.
 METAL_TOP_LAYER ?= met4
 
-.PHONY: metal-layout metal-views metal-stages
+.PHONY: metal-layout metal-views metal-stages metal-dry-run-on
 metal-layout: eco-layout $(METAL_NETLIST)
 	$(METAL_MAKE) metal-stages
+
+# The dry run on another ECO database: make metal-dry-run-on DRY_RUN_ECO=FOLDER
+DRY_RUN_BUILD = build/$(DESIGN)/metal_dry_run
+metal-dry-run-on: $(METAL_NETLIST)
+	$(MAKE) VARIANT=metal BUILD=$(DRY_RUN_BUILD) ECO_FINAL=$(DRY_RUN_ECO) CLOCK_STAGES=6_final \
+		FUNC_SDC=constraints/eco/func.sdc SHIFT_SDC=constraints/eco/shift.sdc metal-dry-run
 
 metal-views: metal-layout
 	$(METAL_MAKE) views
@@ -74,16 +80,75 @@ $(PATCH)/eco.v: $(ECO_FINAL)/6_final.odb flow/checks/write_netlist.tcl
 	env BUILD=$(ECO_FINAL) STAGE=6_final NETLIST=$(abspath $@) \
 		$(call layout_session,flow/checks/write_netlist.tcl,$(METAL_LOGS)/eco_netlist.log)
 
-$(PATCH)/patch.json $(PATCH)/patch.v &: $(PATCH)/eco.v $(METAL_NETLIST) flow/metal/find_patch.py tools/compare_netlists.sh $(SRAM_LIB)
-	python3 flow/metal/find_patch.py --liberty $(CELL_LIB_TT) --old $(PATCH)/eco.v --new $(METAL_NETLIST) \
-		--prover tools/compare_netlists.sh --prover-liberty $(SLOW_LIB) $(SRAM_LIB) --threads $(THREADS) \
-		--folder $(PATCH)/find --module $(PATCH)/patch.v --report $(PATCH)/patch.json > $(METAL_LOGS)/find_patch.log 2>&1 || \
-		{ grep -h '^Patch:' $(METAL_LOGS)/find_patch.log; exit 1; }
-	grep -h '^Patch:' $(METAL_LOGS)/find_patch.log | grep -v 'round'
+# Slow-corner limits of every driver in the ECO revision, and the wire's
+# capacitance per um, for the tap and buffer rules
+$(PATCH)/reach.txt: $(PATCH)/eco.v flow/metal/reach.py flow/semeru_jtg/setup.tcl flow/semeru_jtg/spares.tcl constraints/semeru_jtg.sdc
+	python3 flow/metal/reach.py --netlist $(PATCH)/eco.v --table $@ --json $(PATCH)/reach.json > $(METAL_LOGS)/reach.log
 
-$(PATCH)/mapped.json: $(PATCH)/patch.json flow/metal/map_patch.py
-	python3 flow/metal/map_patch.py --patch $(PATCH)/patch.v --report $(PATCH)/patch.json --gates NAND,NOR \
-		--folder $(PATCH)/map --out $(PATCH)/mapped.json
+# Pins of old gates moved to new sources, where the change is no term on
+# the registers (eco/metal/pin_moves.txt names the registers)
+$(PATCH)/moved.v $(PATCH)/moves.txt &: $(PATCH)/eco.v $(METAL_NETLIST) flow/metal/move_pins.py eco/metal/pin_moves.txt
+	python3 flow/metal/move_pins.py --liberty $(CELL_LIB_TT) --old $(PATCH)/eco.v --new $(METAL_NETLIST) \
+		--scope eco/metal/pin_moves.txt --out $(PATCH)/moved.v --moves $(PATCH)/moves.txt \
+		--report $(PATCH)/moves.json > $(METAL_LOGS)/move_pins.log 2>&1 || \
+		{ grep -h '^Moves:' $(METAL_LOGS)/move_pins.log; exit 1; }
+	grep -h '^Moves:' $(METAL_LOGS)/move_pins.log
+
+# Extracted loads of the ECO revision's nets at the slow corner
+$(PATCH)/loads.txt: $(ECO_FINAL)/6_final.odb flow/metal/loads.tcl $(SRAM_LIB) $(SRAM_LEF)
+	env LOADS=$@ $(call metal_session,flow/metal/loads.tcl,$(METAL_LOGS)/loads.log)
+
+# The rest as terms on the registers, over the netlist with the moves,
+# mapped, and tried in a dry run of the spare choice and buffering. A net
+# is tapped only where its driver keeps 16 fF within 80% of its usable
+# load at the slow corner. A tapped driver that still finds no free buffer
+# within the stub that its room allows is tapped no more, and the patch is
+# found again, up to four times. A changed register that the patch feeds
+# straight from an old net was paired by words that missed its change, and
+# the map refuses it; the patch is then found again from other words.
+PATCH_ATTEMPTS = 4
+$(PATCH)/patch.json $(PATCH)/patch.v $(PATCH)/mapped.json $(PATCH)/gates.txt &: $(PATCH)/moved.v $(PATCH)/moves.txt \
+		$(PATCH)/loads.txt $(PATCH)/reach.txt $(METAL_NETLIST) $(ECO_FINAL)/6_final.odb \
+		flow/metal/find_patch.py flow/metal/map_patch.py flow/metal/apply.tcl tools/compare_netlists.sh $(SRAM_LIB) $(SRAM_LEF)
+	mkdir -p $(PATCH)/trial
+	: > $(PATCH)/not_tapped.txt
+	for attempt in $$(seq $(PATCH_ATTEMPTS)); do \
+		python3 flow/metal/find_patch.py --seed $$attempt --liberty $(SLOW_LIB) --weak-capacitance 0.02 --not-tapped metal_move_ \
+			--loads $(PATCH)/loads.txt --reach-table $(PATCH)/reach.txt --headroom 16 --margin 0.8 \
+			--not-tapped-nets $(PATCH)/not_tapped.txt --old $(PATCH)/moved.v --new $(METAL_NETLIST) \
+			--prover tools/compare_netlists.sh --prover-liberty $(SLOW_LIB) $(SRAM_LIB) --threads $(THREADS) \
+			--folder $(PATCH)/find --module $(PATCH)/patch.v --report $(PATCH)/patch.json > $(METAL_LOGS)/find_patch.log 2>&1 || \
+			{ grep -h '^Patch:' $(METAL_LOGS)/find_patch.log; exit 1; }; \
+		grep -h '^Patch:' $(METAL_LOGS)/find_patch.log | grep -v 'round'; \
+		if ! python3 flow/metal/map_patch.py --patch $(PATCH)/patch.v --report $(PATCH)/patch.json --gates NAND,NOR \
+			--folder $(PATCH)/map --out $(PATCH)/mapped.json; then \
+			echo "Patch: attempt $$attempt: the map refused the patch, new words"; continue; fi; \
+		cat $(PATCH)/moves.txt $(PATCH)/mapped.txt > $(PATCH)/gates.txt; \
+		env DRY_RUN=1 MAPPED=$(PATCH)/gates.txt REACH_TABLE=$(PATCH)/reach.txt \
+			PATCHED_DB=$(PATCH)/trial/patch.odb PATCHED_DEF=$(PATCH)/trial/patch.def \
+			CHANGED_NETS=$(PATCH)/trial/changed_nets.txt USED_REPORT=$(PATCH)/trial/spares_used.txt \
+			$(call metal_session,flow/metal/apply.tcl,$(METAL_LOGS)/trial_$$attempt.log) || \
+			{ grep -h '^Fix:' $(METAL_LOGS)/trial_$$attempt.log; exit 1; }; \
+		if ! grep -q '^Fix: shortage' $(METAL_LOGS)/trial_$$attempt.log; then exit 0; fi; \
+		grep -h '^Fix: shortage' $(METAL_LOGS)/trial_$$attempt.log; \
+		short=$$(sed -n 's/^Fix: shortage: \([^,]*\), tap,.*/\1/p' $(METAL_LOGS)/trial_$$attempt.log | tr -d '\\'); \
+		if [ -z "$$short" ]; then echo "Patch: FAIL shortages on new nets, which no other patch mends"; exit 1; fi; \
+		echo "Patch: attempt $$attempt: no buffer in reach behind" $$short; \
+		echo $$short | tr ' ' '\n' >> $(PATCH)/not_tapped.txt; \
+	done; \
+	echo "Patch: FAIL no patch fits the spares after $(PATCH_ATTEMPTS) attempts"; exit 1
+
+# Dry run of the spare choice and buffering, with shortages listed
+.PHONY: metal-dry-run
+metal-dry-run: $(PATCH)/gates.txt $(PATCH)/reach.txt $(ECO_FINAL)/6_final.odb flow/metal/apply.tcl $(SRAM_LIB) $(SRAM_LEF)
+	mkdir -p $(BUILD)/dry_run
+	env DRY_RUN=1 MAPPED=$(PATCH)/gates.txt REACH_TABLE=$(PATCH)/reach.txt \
+		PATCHED_DB=$(BUILD)/dry_run/patch.odb PATCHED_DEF=$(BUILD)/dry_run/patch.def \
+		CHANGED_NETS=$(BUILD)/dry_run/changed_nets.txt USED_REPORT=$(BUILD)/dry_run/spares_used.txt \
+		$(call metal_session,flow/metal/apply.tcl,$(METAL_LOGS)/dry_run.log) || \
+		{ grep -h '^Fix:' $(METAL_LOGS)/dry_run.log; exit 1; }
+	grep -h '^Fix:' $(METAL_LOGS)/dry_run.log
+	cat $(BUILD)/dry_run/spares_used.txt.summary
 
 # Spares connected, and the changed nets routed with every other net held
 # A spare's pin can lie under a held net's metal, which the router could
@@ -93,12 +158,12 @@ $(PATCH)/mapped.json: $(PATCH)/patch.json flow/metal/map_patch.py
 # times.
 METAL_ATTEMPTS = 4
 $(BUILD)/5_2_route.def $(BUILD)/reports/changed_nets.txt $(BUILD)/reports/spares_used.txt &: \
-		$(PATCH)/mapped.json $(ECO_FINAL)/6_final.odb flow/metal/apply.tcl flow/metal/hold_nets.py \
+		$(PATCH)/gates.txt $(PATCH)/reach.txt $(ECO_FINAL)/6_final.odb flow/metal/apply.tcl flow/metal/hold_nets.py \
 		flow/metal/route.tcl flow/metal/route_faults.py $(SRAM_LEF)
 	mkdir -p $(BUILD)/reports
 	: > $(BUILD)/reports/spares_shut_in.txt
 	for attempt in $$(seq $(METAL_ATTEMPTS)); do \
-		env MAPPED=$(PATCH)/mapped.txt PATCHED_DB=$(BUILD)/5_1_patch.odb PATCHED_DEF=$(BUILD)/5_1_patch.def \
+		env MAPPED=$(PATCH)/gates.txt REACH_TABLE=$(PATCH)/reach.txt PATCHED_DB=$(BUILD)/5_1_patch.odb PATCHED_DEF=$(BUILD)/5_1_patch.def \
 			CHANGED_NETS=$(BUILD)/reports/changed_nets.txt USED_REPORT=$(BUILD)/reports/spares_used.txt \
 			EXCLUDED=$(BUILD)/reports/spares_shut_in.txt \
 			$(call metal_session,flow/metal/apply.tcl,$(METAL_LOGS)/5_1_patch.log) || \

@@ -1,14 +1,56 @@
-# Metal fix: the mapped gates of the change built from free spares near
-# their pins, on the ECO revision's final database. No cell is added,
-# moved or resized; only connections change.
+# Metal fix: the change's gates built from free spares, and its long or
+# heavy nets buffered by spares, on the ECO revision's final database. No
+# cell is added, moved or resized; only connections change.
 
 source [file join [file dirname [info script]] .. semeru_jtg setup.tcl]
 
 read_db $::env(ECO_DB)
+read_timing_libraries
+read_constraints func
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+set dry_run [info exists ::env(DRY_RUN)]
 
-# Gates of the change, one a line: kind, then pin and net pairs
+# Loads at the slow corner, on wiring extracted with the maximum rules
+extract_parasitics -ext_model_file $rc_rules(max)
+write_spef $::env(PATCHED_DB).ss.spef
+read_spef -corner ss_100C_1v60 $::env(PATCHED_DB).ss.spef
+
+# Slow-corner figures: wire capacitance per um, and the load that each
+# driver can take within its capacitance and slew limits (fF)
+set usable {}
+foreach line [split [read [open $::env(REACH_TABLE)]] "\n"] {
+    switch -- [lindex $line 0] {
+        wire { set wire_ff [lindex $line 1] }
+        buffer_input { set buffer_input_ff [lindex $line 1] }
+        usable { dict set usable [lindex $line 1] [lindex $line 2] }
+    }
+}
+proc usable_of {iterm} {
+    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    if {![dict exists $::usable $key]} {
+        puts "Fix: FAIL the reach table has no limit for $key"
+        exit 1
+    }
+    return [dict get $::usable $key]
+}
+proc pin_ff {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [expr {1000.0 * [get_property [get_property $pin liberty_port] capacitance]}]
+}
+proc load_ff {net} {
+    return [expr {1000.0 * [get_property [get_nets [$net getName]] capacitance]}]
+}
+
+# The planned load of a net stays under this share of its driver's limit,
+# since the new wire is an estimate: a rectilinear tree over the pins,
+# lengthened by the detour below.
+set load_margin 0.8
+set detour 1.2
+
+# Gates of the change, one a line: kind, then pin and net pairs. A net is
+# old:NAME (in the database), new:ID (made here), reg:REGISTER (its data
+# input) or pin:INSTANCE/PIN (an old gate's input moved to the gate).
 set gates {}
 foreach line [split [string trim [read [open $::env(MAPPED)]]] "\n"] {
     lappend gates [dict create kind [lindex $line 0] pins [lrange $line 1 end]]
@@ -19,6 +61,7 @@ foreach line [split [string trim [read [open $::env(MAPPED)]]] "\n"] {
 set pin_names {
     inv   {A A Y Y}
     buf   {A A Y X}
+    buf8  {A A Y X}
     nand2 {A A B B Y Y}
     nor2  {A A B B Y Y}
     and2  {A A B B Y X}
@@ -49,11 +92,14 @@ if {[info exists ::env(EXCLUDED)] && [file exists $::env(EXCLUDED)]} {
 
 set free {}
 set spare_count 0
+set group_places {}
 foreach inst [$block getInsts] {
     if {![regexp {^spare_([a-z]+)_([0-9]+)_([a-z0-9]+)_([0-9]+)$} [$inst getName] -> region group kind index]} {
         continue
     }
     incr spare_count
+    set box [$inst getBBox]
+    dict lappend group_places ${region}_$group [list [$box xCenter] [$box yCenter]]
     if {![dict exists $pin_names $kind] || [$inst getName] in $excluded} {
         continue
     }
@@ -64,22 +110,41 @@ foreach inst [$block getInsts] {
         }
     }
     if {!$used} {
-        set box [$inst getBBox]
         dict lappend free $kind [list $inst [$box xCenter] [$box yCenter]]
     }
 }
 puts "Fix: $spare_count spare cells, free by kind: [lsort [dict keys $free]]"
-if {$spare_count == 0 && ![info exists ::env(DRY_RUN)]} {
+if {$spare_count == 0} {
     puts "Fix: FAIL the database has no spare cells"
     exit 1
 }
+proc group_of {inst} {
+    regexp {^spare_([a-z]+_[0-9]+)_} [$inst getName] -> group
+    return $group
+}
+proc nearest_group {x y} {
+    set best {}
+    set best_distance {}
+    dict for {group points} $::group_places {
+        lassign [lindex $points 0] gx gy
+        set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best $group
+            set best_distance $distance
+        }
+    }
+    return $best
+}
 
-# Places of the fixed ends: drivers of old nets and the registers
+# Fixed ends: drivers of old nets, the registers and the moved pins
+proc inst_place {inst} {
+    set box [$inst getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
 proc net_place {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            set box [[$iterm getInst] getBBox]
-            return [list [$box xCenter] [$box yCenter]]
+            return [inst_place [$iterm getInst]]
         }
     }
     foreach bterm [$net getBTerms] {
@@ -88,10 +153,27 @@ proc net_place {net} {
     }
     return {}
 }
+proc moved_pin {name} {
+    set inst [$::block findInst [file dirname $name]]
+    if {$inst eq "NULL" || [$inst findITerm [file tail $name]] eq "NULL"} {
+        puts "Fix: FAIL pin $name is not in the database"
+        exit 1
+    }
+    return [$inst findITerm [file tail $name]]
+}
 
 set fixed {}
+set existing_load {}
+set net_driver {}
+set net_sinks {}
+set index 0
 foreach gate $gates {
     dict for {pin net} [dict get $gate pins] {
+        if {$pin eq "Y"} {
+            dict set net_driver $net $index
+        } else {
+            dict lappend net_sinks $net $index
+        }
         if {[dict exists $fixed $net]} {
             continue
         }
@@ -102,102 +184,162 @@ foreach gate $gates {
                 exit 1
             }
             dict set fixed $net [net_place $old]
+            dict set existing_load $net [load_ff $old]
         } elseif {[string match reg:* $net]} {
             set register [$block findInst [string range $net 4 end]]
             if {$register eq "NULL"} {
                 puts "Fix: FAIL register [string range $net 4 end] is not in the database"
                 exit 1
             }
-            set box [$register getBBox]
-            dict set fixed $net [list [$box xCenter] [$box yCenter]]
+            dict set fixed $net [inst_place $register]
+        } elseif {[string match pin:* $net]} {
+            dict set fixed $net [inst_place [[moved_pin [string range $net 4 end]] getInst]]
+        }
+    }
+    incr index
+}
+
+# Sides of the change
+# A gate whose every source lies far from the registers or pins that it
+# feeds belongs to the source side and is built among its sources, so
+# that its term is complete before it crosses; the rest sit beside their
+# registers. A net that crosses is driven by a spare buffer, and a far old
+# net tapped from the register side gets one behind its driver.
+set far [expr {round(150.0 * $dbu)}]
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc centre {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [list [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs])}] \
+                 [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]]
+}
+proc output_of {index} {
+    dict for {pin net} [dict get [lindex $::gates $index] pins] {
+        if {$pin eq "Y"} {
+            return $net
         }
     }
 }
+proc targets_of {index} {
+    global targets_memo net_sinks fixed
+    if {[info exists targets_memo($index)]} {
+        return $targets_memo($index)
+    }
+    set net [output_of $index]
+    set points {}
+    if {[dict exists $fixed $net]} {
+        lappend points [dict get $fixed $net]
+    } elseif {[dict exists $net_sinks $net]} {
+        foreach sink [dict get $net_sinks $net] {
+            lappend points {*}[targets_of $sink]
+        }
+    }
+    set targets_memo($index) $points
+    return $points
+}
+proc leaves_of {index} {
+    global leaves_memo net_driver
+    if {[info exists leaves_memo($index)]} {
+        return $leaves_memo($index)
+    }
+    set found {}
+    dict for {pin net} [dict get [lindex $::gates $index] pins] {
+        if {$pin eq "Y"} {
+            continue
+        }
+        if {[string match old:* $net]} {
+            lappend found $net
+        } elseif {[dict exists $net_driver $net]} {
+            lappend found {*}[leaves_of [dict get $net_driver $net]]
+        }
+    }
+    set leaves_memo($index) [lsort -unique $found]
+    return $leaves_memo($index)
+}
 
-# Each gate's place is a weighted mean of the places of its nets' other
-# ends, found by repeated averaging from the fixed ends. The old nets'
-# drivers are small cells that the fix can't size, so their ends weigh
-# eight times a new net's and the new wire on them stays short; the spares
-# drive the longer new nets.
+set side {}
+set anchor {}
+set index 0
+foreach gate $gates {
+    set targets [targets_of $index]
+    if {[llength $targets] == 0} {
+        puts "Fix: FAIL gate $index ([dict get $gate kind]) feeds no register or pin"
+        exit 1
+    }
+    set target [centre $targets]
+    set leaves [leaves_of $index]
+    set source_side [expr {[llength $leaves] > 0}]
+    foreach leaf $leaves {
+        if {[distance [dict get $fixed $leaf] $target] <= $far} {
+            set source_side 0
+        }
+    }
+    if {$source_side} {
+        dict set side $index source
+        dict set anchor $index [centre [lmap leaf $leaves {dict get $fixed $leaf}]]
+    } else {
+        dict set side $index register
+        dict set anchor $index $target
+    }
+    incr index
+}
+
+# Whether a gate's pin on a net pulls it: a fixed end or another gate of
+# its side, never a far old net from the register side or a register from
+# the source side
+proc pulls {index net} {
+    global fixed side anchor far
+    if {![dict exists $fixed $net]} {
+        return 1
+    }
+    if {[string match old:* $net]} {
+        return [expr {[dict get $side $index] eq "source" || [distance [dict get $fixed $net] [dict get $anchor $index]] <= $far}]
+    }
+    return [expr {[dict get $side $index] eq "register"}]
+}
+
+# Each gate's place is a weighted mean of its anchor and the ends that
+# pull it, found by repeated averaging. The old nets' drivers are small
+# cells that the fix can't size, so their ends weigh eight times a gate's
+# and the new wire on them stays short.
 set fixed_weight 8
-set place {}
+set place $anchor
 for {set round 0} {$round < 30} {incr round} {
-    set net_places {}
-    dict for {net point} $fixed {
-        dict set net_places $net [lrepeat $fixed_weight {*}$point]
-    }
+    set moved {}
     set index 0
     foreach gate $gates {
-        if {[dict exists $place $index]} {
-            dict for {pin net} [dict get $gate pins] {
-                if {![dict exists $fixed $net]} {
-                    dict lappend net_places $net {*}[dict get $place $index]
-                }
-            }
-        }
-        incr index
-    }
-    set index 0
-    foreach gate $gates {
-        set xs 0.0
-        set ys 0.0
-        set count 0
+        set points [list [dict get $anchor $index]]
         dict for {pin net} [dict get $gate pins] {
-            if {[dict exists $net_places $net]} {
-                foreach {x y} [dict get $net_places $net] {
-                    set xs [expr {$xs + $x}]
-                    set ys [expr {$ys + $y}]
-                    incr count
+            if {![pulls $index $net]} {
+                continue
+            }
+            if {[dict exists $fixed $net]} {
+                lappend points {*}[lrepeat $fixed_weight [dict get $fixed $net]]
+            }
+            set members {}
+            if {[dict exists $net_driver $net]} {
+                lappend members [dict get $net_driver $net]
+            }
+            if {[dict exists $net_sinks $net]} {
+                lappend members {*}[dict get $net_sinks $net]
+            }
+            foreach other $members {
+                if {$other != $index && [dict get $side $other] eq [dict get $side $index]} {
+                    lappend points [dict get $place $other]
                 }
             }
         }
-        if {$count > 0} {
-            dict set place $index [list [expr {round($xs / $count)}] [expr {round($ys / $count)}]]
-        }
+        dict set moved $index [centre $points]
         incr index
     }
-}
-
-# Dry run on a database without spares: each gate's kind and the unit of
-# the nearest cell to its place
-if {[info exists ::env(DRY_RUN)]} {
-    set units {u_reg_bank regbank u_cfg_port regbank u_overlay overlay u_frame_seq frameseq
-        u_marker_out marker u_edge_placer edgeplacer}
-    set cells {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        foreach {prefix unit} $units {
-            if {[string match $prefix.* $name]} {
-                set box [$inst getBBox]
-                lappend cells [list [$box xCenter] [$box yCenter] $unit]
-                break
-            }
-        }
-    }
-    set out [open $::env(DRY_RUN) w]
-    set index 0
-    foreach gate $gates {
-        lassign [dict get $place $index] x y
-        set best {}
-        set best_distance {}
-        foreach cell $cells {
-            lassign $cell cx cy unit
-            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-            if {$best_distance eq "" || $distance < $best_distance} {
-                set best $unit
-                set best_distance $distance
-            }
-        }
-        puts $out [format "%-6s %-10s %9.2f %9.2f" [dict get $gate kind] $best \
-            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        incr index
-    }
-    close $out
-    exit 0
+    set place $moved
 }
 
 # Nearest free spare of each gate's kind, the gates with the farthest
-# choice first
+# choice first, then moves and swaps that shorten the sum of distances
+# from the gates' places
 proc nearest {kind x y} {
     global free
     set best {}
@@ -214,13 +356,15 @@ proc nearest {kind x y} {
     }
     return [list $best $best_distance]
 }
+proc take {kind position} {
+    global free
+    set inst [lindex [dict get $free $kind] $position 0]
+    dict set free $kind [lreplace [dict get $free $kind] $position $position]
+    return $inst
+}
 
 set chosen {}
 set pending [lsort -integer [dict keys $place]]
-if {[llength $pending] != [llength $gates]} {
-    puts "Fix: FAIL [expr {[llength $gates] - [llength $pending]}] gates have no place"
-    exit 1
-}
 while {[llength $pending] > 0} {
     set worst {}
     set worst_distance -1
@@ -240,58 +384,12 @@ while {[llength $pending] > 0} {
     set kind [dict get [lindex $gates $worst] kind]
     lassign [dict get $place $worst] x y
     lassign [nearest $kind $x $y] position distance
-    dict set chosen $worst [lindex [dict get $free $kind] $position 0]
-    dict set free $kind [lreplace [dict get $free $kind] $position $position]
+    dict set chosen $worst [take $kind $position]
     set pending [lsearch -all -inline -integer -not $pending $worst]
 }
 
-# Improvement by moves and swaps
-# The greedy choice scatters a chain of gates over several groups. Each
-# gate may move to a free spare of its kind, or swap with another gate of
-# its kind, where that shortens the nets' bounding boxes; nets of old
-# drivers count eight times, as in the places above.
-proc spare_place {inst} {
-    set box [$inst getBBox]
-    return [list [$box xCenter] [$box yCenter]]
-}
-set net_pins {}
-set index 0
-foreach gate $gates {
-    dict for {pin net} [dict get $gate pins] {
-        dict lappend net_pins $net $index
-    }
-    incr index
-}
-proc net_cost {net} {
-    global net_pins fixed chosen fixed_weight
-    set xs {}
-    set ys {}
-    if {[dict exists $fixed $net]} {
-        lassign [dict get $fixed $net] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    foreach index [dict get $net_pins $net] {
-        lassign [spare_place [dict get $chosen $index]] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    return [expr {[string match old:* $net] ? $fixed_weight * $length : $length}]
-}
-proc gate_cost {indexes} {
-    global gates
-    set nets {}
-    foreach index $indexes {
-        foreach net [dict values [dict get [lindex $gates $index] pins]] {
-            dict set nets $net 1
-        }
-    }
-    set cost 0
-    foreach net [dict keys $nets] {
-        set cost [expr {$cost + [net_cost $net]}]
-    }
-    return $cost
+proc gap {index inst} {
+    return [distance [inst_place $inst] [dict get $::place $index]]
 }
 for {set pass 0} {$pass < 6} {incr pass} {
     set moves 0
@@ -299,51 +397,28 @@ for {set pass 0} {$pass < 6} {incr pass} {
     foreach gate $gates {
         set kind [dict get $gate kind]
         set current [dict get $chosen $index]
-        set own [gate_cost [list $index]]
-        set best_gain 0
-        set best {}
         lassign [dict get $place $index] x y
-        set candidates [lsort -integer -index 1 [lmap spare [dict get $free $kind] {
-            lassign $spare inst sx sy
-            list $inst [expr {abs($sx - $x) + abs($sy - $y)}]
-        }]]
-        foreach candidate [lrange $candidates 0 11] {
-            dict set chosen $index [lindex $candidate 0]
-            set gain [expr {$own - [gate_cost [list $index]]}]
-            if {$gain > $best_gain} {
-                set best_gain $gain
-                set best [list move [lindex $candidate 0]]
-            }
+        lassign [nearest $kind $x $y] position distance
+        if {$position ne "" && $distance < [gap $index $current]} {
+            set other [take $kind $position]
+            dict lappend free $kind [list $current {*}[inst_place $current]]
+            dict set chosen $index $other
+            incr moves
+            set current $other
         }
-        dict set chosen $index $current
         set other_index 0
         foreach other $gates {
             if {$other_index != $index && [dict get $other kind] eq $kind} {
-                set before [gate_cost [list $index $other_index]]
                 set other_inst [dict get $chosen $other_index]
-                dict set chosen $index $other_inst
-                dict set chosen $other_index $current
-                set gain [expr {$before - [gate_cost [list $index $other_index]]}]
-                dict set chosen $index $current
-                dict set chosen $other_index $other_inst
-                if {$gain > $best_gain} {
-                    set best_gain $gain
-                    set best [list swap $other_index]
+                if {[gap $index $other_inst] + [gap $other_index $current] < \
+                        [gap $index $current] + [gap $other_index $other_inst]} {
+                    dict set chosen $index $other_inst
+                    dict set chosen $other_index $current
+                    set current $other_inst
+                    incr moves
                 }
             }
             incr other_index
-        }
-        if {[lindex $best 0] eq "move"} {
-            set position [lsearch -index 0 [dict get $free $kind] [lindex $best 1]]
-            dict set free $kind [lreplace [dict get $free $kind] $position $position \
-                [list $current {*}[spare_place $current]]]
-            dict set chosen $index [lindex $best 1]
-            incr moves
-        } elseif {[lindex $best 0] eq "swap"} {
-            set other_index [lindex $best 1]
-            dict set chosen $index [dict get $chosen $other_index]
-            dict set chosen $other_index $current
-            incr moves
         }
         incr index
     }
@@ -356,6 +431,9 @@ for {set pass 0} {$pass < 6} {incr pass} {
 # Connections
 set changed {}
 set created {}
+proc fix_net_name {name} {
+    return metal_fix_[regsub -all {[^A-Za-z0-9_]} [string range $name 4 end] _]
+}
 proc fix_net {name} {
     global block changed created
     if {[string match old:* $name]} {
@@ -363,7 +441,7 @@ proc fix_net {name} {
     } elseif {[dict exists $created $name]} {
         set net [dict get $created $name]
     } else {
-        set net_name metal_fix_[regsub -all {[^A-Za-z0-9_]} [string range $name 4 end] _]
+        set net_name [fix_net_name $name]
         set net [odb::dbNet_create $block $net_name]
         $net setSigType SIGNAL
         dict set created $name $net
@@ -372,8 +450,22 @@ proc fix_net {name} {
     return $net
 }
 
-set tapped {}
 set report [open $::env(USED_REPORT) w]
+set tally {}
+proc used {inst role x y {net {}}} {
+    global report dbu tally
+    set box [$inst getBBox]
+    regexp {^spare_[a-z]+_[0-9]+_([a-z0-9]+)_} [$inst getName] -> kind
+    dict incr tally [list [group_of $inst] $kind $role]
+    puts $report [format "%s %s %.2f %.2f %.2f %s %s %s" [$inst getName] [[$inst getMaster] getName] \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double(abs([$box xCenter] - $x) + abs([$box yCenter] - $y)) / $dbu}] $role [group_of $inst] $net]
+}
+
+set tapped {}
+set moved_pins 0
+set pins_report [open [file join [file dirname $::env(CHANGED_NETS)] pins_moved.txt] w]
+puts $pins_report [format "%-16s %-16s %-28s %s" pin "old net" "new net" "driven by"]
 set index 0
 foreach gate $gates {
     set inst [dict get $chosen $index]
@@ -388,94 +480,156 @@ foreach gate $gates {
             $old setDoNotTouch 0
             $iterm disconnect
         }
-        if {[string match reg:* $net_name]} {
-            set register [$block findInst [string range $net_name 4 end]]
-            set data [$register findITerm D]
-            dict set changed [[$data getNet] getName] 1
-            $data disconnect
+        if {[string match reg:* $net_name] || [string match pin:* $net_name]} {
+            if {[string match reg:* $net_name]} {
+                set target [[$block findInst [string range $net_name 4 end]] findITerm D]
+            } else {
+                set target [moved_pin [string range $net_name 4 end]]
+                puts "Fix: pin [string range $net_name 4 end] moves from [[$target getNet] getName] to [$inst getName]"
+                puts $pins_report [format "%-16s %-16s %-28s %s (%s)" [string range $net_name 4 end] \
+                    [[$target getNet] getName] [fix_net_name $net_name] [$inst getName] [[$inst getMaster] getName]]
+                incr moved_pins
+            }
+            dict set changed [[$target getNet] getName] 1
+            [$target getNet] setDoNotTouch 0
+            $target disconnect
             set net [fix_net $net_name]
-            $data connect $net
+            $target connect $net
         } else {
             set net [fix_net $net_name]
             if {[string match old:* $net_name]} {
-                dict lappend tapped [$net getName] $iterm
+                dict lappend tapped $net_name $iterm
             }
         }
         $iterm connect $net
     }
-    set box [$inst getBBox]
     lassign [dict get $place $index] x y
-    puts $report [format "%s %s %.2f %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
-        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-        [expr {double(abs([$box xCenter] - $x) + abs([$box yCenter] - $y)) / $dbu}]]
+    used $inst [dict get $side $index] $x $y
     incr index
 }
 
-# Drive of long nets
-# Old nets driven by a cell of drive 0 or 1 whose new sinks lie over 40 um
-# away take a spare buffer, or two spare inverters, within 100 um of the
-# driver. The driver then sees a short stub, and a spare drives the long
-# new wire. New nets whose sinks lie over 150 um from a spare NAND2 or NOR2
-# driver take a spare buffer within 80 um too, since those gates' limits
-# (86 fF for a NOR2 at ss) fall short of a few hundred um of wire. An AND2
-# or OR2 with its inputs joined serves as a buffer where no buffer is free.
-set isolated 0
-proc isolate {net sinks x y near} {
-    global free block changed isolated report dbu
-    set stages {}
-    foreach kind {buf and2 or2} {
-        if {[llength $stages] == 0 && [dict exists $free $kind] && [llength [dict get $free $kind]] > 0} {
-            lassign [nearest $kind $x $y] position distance
-            if {$distance <= $near} {
-                lappend stages [lindex [dict get $free $kind] $position 0]
-                dict set free $kind [lreplace [dict get $free $kind] $position $position]
+# Buffers
+# Behind an old driver: when its load at the slow corner with the new pins
+# and wire would pass the margin, or when its new sinks lie far from it.
+# The driver then sees a stub to the buffer, which drives the new sinks.
+# On a new net: when it crosses from the source side, or when its driver
+# can't take its load. A buffer whose own load passes the margin gets a
+# second one halfway to the sinks, since a buffer reaches about 1,400 um
+# at the slow corner. The spare buffer comes first, then an AND2 or OR2
+# with its inputs joined.
+proc tree_um {points} {
+    # Rectilinear spanning tree, Prim's
+    set done [list [lindex $points 0]]
+    set rest [lrange $points 1 end]
+    set length 0
+    while {[llength $rest] > 0} {
+        set best {}
+        set best_distance {}
+        set position 0
+        foreach point $rest {
+            foreach other $done {
+                set d [distance $point $other]
+                if {$best_distance eq "" || $d < $best_distance} {
+                    set best $position
+                    set best_distance $d
+                }
+            }
+            incr position
+        }
+        lappend done [lindex $rest $best]
+        set rest [lreplace $rest $best $best]
+        incr length $best_distance
+    }
+    return [expr {double($length) / $::dbu}]
+}
+proc iterm_place {iterm} {
+    return [inst_place [$iterm getInst]]
+}
+proc sinks_ff {sinks} {
+    set total 0.0
+    foreach sink $sinks {
+        set total [expr {$total + [pin_ff $sink]}]
+    }
+    return $total
+}
+
+set buffered 0
+set shortages {}
+set buffer_count 0
+
+# Buffer kinds for a load: the drive-4 buffer where it can take the load,
+# else the drive-8 one; an AND2 or OR2 with its inputs joined where neither
+# is free
+proc buffer_kinds {load} {
+    global load_margin usable
+    if {$load <= $load_margin * [dict get $usable sky130_fd_sc_hd__buf_4/X]} {
+        return {buf buf8 and2 or2}
+    }
+    return {buf8 buf and2 or2}
+}
+
+# Nearest free buffer to a point whose stub from the driver fits the
+# driver's room (fF)
+proc find_buffer {point driver_place room load {look 0}} {
+    global free wire_ff detour buffer_input_ff
+    foreach kind [buffer_kinds $load] {
+        if {![dict exists $free $kind]} {
+            continue
+        }
+        set candidates [lsort -integer -index 1 [lmap spare [dict get $free $kind] {
+            lassign $spare inst sx sy
+            list $inst [distance [list $sx $sy] $point] $sx $sy
+        }]]
+        foreach candidate $candidates {
+            lassign $candidate inst d sx sy
+            set stub [expr {$detour * [distance [list $sx $sy] $driver_place] / $::dbu}]
+            if {$buffer_input_ff + $wire_ff * $stub <= $room} {
+                if {$look} {
+                    return $inst
+                }
+                set position [lsearch -index 0 [dict get $free $kind] $inst]
+                return [take $kind $position]
             }
         }
     }
-    if {[llength $stages] == 0 && [dict exists $free inv] && [llength [dict get $free inv]] > 1} {
-        lassign [nearest inv $x $y] position distance
-        if {$distance <= $near} {
-            foreach step {0 1} {
-                lassign [nearest inv $x $y] position distance
-                lappend stages [lindex [dict get $free inv] $position 0]
-                dict set free inv [lreplace [dict get $free inv] $position $position]
-            }
+    return {}
+}
+
+# Puts a buffer between a net and some of its sinks; returns the buffer's
+# output net, or an empty string where no buffer fits
+proc insert_buffer {net sinks point driver_place room role} {
+    global block changed buffer_count shortages dry_run wire_ff detour
+    set points [concat [list $point] [lmap sink $sinks {iterm_place $sink}]]
+    set load [expr {[sinks_ff $sinks] + $wire_ff * $detour * [tree_um $points]}]
+    set stage [find_buffer $point $driver_place $room $load]
+    if {$stage eq ""} {
+        lappend shortages [list [$net getName] $role [nearest_group {*}$point]]
+        puts "Fix: no free buffer fits on [$net getName] ($role)"
+        return {}
+    }
+    $stage setDoNotTouch 0
+    set output [$stage findITerm [expr {[[$stage getMaster] findMTerm X] ne "NULL" ? "X" : "Y"}]]
+    foreach input [$stage getITerms] {
+        if {![$input isInputSignal]} {
+            continue
         }
+        set tie [$input getNet]
+        dict set changed [$tie getName] 1
+        $tie setDoNotTouch 0
+        $input disconnect
+        $input connect $net
     }
-    if {[llength $stages] == 0} {
-        return 0
-    }
-    set input $net
-    set step 0
-    foreach stage $stages {
-        $stage setDoNotTouch 0
-        set stage_out [$stage findITerm [expr {[string match *inv* [[$stage getMaster] getName]] ? "Y" : "X"}]]
-        foreach stage_in [$stage getITerms] {
-            if {![$stage_in isInputSignal]} {
-                continue
-            }
-            set tie [$stage_in getNet]
-            dict set changed [$tie getName] 1
-            $tie setDoNotTouch 0
-            $stage_in disconnect
-            $stage_in connect $input
-        }
-        set input [odb::dbNet_create $block metal_fix_drive_${isolated}_$step]
-        $input setSigType SIGNAL
-        dict set changed [$input getName] 1
-        $stage_out connect $input
-        set stage_box [$stage getBBox]
-        puts $report [format "%s %s %.2f %.2f %.2f" [$stage getName] [[$stage getMaster] getName] \
-            [expr {double([$stage_box xMin]) / $dbu}] [expr {double([$stage_box yMin]) / $dbu}] \
-            [expr {double(abs([$stage_box xCenter] - $x) + abs([$stage_box yCenter] - $y)) / $dbu}]]
-        incr step
-    }
+    set driven [odb::dbNet_create $block metal_fix_drive_$buffer_count]
+    $driven setSigType SIGNAL
+    incr buffer_count
+    dict set changed [$driven getName] 1
+    $output connect $driven
     foreach sink $sinks {
         $sink disconnect
-        $sink connect $input
+        $sink connect $driven
     }
-    incr isolated
-    return 1
+    used $stage $role {*}$point [$net getName]
+    return $driven
 }
 
 proc driver_of {net} {
@@ -487,42 +641,131 @@ proc driver_of {net} {
     return {}
 }
 
-proc farthest {sinks x y} {
-    set far 0
-    foreach sink $sinks {
-        set box [[$sink getInst] getBBox]
-        set far [expr {max($far, abs([$box xCenter] - $x) + abs([$box yCenter] - $y))}]
+# Drives a set of sinks from a net's driver, adding a buffer halfway to
+# the sinks, and again behind it, while the driver can't take the load
+proc drive_sinks {net driver sinks role {depth 0}} {
+    global load_margin wire_ff detour
+    set from [iterm_place $driver]
+    set points [concat [list $from] [lmap sink $sinks {iterm_place $sink}]]
+    set load [expr {[sinks_ff $sinks] + $wire_ff * $detour * [tree_um $points]}]
+    set room [expr {$load_margin * [usable_of $driver]}]
+    if {$load <= $room} {
+        return 1
     }
-    return $far
+    set half [centre [list $from [centre [lrange $points 1 end]]]]
+    if {$depth >= 3} {
+        lappend ::shortages [list [$net getName] "three buffers deep" [nearest_group {*}$from]]
+        return 0
+    }
+    set driven [insert_buffer $net $sinks $half $from $room relay]
+    if {$driven eq ""} {
+        return 0
+    }
+    return [drive_sinks $driven [driver_of $driven] $sinks $role [expr {$depth + 1}]]
 }
 
-set near [expr {round(100.0 * $dbu)}]
+# Old nets that the fix taps
 dict for {name sinks} $tapped {
-    set net [$block findNet $name]
-    set driver [driver_of $net]
-    if {$driver eq "" || ![regexp {_[01]$} [[[$driver getInst] getMaster] getName]]} {
+    set net [$block findNet [string range $name 4 end]]
+    set driver {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && $iterm ni $sinks} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
         continue
     }
-    set box [[$driver getInst] getBBox]
-    set far [farthest $sinks [$box xCenter] [$box yCenter]]
-    if {$far > round(40.0 * $dbu) && ![isolate $net $sinks [$box xCenter] [$box yCenter] $near]} {
-        puts "Fix: no free buffer within 100 um of the driver of $name, whose new sinks lie [expr {$far / $dbu}] um away"
+    set from [iterm_place $driver]
+    set held {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ni $sinks} {
+            lappend held [iterm_place $iterm]
+        }
+    }
+    set extra 0.0
+    set reach 0
+    foreach sink $sinks {
+        set nearest_um {}
+        foreach point $held {
+            set d [expr {double([distance $point [iterm_place $sink]]) / $dbu}]
+            if {$nearest_um eq "" || $d < $nearest_um} {
+                set nearest_um $d
+            }
+        }
+        set extra [expr {$extra + $wire_ff * $detour * $nearest_um}]
+        set reach [expr {max($reach, [distance $from [iterm_place $sink]])}]
+    }
+    set existing [dict get $existing_load $name]
+    set load [expr {$existing + [sinks_ff $sinks] + $extra}]
+    set room [expr {$load_margin * [usable_of $driver] - $existing}]
+    if {$load <= $load_margin * [usable_of $driver] && $reach <= $far} {
+        continue
+    }
+    set role tap
+    puts [format "Fix: %s (%s) has %.1f of %.1f fF at the slow corner, %.1f fF with the new pins; new sinks up to %.0f um away" \
+              [$net getName] [[[$driver getInst] getMaster] getName] $existing [usable_of $driver] $load [expr {double($reach) / $dbu}]]
+    if {$room <= $buffer_input_ff} {
+        lappend shortages [list [$net getName] "no room for a buffer" [nearest_group {*}$from]]
+        puts "Fix: [$net getName] has no room for a buffer's pin"
+        continue
+    }
+    # A driver that can take its far sinks within the margin drives them
+    # itself where no buffer fits.
+    if {$load <= $load_margin * [usable_of $driver] && [find_buffer $from $from $room $load 1] eq ""} {
+        puts "Fix: [$net getName] drives its new sinks itself, no free buffer within its stub's reach"
+        continue
+    }
+    set driven [insert_buffer $net $sinks $from $from $room $role]
+    if {$driven ne ""} {
+        incr buffered
+        drive_sinks $driven [driver_of $driven] $sinks $role
     }
 }
+
+# New nets
 dict for {name net} $created {
-    set driver [driver_of $net]
-    if {$driver eq "" || ![regexp {nand2|nor2} [[[$driver getInst] getMaster] getName]]} {
+    set driver {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    if {$driver eq "" || [llength $sinks] == 0} {
         continue
     }
-    set sinks [lsearch -all -inline -not -exact [$net getITerms] $driver]
-    set box [[$driver getInst] getBBox]
-    set far [farthest $sinks [$box xCenter] [$box yCenter]]
-    if {$far > round(150.0 * $dbu) && ![isolate $net $sinks [$box xCenter] [$box yCenter] [expr {round(80.0 * $dbu)}]]} {
-        puts "Fix: no free buffer within 80 um of the driver of [$net getName], whose sinks lie [expr {$far / $dbu}] um away"
+    set driver_index [dict get $net_driver $name]
+    set crossing 0
+    if {[dict get $side $driver_index] eq "source"} {
+        if {[string match reg:* $name] || [string match pin:* $name]} {
+            set crossing 1
+        }
+        foreach sink_index [expr {[dict exists $net_sinks $name] ? [dict get $net_sinks $name] : {}}] {
+            if {[dict get $side $sink_index] eq "register"} {
+                set crossing 1
+            }
+        }
+    }
+    if {$crossing} {
+        set from [iterm_place $driver]
+        set room [expr {$load_margin * [usable_of $driver]}]
+        set driven [insert_buffer $net $sinks $from $from $room crossing]
+        if {$driven ne ""} {
+            incr buffered
+            drive_sinks $driven [driver_of $driven] $sinks crossing
+        }
+    } elseif {[drive_sinks $net $driver $sinks drive]} {
+        continue
+    } else {
+        incr buffered
     }
 }
-puts "Fix: $isolated nets take a spare buffer beside their driver"
+puts "Fix: $buffered nets take a spare buffer, $buffer_count buffers in all, $moved_pins pins moved"
 close $report
+close $pins_report
 
 set out [open $::env(CHANGED_NETS) w]
 foreach name [lsort [dict keys $changed]] {
@@ -530,6 +773,26 @@ foreach name [lsort [dict keys $changed]] {
 }
 close $out
 puts "Fix: [llength $gates] spares for the logic, [dict size $created] nets made, [dict size $changed] nets to route"
+
+# Spares used by group, kind and role, and the shortages
+set out [open $::env(USED_REPORT).summary w]
+puts $out [format "%-14s %-6s %-9s %5s" group kind role count]
+foreach key [lsort [dict keys $tally]] {
+    puts $out [format "%-14s %-6s %-9s %5d" {*}$key [dict get $tally $key]]
+}
+foreach shortage $shortages {
+    puts $out "shortage: [join $shortage {, }]"
+}
+close $out
+
+# Shortages fail the fix; a dry run lists them and goes on.
+foreach shortage $shortages {
+    puts "Fix: shortage: [join $shortage {, }]"
+}
+if {[llength $shortages] > 0 && !$dry_run} {
+    puts "Fix: FAIL [llength $shortages] nets found no buffer that fits"
+    exit 1
+}
 
 write_db $::env(PATCHED_DB)
 write_def $::env(PATCHED_DEF)

@@ -98,7 +98,7 @@ proc in_order {names order} {
     return [concat $sorted [lsort [list_minus $names $sorted]]]
 }
 set regions [in_order $regions {regbank overlay frameseq marker edgeplacer north}]
-set types [in_order $types {inv nand2 nor2 and2 or2 xor2 xnor2 mux2 buf diode flop}]
+set types [in_order $types {inv nand2 nor2 and2 or2 xor2 xnor2 mux2 buf buf8 diode flop}]
 
 # Report: unused of all in each region and type
 set report [open $::env(REPORT) w]

@@ -312,12 +312,54 @@ def main():
     parser.add_argument("--rounds", type=int, default=30)
     parser.add_argument("--weak-capacitance", type=float, default=0.05,
                         help="drivers whose limit in the Liberty given lies below this (pF) are not tapped")
+    parser.add_argument("--loads", help="net, driver master/pin and load in fF at the slow corner, from the layout")
+    parser.add_argument("--reach-table", help="usable load of each driver master/pin in fF at the slow corner")
+    parser.add_argument("--headroom", type=float, default=16.0,
+                        help="fF that a tapped net's driver must have left within the margin, at least")
+    parser.add_argument("--margin", type=float, default=0.8, help="share of the usable load that a driver may carry")
+    parser.add_argument("--not-tapped-nets", metavar="FILE",
+                        help="nets that are no inputs, one a line (drivers with no buffer in reach)")
+    parser.add_argument("--not-tapped", action="append", default=[], metavar="PREFIX",
+                        help="nets of this prefix are no inputs (the pin moves' own nets)")
     parser.add_argument("--module", required=True, help="Verilog of the new logic")
     parser.add_argument("--report", required=True, help="JSON of registers, inputs and gates")
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
 
     cells = parse_liberty(args.liberty)
+
+    # Drivers too loaded to take a buffer's pin and stub are not tapped.
+    crowded = set()
+    unjudged = 0
+    if args.loads or args.reach_table:
+        if not (args.loads and args.reach_table):
+            print("Patch: FAIL --loads and --reach-table go together")
+            sys.exit(1)
+        usable = {}
+        for line in open(args.reach_table):
+            words = line.split()
+            if len(words) == 3 and words[0] == "usable":
+                usable[words[1]] = float(words[2])
+        for line in open(args.loads):
+            words = line.split()
+            if len(words) != 3:
+                print(f"Patch: FAIL unreadable line in {args.loads}: {line.strip()}")
+                sys.exit(1)
+            net, driver, load = words
+            # Macro outputs have no limit in the table and are not tapped.
+            if driver not in usable:
+                unjudged += 1
+                crowded.add(net)
+            elif args.margin * usable[driver] - float(load) < args.headroom:
+                crowded.add(net)
+        print(f"Patch: {len(crowded) - unjudged} nets have under {args.headroom:g} fF of headroom, "
+              f"{unjudged} have drivers without a limit; none of them is tapped")
+    if args.not_tapped_nets:
+        named = set(open(args.not_tapped_nets).read().split())
+        crowded |= named
+        if named:
+            print(f"Patch: {len(named)} nets whose drivers found no buffer in reach are not tapped: "
+                  + " ".join(sorted(named)))
     old = Netlist(args.old, cells)
     new = Netlist(args.new, cells)
     generator = numpy.random.default_rng(args.seed)
@@ -452,6 +494,8 @@ def main():
         # fix's wire to a spare would break their capacitance limit.
         by_signature = {}
         for net in sorted(set(old.driver) | set(old.loads)):
+            if net in crowded or any(net.startswith(prefix) for prefix in args.not_tapped):
+                continue
             driver = old.driver.get(net)
             if driver and driver[0] != "=assign":
                 pin = cells.get(old.insts[driver[0]][0], {}).get("pins", {}).get(driver[1], {})

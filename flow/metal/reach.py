@@ -189,9 +189,13 @@ class Liberty:
         return found
 
     def master(self, name):
+        inputs, outputs = self.pins(name)
+        return inputs, (list(outputs.values())[-1] if outputs else None)
+
+    def pins(self, name):
         body = self.cell(PREFIX + name)
         inputs = {}
-        output = None
+        outputs = {}
         for key, arguments, pin in body:
             if key != "pin" or pin is None:
                 continue
@@ -205,13 +209,13 @@ class Liberty:
                     continue
                 if "max_capacitance" not in attributes:
                     raise InputError(f"{self.path}: {name}/{arguments[0]} has no max_capacitance")
-                output = {
+                outputs[arguments[0]] = {
                     "pin": arguments[0],
                     "max_capacitance": float(attributes["max_capacitance"]) * self.to_ff,
                     "max_transition": float(attributes.get("max_transition", self.default_slew)),
                     "tables": tables,
                 }
-        return inputs, output
+        return inputs, outputs
 
 
 class Table:
@@ -357,6 +361,12 @@ def derive(args):
         raise InputError("the layer share must cover exactly the signal layers and add up to 1")
 
     # Masters
+    netlist_masters = []
+    if args.netlist:
+        text = read(args.netlist)
+        netlist_masters = sorted(set(re.findall(r"^\s*" + PREFIX + r"(\w+)\s", text, re.M)))
+        if not netlist_masters:
+            raise InputError(f"{args.netlist}: no cells of the library")
     spares = [(kind, master[len(PREFIX):]) for kind, master in spare_mix]
     names = [master for kind, master in spares if kind != "diode"]
     names += [name for name in REFERENCE + (args.master or []) if name not in names]
@@ -384,13 +394,16 @@ def derive(args):
         buffer_input = masters["buf_4"][0]["A"]
 
         # Limits and reach
-        rows = {}
-        for name, (inputs, output) in masters.items():
+        def usable_load(output):
             limit = output["max_transition"]
             if sdc_slew is not None:
                 limit = min(limit, sdc_slew)
             at_slew = {str(slew): load_at_slew(output["tables"], slew, limit) for slew in args.slew}
-            usable = min([output["max_capacitance"]] + list(at_slew.values()))
+            return limit, at_slew, min([output["max_capacitance"]] + list(at_slew.values()))
+
+        rows = {}
+        for name, (inputs, output) in masters.items():
+            limit, at_slew, usable = usable_load(output)
             bound = "cap" if usable == output["max_capacitance"] else "slew"
             rows[name] = {
                 "pin": output["pin"],
@@ -405,6 +418,13 @@ def derive(args):
                 "spare": name in [master for kind, master in spares],
             }
         chain = {str(n): rows["buf_4"]["stub_to_buffer_um"] + rows["buf_4"]["reach_um"][str(n)] for n in SINKS}
+
+        # Every output pin of the netlist's masters, for the fix's tap rule
+        drivers = {}
+        for name in netlist_masters:
+            inputs, outputs = liberty.pins(name)
+            for pin, output in outputs.items():
+                drivers[f"{PREFIX}{name}/{pin}"] = round(usable_load(output)[2], 3)
         result["corners"][corner] = {
             "liberty": view["liberty"],
             "rules": view["rules"],
@@ -414,6 +434,7 @@ def derive(args):
             "buffer_input_ff": buffer_input,
             "masters": rows,
             "buffer_chain_reach_um": chain,
+            "drivers_usable_ff": drivers,
         }
     return result
 
@@ -462,6 +483,11 @@ def main():
     parser.add_argument("--master", action="append", metavar="NAME",
                         help="another master, without the sky130_fd_sc_hd__ prefix")
     parser.add_argument("--json", metavar="FILE", help="write the figures as JSON")
+    parser.add_argument("--netlist", metavar="FILE",
+                        help="give the usable load of every output of this netlist's masters")
+    parser.add_argument("--table", metavar="FILE",
+                        help="write the slow corner's wire, sink and driver figures as lines for a layout script")
+    parser.add_argument("--table-corner", default="ss_100C_1v60")
     args = parser.parse_args()
     args.slew = sorted(args.slew or [0.3, 0.8, 1.5])
 
@@ -472,6 +498,21 @@ def main():
         sys.exit(1)
 
     print(show(result))
+    if args.table:
+        data = result["corners"].get(args.table_corner)
+        if data is None:
+            print(f"reach: no corner {args.table_corner}", file=sys.stderr)
+            sys.exit(1)
+        with open(args.table, "w") as handle:
+            handle.write(f"# Made by {GENERATOR} from {os.path.basename(data['liberty'])} "
+                         f"and {os.path.basename(data['rules'])}\n")
+            handle.write(f"wire {data['wire_ff_per_um']:.4f}\n")
+            handle.write(f"sink {data['sink_ff']:.3f}\n")
+            handle.write(f"buffer_input {data['buffer_input_ff']:.3f}\n")
+            for name, row in data["masters"].items():
+                handle.write(f"usable {PREFIX}{name}/{row['pin']} {row['usable_ff']:.3f}\n")
+            for key, usable in sorted(data["drivers_usable_ff"].items()):
+                handle.write(f"usable {key} {usable:.3f}\n")
     if args.json:
         with open(args.json, "w") as handle:
             json.dump(result, handle, indent=1)
