@@ -26,4 +26,4 @@ gds = "build/semeru_jtg/metal/final.gds"
 start = "build/semeru_jtg/eco/final.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["via4", "met5"]
-reason = """Spare cells of the base layout take the new logic, so connections change, and the changed nets are routed again with every other net held. Cells, their places and the fill cells stay, which keeps the base layers. The old nets that the new logic taps are routed again whole, and some of them had met4 wiring, so met4 and via3 change with the layers below; via4 and met5 stay. Metal fill near the new wiring is removed."""
+reason = """Spare cells of the base layout take the new logic and the moved pins, so connections change, and the changed nets are routed again with every other net held. Cells, their places and the fill cells stay, which keeps the base layers. The old nets that the new logic taps are routed again whole, and one of them in release 1.3's fix had met4 wiring on the ECO revision's database, so met4 and via3 change with the layers below; via4 and met5 stay. Metal fill near the new wiring is removed."""
