@@ -276,3 +276,121 @@ review; P6 to P10 were found while the stages were written and tried.
      - medium
      - The fix may use met4, and the frozen layers are via4 and met5.
      - sign-off ``frozen``
+
+Release 1.3 metal fix and counter erratum
+-----------------------------------------
+
+The review of release 1.2 read its README, run records, the plan's spare
+and metal-fix sections, the interface's Limit reached section, the pending
+list and the fix's make file, and ran no flow. Cases Q1 to Q5 came from
+it; Q6 to Q11 were found while release 1.3's stage and checks were written
+and tried.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 33 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The limit-compare groups can't hold the restructured patch: release
+       1.2's dry run counted logic gates only, while about 30 of the 79
+       spares that its fix used were buffers, one a group.
+     - high
+     - A dry run of the whole stage through spare choice and buffering
+       counts gates and buffers by kind and group. The compare groups hold
+       that need twice over, every group has two buffers, and the line
+       flags' groups have two buf_8.
+     - run D2, run SP2, ``make metal-dry-run-on``
+   * - Q2
+     - The rule for tapping an old net read the tt Liberty while the check
+       fails at ss: an o21ai_0 has 50.4 fF of limit at tt and 26.6 fF at
+       ss.
+     - high
+     - The search reads extracted loads and the usable load at ss, and
+       taps a net only where its driver has room for a buffer's pin and
+       stub; the stage buffers every driver short of headroom, at any
+       drive.
+     - run M2, sign-off ``electrical`` at every corner
+   * - Q3
+     - The counter change is no OR or AND term on the counter registers,
+       since their enables and clock gates must see the new event.
+     - high
+     - Gate pins move from the frame start to the B1 (B2) word's stage-6
+       flag, through a copy of the event's NAND, proved with the rest.
+       The ``counters`` run fails copies of the RTL with either pin on
+       another word's flag, back at the frame start, ORed with the old
+       term or 30 cycles late; a shift of 20 cycles or less passes it.
+     - ``counters``, ``check-counter-timing-metal``, sign-off ``equiv``,
+       the pins-moved report (run M2)
+   * - Q4
+     - STATUS[4] and [5] rise at word 1 of the LIMIT-th error frame, before
+       the counter reaches LIMIT and before the errored bytes leave the
+       pins, so a host that stops or reads at once sees a count one short.
+     - medium
+     - The interface gives the gaps in words and tells the host to wait
+       one frame after the bit rises.
+     - ``counters`` (reads at word 1, after the B1 and B2 words and one
+       frame later)
+   * - Q5
+     - The spares' outputs have no net, so other nets' met1 covers them,
+       and the ECO's reroute of the marker bus crosses a spare group;
+       release 1.2's ECO had two outputs shut in.
+     - medium
+     - Every detailed route of base and ECO holds a via pad of met1 on
+       each free output. A check reads pin access on the ECO's final
+       database.
+     - ``check-spare-access``, ``test-spare-access-check`` (run SP2)
+   * - Q6
+     - A met1 obstruction over the whole output pin, 0.15 um wider, shut
+       in the neighbouring input pins: the router left 1,275 spacing
+       faults between tie nets and obstructions.
+     - high
+     - The obstruction is one via pad on a track crossing inside the pin.
+     - base route log (run SP2)
+   * - Q7
+     - Four limit-compare groups put one group among the active limits in
+       the south band's densest rows, and global-route overflow rose to
+       43 tracks.
+     - medium
+     - Three richer groups, as release 1.2 placed them (40 tracks).
+     - run SP2
+   * - Q8
+     - A tapped driver can pass the headroom floor and still find no free
+       buffer within the stub that its room allows (a nand4_1 105 um from
+       the nearest one). Asking every driver for room to reach the second
+       nearest buffer kept 8,500 nets from the search, and the patch grew
+       to 64 gates.
+     - medium
+     - A dry run of the spare choice and buffering follows each patch, and
+       a driver that finds no buffer there is tapped no more and the patch
+       found again.
+     - run M2
+   * - Q9
+     - A pin move's new wire declared after the cell that uses it makes
+       the moved netlist unreadable to the equivalence checker.
+     - low
+     - The wires are declared after the module header.
+     - the fix's log
+   * - Q10
+     - The counter checks read a counter within a window of about 30
+       words, so a count up to about 20 cycles late passes, and the
+       kept run and error terms beside the flag can't be seen.
+     - low
+     - Listed as a weakness. The exact words rest on the RTL and on the
+       equivalence check of the moved pins.
+     - none (listed in the verification plan)
+   * - Q11
+     - Random words that miss a register's change pair its new data input
+       with its own old data net. The pairing's probe is the register's own
+       comparison, which the equivalence checker reports once, as the
+       register, so the patch's proof passed a patch that leaves the bit
+       as it was.
+     - high
+     - The map refuses a register fed straight from an old net, and the
+       patch is found again from other words; the sign-off's ``equiv``
+       compares the whole fix as well.
+     - run M2

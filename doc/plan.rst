@@ -805,19 +805,30 @@ Spare cells
 
 The base layout carries spare cells so that a later stepping, whose base
 layers are frozen, can still take a functional change in metal alone. They
-come in groups of one fixed mix: three inverters, three NAND2, three NOR2,
-one each of AND2, OR2, XOR2, XNOR2 and MUX2, a buffer, two antenna diodes
-and a scan flip-flop with reset (sdfrtp). All are at drive 2, since a spare
-can't be resized once the base layers are frozen and may have to drive a
-few hundred um of new wire, and the buffer is at drive 4 for the longest
-new nets. A metal fix can't add a diode either, so the
-diodes are there for long new nets into spare inputs. One tie cell per
-group holds the gates' inputs low, and the gates and ties are dont_touch.
-The flip-flop's data is tied low and its reset held inactive. It hangs on
-its clock's port net before the tree is built, so the tree gives it a
-branch, and it joins a scan chain of its own clock, so using one later
-needs no new clock wiring and keeps the chains whole. The repair after the
-tree leaves the spare flip-flops at their size.
+come in groups. The standard group holds three inverters, three NAND2,
+three NOR2, one each of AND2, OR2, XOR2, XNOR2 and MUX2, two buffers, two
+antenna diodes and a scan flip-flop with reset (sdfrtp). The gates are at
+drive 2, since a spare can't be resized once the base layers are frozen and
+may have to drive a few hundred um of new wire, and the buffers at drive 4
+(buf_4), which reaches about 1,400 um at ss (see Reach of spare drivers
+below). A metal fix can't add a diode either, so the diodes are there for
+long new nets into spare inputs. One tie cell per group holds the gates'
+inputs low, and the gates and ties are dont_touch. The flip-flop's data is
+tied low and its reset held inactive. It hangs on its clock's port net
+before the tree is built, so the tree gives it a branch, and it joins a
+scan chain of its own clock, so using one later needs no new clock wiring
+and keeps the chains whole. The repair after the tree leaves the spare
+flip-flops at their size.
+
+Two regions take a richer mix. The limit compares, between the error
+schedules' counts and the active limits, are where a change to the status
+or to error insertion completes its terms and where its nets start to
+cross to the read path, so their groups add two inverters, seven NAND2,
+three NOR2 and four buffers (5, 10, 6 and 6 in all). The frame
+sequencer's line flags are where a change to the counters or the markers
+starts, and a net from there to the overlay runs about 1,500 um, past a
+buf_4's reach, so the frame sequencer's and the marker register's groups
+add two buffers of drive 8 (buf_8, about 2,500 um at ss).
 
 The groups go where late changes are likely, by the data flow: the
 register bank and configuration port (the host's window on every change),
@@ -826,108 +837,183 @@ register, the edge placer's control and the north band's shifter. The
 table gives the rule. A stage between global placement and scan stitching
 clusters each region's registers and puts each group as a compact block in
 the nearest 40 um window that stays under 35% density with the group in it
-(50% for the targeted groups below), inside a surround 5 points looser, so
-that groups keep out of the south band's densest rows and of the SRAM
-channels but stay close enough to their logic for a fix's wires to be
-short. A register counts for the first row of the table that it matches. Instances are named
-``spare_<region>_<group>_<kind>_<index>``.
+(50% for the targeted groups), inside a surround 5 points looser, so that
+groups keep out of the south band's densest rows and of the SRAM channels
+but stay close enough to their logic for a fix's wires to be short. A
+register counts for the first row of the table that it matches. Instances
+are named ``spare_<region>_<group>_<kind>_<index>``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 12 46
+   :widths: 28 10 10 12 40
 
    * - Region
      - Groups
      - Flop clock
+     - Mix
      - Serves
    * - Register bank, read path
      - 4
      - line
+     - standard
      - read-back data and address registers
    * - Register bank
      - 4
      - line
+     - standard
      - shadow and active registers
    * - Configuration port
      - 3
      - control
+     - standard
      - packet parser
    * - Overlay engine, limit compares
      - 3
      - line
+     - compare
      - error counts of the four schedules and the active limits
    * - Overlay engine
      - 5
      - line
+     - standard
      - pointer schedule and counters
    * - Frame sequencer
      - 6
      - line
+     - launch
      - row, column and pointer control, line flags
    * - Marker register
      - 4
      - line
+     - launch
      - marker outputs
    * - Edge placer control
      - 5
      - line
+     - standard
      - line-buffer addressing and output valid
    * - North band
      - 6
      - line
+     - standard
      - shifter and SerDes output flops
 
-The counts were set by a dry run of release 1.2's change on release 1.1's
-ECO database, before the rule was fixed. The change needs 49 two-input
-gates when mapped to NAND2, NOR2 and inverters (22, 15 and 12), of which
-34 fall at the register bank's read path, 12 at the overlay's error
-schedules and 3 at the frame sequencer. The first rule had two of each
-kind per group and six register-bank groups, which left 12 of each kind
-there against the 11 to 12 that the change needs. Each region now has its
-need twice over. The first try of the fix on the new base missed setup by
-0.62 ns, on the read-back register's old data input: its driver, an
-o21ai_0 beside the register, had to reach the nearest free NOR2 200 um
-away. So two groups of the register bank go right beside the read-back and
-address registers, where any change to the register map lands, at up to
-50% density. The next try met setup but broke the slew and capacitance
-limits of the small cells in the limit compares (a nor4_1 with 20 fF of
-headroom), whose nets the fix taps: the overlay's targeted groups had
-followed the schedules' registers, not the compares between the counts and
-the active limits. So three of the overlay's groups serve those operands,
-also at up to 50%. The third try missed setup by 0.02 ns and broke the
-limits of spare NOR2 gates (86 fF at ss) on the 700 um from the limit
-compares to the read-back register, and the read-side gates had spread
-over groups far apart, since two groups there hold 18 logic spares against
-the 34 gates that the dry run put at the read path. So the read path has
-four groups, the buffer of every group has drive 4, and the fix puts a
-spare buffer behind any spare NAND2 or NOR2 whose sinks lie over 150 um
-away. The 40 groups hold 720 spares and 40 tie cells, about 2%
-of the standard cells.
+The 40 groups hold 828 spares and 40 tie cells, 2.7% of the standard
+cells.
+
+The mix follows dry runs of a real change on the previous release's ECO
+database, each counting gates and buffers by kind and group. Release
+1.2's rule came from a run of its status change on release 1.1 that
+counted only the logic gates (49), and its fix then broke the slew and
+capacitance limits: about 30 of the 79 spares that it used were buffers
+behind old drivers, each group had one, and the fix's gates strung across
+the 400 um between the limit compares and the read-back register. Run D2
+ran release 1.3's stage, with both changes, on release 1.2's ECO database
+through spare choice and buffering. It placed 31 of the 43 logic gates
+among the limit compares (7 inverters, 15 NAND2, 9 NOR2), with nine
+buffers there, and it found no buffer within reach of one more tapped
+driver; the buffers behind the line flags lay up to 211 um from their
+drivers. The compare groups now hold that need twice over, every group
+has two buffers, and the line flags' groups have drive-8 buffers.
+
+Spare pin access
+^^^^^^^^^^^^^^^^
+
+A spare's output has no net until a fix takes it, so the router is free
+to run other nets' met1 over it. On release 1.2's ECO database two free
+outputs (of 1,680 signal pins of free spare gates) had no access point
+whose via pad clears the other nets' met1. Every detailed route of the
+base and of the ECO revision therefore holds a met1 obstruction the size
+of an access via's pad (0.29 by 0.23 um) on a track crossing inside each
+free spare output, and removes it after the route, so the saved databases
+have none. A pad-sized obstruction is enough, because other nets then keep
+the met1 spacing from that access point; one over the whole pin shut in
+the neighbouring input pins, whose tie nets then broke spacing. The inputs
+sit on the group's tie net, whose vias on them are the access that a fix
+takes over.
+
+``make check-spare-access`` checks the final database of the base and of
+the ECO revision, the one that a fix starts from. Each signal pin of a
+free spare gate needs one access point, as the router's pin access finds
+them or as a tie via lands, whose via pad clears every other net's met1
+and vias by the met1 spacing, read at corners. The group's tie nets and
+metal fill don't count, since a fix routes the former again and clears
+the latter.
 
 Metal-fix revision
 ~~~~~~~~~~~~~~~~~~
 
 The metal-fix revision is a scripted stage on the ECO revision's final
 database that changes connections and metal only. Its RTL, testbench and
-model are the earlier revisions' with patches from ``eco/metal``. The
-patched RTL is synthesized, and an equivalence run against the ECO
-revision's routed netlist names the registers whose next state changed
-(the read-back data register bits 7:4). A changed register keeps its old
-data input and takes one more term, OR or AND. The term is built from
-existing nets that random words, joined by the equivalence checker's
-counterexamples, nominate as equal to signals of the patched netlist, and
-each nomination, and at the end the whole new logic, is proved by the
-equivalence checker. So only the difference is built. The patch ORs the
-new fields into the read word after the case and keeps two nets of the
-patched synthesis, so that the earlier revisions' read multiplexer serves
-unchanged. Nets of cells with under 50 fF of capacitance limit are not
-tapped. The new logic is mapped to NAND2, NOR2 and inverters, and each gate
-takes a free spare of its kind near the weighted mean of its pins, with the
-old nets' drivers weighted high, since those small cells can't be sized;
-moves and swaps between spares then shorten the nets. A spare buffer (or an
-AND2 or OR2 with joined inputs, or two inverters) goes behind an old driver
-of drive 0 or 1 whose new sinks lie over 40 um away, and behind a spare
-NAND2 or NOR2 whose sinks lie over 150 um away.
+model are the earlier revisions' with patches from ``eco/metal``. Release
+1.3's fix makes two changes: STATUS[7:4] reads the four limit-reached
+bits, and the B1 and B2 error counters count on the word that raises their
+marker bit, not at the frame start (the erratum in the interface
+specification).
+
+The patched RTL is synthesized, and both netlists are simulated on random
+words at the data and gate-enable pins of every register and clock gate.
+The counter change can't be a term on the registers, since the counters'
+enables and clock gates must see the new event in the same cycle. So
+where the registers listed in ``eco/metal/pin_moves.txt`` differ, the stage
+moves gate pins instead: it tries each input within six gates of a
+differing pin, and takes a move when feeding that input from a new source
+(a register of the patched netlist that the old cone lacks) mends the
+differences without breaking others. The source may reach the pin through
+a copy of the pin's present driver with one leaf swapped, which keeps the
+gate's other terms. For B1 and B2 the present driver is the NAND of the
+run flag and the frame start, and the copy takes the stage-6 flag of the
+B1 (B2) word in place of the frame start; one pin per counter moves, and
+it feeds the counter's enable and its clock gate's enable alike (33 pins
+each). The moves are written into a copy of the ECO's netlist.
+
+An equivalence run against that copy then names the registers whose next
+state still differs (the read-back data register bits 7:4). A changed
+register keeps its old data input and takes one more term, OR or AND. The
+term is built from existing nets that random words, joined by the
+equivalence checker's counterexamples, nominate as equal to signals of the
+patched netlist, and each nomination, and at the end the whole new logic,
+is proved by the equivalence checker. So only the difference is built. The
+patch ORs the new fields into the read word after the case and keeps two
+nets of the patched synthesis, so that the earlier revisions' read
+multiplexer serves unchanged. A net is tapped only where its driver keeps
+16 fF at ss within 80% of its usable load (the smaller of its capacitance
+and slew limits at ss) over the load that extraction with the max rules
+finds on the net, room for a buffer's input and about 50 um of stub. The
+new logic is mapped to NAND2, NOR2 and inverters, and a dry run of the
+spare choice and buffering below follows. A tapped driver that finds no
+free buffer within the stub that its room allows is tapped no more, and
+the patch is found again; so is a patch that feeds a changed register
+straight from an old net, which can only come from words that missed the
+register's change. The stage makes up to four such attempts.
+
+Each gate then belongs to one of two sides. A gate whose every source
+lies over 150 um from the registers or pins that it feeds is on the source
+side and is placed among its sources, so each STATUS bit's term is
+complete beside the limit compares. The others, the address-decode AND
+and the OR into ``rsp_data_q[7:4]``, and the moved pins' gates, are placed
+beside their registers or pins. A gate's place is the weighted mean of its
+anchor (its sources or its registers) and the ends on its own side, with
+old drivers weighted eight times; far ends are left out. Each gate takes
+the nearest free spare of its kind, the farthest choices first, and moves
+and swaps then shorten the sum of the distances to the places.
+
+Buffers follow the reach rules below, with every load estimated at ss as
+pins plus a rectilinear tree over the pins, 20% longer, at 0.234 fF/um, and
+kept within 80% of the driver's usable load:
+
+- A tapped old net gets a spare buffer behind its driver when its load
+  with the new pins and wire would pass that, or when its new sinks lie
+  over 150 um away. The buffer's input and stub must fit the driver's
+  room, at any drive strength of the driver.
+- A new net that crosses from the source side is driven by a spare buffer
+  next to its driver, so one buffered net per STATUS bit crosses to the
+  read path.
+- A new net whose driver can't take its load, and a buffer that can't,
+  get a relay buffer halfway to the sinks.
+- The buffer is a buf_4 where it can take the load and a buf_8 where only
+  that can, and an AND2 or OR2 with joined inputs where neither is free
+  within the stub's reach. A net that finds none fails the stage.
 
 The changed nets are then routed with every other net held: in a scratch
 layout every other net is a special net whose wiring is the same metal, so
@@ -935,10 +1021,9 @@ the router can't move it, clock trunks included. A spare whose pin lies
 under a held net's metal, or beside a fault that the router leaves on the
 changed nets, is left out and the fix built again. The new wiring is
 spliced into the patched layout and metal fill within spacing of it is
-removed. No
-cell is added, moved, resized or removed, and via4 and met5 stay as they
-are. The old nets that the fix taps are routed again whole, and some had
-met4 wiring, so met4 changes with the layers below it.
+removed. No cell is added, moved, resized or removed, and via4 and met5
+stay as they are. The old nets that the fix taps are routed again whole,
+and some had met4 wiring, so met4 changes with the layers below it.
 
 Reach of spare drivers
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1067,6 +1152,12 @@ of wire that the cell can drive to one buf_4 input.
      - 1,487, 1,468, 1,430
      - 1,496
      - 559.5
+   * - buf_8
+     - 5,000
+     - 621.1
+     - 2,640, 2,621, 2,583
+     - 2,649
+     - 969.7
    * - sdfrtp_2
      - 206.9
      - 206.8
@@ -1094,24 +1185,25 @@ of wire that the cell can drive to one buf_4 input.
 
 The table is printed by ``flow/metal/reach.py``, which reads the corners,
 rules and spare mix from the flow's own settings, also prints tt and ff,
-and can write the same figures as JSON with ``--json``.
+and can write the same figures as JSON with ``--json``. With ``--netlist``
+and ``--table`` it writes the usable load at ss of every output of a
+netlist's cells, which the fix's stage reads.
 
 A fix must keep to these rules at ss:
 
 - A spare gate drives its new net alone while the routed wire stays within
-  its reach for the net's sinks. The stage measures the distance to the
-  farthest sink, which is shorter than the routed wire, so its threshold
-  must lie below the reach. NAND2, inverter, AND2, OR2 and MUX2 spares
-  reach 700 um or more, but NOR2, XOR2 and XNOR2 only 240 to 340 um.
-- Past the gate's reach, one spare buffer is placed near the gate, which
-  then drives only the stub to the buffer's input. A buf_4 reaches 1,430 um
-  with four sinks, so one serves any net of this block, whose longest fix
-  wire runs about 700 um. The stand-ins reach less: an AND2 or OR2 with
-  joined inputs (2.8 fF of input) about 735 um, and two inverters the
-  second inverter's 811 um.
-- Past the buffer's reach, a second buffer is placed within the first
-  one's reach. Behind a buf_4 that is only past about 2,900 um, but behind a
-  stand-in it is past 735 to 811 um, which the longest fix nets approach.
+  its reach for the net's sinks. NAND2, inverter, AND2, OR2 and MUX2
+  spares reach 700 um or more, but NOR2, XOR2 and XNOR2 only 240 to
+  340 um.
+- Past the gate's reach, one spare buffer is placed between the gate and
+  the sinks, and the gate then drives only the stub to the buffer's input.
+  A buf_4 reaches 1,430 um with four sinks, which covers every net between
+  the limit compares and the read path (about 700 um). The stand-ins reach
+  less: an AND2 or OR2 with joined inputs (2.8 fF of input) about 735 um.
+- Past the buffer's reach, a second buffer is needed, or a buf_8, which
+  reaches about 2,500 um. The nets from the line flags to the counters run
+  about 1,500 um, just past a buf_4's reach with the 20% detour, so they
+  take a buf_8.
 - An old net may be tapped only if its driver's headroom at ss, the smaller
   of its two limits at ss less the load that extraction with the max rules
   already finds on the net, exceeds the new pins plus the new wire at
@@ -1119,12 +1211,11 @@ A fix must keep to these rules at ss:
   buffer's input and stub must fit that headroom instead.
 
 For example, an o21ai_0 has 50.4 fF of limit at tt but 26.6 fF at ss, and
-26.0 fF at its slew limit with a 1.5 ns input. The patch search's floor of
-50 fF reads the tt Liberty, so it lets this cell through. With 12 fF
-already on its net, the o21ai_0 has 14 fF of headroom at ss, which takes
-one spare input and 40 um of wire, or a buf_4 up to 49 um away. That is
-less than the 100 um within which the stage now places the buffer behind
-an old driver.
+26.0 fF at its slow-slew limit. Release 1.2's patch search kept out drivers
+with under 50 fF of limit in the tt Liberty, so it let this cell through.
+With 12 fF already on its net, the o21ai_0 has 8.8 fF of room within 80%
+of 26.0 fF, enough for a buf_4 at most 23 um away but under the 16 fF that
+release 1.3's search asks at least, so it is not tapped.
 
 Power
 ~~~~~

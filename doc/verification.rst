@@ -315,6 +315,11 @@ Own checks
      - The ``counters`` run with the specification's timing: B1 and B2
        counters against their marker words (``-metal`` on the metal fix)
      - the base RTL, which counts at the frame start
+   * - ``check-spare-access``
+     - Every signal pin of a free spare gate on the final database of the
+       base and of the ECO revision keeps an access point whose via pad
+       clears other nets' met1
+     - another net's met1 over a free NAND2's output
 
 There is one level, so flat timing across a hierarchy does not apply.
 
