@@ -22,6 +22,7 @@ set usable {}
 foreach line [split [read [open $::env(REACH_TABLE)]] "\n"] {
     switch -- [lindex $line 0] {
         wire { set wire_ff [lindex $line 1] }
+        sink { set sink_ff [lindex $line 1] }
         buffer_input { set buffer_input_ff [lindex $line 1] }
         usable { dict set usable [lindex $line 1] [lindex $line 2] }
     }
@@ -337,20 +338,85 @@ for {set round 0} {$round < 30} {incr round} {
     set place $moved
 }
 
-# Nearest free spare of each gate's kind, the gates with the farthest
-# choice first, then moves and swaps that shorten the sum of distances
-# from the gates' places
-proc nearest {kind x y} {
+# Reach of the taps
+# A gate that taps an old net should sit where the net's driver can take
+# the new pin and wire at the slow corner, within the room that it keeps
+# under the margin, measured from the net's nearest pin. A spare inside
+# every such reach is taken before a nearer one outside; where none is
+# free, the net gets a buffer behind its driver.
+set reaches {}
+set index 0
+foreach gate $gates {
+    dict for {pin net} [dict get $gate pins] {
+        if {$pin eq "Y" || ![string match old:* $net]} {
+            continue
+        }
+        set old [$block findNet [string range $net 4 end]]
+        set driver {}
+        set points {}
+        foreach iterm [$old getITerms] {
+            lappend points [inst_place [$iterm getInst]]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        set key [[[$driver getInst] getMaster] getName]/[[$driver getMTerm] getName]
+        if {![dict exists $usable $key]} {
+            continue
+        }
+        set room [expr {$load_margin * [dict get $usable $key] - [dict get $existing_load $net] - $sink_ff}]
+        set radius [expr {round(max(0.0, $room) / ($wire_ff * $detour) * $dbu)}]
+        if {$radius < $far} {
+            dict lappend reaches $index [list $points $radius]
+        }
+    }
+    incr index
+}
+proc fits {index x y} {
+    global reaches
+    if {![dict exists $reaches $index]} {
+        return 1
+    }
+    foreach reach [dict get $reaches $index] {
+        lassign $reach points radius
+        set inside 0
+        foreach point $points {
+            if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $radius} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            return 0
+        }
+    }
+    return 1
+}
+proc fits_spare {index inst} {
+    return [fits $index {*}[inst_place $inst]]
+}
+
+# Nearest free spare of each gate's kind, inside the gate's tap reaches
+# where one is, the gates with the farthest choice first, then moves and
+# swaps that shorten the sum of the distances from the gates' places
+# without leaving a reach
+proc nearest {kind x y {index -1}} {
     global free
     set best {}
     set best_distance {}
+    set best_fits 0
     set position 0
     foreach candidate [dict get $free $kind] {
         lassign $candidate inst sx sy
         set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-        if {$best_distance eq "" || $distance < $best_distance} {
+        set inside [expr {$index < 0 || [fits $index $sx $sy]}]
+        if {$best_distance eq "" || $inside > $best_fits || ($inside == $best_fits && $distance < $best_distance)} {
             set best $position
             set best_distance $distance
+            set best_fits $inside
         }
         incr position
     }
@@ -375,7 +441,7 @@ while {[llength $pending] > 0} {
             exit 1
         }
         lassign [dict get $place $index] x y
-        lassign [nearest $kind $x $y] position distance
+        lassign [nearest $kind $x $y $index] position distance
         if {$distance > $worst_distance} {
             set worst $index
             set worst_distance $distance
@@ -383,7 +449,7 @@ while {[llength $pending] > 0} {
     }
     set kind [dict get [lindex $gates $worst] kind]
     lassign [dict get $place $worst] x y
-    lassign [nearest $kind $x $y] position distance
+    lassign [nearest $kind $x $y $worst] position distance
     dict set chosen $worst [take $kind $position]
     set pending [lsearch -all -inline -integer -not $pending $worst]
 }
@@ -398,8 +464,11 @@ for {set pass 0} {$pass < 6} {incr pass} {
         set kind [dict get $gate kind]
         set current [dict get $chosen $index]
         lassign [dict get $place $index] x y
-        lassign [nearest $kind $x $y] position distance
-        if {$position ne "" && $distance < [gap $index $current]} {
+        lassign [nearest $kind $x $y $index] position distance
+        set candidate_fits [expr {$position ne "" && [fits_spare $index [lindex [dict get $free $kind] $position 0]]}]
+        set current_fits [fits_spare $index $current]
+        if {$position ne "" && ($candidate_fits > $current_fits ||
+                                ($candidate_fits == $current_fits && $distance < [gap $index $current]))} {
             set other [take $kind $position]
             dict lappend free $kind [list $current {*}[inst_place $current]]
             dict set chosen $index $other
@@ -410,8 +479,11 @@ for {set pass 0} {$pass < 6} {incr pass} {
         foreach other $gates {
             if {$other_index != $index && [dict get $other kind] eq $kind} {
                 set other_inst [dict get $chosen $other_index]
-                if {[gap $index $other_inst] + [gap $other_index $current] < \
-                        [gap $index $current] + [gap $other_index $other_inst]} {
+                set outside_before [expr {2 - [fits_spare $index $current] - [fits_spare $other_index $other_inst]}]
+                set outside_after [expr {2 - [fits_spare $index $other_inst] - [fits_spare $other_index $current]}]
+                if {$outside_after < $outside_before || ($outside_after == $outside_before &&
+                        [gap $index $other_inst] + [gap $other_index $current] <
+                        [gap $index $current] + [gap $other_index $other_inst])} {
                     dict set chosen $index $other_inst
                     dict set chosen $other_index $current
                     set current $other_inst
