@@ -365,10 +365,11 @@ and tried.
        nearest buffer kept 8,500 nets from the search, and the patch grew
        to 64 gates.
      - medium
-     - A dry run of the spare choice and buffering follows each patch, and
-       a driver that finds no buffer there is tapped no more and the patch
-       found again.
-     - run M2
+     - Each gate that taps a small driver takes a spare within the
+       driver's reach where one is free. A dry run of the spare choice and
+       buffering follows each patch, and a driver that still finds no
+       buffer is tapped no more and the patch found again.
+     - runs M2 and R4
    * - Q9
      - A pin move's new wire declared after the cell that uses it makes
        the moved netlist unreadable to the equivalence checker.

@@ -994,9 +994,13 @@ complete beside the limit compares. The others, the address-decode AND
 and the OR into ``rsp_data_q[7:4]``, and the moved pins' gates, are placed
 beside their registers or pins. A gate's place is the weighted mean of its
 anchor (its sources or its registers) and the ends on its own side, with
-old drivers weighted eight times; far ends are left out. Each gate takes
-the nearest free spare of its kind, the farthest choices first, and moves
-and swaps then shorten the sum of the distances to the places.
+old drivers weighted eight times; far ends are left out. A gate that taps
+an old net also has a reach: the distance from the net's nearest pin at
+which the driver's room under the margin below takes the new pin and
+wire. Each gate takes the nearest free spare of its kind inside all its
+reaches, or the nearest one where none is free, the farthest choices
+first, and moves and swaps then shorten the sum of the distances to the
+places without taking a gate out of a reach.
 
 Buffers follow the reach rules below, with every load estimated at ss as
 pins plus a rectilinear tree over the pins, 20% longer, at 0.234 fF/um, and
