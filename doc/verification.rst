@@ -276,8 +276,9 @@ gate passes an edge only when its group loads, so the arm can't be taken
 while the registers capture their data inputs. It stays in the RTL because
 the plan keeps each register's load condition behind its gate.
 
-The mutant and coverage figures above predate the ``counters`` run in the
-bench list and were not measured again with it.
+Run R4 measured them again with the ``counters`` run in the bench list:
+the same 27 of 30 and 18 of 20 mutants caught, 99.86% of lines and 97.85%
+of branches on the base RTL (97.86% on the metal fix's).
 
 Own checks
 ----------

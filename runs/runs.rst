@@ -267,3 +267,54 @@ and area is the standard-cell area in um2 without the macros.
      - 0
      - 437,146
      - signoff_r3.rst
+   * - D2
+     - release 1.3's metal-fix stage on release 1.2's ECO database, dry run
+       through spare choice and buffering: 43 logic spares and 16 buffers,
+       one tap without a buffer in reach on the first patch
+     - not timed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - metal_d2.rst
+   * - SP2
+     - base with the corrected spare mix (828 spares, 40 ties) and held
+       spare outputs, routed; ECO on it; 0 of 1,926 spare pins shut in
+     - +0.947
+     - 0
+     - +0.064
+     - 40
+     - 0
+     - 438,801
+     - spares_sp2.rst
+   * - M2
+     - metal fix with pin moves and buffers on SP2's ECO: 44 logic spares,
+       12 buffers, 100 nets routed, electrical clean
+     - +0.946
+     - 0
+     - +0.065
+     - changed nets only
+     - 0
+     - 438,801
+     - metal_m2.rst
+   * - R4 try 1
+     - make signoff from a clean checkout of 4fea9a8: stopped in the metal
+       fix's patch search, four attempts with taps out of buffer reach
+     - -
+     - -
+     - -
+     - 40
+     - -
+     - 438,801
+     - signoff_r4.rst
+   * - R4
+     - make signoff from a clean checkout of 4e22543: base, ECO and metal
+       fix SIGNOFF PASS; make release on the same build
+     - +0.947 (metal fix +0.946)
+     - 0
+     - +0.064
+     - 40
+     - 0
+     - 438,801
+     - signoff_r4.rst

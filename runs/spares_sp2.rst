@@ -4,9 +4,9 @@ Run SP2: the corrected spare mix and spare pin access
 Release 1.3 lays the base out again from the RTL freeze (edefbe8, no RTL
 change) with the spare rule that run D2 called for, and keeps the spares'
 outputs reachable through every detailed route of the base and of the ECO
-revision. The figures below come from the base and ECO built in this tree
-with 8 threads at commit 14d5e4c's flow (the same stage scripts as the
-release commit), and from ``signoff run --only slack,electrical`` on each.
+revision. The figures below come from run R4 (commit 4e22543, a clean
+checkout with 8 threads), but for the tries, which ran in this tree on
+the same stage scripts with earlier rules.
 
 The mix
 -------
@@ -37,13 +37,16 @@ The rule's rows and their counts of groups are unchanged otherwise.
      - 40
    * - Setup and hold slack (sign-off, slack)
      - +1.352 ns, +0.110 ns
-     - +0.947 ns, +0.064 ns
+     - +0.947 ns, +0.064 ns (hold at ff, from scan_in[12])
    * - Electrical (sign-off)
      - 0 pins over
      - 0 pins over
-   * - Line-clock insertion, latest at ss, and spread (flow report)
+   * - Line-clock insertion, latest at ss, and skew (own clock check)
      - 3.061 ns, 0.489 ns
-     - 3.062 ns, 0.470 ns
+     - 3.047 ns, 0.462 ns
+   * - Logic power on the workload at tt (sign-off, goals)
+     - 37.77 mW
+     - 38.00 mW
 
 Two tries went before the rule above. Four limit-compare groups of 31
 cells put one group among the active limits at (2615, 339) um, in the
@@ -72,12 +75,12 @@ through or beside one. The hold that stands is one via pad (0.29 by
 0.23 um) on a track crossing inside each free output, for the length of
 each detailed route; the route then ended clean::
 
-    Spares: 710 free outputs held from other nets' met1, 0 without a track crossing
+    Spares: 708 free outputs held from other nets' met1, 0 without a track crossing
     [INFO DRT-0199]   Number of violations = 0.
 
 Both the base and the ECO revision then pass::
 
-    Check: 698 free spare gates, 1906 signal pins, 510167 met1 shapes near them
+    Check: 708 free spare gates, 1926 signal pins, 510433 met1 shapes near them
     Check: every signal pin of the free spare gates has an access point clear of other nets' met1
 
 and the check fails its broken copy, with a met1 wire over a free NAND2's
