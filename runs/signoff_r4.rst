@@ -7,7 +7,7 @@ to 20:20 UTC (124 minutes). It synthesized the RTL, built the base layout
 with its spares and its views, the ECO revision on it, the metal fix on
 the ECO revision, their views, and ran the sign-off command and our own
 checks on each revision. ``make release`` ran on the same build from 19:00
-UTC, beside the last two revisions' sign-off, until «RELEASE_END».
+UTC, beside the last two revisions' sign-off, until 20:41 UTC (100 minutes, shared with the sign-off until 20:20).
 
 A first try at commit 4fea9a8 failed in the
 metal fix's patch search, at 18:12 UTC after 40 minutes. Its four attempts
@@ -133,7 +133,12 @@ Release bars
 
 ::
 
-«RELEASE_LINES»
+    SIGNOFF PASS semeru_jtg-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS semeru_jtg-eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS semeru_jtg-metal: 31 passed; not applicable: rebuilt, levels, faults
+
+Every revision passes its release bar, the record included, where run
+R3's metal fix failed on its open electrical item.
 
 Not checked
 -----------

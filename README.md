@@ -10,115 +10,145 @@ seven 512x32 SRAMs.
 
 ![Routed layout of the base revision](runs/pictures/base_final.png)
 
-Release 1.2 is commit 142c25b, the state of run R3 below. Run R3 rebuilt
-all three revisions from a clean checkout of ab012a0 with `make signoff`,
-and then ran the metal-fix revision's sign-off and checks again at
-142c25b on the same layouts: the commits between add the testbench patch
-step to `make signoff-metal` and fix two of our own checks for the metal
-fix, and change no stage. runs/signoff.csv is the record of that run. The
-release puts 720 spare cells in 40 groups into the base layout
-(runs/spares_sp1.rst) and adds a third revision, the metal fix, made on
-the ECO revision's final database in connections and metal alone:
-STATUS[7:4] reads limit reached for each error group and INFO[7:4] reads 1
-(runs/metal_m1.rst). The RTL of the base and ECO revisions is release
-1.1's freeze (edefbe8); the metal fix's RTL, testbench and model are
-patches in `eco/metal/`. The commits after 142c25b add records, pictures
-and notes; none changes the design or its layout.
+Release 1.3 is commit 4e22543, the state of run R4 below, which rebuilt
+all three revisions from a clean checkout of it with `make signoff` and
+ran `make release` on that build. The commits after it add records,
+pictures and notes and change no stage or source. runs/signoff.csv is the
+record of that run. The release lays the base out again from the RTL
+freeze of release 1.1 (edefbe8, no RTL change) with a corrected spare mix:
+two drive-4 buffers in every group, limit-compare groups that hold twice
+what the metal fix needs there, and two drive-8 buffers where nets leave
+the line flags (runs/metal_d2.rst, runs/spares_sp2.rst). Every detailed
+route of the base and the ECO revision keeps the free spares' outputs
+reachable, and a check reads their pin access on the final databases. The
+ECO revision is rebuilt on that base. The metal fix now makes two changes:
+STATUS[7:4] reads limit reached for each error group, and the B1 and B2
+error counters count on the word that raises their marker bit, which
+corrects the erratum of the base and ECO revisions (see below). The stage
+moves gate pins where a change is no term on the registers, judges every
+tapped net by its extracted load at ss, completes each STATUS term beside
+the limit compares and buffers the nets that cross, and its fix is clean
+in the sign-off's electrical check at every corner (runs/metal_m2.rst).
 
-Release 1.1 is commit f9c7e0e (run R2) and release 1.0 is commit 13a1f4a
-(run R1). Both still build: `make layout eco-layout` on a clean checkout of
-f9c7e0e in this release gave both revisions' final DEF and the synthesized
-netlist byte for byte equal to run R2's, and the same was shown for
-13a1f4a against run R1 in release 1.1 (runs/signoff_r2.rst).
+Release 1.2 is commit 142c25b (run R3), release 1.1 is commit f9c7e0e (run
+R2) and release 1.0 is commit 13a1f4a (run R1). All still build: two
+`make eco-layout` runs on separate clean checkouts of 142c25b in this
+release gave the base's and the ECO's final DEF and the synthesized
+netlist byte for byte equal to each other (run R3's own files are no longer
+on this machine, so they were not compared), and release 1.2 showed the
+same for f9c7e0e against run R2, as release 1.1 did for 13a1f4a against
+run R1 (runs/signoff_r2.rst).
 
 ![Spare cells on the metal-fix revision, those that the fix uses in black](runs/pictures/metal_spares.png)
 
+## Erratum
+
+| Erratum | Base and ECO revisions | Metal-fix revision |
+|---|---|---|
+| B1 and B2 error counters count at the error frame's start | counted at word 2 of the error frame, over 1,000 and 4,000 words before the errored B1 and B2 words; a stop in between leaves the frame counted | counted on the marker words (1,080 and 4,320), 7 cycles after the word enters; INFO[7:4] reads 1 |
+
+The interface specification gives the counting cycle of every counter in
+each revision (section Errata) and the gaps between STATUS, the counters
+and the pins (section Limit reached). `make check-counter-timing` holds
+each revision to the specification's timing and stays a listed miss on
+the base and ECO revisions (`signoff/pending`).
+
 ## Targets and results
 
-Figures come from run R3 (runs/signoff_r3.rst): the whole sign-off of each
+Figures come from run R4 (runs/signoff_r4.rst): the whole sign-off of each
 revision and our own checks, on the layouts that `make signoff` built from
-commit ab012a0 (the metal fix's sign-off at 142c25b).
+commit 4e22543.
 
 | Target | Limit | Base | ECO | Metal fix | Source |
 |---|---|---|---|---|---|
-| Line clock, setup at ss_100C_1v60 | 12.86 ns, 0.39 ns uncertainty, 5% OCV | WNS +1.352 ns (TNS 0) | +1.352 ns | +0.555 ns | sign-off, slack |
-| Hold at ss_100C_1v60 and ff_n40C_1v95 | 0.05 ns uncertainty | +0.110 ns at ff, +0.521 ns at ss | +0.110 ns at ff | +0.110 ns at ff | sign-off, slack |
-| New paths of the metal fix | not negative at ss and ff | - | - | setup +0.157 ns at ss, hold +0.204 ns at ff | own check (`check-metal-slack`) |
+| Line clock, setup at ss_100C_1v60 | 12.86 ns, 0.39 ns uncertainty, 5% OCV | WNS +0.947 ns (TNS 0), R3 +1.352 | +0.947 ns | +0.946 ns | sign-off, slack |
+| Hold at every corner | 0.05 ns uncertainty | +0.064 ns at ff (scan_in[12]), +0.296 ns at ss; R3 +0.110 | +0.064 ns at ff | +0.065 ns at ff | sign-off, slack |
+| Paths that the metal fix changes | not negative at ss and ff | - | - | setup +0.940 ns at ss, hold +0.222 ns at ff, over 1,091 endpoints that the changed nets reach | own check (`check-metal-slack`) |
 | Control clock | 20 ns, 0.6 ns uncertainty | met, inside the setup WNS above | met | met | sign-off, slack |
-| Recovery and removal | not negative | +3.708 ns and +0.231 ns | the same | the same | sign-off, slack |
-| SerDes data and interpolator code | output delay against the clock pin: 40% (5.144 ns) in the base, 50% (6.43 ns) after the ECO | +2.862 ns (serdes_data[92]) | +1.576 ns | +1.576 ns | sign-off, slack |
+| Recovery and removal | not negative | +2.172 ns and +0.216 ns | the same | the same | sign-off, slack |
+| SerDes data and interpolator code | output delay against the clock pin: 40% (5.144 ns) in the base, 50% (6.43 ns) after the ECO | +2.798 ns (serdes_data[92]) | +1.512 ns | +1.512 ns | sign-off, slack |
 | Configuration streams, marker bus | 45% and 35% budgets; ECO marker pins on the south edge's east 400 um | met, marker east | met, marker south | met, marker south | sign-off, slack; own floorplan and LEF checks |
-| Line-clock insertion delay | 3.5 ns or less at ss_100C_1v60 (aim 3.2) | 3.061 ns latest | 3.061 ns (tree frozen) | 3.061 ns (tree and wiring frozen) | own clock check |
-| Line-clock skew | 0.6 ns or less | 0.489 ns | 0.489 ns | 0.489 ns | own clock check |
-| Clock-pin slew at tt_025C_1v80 | 150 ps | 130.6 ps | 130.6 ps | 130.6 ps | sign-off, clocks |
-| Slew and capacitance limits | the libraries' and the SDC's | 0 pins over | 0 pins over | **17 slew and 6 capacitance pins over at ss** (open) | sign-off, electrical |
-| Logic power on the sustained workload | 43.0 mW or less at tt_025C_1v80 | 37.77 mW (1.1: 37.50) | 37.77 mW | 37.78 mW | sign-off, power and goals |
-| Static IR drop per rail, SRAMs at 6 mW | 3% | 1.06% (19.0 mV) on VPWR | the same | the same | sign-off, ir |
-| Starting utilization, outline | 46%, 5:1 strip; die at most 5,150,000 um2 | 5,030.1 x 1,006.4 um core, 5,126,380 um2 die | the same | the same | own floorplan check; sign-off, goals |
-| Spare cells | about 2% of the cells, by a rule from a dry run | 720 spares and 40 ties in 40 groups | the same | 79 used, 601 left | own spare checks; runs D1, SP1 |
-| Global-route overflow | no rise over release 1.1's 27 tracks | **40 tracks** (open) | routes only touched nets | routes only changed nets | router's report |
+| Line-clock insertion delay | 3.5 ns or less at ss_100C_1v60 (aim 3.2) | 3.047 ns latest (R3 3.061) | 3.047 ns (tree frozen) | 3.047 ns (tree and wiring frozen) | own clock check |
+| Line-clock skew | 0.6 ns or less | 0.462 ns (R3 0.489) | 0.462 ns | 0.462 ns | own clock check |
+| Clock-pin slew at tt_025C_1v80 | 150 ps | 132.8 ps | 132.8 ps | 132.8 ps | sign-off, clocks |
+| Slew and capacitance limits | the libraries' and the SDC's | 0 pins over | 0 pins over | 0 pins over at every corner and mode (R3: 17 slew and 6 capacitance pins over at ss) | sign-off, electrical |
+| Logic power on the sustained workload | 43.0 mW or less at tt_025C_1v80 | 38.00 mW (R3 37.77) | 38.00 mW | 38.01 mW | sign-off, power and goals |
+| Static IR drop per rail, SRAMs at 6 mW | 3% | 1.06% (19.1 mV) on VPWR | the same | the same | sign-off, ir |
+| Starting utilization, outline | 46%, 5:1 strip; die at most 5,150,000 um2 | 5,030.1 x 1,006.4 um core, 5,126,379 um2 die | the same | the same | own floorplan check; sign-off, goals |
+| Spare cells | about 2% of the cells, by a rule from a dry run | 828 spares and 40 ties in 40 groups | the same | 56 used (44 logic, 12 buffers), 732 left | own spare checks; runs D2, SP2 |
+| Spare pin access | every signal pin of a free spare reachable | 0 of 1,926 pins shut in | 0 of 1,926 | - | own check (`check-spare-access`) |
+| Global-route overflow | no rise over release 1.2's 40 tracks (aim 27) | **40 tracks** (aim open) | routes only touched nets | routes only changed nets | router's report |
 | Signal layers | met1 to met4 | met1 to met4, 0 routing violations | the same | the same | sign-off, routing |
 | Throughput | 2,488 Mb/s of line data | 2,488.34 Mb/s | the same | the same | sign-off, bench |
 | DRC, LVS | no marker | clean | clean | clean | sign-off, drc and lvs |
-| ECO change | clock tree, logic, outline and SRAM places kept; at most 3% of instances touched | - | 16 of 36,106 instances moved (0.04%), 0 added, resized or removed | - | sign-off, frozen; own ECO checks |
-| Metal-fix change | base layers, clock tree, ports, pins, pin order, outline, via4 and met5 kept; no cell added, moved, resized or removed | - | - | 0 changes to every frozen item; 125 nets routed again; clock networks and their wiring equal to the ECO's | sign-off, frozen; own metal-fix checks |
+| ECO change | clock tree, logic, outline and SRAM places kept; at most 3% of instances touched | - | 16 of 36,350 instances moved (0.04%), 0 added, resized or removed | - | sign-off, frozen; own ECO checks |
+| Metal-fix change | base layers, clock tree, ports, pins, pin order, outline, via4 and met5 kept; no cell added, moved, resized or removed | - | - | 0 changes to every frozen item; 100 nets routed again, none a clock or supply net; clock networks and their wiring equal to the ECO's | sign-off, frozen; own metal-fix checks |
+| Counters against their marker words | the specification's timing | **listed miss** (erratum) | **listed miss** (erratum) | passes | own check (`check-counter-timing`) |
 | Verification | coverage, mutants (85% and 70%) | 99.86% of lines, 97.85% of branches; mutants 90% and 90% | the same | 99.86% and 97.86%; 90% and 90% | sign-off, coverage and mutants |
 
 ## Status
 
-**Base revision: signed off.** SIGNOFF PASS in run R3, and our own checks
-pass: clock insertion and skew, floorplan and utilization, scan flush
-through all 16 chains with the 40 spare flip-flops, four-state reset, the
-hand-off views' checks and the B3 limit run of 1,024 error frames.
+**Base revision: signed off.** SIGNOFF PASS in run R4 (29 passed), and our
+own checks pass: clock insertion and skew, floorplan and utilization, scan
+flush through all 16 chains with the 40 spare flip-flops, four-state
+reset, the hand-off views' checks, the B3 limit run of 1,024 error frames
+and the free spares' pin access. `check-counter-timing` fails, the listed
+miss of the erratum.
 
-**ECO revision: signed off.** SIGNOFF PASS in run R3 with the `frozen`
-check, and our own checks pass: the base's checks, clock networks equal to
-the base's, 16 instances touched, and the seven SRAMs at the base's places.
+**ECO revision: signed off.** SIGNOFF PASS in run R4 with the `frozen`
+check (30 passed), and our own checks pass: the base's checks, clock
+networks equal to the base's, 16 instances touched, the seven SRAMs at the
+base's places and the free spares' pin access. `check-counter-timing`
+fails, as on the base.
 
-**Metal-fix revision: open.** SIGNOFF OPEN in run R3: 29 checks pass,
-`frozen` included (0 changes to base layers, clock tree, ports, pins, pin
-order, outline, via4 and met5), and `equiv`, `rtl`, the bench, gate
-simulation and mutants pass on the patched RTL and the fix's netlist.
-`electrical` is open: 17 pins over the slew limit and 6 over the
-capacitance limit at ss_100C_1v60, all on spare NAND2 and NOR2 gates that
-drive 300 to 460 um of new wire (runs/metal_m1.rst). Our own checks pass:
-clock networks and their wiring equal to the ECO's, 79 spares used at
-their places with nothing else moved or resized, 601 left by region, 125
-nets changed with none on a clock, met5 or via4, and the new paths' slack
-at both corners; the hand-off views and their checks, scan flush and
-four-state reset pass as for the other revisions.
+**Metal-fix revision: signed off.** SIGNOFF PASS in run R4 (30 passed),
+`frozen` and `electrical` included: 0 changes to base layers, clock tree,
+ports, pins, pin order, outline, via4 and met5, and 0 pins over the slew,
+capacitance and fanout limits at every corner and mode. `equiv`, `rtl`,
+the bench, gate simulation and mutants pass on the patched RTL and the
+fix's netlist. Our own checks pass: clock networks and their wiring equal
+to the ECO's, 56 spares used at their places with nothing else moved or
+resized, 732 left by region, 100 nets changed with none on a clock,
+supply, met5 or via4, the changed logic's slack at both corners, the
+hand-off views and their checks, scan flush, four-state reset, and
+`check-counter-timing-metal`. The pins moved are listed in the stage's
+`reports/pins_moved.txt` (runs/metal_m2.rst).
 
-**Release bars:** `make release` on run R3's build (73 minutes) ended in
-SIGNOFF PASS for the base (30 passed) and the ECO revision (31 passed), the
-record included, and in SIGNOFF FAIL for the metal fix (30 passed, failed:
-electrical), since a release bar admits no open item.
+**Release bars:** `make release` on run R4's build ended in SIGNOFF PASS
+for all three revisions (base 30 passed, ECO 31, metal fix 31), the record
+included, where release 1.2's metal fix failed on electrical.
 
 Open:
-- Slew and capacitance of the metal fix at ss_100C_1v60, above, in
-  `signoff/pending` with the five attempts that did not clear it.
 - Global-route overflow of the base: 40 tracks over the adjusted capacity
-  in the south band beside the met4 strap pairs, against 27 in release 1.1;
-  detailed routing is clean. Three attempts with the spare rule read 25
-  (with the spares too far from their logic for the fix), no placement,
-  and 40 (runs/spares_sp1.rst); the row stays in `signoff/pending`.
-- The B1 and B2 error counters count at the error frame's start, where the
-  plan has them count on the word that raises their marker bit;
-  `check-counter-timing` fails on all three revisions and stays in as a
-  listed miss (`signoff/pending`, doc/verification.rst).
+  in the south band, no rise over release 1.2's 40, but the aim of 27
+  (release 1.1) is not met; detailed routing is clean. The tries are in
+  runs/spares_sp2.rst and `signoff/pending`.
+- The B1 and B2 counter erratum of the base and ECO revisions, whose RTL is
+  frozen: `check-counter-timing` stays in as their listed miss
+  (`signoff/pending`, doc/verification.rst), so `make signoff` exits 1.
+- The metal fix's patch search is not repeatable run to run, since the
+  equivalence checker's counterexamples vary with its threads; the stage
+  makes up to four attempts, and run R4's first try failed on all four
+  before the spare choice took the taps' reach into account
+  (runs/signoff_r4.rst).
+- The counter checks place a count within about 30 words, so a count up
+  to about 20 cycles late would pass them (doc/verification.rst).
 
-Closed: specification and review tables (the spares and the metal fix
-included, cases P1 to P10), reference model and its metal-fix patch, RTL
-and the metal-fix patch, testbench with eleven runs and the long B3 limit
-run, coverage and mutants, constraints, the flow to GDS with the spare
-stage, the ECO stage, the metal-fix stage with its own checks, the
-hand-off views of all three revisions with their checks, the logic power
-goal, and CI.
+Closed: specification and review tables (cases Q1 to Q11 of this release
+included), reference model, RTL and the metal-fix patch with the counter
+correction, testbench with the `counters` run, coverage and mutants,
+constraints, the flow to GDS with the corrected spare mix and the spare
+outputs held through routing, the ECO stage, the metal-fix stage with pin
+moves, the tap rule at ss and its buffers, its own checks, the hand-off
+views of all three revisions with their checks, the logic power goal, and
+CI.
 
-Records of release 1.2: runs D1 (dry run), SP1 (spares), M1 (the metal
-fix's tries) and R3 (runs/metal_d1.rst, spares_sp1.rst, metal_m1.rst,
-signoff_r3.rst).
+Records of release 1.3: runs D2 (dry run), SP2 (spares and pin access),
+M2 (the metal fix) and R4 (runs/metal_d2.rst, spares_sp2.rst,
+metal_m2.rst, signoff_r4.rst). Release 1.2's records are D1, SP1, M1 and
+R3.
 
-Pictures of run R3: [base final layout](runs/pictures/base_final.png),
+Pictures of run R4: [base final layout](runs/pictures/base_final.png),
 [spare cells on the base](runs/pictures/base_spares.png),
 [base congestion at global route](runs/pictures/base_congestion.png),
 [base line-clock tree](runs/pictures/base_clock_tree.png),
@@ -143,9 +173,13 @@ which synthesizes the patched copy and proves its new logic with the
 equivalence checker. It runs the whole sign-off on each (`--out
 build/signoff_full`, `build/signoff_eco` and `build/signoff_metal`) and our
 own checks (`ci-checks`, `check-floorplan`, `check-views`, the long B3 limit
-run, `eco-checks`, `metal-checks`), each even when another fails.
-`SIGNOFF_FLAGS=--record` renews runs/signoff.csv. It took 103 minutes on
-this machine's 15 cores (run R3) and is not run in CI. `make release` then
+run, `check-spare-access`, `eco-checks`, `metal-checks` and
+`check-counter-timing` on each revision), each even when another fails, so
+it exits 1 on the counter check's listed miss of the base and ECO
+revisions. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. It took 124
+minutes on this machine's 15 cores (run R4) and is not run in CI.
+`make metal-dry-run-on DRY_RUN_ECO=<folder>` runs the metal fix's stage
+through spare choice and buffering on another ECO database (run D2). `make release` then
 runs the sign-off's release bars on the three revisions, and `make
 pictures` draws a revision's pictures.
 
