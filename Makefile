@@ -7,6 +7,7 @@ include flow/views.mk
 include flow/eco.mk
 include flow/metal.mk
 include flow/metal_checks.mk
+include flow/compact.mk
 include flow/bench.mk
 
 # Continuous integration: sign-off of the sources, the flow through

@@ -4,7 +4,7 @@ DESIGN := semeru_jtg
 TONES ?= 3
 VARIANT ?= base
 BUILD ?= build/$(DESIGN)/$(VARIANT)
-export BUILD
+export BUILD VARIANT
 
 RTL_PACKAGES = $(wildcard rtl/*_pkg.sv)
 RTL_SOURCES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(wildcard rtl/*.sv))
@@ -53,14 +53,24 @@ $(SRAM_LEF): $(KIT_SRAM_LEF)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 # Synthesis
-$(NETLIST): $(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl $(SRAM_LIB)
+# The compact derivative synthesizes the metal fix's patched copy of the
+# RTL into its own folder.
+ifeq ($(VARIANT),compact)
+SYNTH_SOURCES = $(patsubst rtl/%,build/$(DESIGN)/metal/src/rtl/%,$(RTL_SOURCES))
+SYNTH_INPUTS = build/$(DESIGN)/metal/src/rtl/.patched
+else
+SYNTH_SOURCES = $(RTL_SOURCES)
+SYNTH_INPUTS = $(RTL_SOURCES)
+endif
+$(NETLIST): $(SYNTH_INPUTS) $(CONSTRAINTS) tools/synth.tcl $(SRAM_LIB)
 	mkdir -p $(LOGS)
-	$(call synthesize,$(DESIGN),$(RTL_SOURCES),constraints/func.sdc,$(SLOW_LIB) $(SRAM_LIB),$(TECH_LEF),$(BUILD)/synth,$(LOGS)/1_synth.log)
+	$(call synthesize,$(DESIGN),$(SYNTH_SOURCES),constraints/func.sdc,$(SLOW_LIB) $(SRAM_LIB),$(TECH_LEF),$(BUILD)/synth,$(LOGS)/1_synth.log)
 
 # Layout stages, each from the one before
 # The ECO and metal-fix revisions make their stages from earlier final
-# databases (flow/eco.mk, flow/metal.mk), so these rules are the base's alone.
-ifeq ($(VARIANT),base)
+# databases (flow/eco.mk, flow/metal.mk), so these rules serve the base and
+# the compact derivative, which is laid out anew.
+ifneq ($(filter base compact,$(VARIANT)),)
 $(BUILD)/2_1_floorplan.odb: $(NETLIST) $(SRAM_LEF) flow/semeru_jtg/floorplan.tcl $(STAGE_SCRIPTS)
 	mkdir -p $(LOGS)
 	$(call layout_session,flow/semeru_jtg/floorplan.tcl,$(LOGS)/2_1_floorplan.log)
@@ -160,7 +170,7 @@ $(BUILD)/6_final_spares.png: $(BUILD)/6_final.odb $(SPARE_PICTURE_FILES)
 # Pictures for the run records: final layout, clock tree and spares, and
 # the congestion map of the base revision's global route
 .PHONY: pictures
-pictures: $(BUILD)/6_final.png $(BUILD)/6_final_clock.png $(BUILD)/6_final_spares.png $(if $(filter base,$(VARIANT)),$(BUILD)/5_1_grt.odb)
+pictures: $(BUILD)/6_final.png $(BUILD)/6_final_clock.png $(BUILD)/6_final_spares.png $(if $(filter base compact,$(VARIANT)),$(BUILD)/5_1_grt.odb)
 
 # Hand-off views: netlists, abstract and the constraints of each mode, then
 # parasitics and a timing view for each corner, each corner in a session of
@@ -188,7 +198,7 @@ spef: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN).$(corner).spef)
 liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN).$(corner).lib)
 views: $(BUILD)/final.gds netlist abstract sdc spef liberty
 
-ifeq ($(VARIANT),base)
+ifneq ($(filter base compact,$(VARIANT)),)
 layout: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/6_final.png $(BUILD)/5_1_grt.odb
 endif
 
@@ -204,7 +214,7 @@ groute: $(BUILD)/3_place.odb flow/semeru_jtg/groute.tcl
 
 # Equivalence of the netlist with the RTL
 equivalence: $(NETLIST)
-	$(call check_equivalence,$(DESIGN),$(RTL_SOURCES),$(NETLIST),$(BUILD)/synth/hints,$(SLOW_LIB) $(SRAM_LIB),$(BUILD)/equivalence)
+	$(call check_equivalence,$(DESIGN),$(SYNTH_SOURCES),$(NETLIST),$(BUILD)/synth/hints,$(SLOW_LIB) $(SRAM_LIB),$(BUILD)/equivalence)
 
 # Checks
 check-timing: $(BUILD)/3_place.odb flow/check_timing.tcl
@@ -229,8 +239,8 @@ test-floorplan-check: $(BUILD)/3_place.odb flow/check_floorplan.tcl tests/break_
 		$(call layout_session,flow/check_floorplan.tcl,$(LOGS)/check_floorplan_broken.log); then \
 		echo "Check: FAIL the floorplan check passed a broken copy"; exit 1; fi
 	grep -h '^Check: FAIL' $(LOGS)/check_floorplan_broken.log
-	grep -q 'u_tb1.u_macro is R0, not MY' $(LOGS)/check_floorplan_broken.log
-	grep -q 'pin marker\[0\] is on the north side, not east' $(LOGS)/check_floorplan_broken.log
+	grep -q 'u_tb1.u_macro is R0, not $(if $(filter compact,$(VARIANT)),MX,MY)' $(LOGS)/check_floorplan_broken.log
+	grep -q 'pin marker\[0\] is on the north side, not $(if $(filter compact,$(VARIANT)),south,east)' $(LOGS)/check_floorplan_broken.log
 	echo "Check: the floorplan check fails the broken copy"
 
 check-scan: $(BUILD)/3_place.odb flow/check_scan.tcl
@@ -257,6 +267,32 @@ early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/3_place.def --out build/signoff_early
 
 # Feed points for the sign-off configuration's [power] sources
+# Each outline has its own file in signoff/: the strip's serves the base,
+# ECO and metal-fix revisions. make power-sources writes it anew from the
+# final layout; check-power-sources holds the committed file to the layout.
+POWER_SOURCES_FILE = signoff/$(if $(filter compact,$(VARIANT)),compact,strip)_power.toml
+.PHONY: check-power-sources test-power-sources-check
 power-sources: $(BUILD)/6_final.odb flow/semeru_jtg/power_sources.tcl
-	$(call layout_session,flow/semeru_jtg/power_sources.tcl,$(LOGS)/power_sources.log)
-	cat $(BUILD)/reports/power_sources.toml
+	env POWER_SOURCES=$(POWER_SOURCES_FILE) $(call layout_session,flow/semeru_jtg/power_sources.tcl,$(LOGS)/power_sources.log)
+	cat $(POWER_SOURCES_FILE)
+
+$(BUILD)/reports/power_sources.toml: $(BUILD)/6_final.odb flow/semeru_jtg/power_sources.tcl
+	env POWER_SOURCES=$@ $(call layout_session,flow/semeru_jtg/power_sources.tcl,$(LOGS)/power_sources.log)
+
+# $(call compare_sources,committed file)
+compare_sources = if diff -u $(1) $(BUILD)/reports/power_sources.toml > $(LOGS)/power_sources.diff; then \
+		echo "Check: the feed points in $(1) lie at the ends of every met5 strap"; \
+	else \
+		echo "Check: FAIL $(1) differs from the met5 straps' ends (diff in $(LOGS)/power_sources.diff)"; false; fi
+
+check-power-sources: $(BUILD)/reports/power_sources.toml
+	$(call compare_sources,$(POWER_SOURCES_FILE))
+
+# The check must fail a copy with one feed point moved off its strap
+test-power-sources-check: $(BUILD)/reports/power_sources.toml
+	mkdir -p $(BUILD)/tests
+	awk '/"met5"/ && !done { sub(/, [0-9.]+\],/, ", 1.000],"); done = 1 } { print }' $(POWER_SOURCES_FILE) > $(BUILD)/tests/power_sources.toml
+	! cmp -s $(POWER_SOURCES_FILE) $(BUILD)/tests/power_sources.toml
+	if $(call compare_sources,$(BUILD)/tests/power_sources.toml); then \
+		echo "Check: FAIL the feed-point check passed a broken copy"; exit 1; fi
+	echo "Check: the feed-point check fails the broken copy"

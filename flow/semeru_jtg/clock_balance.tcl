@@ -25,7 +25,7 @@ proc taps {} {
         }
         set pads {}
         set net [[$inst findITerm [clock_input $inst]] getNet]
-        while {![regexp {^clock_trunk_(north|south)_2_\d+$} [$net getName]]} {
+        while {![regexp {^clock_trunk_(north|middle|south)_2_\d+$} [$net getName]]} {
             set driver [net_driver $net]
             if {$driver eq "NULL" || [repeater_kind [[$driver getInst] getMaster]] ne "buffer"} {
                 break
@@ -35,7 +35,7 @@ proc taps {} {
             }
             set net [[[$driver getInst] findITerm A] getNet]
         }
-        if {[regexp {^clock_trunk_(north|south)_2_\d+$} [$net getName]]} {
+        if {[regexp {^clock_trunk_(north|middle|south)_2_\d+$} [$net getName]]} {
             lappend found [list $inst $pads]
         }
     }
@@ -136,7 +136,8 @@ proc leaf_copies {net} {
         set master [$inst getMaster]
         if {[is_clock_gate $master]} {
             lappend copies $inst
-        } elseif {[repeater_kind $master] ne ""} {
+        } elseif {[repeater_kind $master] ne "" && [output_net $inst] ne "NULL"} {
+            # A dummy load that the tree builder left has no output net.
             lappend copies {*}[leaf_copies [output_net $inst]]
         }
     }
@@ -162,7 +163,9 @@ foreach inst [leaf_copies $line_net] {
     }
     set cell [insert_buffer -buffer_cell $pick -load_pins [list "[$inst getName]/CLK"] \
                   -buffer_name clock_leaf_pad -net_name clock_leaf_pad_net]
-    if {[catch {$cell getName}]} {
+    # On a routed database the command hands back the timer's instance,
+    # which answers getName too, so the database's is looked up by name.
+    if {![string match *_p_odb__dbInst $cell]} {
         set cell [$block findInst [get_full_name $cell]]
     }
     place_on_free_site $cell {*}[$inst getLocation]

@@ -19,11 +19,39 @@ foreach inst [$block getInsts] {
     }
 }
 set macros [lmap entry [lsort -integer -index 0 $macros] {lindex $entry 1}]
+if {$revision eq "compact"} {
+    # The compact derivative's trunk feeds its middle band down the channels
+    # beside PRF, and the south band further down the channels of the
+    # south row. A south region is one side of the band, two buffers from
+    # the pin like every other.
+    set south_macros [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] u_tb*]
+    set south_box [[$block findInst [lindex $south_macros 0]] getBBox]
+    set south_row_bottom [$south_box yMin]
+    set south_row_middle [expr {([$south_box yMin] + [$south_box yMax]) / 2}]
+    set south_row_top [$south_box yMax]
+    set macros [lmap inst $macros {
+        if {[string match u_tb* [$inst getName]]} {
+            continue
+        }
+        set inst
+    }]
+    set south_channels {}
+    foreach {west east} {u_tb0 u_tb1 u_tb2 u_tb3} {
+        set west_edge [[[$block findInst $west.u_macro] getBBox] xMax]
+        set east_edge [[[$block findInst $east.u_macro] getBBox] xMin]
+        lappend south_channels [expr {($west_edge + $east_edge) / 2}]
+    }
+    set south_drop_y [expr {$south_row_bottom - round(10.0 * $dbu)}]
+}
 set row_bottom [[[lindex $macros 0] getBBox] yMin]
 set row_top [[[lindex $macros 0] getBBox] yMax]
 set row_middle [expr {($row_bottom + $row_top) / 2}]
 set north_y [expr {($row_top + [$core yMax]) / 2}]
 set south_y [expr {([$core yMin] + $row_bottom) / 2}]
+if {$revision eq "compact"} {
+    set middle_y [expr {($south_row_top + $row_bottom) / 2}]
+    set south_y [expr {([$core yMin] + $south_row_bottom) / 2}]
+}
 set prf [lsearch -exact [lmap inst $macros {$inst getName}] u_prf.u_macro]
 if {$prf < 1 || $prf > [llength $macros] - 2} {
     error "u_prf.u_macro has no neighbour on each side"
@@ -50,7 +78,7 @@ set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_
 # region, and a gate behind it gets a copy of its own.
 set line_net [[$block findBTerm line_clk] getNet]
 proc region_of {iterm} {
-    global row_middle south_y core columns column_width
+    global row_middle south_y core columns column_width revision
     set box [$iterm getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set position [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $column_width}]
@@ -59,6 +87,12 @@ proc region_of {iterm} {
         return [list north $column 0 0]
     }
     set half [expr {min(max(int(2 * ($position - $column)), 0), 1)}]
+    if {$revision eq "compact"} {
+        if {$y < $::south_row_middle} {
+            return [list south [expr {$column >= $columns / 2}] 0 0]
+        }
+        return [list middle $column [expr {$y > $::middle_y}] $half]
+    }
     return [list south $column [expr {$y > $south_y}] $half]
 }
 set free_sinks {}
@@ -115,19 +149,41 @@ set root $line_net
 set needed {}
 foreach region $regions {
     lassign $region band column row
+    if {$band eq "south" && $revision eq "compact"} {
+        dict set needed [list middle 1 $column] 1
+        dict set needed [list south 2 $column] 1
+        continue
+    }
     dict set needed [list $band 1 [expr {$column / 4}]] 1
     dict set needed [list $band 2 [expr {$column / 2}]] 1
 }
 proc node_place {band level index} {
-    global north_y south_y drop_y west_channel east_channel
+    global north_y south_y drop_y west_channel east_channel revision
+    if {$revision eq "compact"} {
+        if {$band eq "middle" && $level == 1} {
+            return [list [expr {$index == 0 ? $west_channel : $east_channel}] $drop_y]
+        }
+        if {$band eq "south"} {
+            return [list [lindex $::south_channels $index] $::south_drop_y]
+        }
+        return [list [column_x $index [expr {1 << $level}]] [expr {$band eq "north" ? $north_y : $::middle_y}]]
+    }
     if {$band eq "south" && $level == 1} {
         return [list [expr {$index == 0 ? $west_channel : $east_channel}] $drop_y]
     }
     return [list [column_x $index [expr {1 << $level}]] [expr {$band eq "north" ? $north_y : $south_y}]]
 }
+proc node_parent {band index} {
+    global revision
+    if {$revision eq "compact" && $band eq "south"} {
+        return [list middle 1 $index]
+    }
+    return [list $band 1 [expr {$index / 2}]]
+}
 set node_net {}
 set trunk_nets {}
-foreach band {north south} {
+set bands [expr {$revision eq "compact" ? {north middle south} : {north south}}]
+foreach band $bands {
     for {set level 1} {$level <= 2} {incr level} {
         for {set index 0} {$index < (1 << $level)} {incr index} {
             if {![dict exists $needed [list $band $level $index]]} {
@@ -137,7 +193,7 @@ foreach band {north south} {
                 set parent_net $root
                 set from [list $root_x $north_y]
             } else {
-                set parent [list $band 1 [expr {$index / 2}]]
+                set parent [node_parent $band $index]
                 set parent_net [dict get $node_net $parent]
                 set from [node_place {*}$parent]
             }
@@ -150,10 +206,16 @@ foreach band {north south} {
 proc column_feed {region} {
     global node_net
     lassign $region band column row
+    if {$band eq "south" && $::revision eq "compact"} {
+        return [dict get $node_net [list south 2 $column]]
+    }
     return [dict get $node_net [list $band 2 [expr {$column / 2}]]]
 }
 proc column_node {region} {
     lassign $region band column row
+    if {$band eq "south" && $::revision eq "compact"} {
+        return [node_place south 2 $column]
+    }
     return [node_place $band 2 [expr {$column / 2}]]
 }
 

@@ -30,16 +30,8 @@ set macro_width [expr {double([$sram getWidth]) / $dbu}]
 set macro_height [expr {double([$sram getHeight]) / $dbu}]
 set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
 
-# Macro row, west to east
-set row_order {
-    u_tb0 R0
-    u_tb1 MY
-    u_epa R0
-    u_prf R0
-    u_epb MY
-    u_tb2 R0
-    u_tb3 MY
-}
+# Macro rows, west to east
+set row_order [concat {*}[dict values $macro_rows]]
 foreach inst $macros {
     regsub {[./][^./]+$} [$inst getName] {} wrapper
     set macro_of($wrapper) $inst
@@ -54,26 +46,37 @@ if {[llength $macros] != [llength $row_order] / 2} {
 # the row.
 set end_gap 12.0
 set narrow_gap 12.0
-set least_channel 50.0
-set south_band 430.0
-set north_band 130.0
+set south_band [dict get $band_heights south]
+set north_band [dict get $band_heights north]
 
-# Outline from a starting utilization of 46% and a 5:1 strip
-set utilization 0.46
-set aspect 5.0
+# Outline from the starting utilization and aspect ratio
+# The base revision's is a 5:1 strip, the compact derivative's 2:1. Where
+# the outline is narrower than the widest macro row needs, the row sets it.
+set utilization $floorplan_utilization
+set aspect $floorplan_aspect
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {sqrt($aspect * $core_area)}]
-set row_width [expr {7 * $macro_width + 2 * $end_gap + 2 * $narrow_gap + 4 * $least_channel}]
+if {$revision eq "compact"} {
+    set row_width [expr {4 * $macro_width + 2 * $end_gap + $narrow_gap + 2 * $least_channel}]
+    set stack_height [expr {[tcl::mathop::+ {*}[dict values $band_heights]] + 2 * $macro_height}]
+} else {
+    set row_width [expr {7 * $macro_width + 2 * $end_gap + 2 * $narrow_gap + 4 * $least_channel}]
+    set stack_height [expr {$south_band + $macro_height + $north_band}]
+}
 if {$core_width < $row_width} {
     set core_width $row_width
 }
-set core_height [expr {max($core_width / $aspect, $south_band + $macro_height + $north_band)}]
+set core_height [expr {max($core_width / $aspect, $stack_height)}]
 
 set site_width 0.46
 set row_height 2.72
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set channel [expr {($core_width - 7 * $macro_width - 2 * $end_gap - 2 * $narrow_gap) / 4}]
+if {$revision eq "compact"} {
+    set channel [expr {($core_width - 4 * $macro_width - 2 * $end_gap - $narrow_gap) / 2}]
+} else {
+    set channel [expr {($core_width - 7 * $macro_width - 2 * $end_gap - 2 * $narrow_gap) / 4}]
+}
 
 # Die margins of whole sites and rows, so that nothing snaps
 set margin_x [expr {10 * $site_width}]
@@ -93,58 +96,127 @@ initialize_floorplan -site $site \
 source $platform/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Macro row height
-# The bands share the height beyond the row as 430 to 130. A macro's top edge
-# sits 1.0 um above a multiple of 6.9 um, where such rows routed.
-set south_band [expr {($core_height - $macro_height) * $south_band / ($south_band + $north_band)}]
-set macro_top [expr {$margin_y + $south_band + $macro_height}]
-set macro_top [expr {floor(($macro_top - 1.0) / 6.9) * 6.9 + 1.0}]
-set macro_y [on_grid [expr {$macro_top - $macro_height}] 0.005]
+if {$revision eq "compact"} {
+    # Macro rows
+    # The bands share the height beyond the two rows in the ratio of their
+    # planned heights, and each row's top edge sits 1.0 um above a multiple of
+    # 6.9 um, where such rows routed. The south row fills the width, the north
+    # row stands centred with PRF under the clock pin.
+    set band_total [tcl::mathop::+ {*}[dict values $band_heights]]
+    set free_height [expr {$core_height - 2 * $macro_height}]
+    set south_band [expr {$free_height * [dict get $band_heights south] / $band_total}]
+    set north_band [expr {$free_height * [dict get $band_heights north] / $band_total}]
+    set south_top [expr {$margin_y + $south_band + $macro_height}]
+    set south_top [expr {floor(($south_top - 1.0) / 6.9) * 6.9 + 1.0}]
+    set north_top [expr {$margin_y + $core_height - $north_band}]
+    set north_top [expr {floor(($north_top - 1.0) / 6.9) * 6.9 + 1.0}]
+    set row_y(south) [on_grid [expr {$south_top - $macro_height}] 0.005]
+    set row_y(north) [on_grid [expr {$north_top - $macro_height}] 0.005]
+    set gaps(south) [list $channel $narrow_gap $channel]
+    set gaps(north) [list $north_channel $north_channel]
+    set row_start(south) [expr {$margin_x + $end_gap}]
+    set row_start(north) [expr {$die_width / 2 - 1.5 * $macro_width - $north_channel}]
 
-# Macro placement
-set gaps [list $narrow_gap $channel $channel $channel $channel $narrow_gap]
-set x [expr {$margin_x + $end_gap}]
-set index 0
-foreach {wrapper orientation} $row_order {
-    if {![info exists macro_of($wrapper)]} {
-        error "no $sram_master inside $wrapper"
+    foreach {row wrappers} $macro_rows {
+        set x $row_start($row)
+        set index 0
+        foreach {wrapper orientation} $wrappers {
+            if {![info exists macro_of($wrapper)]} {
+                error "no $sram_master inside $wrapper"
+            }
+            set inst $macro_of($wrapper)
+            place_macro -macro_name [$inst getName] -location [list [on_grid $x 0.005] $row_y($row)] \
+                -orientation $orientation -exact
+            $inst setPlacementStatus FIRM
+            set macro_x($wrapper) [on_grid $x 0.005]
+            set x [expr {$x + $macro_width}]
+            if {$index < [llength $gaps($row)]} {
+                set x [expr {$x + [lindex $gaps($row) $index]}]
+            }
+            incr index
+        }
     }
-    set inst $macro_of($wrapper)
-    place_macro -macro_name [$inst getName] -location [list [on_grid $x 0.005] $macro_y] \
-        -orientation $orientation -exact
-    $inst setPlacementStatus FIRM
-    set macro_x($wrapper) [on_grid $x 0.005]
-    set x [expr {$x + $macro_width}]
-    if {$index < [llength $gaps]} {
-        set x [expr {$x + [lindex $gaps $index]}]
-    }
-    incr index
-}
+    puts [format "Floorplan: south row at %.3f um, north row at %.3f um, middle band %.1f um" \
+              $row_y(south) $row_y(north) [expr {$row_y(north) - $row_y(south) - $macro_height}]]
 
-# Blockages
-# Hard ones keep cells out of the end gaps and the back-to-back gaps, which
-# have no rows. Soft ones over the channels and their mouths stop the global
-# placer from filling them, which overflowed global routing.
-set row_bottom $macro_y
-set row_top [expr {$macro_y + $macro_height}]
-set mouth 20.0
-set hard_gaps [list \
-    $margin_x $macro_x(u_tb0) \
-    [expr {$macro_x(u_tb0) + $macro_width}] $macro_x(u_tb1) \
-    [expr {$macro_x(u_tb2) + $macro_width}] $macro_x(u_tb3) \
-    [expr {$macro_x(u_tb3) + $macro_width}] [expr {$margin_x + $core_width}]]
-foreach {x0 x1} $hard_gaps {
-    odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $row_bottom] [to_dbu $x1] [to_dbu $row_top]
-}
-set channels [list \
-    [expr {$macro_x(u_tb1) + $macro_width}] $macro_x(u_epa) \
-    [expr {$macro_x(u_epa) + $macro_width}] $macro_x(u_prf) \
-    [expr {$macro_x(u_prf) + $macro_width}] $macro_x(u_epb) \
-    [expr {$macro_x(u_epb) + $macro_width}] $macro_x(u_tb2)]
-foreach {x0 x1} $channels {
-    set blockage [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu [expr {$row_bottom - $mouth}]] \
-                      [to_dbu $x1] [to_dbu [expr {$row_top + $mouth}]]]
-    $blockage setSoft
+    # Blockages
+    # Hard ones keep cells out of the south row's end gaps and the TB1-TB2 gap,
+    # which have no rows. Soft ones over the four channels and their mouths keep
+    # them for the traffic between the bands.
+    set mouth 20.0
+    set bottom $row_y(south)
+    set top [expr {$row_y(south) + $macro_height}]
+    set hard_gaps [list \
+        $margin_x $macro_x(u_tb0) \
+        [expr {$macro_x(u_tb1) + $macro_width}] $macro_x(u_tb2) \
+        [expr {$macro_x(u_tb3) + $macro_width}] [expr {$margin_x + $core_width}]]
+    foreach {x0 x1} $hard_gaps {
+        odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $bottom] [to_dbu $x1] [to_dbu $top]
+    }
+    set channels [list \
+        south [expr {$macro_x(u_tb0) + $macro_width}] $macro_x(u_tb1) \
+        south [expr {$macro_x(u_tb2) + $macro_width}] $macro_x(u_tb3) \
+        north [expr {$macro_x(u_epa) + $macro_width}] $macro_x(u_prf) \
+        north [expr {$macro_x(u_prf) + $macro_width}] $macro_x(u_epb)]
+    foreach {row x0 x1} $channels {
+        set blockage [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu [expr {$row_y($row) - $mouth}]] \
+                          [to_dbu $x1] [to_dbu [expr {$row_y($row) + $macro_height + $mouth}]]]
+        $blockage setSoft
+    }
+} else {
+    # Macro row height
+    # The bands share the height beyond the row as 430 to 130. A macro's top edge
+    # sits 1.0 um above a multiple of 6.9 um, where such rows routed.
+    set south_band [expr {($core_height - $macro_height) * $south_band / ($south_band + $north_band)}]
+    set macro_top [expr {$margin_y + $south_band + $macro_height}]
+    set macro_top [expr {floor(($macro_top - 1.0) / 6.9) * 6.9 + 1.0}]
+    set macro_y [on_grid [expr {$macro_top - $macro_height}] 0.005]
+
+    # Macro placement
+    set gaps [list $narrow_gap $channel $channel $channel $channel $narrow_gap]
+    set x [expr {$margin_x + $end_gap}]
+    set index 0
+    foreach {wrapper orientation} $row_order {
+        if {![info exists macro_of($wrapper)]} {
+            error "no $sram_master inside $wrapper"
+        }
+        set inst $macro_of($wrapper)
+        place_macro -macro_name [$inst getName] -location [list [on_grid $x 0.005] $macro_y] \
+            -orientation $orientation -exact
+        $inst setPlacementStatus FIRM
+        set macro_x($wrapper) [on_grid $x 0.005]
+        set x [expr {$x + $macro_width}]
+        if {$index < [llength $gaps]} {
+            set x [expr {$x + [lindex $gaps $index]}]
+        }
+        incr index
+    }
+
+    # Blockages
+    # Hard ones keep cells out of the end gaps and the back-to-back gaps, which
+    # have no rows. Soft ones over the channels and their mouths stop the global
+    # placer from filling them, which overflowed global routing.
+    set row_bottom $macro_y
+    set row_top [expr {$macro_y + $macro_height}]
+    set mouth 20.0
+    set hard_gaps [list \
+        $margin_x $macro_x(u_tb0) \
+        [expr {$macro_x(u_tb0) + $macro_width}] $macro_x(u_tb1) \
+        [expr {$macro_x(u_tb2) + $macro_width}] $macro_x(u_tb3) \
+        [expr {$macro_x(u_tb3) + $macro_width}] [expr {$margin_x + $core_width}]]
+    foreach {x0 x1} $hard_gaps {
+        odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $row_bottom] [to_dbu $x1] [to_dbu $row_top]
+    }
+    set channels [list \
+        [expr {$macro_x(u_tb1) + $macro_width}] $macro_x(u_epa) \
+        [expr {$macro_x(u_epa) + $macro_width}] $macro_x(u_prf) \
+        [expr {$macro_x(u_prf) + $macro_width}] $macro_x(u_epb) \
+        [expr {$macro_x(u_epb) + $macro_width}] $macro_x(u_tb2)]
+    foreach {x0 x1} $channels {
+        set blockage [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu [expr {$row_bottom - $mouth}]] \
+                          [to_dbu $x1] [to_dbu [expr {$row_top + $mouth}]]]
+        $blockage setSoft
+    }
 }
 
 # Rows and taps
@@ -180,8 +252,14 @@ proc bus {name width} {
 }
 
 # North: SerDes words over the macro row, bit 0 west; code and clock at the centre
-set row_west $macro_x(u_tb0)
-set row_east [expr {$macro_x(u_tb3) + $macro_width}]
+# The compact derivative spreads them over the whole north band.
+if {$revision eq "compact"} {
+    set row_west $margin_x
+    set row_east [expr {$margin_x + $core_width}]
+} else {
+    set row_west $macro_x(u_tb0)
+    set row_east [expr {$macro_x(u_tb3) + $macro_width}]
+}
 place_pin_line [bus serdes_data 128] met2 $row_west $die_height $row_east $die_height
 set centre [expr {$die_width / 2}]
 set centre_pins [concat [bus serdes_interp 6] line_clk]
@@ -190,21 +268,37 @@ place_pin_line $centre_pins met2 [expr {$centre - $half_span}] $die_height \
     [expr {$centre + $half_span}] $die_height
 
 # South: configuration streams and their clock, west of centre
+# In the compact derivative they stand under the TB0-TB1 channel, through
+# which the configuration port reaches the FIFOs' line-clock halves.
 set south_pins [concat [bus cfg_in_data 32] cfg_in_valid cfg_in_ready ctrl_clk \
                     [bus cfg_out_data 32] cfg_out_valid cfg_out_ready]
-set south_start [expr {0.30 * $die_width}]
+if {$revision eq "compact"} {
+    set channel_centre [expr {$macro_x(u_tb0) + $macro_width + $channel / 2}]
+    set south_start [expr {$channel_centre - 2.5 * [llength $south_pins]}]
+} else {
+    set south_start [expr {0.30 * $die_width}]
+}
 place_pin_line $south_pins met2 $south_start 0 [expr {$south_start + 5.0 * [llength $south_pins]}] 0
 if {$south_start + 5.0 * [llength $south_pins] > $die_width - 400.0} {
     error "south pins reach into the east 400 um"
 }
 
-# East: markers at the south band's height
-set band_top [expr {$margin_y + $south_band}]
-place_pin_line [bus marker 16] met3 $die_width $margin_y $die_width $band_top
-
-# West: resets and test pins at the south band's height
+# Markers and west pins
+# The base revision has the markers on the east edge at the south band's
+# height; the compact derivative has them where the ECO revision put them,
+# on the south edge's east 400 um. Resets and test pins stand on the west
+# edge beside the band that holds most of the logic.
 set west_pins [concat line_rst_n ctrl_rst_n scan_en test_mode [bus scan_in 16] [bus scan_out 16]]
-place_pin_line $west_pins met3 0 $margin_y 0 $band_top
+if {$revision eq "compact"} {
+    set marker_span 400.0
+    place_pin_line [bus marker 16] met2 [expr {$die_width - $marker_span}] 0 $die_width 0
+    set band_bottom [expr {$row_y(south) + $macro_height}]
+    place_pin_line $west_pins met3 0 $band_bottom 0 $row_y(north)
+} else {
+    set band_top [expr {$margin_y + $south_band}]
+    place_pin_line [bus marker 16] met3 $die_width $margin_y $die_width $band_top
+    place_pin_line $west_pins met3 0 $margin_y 0 $band_top
+}
 
 report_design_area
 save_stage 2_1_floorplan

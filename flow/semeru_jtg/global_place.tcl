@@ -11,14 +11,18 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 # half a cycle. The placer pulled the template banks' capture flops up to
 # 1.6 mm toward the frame sequencer, and the line buffers' toward the
 # shifter. Each wrapper's cells are held to a strip along the macro's side
-# that carries the captured port: south for the template banks' port 0,
-# north for the line buffers' port 1.
+# that carries the captured port: port 0 for the template banks, port 1
+# for the line buffers. Port 0's data bus faces south unless the macro is
+# flipped upside down (R180, MX), as the compact derivative's south row is.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set capture_depth [expr {round(100.0 * $dbu)}]
 set capture_gap [expr {round(2.0 * $dbu)}]
-foreach {wrapper side} {u_tb0 south u_tb1 south u_tb2 south u_tb3 south u_epa north u_epb north} {
-    set box [[$block findInst $wrapper.u_macro] getBBox]
+foreach {wrapper port} {u_tb0 0 u_tb1 0 u_tb2 0 u_tb3 0 u_epa 1 u_epb 1} {
+    set macro [$block findInst $wrapper.u_macro]
+    set flipped [expr {[$macro getOrient] in {R180 MX}}]
+    set side [expr {($port == 0) != $flipped ? "south" : "north"}]
+    set box [$macro getBBox]
     if {$side eq "south"} {
         set y0 [expr {[$box yMin] - $capture_gap - $capture_depth}]
         set y1 [expr {[$box yMin] - $capture_gap}]

@@ -47,9 +47,44 @@ set view_corners [dict create \
     tt_025C_1v80 [list nom $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib] \
     ff_n40C_1v95 [list min $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib]]
 
+# Revision
+# The compact derivative is laid out anew by the same stages, with the
+# settings below where its floorplan differs from the base's strip.
+set revision base
+if {[info exists ::env(VARIANT)] && $::env(VARIANT) eq "compact"} {
+    set revision compact
+}
+
 # Constraints
-set sdc_file(func) [file normalize $flow_dir/../constraints/func.sdc]
-set sdc_file(shift) [file normalize $flow_dir/../constraints/shift.sdc]
+# The compact derivative has the ECO revision's interface.
+set constraints_dir [file normalize $flow_dir/../constraints]
+if {$revision eq "compact"} {
+    set constraints_dir $constraints_dir/eco
+}
+set sdc_file(func) $constraints_dir/func.sdc
+set sdc_file(shift) $constraints_dir/shift.sdc
+
+# Floorplan
+# A macro row lists its SRAM wrappers west to east with their orientation.
+if {$revision eq "compact"} {
+    set floorplan_utilization 0.53
+    set floorplan_aspect 2.0
+    set macro_rows {
+        south {u_tb0 R180 u_tb1 MX u_tb2 R180 u_tb3 MX}
+        north {u_epa R0 u_prf R0 u_epb MY}
+    }
+    set band_heights {south 100.0 middle 410.0 north 130.0}
+    set north_channel 60.0
+    set least_channel 60.0
+} else {
+    set floorplan_utilization 0.46
+    set floorplan_aspect 5.0
+    set macro_rows {
+        row {u_tb0 R0 u_tb1 MY u_epa R0 u_prf R0 u_epb MY u_tb2 R0 u_tb3 MY}
+    }
+    set band_heights {south 430.0 north 130.0}
+    set least_channel 50.0
+}
 
 # Cells
 set site unithd

@@ -51,6 +51,19 @@ set spare_rule {
     }
 }
 
+# The compact derivative already contains release 1.3's change, so its
+# limit-compare groups take the standard mix.
+if {$revision eq "compact"} {
+    set rule {}
+    foreach {region clock groups density mix patterns} $spare_rule {
+        if {$mix eq "compare"} {
+            set mix standard
+        }
+        lappend rule $region $clock $groups $density $mix $patterns
+    }
+    set spare_rule $rule
+}
+
 # Group mix
 # A metal fix can add no cell, diodes included. Every gate has drive 2,
 # since it can't be sized later and may drive a few hundred um of new wire
@@ -273,19 +286,27 @@ proc window_areas {i0 j0 i1 j1} {
 }
 
 # Nearest free window in the same band
-set macro_bottom [$core yMax]
-set macro_top [$core yMin]
+# A band lies between macro rows: the base revision has one row, the
+# compact derivative two.
+set macro_spans {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin])}]
-        set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}]
+        lappend macro_spans [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
     }
 }
+set macro_spans [lsort -unique -integer -index 0 $macro_spans]
 proc free_window {x y group_area window_limit} {
     global columns rows window_bins surround_bins bin_size core reach_limit
     set surround_limit [expr {$window_limit + 0.05}]
-    global macro_bottom macro_top
-    set north [expr {$y > $macro_top}]
+    global macro_spans
+    set band 0
+    foreach span $macro_spans {
+        if {$y > [lindex $span 1]} {
+            incr band
+        }
+    }
+    set band_bottom [expr {$band > 0 ? [lindex $macro_spans [expr {$band - 1}] 1] : [$core yMin]}]
+    set band_top [expr {$band < [llength $macro_spans] ? [lindex $macro_spans $band 0] : [$core yMax]}]
     set full [expr {double($bin_size) * $bin_size * $window_bins * $window_bins}]
     set margin [expr {($surround_bins - $window_bins) / 2}]
     set best {}
@@ -297,7 +318,7 @@ proc free_window {x y group_area window_limit} {
         }
         for {set j 0} {$j <= $rows - $window_bins} {incr j} {
             set centre_y [expr {[$core yMin] + ($j + $window_bins / 2) * $bin_size}]
-            if {$north ? $centre_y < $macro_top : $centre_y > $macro_bottom} {
+            if {$centre_y < $band_bottom || $centre_y > $band_top} {
                 continue
             }
             set cost [expr {$dx + abs($centre_y - $y)}]
