@@ -1,6 +1,6 @@
 # Semeru-JTG sign-off, metal-fix revision: the ECO revision's final layout
 # changed in metal and via layers only, to the patched RTL
-include = ["signoff/semeru_jtg.limits.toml", "signoff/common.toml"]
+include = ["signoff/semeru_jtg.limits.toml", "signoff/common.toml", "signoff/strip_power.toml"]
 name = "semeru_jtg-metal"
 design = "eco/metal/design.json"
 

@@ -1,5 +1,5 @@
 # Semeru-JTG sign-off, base revision and the ECO revision as variant "eco"
-include = ["signoff/semeru_jtg.limits.toml", "signoff/common.toml", "signoff/$variant.toml"]
+include = ["signoff/semeru_jtg.limits.toml", "signoff/common.toml", "signoff/strip_power.toml", "signoff/$variant.toml"]
 name = "semeru_jtg-$variant"
 design = "design.json"
 

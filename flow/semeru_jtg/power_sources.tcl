@@ -7,7 +7,13 @@ read_db $build/6_final.odb
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
-set report [open $build/reports/power_sources.toml w]
+set report [open $::env(POWER_SOURCES) w]
+puts $report "# Written by flow/semeru_jtg/power_sources.tcl from the final layout (make power-sources)"
+puts $report "# IR feed points: one point 1 um inside the die at each end of each met5 strap,"
+puts $report "# where the chip grid continues the straps at the east and west edges"
+puts $report ""
+puts $report {[power]}
+puts $report {mode = "func"}
 foreach net [list $power_net $ground_net] {
     set points {}
     foreach swire [[$block findNet $net] getSWires] {
@@ -20,10 +26,12 @@ foreach net [list $power_net $ground_net] {
             }
             set y [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $dbu}]
             foreach x [list [expr {[$wire xMin] / double($dbu) + 1.0}] [expr {[$wire xMax] / double($dbu) - 1.0}]] {
-                lappend points [format {["met5", %.3f, %.3f]} $x $y]
+                lappend points [format {    ["met5", %.3f, %.3f],} $x $y]
             }
         }
     }
-    puts $report "sources.$net = \[[join $points {, }]\]"
+    puts $report "sources.$net = \["
+    puts $report [join $points "\n"]
+    puts $report "\]"
 }
 close $report
