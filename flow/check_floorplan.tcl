@@ -50,60 +50,81 @@ while {[gets $netlist line] >= 0} {
 }
 close $netlist
 set utilization [expr {100 * ($synth_area + $macro_area) / ($core_width * $core_height)}]
-set row_limited [expr {$core_width <= 7 * $macro_width + 4 * 12.0 + 4 * 50.0 + 1.0}]
-if {$row_limited} {
-    if {$utilization > 46.5} {
-        fail [format "utilization %.1f%% over 46%% with the width set by the macro row" $utilization]
-    }
-} elseif {abs($utilization - 46.0) > 0.5} {
-    fail [format "utilization %.1f%%, not 46%%" $utilization]
+set target [expr {100 * $floorplan_utilization}]
+set macro_count [expr {[llength [concat {*}[dict values $macro_rows]]] / 2}]
+if {$revision eq "compact"} {
+    set row_width [expr {4 * $macro_width + 3 * 12.0 + 2 * $least_channel + 1.0}]
+    set stack_height [expr {[tcl::mathop::+ {*}[dict values $band_heights]] + 2 * $macro_height}]
+    set hard_wanted 3
+} else {
+    set row_width [expr {7 * $macro_width + 4 * 12.0 + 4 * $least_channel + 1.0}]
+    set stack_height 976.0
+    set hard_wanted 4
 }
-if {abs($core_width / $core_height - 5.0) > 0.05 && $core_height < 976.0} {
-    fail [format "core %.1f x %.1f um is no 5:1 strip" $core_width $core_height]
+set row_limited [expr {$core_width <= $row_width}]
+if {$row_limited} {
+    if {$utilization > $target + 0.5} {
+        fail [format "utilization %.1f%% over %.0f%% with the width set by the macro row" $utilization $target]
+    }
+} elseif {abs($utilization - $target) > 0.5} {
+    fail [format "utilization %.1f%%, not %.0f%%" $utilization $target]
+}
+if {abs($core_width / $core_height - $floorplan_aspect) > 0.01 * $floorplan_aspect && $core_height < $stack_height} {
+    fail [format "core %.1f x %.1f um is not %.0f:1" $core_width $core_height $floorplan_aspect]
 }
 puts [format "Check: utilization %.1f%% at the start, core %.2f x %.2f um" $utilization $core_width $core_height]
 
-# Macro row: order, orientation, grid, overlaps
-set row_order {u_tb0 R0 u_tb1 MY u_epa R0 u_prf R0 u_epb MY u_tb2 R0 u_tb3 MY}
-set placed {}
-foreach inst $macros {
-    lappend placed [list [[$inst getBBox] xMin] $inst]
+# Macro rows: order, orientation, grid, overlaps
+if {[llength $macros] != $macro_count} {
+    fail "[llength $macros] macros, not $macro_count"
 }
-set placed [lsort -integer -index 0 $placed]
-if {[llength $placed] != 7} {
-    fail "[llength $placed] macros, not 7"
-}
-set previous_east [$core xMin]
-foreach {wrapper orientation} $row_order entry $placed {
-    if {$entry eq ""} {
-        break
+foreach {row row_order} $macro_rows {
+    set placed {}
+    foreach inst $macros {
+        regsub {[./][^./]+$} [$inst getName] {} wrapper
+        if {[dict exists $row_order $wrapper]} {
+            lappend placed [list [[$inst getBBox] xMin] $inst]
+        }
     }
-    set inst [lindex $entry 1]
-    set name [$inst getName]
-    set box [$inst getBBox]
-    if {![string match $wrapper\[./\]* $name]} {
-        fail "$name stands where $wrapper belongs"
+    set placed [lsort -integer -index 0 $placed]
+    set previous_east [$core xMin]
+    set row_y {}
+    foreach {wrapper orientation} $row_order entry $placed {
+        if {$entry eq ""} {
+            fail "no macro of $wrapper in the $row row"
+            break
+        }
+        set inst [lindex $entry 1]
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {![string match $wrapper\[./\]* $name]} {
+            fail "$name stands where $wrapper belongs"
+        }
+        if {[$inst getOrient] ne $orientation} {
+            fail "$name is [$inst getOrient], not $orientation"
+        }
+        if {![$inst isFixed]} {
+            fail "$name is not fixed"
+        }
+        if {[$box xMin] % 5 || [$box yMin] % 5} {
+            fail "$name is off the manufacturing grid"
+        }
+        if {[$box xMin] < $previous_east || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+            fail "$name overlaps its neighbour or leaves the core"
+        }
+        if {$row_y ne "" && [$box yMin] != $row_y} {
+            fail "$name is out of line with the $row row"
+        }
+        set row_y [$box yMin]
+        set previous_east [$box xMax]
+        set above_grid [expr {fmod([microns [$box yMax]], 6.9)}]
+        if {$above_grid < 0.8 || $above_grid > 1.5} {
+            fail [format "%s: top edge %.3f um above a multiple of 6.9 um" $name $above_grid]
+        }
     }
-    if {[$inst getOrient] ne $orientation} {
-        fail "$name is [$inst getOrient], not $orientation"
+    if {$previous_east > [$core xMax]} {
+        fail "the $row macro row leaves the core"
     }
-    if {![$inst isFixed]} {
-        fail "$name is not fixed"
-    }
-    if {[$box xMin] % 5 || [$box yMin] % 5} {
-        fail "$name is off the manufacturing grid"
-    }
-    if {[$box xMin] < $previous_east || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
-        fail "$name overlaps its neighbour or leaves the core"
-    }
-    set previous_east [$box xMax]
-    set above_grid [expr {fmod([microns [$box yMax]], 6.9)}]
-    if {$above_grid < 0.8 || $above_grid > 1.5} {
-        fail [format "%s: top edge %.3f um above a multiple of 6.9 um" $name $above_grid]
-    }
-}
-if {$previous_east > [$core xMax]} {
-    fail "the macro row leaves the core"
 }
 
 # Keep-outs: hard in the gaps, soft over the channels
@@ -116,8 +137,8 @@ foreach blockage [$block getBlockages] {
         incr hard
     }
 }
-if {$hard < 4 || $soft < 4} {
-    fail "$hard hard and $soft soft placement blockages, not 4 of each"
+if {$hard < $hard_wanted || $soft < 4} {
+    fail "$hard hard and $soft soft placement blockages, not $hard_wanted and 4"
 }
 set gap_limit [expr {round(25.0 * $dbu)}]
 foreach row [$block getRows] {
@@ -128,8 +149,8 @@ foreach row [$block getRows] {
 
 # Pins by edge
 # The ECO revision moves the marker pins to the south edge's east 400 um
-# (MARKER_EDGE=south).
-set marker_edge east
+# (MARKER_EDGE=south), where the compact derivative has them too.
+set marker_edge [expr {$revision eq "compact" ? "south" : "east"}]
 if {[info exists ::env(MARKER_EDGE)]} {
     set marker_edge $::env(MARKER_EDGE)
 }

@@ -1,4 +1,4 @@
-"""Writes a copy of a placed DEF with TB1 unflipped and marker[0] moved to the north edge."""
+"""Writes a copy of a placed DEF with TB1 at R0 and marker[0] moved to the north edge."""
 
 import re
 import sys
@@ -9,7 +9,7 @@ text = open(source).read()
 die = re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \) ;", text, re.M)
 die_width, die_height = int(die.group(3)), int(die.group(4))
 
-macro = re.compile(r"^(\s*- u_tb1\.u_macro \S+ \+ FIXED \( \d+ \d+ \) )FN ;", re.M)
+macro = re.compile(r"^(\s*- u_tb1\.u_macro \S+ \+ FIXED \( \d+ \d+ \) )(?:FN|FS|S) ;", re.M)
 text, macros = macro.subn(r"\1N ;", text)
 
 pin = re.compile(r"(- marker\[0\] \+ NET marker\[0\].*?\( -?\d+ -?\d+ \) \( -?\d+ (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( )\d+ \d+( \) )N ;", re.S)
