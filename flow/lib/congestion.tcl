@@ -1,34 +1,56 @@
 # Global route overflow by region of the floorplan
 
-# Regions: the bands, and the gaps and channels of the macro row from west
-# to east. Returns the total overflow and writes the table.
+# Overflow of a congestion report by region; returns the total and writes
+# the table
 proc report_overflow_by_region {congestion table_file} {
     global sram_master
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set core [$block getCoreArea]
-    set boxes {}
+
+    # Regions: the bands between the macro rows, and the gaps and channels
+    # of each row from west to east. One row has a south and a north band,
+    # two have a middle band too, and their end gaps carry the row's name.
+    set rows {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq $sram_master} {
             set box [$inst getBBox]
-            lappend boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+            regsub {^u_([^./]+).*} [$inst getName] {\1} short
+            dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] $short]
         }
     }
-    set boxes [lsort -integer -index 0 $boxes]
-    set row_bottom [expr {double([lindex $boxes 0 2]) / $dbu}]
-    set row_top [expr {double([lindex $boxes 0 3]) / $dbu}]
-    set names {west_end tb0_tb1 tb1_epa epa_prf prf_epb epb_tb2 tb2_tb3 east_end}
-    set edges [list [$core xMin]]
-    foreach box $boxes {
-        lappend edges [lindex $box 0] [lindex $box 1]
+    set row_keys [lsort -integer [dict keys $rows]]
+    if {[llength $row_keys] == 1} {
+        set bands {south_band north_band}
+        set prefixes {{}}
+    } else {
+        set bands {south_band middle_band north_band}
+        set prefixes {south_ north_}
     }
-    lappend edges [$core xMax]
     set regions {}
-    foreach name $names {x0 x1} $edges {
-        lappend regions $name [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}]
+    set names {}
+    set row_spans {}
+    foreach key $row_keys prefix $prefixes {
+        set boxes [lsort -integer -index 0 [dict get $rows $key]]
+        set row_top [lindex $boxes 0 2]
+        lappend row_spans [expr {double($key) / $dbu}] [expr {double($row_top) / $dbu}]
+        set west [$core xMin]
+        set west_name ${prefix}west
+        foreach box $boxes {
+            lassign $box x0 x1 y1 short
+            set name [expr {$west_name eq "${prefix}west" ? "${prefix}west_end" : "${west_name}_$short"}]
+            lappend regions $name [expr {double($west) / $dbu}] [expr {double($x0) / $dbu}] \
+                [expr {double($key) / $dbu}] [expr {double($row_top) / $dbu}]
+            lappend names $name
+            set west $x1
+            set west_name $short
+        }
+        lappend regions ${prefix}east_end [expr {double($west) / $dbu}] [expr {double([$core xMax]) / $dbu}] \
+            [expr {double($key) / $dbu}] [expr {double($row_top) / $dbu}]
+        lappend names ${prefix}east_end
     }
 
-    foreach region [concat south_band north_band $names] {
+    foreach region [concat $bands $names] {
         set overflow($region) 0
         set edges_over($region) 0
     }
@@ -43,14 +65,20 @@ proc report_overflow_by_region {congestion table_file} {
         }
         set x [expr {($x0 + $x1) / 2}]
         set y [expr {($y0 + $y1) / 2}]
-        if {$y < $row_bottom} {
-            set where south_band
-        } elseif {$y > $row_top} {
-            set where north_band
+        set band 0
+        set where ""
+        foreach {bottom top} $row_spans {
+            if {$y > $top} {
+                incr band
+            } elseif {$y >= $bottom} {
+                set where inside
+            }
+        }
+        if {$where eq ""} {
+            set where [lindex $bands $band]
         } else {
-            set where inside
-            foreach {name west east} $regions {
-                if {$x >= $west && $x < $east} {
+            foreach {name west east bottom top} $regions {
+                if {$x >= $west && $x < $east && $y >= $bottom && $y <= $top} {
                     set where $name
                 }
             }
@@ -65,9 +93,9 @@ proc report_overflow_by_region {congestion table_file} {
 
     set total 0
     set table [open $table_file w]
-    puts $table [format "%-12s %8s %8s" region overflow edges]
-    foreach region [concat south_band north_band $names] {
-        puts $table [format "%-12s %8d %8d" $region $overflow($region) $edges_over($region)]
+    puts $table [format "%-16s %8s %8s" region overflow edges]
+    foreach region [concat $bands $names] {
+        puts $table [format "%-16s %8d %8d" $region $overflow($region) $edges_over($region)]
         incr total $overflow($region)
     }
     close $table

@@ -45,6 +45,6 @@ foreach {wrapper port} {u_tb0 0 u_tb1 0 u_tb2 0 u_tb3 0 u_epa 1 u_epb 1} {
 
 # The logic gathers in the south band's middle at the target density, where
 # global routing overflowed met1 and met3 at 0.5.
-global_placement -timing_driven -density 0.4 -skip_routability
+global_placement -timing_driven -density $placement_density -skip_routability
 
 save_stage 3_1_global_place

@@ -21,13 +21,17 @@ global_route -allow_congestion
 # had them pass, so the repair keeps a margin. The test ports are freed for
 # it, as behind the clock tree. The route is then made afresh, since an
 # incremental one around the moved cells overflowed where a full one did
-# not.
+# not. The compact derivative repairs setup on the routes too, since its
+# read-back path crosses the south row and the first routes stretch it.
 set_placement_padding -masters $tie_master -left 1 -right 1
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_all_nets -slew_margin 20 -cap_margin 10
 read_constraints func
 set_propagated_clock [all_clocks]
+if {$route_setup_repair} {
+    repair_timing -setup -setup_margin 0.1
+}
 detailed_placement
 
 set congestion $build/reports/5_1_grt.congestion.rpt

@@ -76,6 +76,8 @@ if {$revision eq "compact"} {
     set band_heights {south 100.0 middle 410.0 north 130.0}
     set north_channel 60.0
     set least_channel 60.0
+    set placement_density 0.35
+    set route_setup_repair 1
 } else {
     set floorplan_utilization 0.46
     set floorplan_aspect 5.0
@@ -84,6 +86,8 @@ if {$revision eq "compact"} {
     }
     set band_heights {south 430.0 north 130.0}
     set least_channel 50.0
+    set placement_density 0.4
+    set route_setup_repair 0
 }
 
 # Cells
