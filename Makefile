@@ -31,10 +31,13 @@ ci-signoff-metal: metal-sources
 ci:
 	.ci/run
 
-# Whole sign-off of the three revisions from the RTL: the base revision's layout
-# and views, the ECO revision's stages on the base's final database, the
-# metal fix's on the ECO's, their views, the sign-off command on each, and
-# our own checks, each run even when another fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Whole sign-off of the four revisions from the RTL: the base revision's
+# layout and views, the ECO revision's stages on the base's final database,
+# the metal fix's on the ECO's, their views, the sign-off command on each,
+# and our own checks, each run even when another fails. The compact
+# derivative's chain (layout, views, sign-off and checks) runs beside that
+# chain, once the metal fix's patched sources are made, and its log is
+# printed at the end. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 # check-counter-timing fails on the base and ECO revisions, a listed miss,
 # so their targets exit 1 until the erratum is fixed there.
 SIGNOFF_FLAGS ?=
@@ -42,14 +45,26 @@ SIGNOFF_OUT = build/signoff_full
 SIGNOFF_ECO_OUT = build/signoff_eco
 SIGNOFF_METAL_CONFIG = signoff/metal.toml
 SIGNOFF_METAL_OUT = build/signoff_metal
+SIGNOFF_COMPACT_CONFIG = signoff/compact.toml
+SIGNOFF_COMPACT_OUT = build/signoff_compact
+COMPACT_CHAIN_LOG = build/compact_chain.log
 
-.PHONY: signoff signoff-base signoff-eco signoff-metal release
-signoff: layout views eco-views metal-views metal-sources
+.PHONY: signoff signoff-base signoff-eco signoff-metal signoff-compact compact-chain release
+signoff: metal-sources
 	status=0; \
+	mkdir -p build; \
+	$(MAKE) compact-chain > $(COMPACT_CHAIN_LOG) 2>&1 & chain=$$!; \
+	$(MAKE) layout views eco-views metal-views || status=1; \
 	$(MAKE) signoff-base || status=1; \
 	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) signoff-metal || status=1; \
+	wait $$chain || status=1; \
+	echo "Compact derivative's chain, from $(COMPACT_CHAIN_LOG):"; \
+	grep -h '^Check:\|^SIGNOFF\|^PASS\|^FAIL\|^ERROR\|Error' $(COMPACT_CHAIN_LOG); \
 	exit $$status
+
+compact-chain:
+	$(MAKE) compact-views && $(MAKE) signoff-compact
 
 signoff-base:
 	status=0; \
@@ -60,6 +75,7 @@ signoff-base:
 	$(MAKE) check-b3-limit test-b3-limit-check || status=1; \
 	$(MAKE) check-spare-access test-spare-access-check || status=1; \
 	$(MAKE) check-counter-timing || status=1; \
+	$(MAKE) check-power-sources test-power-sources-check || status=1; \
 	exit $$status
 
 signoff-eco:
@@ -77,10 +93,18 @@ signoff-metal:
 	$(MAKE) check-counter-timing-metal || status=1; \
 	exit $$status
 
-# Release bars of the three revisions, on layouts that make signoff has built
+signoff-compact:
+	status=0; \
+	$(MAKE) metal-sources || status=1; \
+	signoff run $(SIGNOFF_COMPACT_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_COMPACT_OUT) || status=1; \
+	$(MAKE) compact-checks || status=1; \
+	exit $$status
+
+# Release bars of the four revisions, on layouts that make signoff has built
 release:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --release --out build/release_base || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco --release --out build/release_eco || status=1; \
 	signoff run $(SIGNOFF_METAL_CONFIG) --release --out build/release_metal || status=1; \
+	signoff run $(SIGNOFF_COMPACT_CONFIG) --release --out build/release_compact || status=1; \
 	exit $$status

@@ -106,7 +106,7 @@ dict for {name mterm} $lef_pins {
 
 # Pin edges
 # The ECO revision moves the marker bus to the south edge's east 400 um, and
-# the metal fix keeps it there.
+# the metal fix keeps it there, where the compact derivative has it too.
 set east_reach [expr {$width - round(400.0 * $dbu)}]
 set centre [expr {$width / 2}]
 set placed [dict create]
@@ -133,7 +133,7 @@ dict for {name mterm} $lef_pins {
     switch -glob $name {
         serdes_data* - serdes_interp* - line_clk { set wanted north }
         cfg_* - ctrl_clk { set wanted south }
-        marker* { set wanted [expr {$variant in {eco metal} ? "south" : "east"}] }
+        marker* { set wanted [expr {$variant in {eco metal compact} ? "south" : "east"}] }
         default { set wanted west }
     }
     if {$side eq "inside"} {
@@ -144,7 +144,7 @@ dict for {name mterm} $lef_pins {
     if {([string match cfg_* $name] || $name eq "ctrl_clk") && $xmax > $east_reach} {
         fail [format "pin %s lies in the south edge's east 400 um (x %.2f um)" $name [microns $xmin]]
     }
-    if {$variant in {eco metal} && [string match marker* $name] && $xmin < $east_reach} {
+    if {$variant in {eco metal compact} && [string match marker* $name] && $xmin < $east_reach} {
         fail [format "pin %s lies west of the south edge's east 400 um (x %.2f um)" $name [microns $xmin]]
     }
     if {([string match serdes_interp* $name] || $name eq "line_clk") && abs(($xmin + $xmax) / 2 - $centre) > round(50.0 * $dbu)} {
