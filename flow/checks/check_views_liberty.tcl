@@ -152,14 +152,24 @@ foreach {group direction patterns} $port_groups {
     }
 }
 
-# Insertion delay at the registers, without the derates, as the view's
-# clock tree arcs count it; the view's own figures are read from its text.
+# Insertion delay at the registers and the SRAMs' clock pins, without the
+# derates, as the view's clock tree arcs count it; the view's own figures
+# are read from its text. The SRAM pins count because the view takes them
+# in: on the compact derivative PRF's clk0 came 25 ps ahead of every
+# register, and the view's least insertion was that pin's arrival.
 if {$side eq "block"} {
     unset_timing_derate
+    set macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master"] -filter "name =~ clk*"]
     foreach clock [lsort -unique [dict values $port_clock]] {
         set early {}
         set late {}
-        foreach pin [all_registers -rise_clock $clock -clock_pins] {
+        set clock_pins [all_registers -rise_clock $clock -clock_pins]
+        foreach pin $macro_clock_pins {
+            if {[lsearch -exact [get_property $pin clocks] [get_clocks $clock]] >= 0} {
+                lappend clock_pins $pin
+            }
+        }
+        foreach pin $clock_pins {
             set arrival [get_property $pin arrival_min_rise]
             if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
                 lappend early $arrival
