@@ -32,7 +32,11 @@ ci-compact: metal-sources
 # Our own checks of the derivative: those of the base revision on its
 # layout, views and patched sources, and its feed points. The error
 # counters count on the marker words here, so check-counter-timing passes.
-COMPACT_SOURCES_MAKE = $(COMPACT_MAKE) RTL_SOURCES="$(METAL_RTL)" BENCH_SOURCES="$(METAL_BENCH_SOURCES)"
+# The patched testbench also reads STATUS[7:4], so a limit of 1,025 fails
+# first on the limit bit, which it expects at the 1,024th error frame.
+COMPACT_B3_LIMIT_FAULT = FAULT last B3 error frame: STATUS.7:4. reads 0000 between words [0-9]* and [0-9]*, expected 0100
+COMPACT_SOURCES_MAKE = $(COMPACT_MAKE) RTL_SOURCES="$(METAL_RTL)" BENCH_SOURCES="$(METAL_BENCH_SOURCES)" \
+	B3_LIMIT_FAULT="$(COMPACT_B3_LIMIT_FAULT)"
 
 .PHONY: compact-checks
 compact-checks: compact-views
