@@ -395,3 +395,94 @@ and tried.
        patch is found again from other words; the sign-off's ``equiv``
        compares the whole fix as well.
      - run M2
+
+Release 1.4 compact derivative
+------------------------------
+
+The review of release 1.3 read its README, runs D2, SP2, M2 and R4, the
+pending list, the sign-off configurations, the plan's Floorplan section and
+the pictures, and ran no flow. Cases K1 to K5 came from it; K6 to K9 were
+found while the derivative was laid out and its checks were run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 33 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K2
+     - The IR feed points sit in the shared settings at the strip's
+       coordinates (x 1.0 and 5,038.3 um, y 25.44 to 975.44 um). On the
+       derivative's die ten points lie far east of it, the five upper strap
+       pairs over the north row have none, and an included file can't
+       override them.
+     - medium
+     - The feed points leave the shared settings for a file per outline,
+       written from the final layout's met5 straps by the power-sources
+       stage script: the strip's for the base, ECO and metal fix, and the
+       derivative's own (60 points on 15 strap pairs). ``check-power-sources``
+       holds each file to its layout and fails a copy with one point moved.
+     - the derivative's ``ir`` (run C2), ``check-power-sources``
+   * - K3
+     - The derivative would include only ``semeru_jtg.limits.toml``, whose
+       die goal of 5,150,000 um\ :sup:`2` is the strip's, so a 4.6 mm\ :sup:`2`
+       die would pass.
+     - medium
+     - The derivative's configuration includes the locked
+       ``semeru_jtg-compact.limits.toml`` as well, with the die at most
+       4,500,000 um\ :sup:`2`.
+     - the derivative's ``goals`` (run C2)
+   * - K4
+     - Release 1.3's rule doubles the limit-compare groups for a change
+       that the derivative already contains, and its windows follow the
+       strip's one macro row.
+     - medium
+     - The derivative's limit-compare groups take the standard mix; every
+       group is centred on its registers in the derivative's own placement
+       and held to the band between macro rows where they sit.
+     - the derivative's spare report (run C2)
+   * - K5
+     - The derivative's design file names the metal fix's patched sources,
+       and a second synthesis of them could overwrite the netlist that the
+       metal stage reads.
+     - medium
+     - The derivative's synthesis depends on the patched copy and writes
+       under ``build/semeru_jtg/compact``; its chain in ``make signoff``
+       starts once the patched sources are made.
+     - run R5
+   * - K6
+     - The views check took the block's least insertion delay over the
+       registers alone, while the timing view counts the SRAMs' clock pins.
+       On the derivative PRF's ``clk0`` came 25 ps ahead of every register,
+       and the check failed a view that was right.
+     - low
+     - The block's figure counts the SRAMs' clock pins as the view does.
+     - ``check-views`` (run C2)
+   * - K7
+     - The routed clock balance had two paths that no base layout had taken:
+       a dummy load that the tree builder leaves has no output net, and
+       ``insert_buffer`` on a routed database returns the timer's instance,
+       so the leaf pads stopped the stage.
+     - low
+     - Dummy loads are skipped, and the pad is looked up in the database by
+       name.
+     - run C2 (seven leaf copies padded)
+   * - K8
+     - The B3 limit test looked for the unpatched testbench's fault message.
+       The patched testbench also reads STATUS[7:4] and catches a limit of
+       1,025 first on the limit bit, so the test reported a pass as a miss.
+     - low
+     - On the patched sources the test looks for the limit bit's fault.
+     - ``test-b3-limit-check`` (run C2)
+   * - K9
+     - At a placement density of 0.4 the logic under PRF's port-0 corner
+       overflowed global routing by 10 tracks; at 0.35 the read-back path
+       from the response FIFO stretched to -1.2 ns on its first routes.
+     - medium
+     - Density 0.35 and setup repair on the first global routes: 4 tracks
+       of overflow, +0.66 ns at global route. Three other tries are in run
+       C1, and the figure is listed as open.
+     - run C1

@@ -198,8 +198,9 @@ Reset values are zero unless the table gives another.
    * - 0x001
      - INFO
      - RO
-     - [3:0] number of tones (TONES); [7:4] metal revision, 1 in the
-       metal-fix revision and 0 in the base and ECO revisions
+     - [3:0] number of tones (TONES); [7:4] function revision, 1 in the
+       metal-fix revision and the compact derivative, 0 in the base and ECO
+       revisions
    * - 0x002
      - RESET_FLAGS
      - RW1C
@@ -210,7 +211,8 @@ Reset values are zero unless the table gives another.
      - RO
      - [0] generator running; [1] commit pending; [2] profile playing;
        [3] profile done; [7:4] limit reached for B1, B2, B3 and bit errors,
-       in the metal-fix revision only (0 in the base and ECO revisions)
+       in the metal-fix revision and the compact derivative (0 in the base
+       and ECO revisions)
    * - 0x004
      - EVENTS
      - RW1C
@@ -354,9 +356,9 @@ GEN_CTRL starts every schedule from frame 0 with the active set.
 Limit reached
 -------------
 
-In the metal-fix revision, STATUS[7:4] tells the host that a limited error
-burst is over, so it polls one register instead of reading and comparing the
-counters. Bit 4 belongs to B1, bit 5 to B2, bit 6 to B3 and bit 7 to bit
+In the metal-fix revision and the compact derivative, STATUS[7:4] tells the
+host that a limited error burst is over, so it polls one register instead of
+reading and comparing the counters. Bit 4 belongs to B1, bit 5 to B2, bit 6 to B3 and bit 7 to bit
 errors. A bit reads 1 while the group's active LIMIT is not 0 and the group
 has made LIMIT errors since its schedule last restarted, which is the
 condition under which the schedule holds back further errors. A group with
@@ -390,7 +392,8 @@ For example, with B1_ERR interval 8 and B1_LIMIT 3 from a generator start,
 frames 0, 8 and 16 are B1 error frames and STATUS[4] reads 1 from word 1 of frame 16 until a
 commit that wrote the B1 group applies or the generator stops. A second group
 left unlimited keeps its bit at 0. INFO[7:4] reads 1 in the metal-fix
-revision, so the host can tell the revisions apart.
+revision and the compact derivative, so the host can tell them from the
+base and ECO revisions.
 
 The bit is set when the frame's error is decided, at the frame start, but
 the counter counts only when the errored word passes, and that word reaches
@@ -503,11 +506,48 @@ reset and both have acknowledged the flush, so no port accepts a transfer
 while the logic behind it is in reset. A header offered in the first cycle
 after a reset ends is taken as soon as ready rises.
 
+Revisions
+---------
+
+Four revisions of the block exist. They share the ports and registers of
+this page and differ in the function revision that INFO[7:4] reads and in
+where some pins stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 12 50
+
+   * - Revision
+     - Level
+     - INFO[7:4]
+     - Differences
+   * - Base
+     - ``semeru_jtg-base``
+     - 0
+     - SerDes outputs budgeted at 40% of the line period, ``marker[15:0]``
+       on the east edge
+   * - ECO
+     - ``semeru_jtg-eco``
+     - 0
+     - the base in metal and cells: SerDes outputs at 50%, ``marker[15:0]``
+       on the south edge's east 400 um
+   * - Metal fix
+     - ``semeru_jtg-metal``
+     - 1
+     - the ECO revision in metal and vias only: STATUS[7:4] and the
+       counters below
+   * - Compact derivative
+     - ``semeru_jtg-compact``
+     - 1
+     - the metal fix's function and the ECO revision's pins and budgets,
+       laid out anew in a 2:1 outline for a shorter and deeper slot
+
 Errata
 ------
 
 The base and ECO revisions have the same RTL and one erratum, which the
-metal-fix revision corrects. The plan (section Error insertion) has every
+metal-fix revision and the compact derivative correct. The plan (section
+Error insertion) has every
 error counter count on the word that raises its marker bit.
 
 .. list-table::
@@ -522,7 +562,7 @@ error counter count on the word that raises its marker bit.
        1,000 and 4,000 words before its errored B1 and B2 words. A read in
        between finds the frame counted, and a stop in between leaves it
        counted although its errored bytes were never sent
-     - Metal-fix revision (INFO[7:4] reads 1)
+     - Metal-fix revision and compact derivative (INFO[7:4] reads 1)
 
 Each counter reads its new count from the cycle given below. As in the
 section Limit reached, a cycle is named by the word that enters the frame
@@ -536,7 +576,7 @@ cycles after it enters.
 
    * - Counter
      - Base and ECO revisions
-     - Metal-fix revision
+     - Metal-fix revision and compact derivative
    * - B1 errors
      - Word 2 of the error frame
      - 7 cycles after the marker word (word 1,080) enters

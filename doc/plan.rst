@@ -1235,6 +1235,191 @@ block's supply pins, and the chip grid continues them at the strip's east and
 west edges, which are the feed points of the IR check. Each SRAM draws 6 mW.
 The static drop limit is 3% (54 mV) on each rail.
 
+Compact derivative
+------------------
+
+The next chip has a shorter and deeper slot for the generator, with the
+same neighbours on the same sides, so the block is laid out anew for it as
+an all-layer derivative of its own level, ``semeru_jtg-compact`` (revision
+``compact``). It carries the metal fix's function: the RTL freeze edefbe8
+with the metal fix's RTL, testbench and model patches applied to a copy,
+synthesized from that copy into the derivative's own build folder, so
+INFO[7:4] reads 1 and the counters count on their marker words. Its
+interface is the ECO revision's: SerDes outputs at 50% of the line period
+against the clock pin, the marker bus at 35% on the south edge's east
+400 um, the configuration streams at 45%. Every other target is the
+base's. The layout uses the base's stages; the settings that differ are
+in the stages' shared settings under the revision ``compact``.
+
+Outline
+~~~~~~~
+
+The outline is set by a starting utilization of 53% in a 2:1 rectangle.
+The first synthesis of the patched copy gave 29,046 cells of
+318,101 um\ :sup:`2`, so with the seven macros' 1,991,769 um\ :sup:`2` the
+core is 4,358,245 um\ :sup:`2`, or 2,952.3 x 1,476.2 um, which the flow
+rounds up to whole sites and rows (2,952.74 x 1,476.96 um). Margins of ten
+sites and two rows give a die of 2,961.94 x 1,487.84 um, or
+4,406,933 um\ :sup:`2` against the limit of 4,500,000. Both stacks fit
+without widening the outline: the south row needs 2,768.4 um plus its two
+channels, and the bands and rows below need 1,473 um of height.
+
+Macro rows
+~~~~~~~~~~
+
+Seven macros of 683.1 x 416.5 um no longer fit one row, so they form two,
+and the data flow decides which goes where. The frame sequencer reads the
+template banks' port 0 and writes the line buffer's port 0, and the shifter
+reads the line buffer's port 1 and drives the SerDes pins on the north
+edge. So the line buffer and PRF keep their base arrangement in a north
+row, centred under the clock pin, and the template banks form a south row
+turned to face them, with the frame sequencer in the band between.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Row
+     - Macros, west to east
+     - Lower edge
+     - Gaps
+   * - North
+     - EPA (R0), PRF (R0), EPB (MY)
+     - 929.96 um
+     - two 60 um channels
+   * - South
+     - TB0 (R180), TB1 (MX), TB2 (R180), TB3 (MX)
+     - 101.96 um
+     - 12 um ends, 92.17 um channels TB0-TB1 and TB2-TB3, 12 um TB1-TB2
+
+R180 and MX turn port 0's data buses to the north, into the middle band.
+Port 0's side pins (seven address bits, ``csb0``, ``web0``, ``clk0``) then
+face each other across the TB0-TB1 and TB2-TB3 channels, and the unused
+port 1's side pins face each other in the TB1-TB2 gap and at the two ends,
+which carry only tie-offs and hold no rows. In the north row EPA's port-1
+side and PRF's port-0 side share the EPA-PRF channel, and the port-1 sides
+of PRF and EPB the PRF-EPB channel. Each row's top edge sits 1.0 um above a
+multiple of 6.9 um, as in the base.
+
+The channels are sized from their track counts. A south channel carries
+the two template banks' 20 side pins, the configuration pins' 70 nets and
+the control clock up to the FIFOs' line-clock side, the clock trunk's
+branch to the south band and one strap pair. At 92 um it has about 200
+met2 and 100 met4 tracks, so the south row's width follows from the
+outline with room to spare. A north channel carries 12 to 16 side pins and
+the traffic between the middle and north bands that does not take the two
+392 um side areas, which hold rows. At the least channel of 60 um it has
+about 130 met2 and 65 met4 tracks, and the first global routes showed no
+overflow in either north channel (run C1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region, south to north
+     - Contents
+   * - South band, 96.5 um
+     - configuration port and command FIFO under TB0 and TB1 near their
+       pins, the response FIFO under the west end of TB2, both where the
+       placer put them, and marker flip-flops at the south-east corner under
+       the marker pins
+   * - South row, 416.5 um
+     - TB0 to TB3 and their channels
+   * - Middle band, 411.5 um
+     - template banks' capture strips along the south row; tones and
+       register bank in the west half, overlay and phase sum at the centre,
+       frame sequencer in the east half
+   * - North row, 416.5 um
+     - EPA, PRF and EPB, with rows in the 392 um at each side
+   * - North band, 135.9 um
+     - line buffers' capture strips, shifter, most of the profile player
+       above PRF, and one SerDes flip-flop under each pin along the whole
+       edge
+
+Placement targets a density of 0.35, against 0.4 in the base. At 0.4 the
+register bank, overlay and profile player gathered under PRF's port-0
+corner and global routing overflowed there by 10 tracks. At 0.35 the path
+from the response FIFO, east of the TB1-TB2 gap in the south band, to the
+register bank's read-back register stretched on its first routes to
+-1.2 ns at global route, so the derivative repairs setup on the first
+global routes too. Both together left 4 tracks of overflow, all by one
+track in single routing cells of the middle band (run C1).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Pins
+   * - North
+     - ``serdes_data`` over the whole core width, 23.07 um apart, bit 0 at
+       the west end; ``serdes_interp`` and ``line_clk`` at the centre
+   * - South
+     - ``cfg_*`` and ``ctrl_clk`` under the TB0-TB1 channel, 5 um apart;
+       ``marker[15:0]`` on the east 400 um
+   * - West
+     - resets, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` along the
+       middle band
+
+A SerDes output budgeted at 50% leaves ``12.86 - 6.43 - L`` for the flop's
+clock-to-output, its port buffer and the wire to the pin, where ``L`` is the
+flop's clock arrival. The latest register arrives at 3.12 ns at the slow
+corner on extracted wires, which leaves 3.31 ns. Each SerDes flop stands
+in the top row under its pin, so the wire is one row's drop of under 3 um,
+and clock-to-output and buffer take about 1.2 ns of it at the slow corner.
+The figures at sign-off are in run C2.
+
+Clock trunk
+~~~~~~~~~~~
+
+``line_clk`` enters at the north edge's centre. The trunk of clkbuf_16
+buffers is the base's with a third band. The pin drives two first-level
+buffers for the north band, which feed four second-level nodes along its
+middle, and two for the middle band, which drive down the EPA-PRF and
+PRF-EPB channels to 10 um below the north row, where each feeds two of the
+middle band's four second-level nodes and, on its side, one node 10 um
+below the south row in the TB0-TB1 or TB2-TB3 channel for the south band.
+Every tap is two trunk buffers from the pin. The north band has eight taps
+(columns), the middle band 32 (a quarter column in each half of its
+height) and the south band two (its halves), and the tree builder, the
+gate copies at the leaves and the delay pads work below them as in the
+base. The farthest register, a marker flip-flop at the south-east corner,
+is about 2.9 mm of Manhattan distance from the pin, against about 3.5 mm
+in the base, so the aim stays 3.0 ns.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the base's kind: met1 rails, met4 straps in VPWR and VGND pairs
+15 um apart, met5 straps east to west over the whole outline, joined by
+via4 to the met4 straps and to every SRAM ring. The two rows' channels stand
+at unrelated places, so the met4 pitch is the widest one up to the base's
+110.4 um at which every channel holds a whole pair 2 um clear of its
+macros, which the power stage finds by search: 110.4 um at an offset of
+83.26 um. The met5 straps are 6 um wide at a 100 um pitch, 15 of each rail.
+The chip grid continues them at the east and west edges, so the IR check's
+feed points are one point 1 um inside the die at each end of each strap.
+The stage script ``power_sources.tcl`` writes them from the final layout
+into the derivative's own settings file, and ``check-power-sources`` holds
+that file to the layout.
+
+Spares and scan
+~~~~~~~~~~~~~~~
+
+The derivative already contains release 1.3's change, so its limit-compare
+groups take the standard mix, not twice the metal fix's need. The rule is
+otherwise release 1.3's: 40 groups by region, each at the centre of its
+served registers in the derivative's own placement, and held within the
+band between macro rows where those registers sit. That is 780 cells and
+40 ties, 2.52% of the 32,576 logic cells. The spare outputs are held
+reachable through routing as in the base. Full scan is the base's: 16
+chains of up to 458 flops (15 on ``line_clk``, one on ``ctrl_clk``), each
+a horizontal stripe of its clock's flops stitched east and back west, so
+both ends lie at the west edge with the scan pins.
+
 RTL freeze
 ----------
 
