@@ -7,8 +7,8 @@ synthesize = env SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) SYNTH_LIBS="
 	SYNTH_TECH_LEF=$(5) SYNTH_OUT=$(6) SYNTH_TONES=$(TONES) THREADS=$(THREADS) \
 	gatesyn tools/synth.tcl > $(7) 2>&1
 
-# Place and route session: $(call layout_session,script,log)
-layout_session = laypnr -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+# Place and route session: $(call layout_session,script,log[,threads])
+layout_session = laypnr -exit -no_init -no_splash -threads $(or $(3),$(THREADS)) $(1) > $(2) 2>&1
 
 # Simulation: $(call simulate,file list,top,seed)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS)
