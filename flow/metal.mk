@@ -116,7 +116,7 @@ $(PATCH)/patch.json $(PATCH)/patch.v $(PATCH)/mapped.json $(PATCH)/gates.txt &: 
 		python3 flow/metal/find_patch.py --seed $$attempt --liberty $(SLOW_LIB) --weak-capacitance 0.02 --not-tapped metal_move_ \
 			--loads $(PATCH)/loads.txt --reach-table $(PATCH)/reach.txt --headroom 16 --margin 0.8 \
 			--not-tapped-nets $(PATCH)/not_tapped.txt --old $(PATCH)/moved.v --new $(METAL_NETLIST) \
-			--prover tools/compare_netlists.sh --prover-liberty $(SLOW_LIB) $(SRAM_LIB) --threads $(THREADS) \
+			--prover tools/compare_netlists.sh --prover-liberty $(SLOW_LIB) $(SRAM_LIB) \
 			--folder $(PATCH)/find --module $(PATCH)/patch.v --report $(PATCH)/patch.json > $(METAL_LOGS)/find_patch.log 2>&1 || \
 			{ grep -h '^Patch:' $(METAL_LOGS)/find_patch.log; exit 1; }; \
 		grep -h '^Patch:' $(METAL_LOGS)/find_patch.log | grep -v 'round'; \

@@ -12,17 +12,21 @@ first net whose signature, or its complement, an old net has. The gates
 walked through are the new logic, written as a small Verilog module whose
 inputs are old nets.
 
-Signatures only nominate the nets. The patched layout is proved equal to the
-changed RTL afterwards, so a wrong pairing fails there.
+Signatures only nominate the nets; the prover proves each pairing. It names
+one difference a run, so the registers known to change are held equal in its
+copies, and a probe that it names is taken out and the rest asked again. The
+patched layout is proved equal to the changed RTL afterwards, so a wrong
+pairing fails there too.
 """
 
 import argparse
 import json
-import random
+import os
+import re
+import subprocess
+import sys
 
 import numpy
-import re
-import sys
 
 WORDS = 65536
 BIAS = [0.5, 0.02, 0.98, 0.1, 0.9, 0.05, 0.95, 0.25, 0.75, 0.01, 0.99, 0.2, 0.8, 0.03, 0.97, 0.5]
@@ -224,8 +228,9 @@ def state_key(inst, pin, master):
     return f"state:{inst}:{pin}"
 
 
-def probe_copy(source, target, probes, extra="", module=""):
-    """The netlist with scan_out made internal and each probe an output."""
+def probe_copy(source, target, probes, extra="", module="", held=()):
+    """The netlist with scan_out made internal, each probe an output, and
+    the data input of each held register cut to an input of its own."""
     text = open(source).read()
     # Spare cells are no logic of either design; the prover would find the
     # spare flip-flops without a partner. Their outputs read 0 instead.
@@ -238,19 +243,35 @@ def probe_copy(source, target, probes, extra="", module=""):
         return ""
 
     text = re.sub(r"\n\s*\w+\s+\\?spare_\w+\s*\([^;]*\);", drop, text)
+
+    # A register that is known to change takes the same free input in both
+    # copies, so that the prover's one difference a run falls on what is
+    # still unknown.
+    for index, name in enumerate(held):
+        pattern = re.compile(r"(\n\s*\S+\s+" + re.escape(escape(name).strip()) + r"\s*\()(.*?)(\);)", re.S)
+        match = pattern.search(text)
+        if not match:
+            raise SystemExit(f"Patch: FAIL register {name} is not in {source}")
+        body, count = re.subn(r"(\.D\s*\()\s*[^()]*?\s*(\))", lambda m: m.group(1) + f"patch_held[{index}]" + m.group(2),
+                              match.group(2), count=1)
+        if count != 1:
+            raise SystemExit(f"Patch: FAIL register {name} has no data input in {source}")
+        text = text[:match.start(2)] + body + text[match.end(2):]
+
     header, rest = text.split(";", 1)
     header = re.sub(r",\s*scan_out\b", "", header)
-    header = header.rstrip().rstrip(")") + (", probe)" if probes else ")")
+    header = header.rstrip().rstrip(")") + (", probe" if probes else "") + (", patch_held" if held else "") + ")"
     rest = re.sub(r"output\s*\[15:0\]\s*scan_out\s*;", "wire [15:0] scan_out;", rest, count=1)
-    lines = []
+    ports = []
     if probes:
-        lines.append(f" output [{len(probes) - 1}:0] probe;")
-    for index, (net, inverted) in enumerate(probes):
-        lines.append(f" assign probe[{index}] = {'~' if inverted else ''}{escape(net)};")
+        ports.append(f" output [{len(probes) - 1}:0] probe;")
+    if held:
+        ports.append(f" input [{len(held) - 1}:0] patch_held;")
+    lines = [f" assign probe[{index}] = {'~' if inverted else ''}{escape(net)};" for index, (net, inverted) in enumerate(probes)]
     body = rest.rsplit("endmodule", 1)[0]
     body += "".join(f"\n assign {net} = 1'b0;" for net in spare_outputs)
     with open(target, "w") as handle:
-        handle.write(header + ";\n" + "\n".join(lines[:1]) + body + extra + "\n".join(lines[1:]) + "\nendmodule\n" + module)
+        handle.write(header + ";\n" + "\n".join(ports) + body + extra + "\n".join(lines) + "\nendmodule\n" + module)
 
 
 def escape(net):
@@ -270,33 +291,68 @@ def witness_key(name):
     return "port:" + name
 
 
-def prove(args, probes, folder, extra="", module=""):
+def prove(args, probes, folder, extra="", module="", held=()):
     """Runs the prover on probe copies; returns the exit code and its report."""
-    import os
-    import subprocess
     os.makedirs(folder, exist_ok=True)
     old_copy = f"{folder}/old_probe.v"
     new_copy = f"{folder}/new_probe.v"
-    probe_copy(args.old, old_copy, [(old_net, False) for _, old_net, _ in probes], extra, module)
-    probe_copy(args.new, new_copy, [(new_net, inverted) for new_net, _, inverted in probes])
-    command = args.prover.split() + [old_copy, new_copy, f"{folder}/prover", str(args.threads)] + args.prover_liberty
-    status = subprocess.run(command, stdout=subprocess.DEVNULL).returncode
+    probe_copy(args.old, old_copy, [(old_net, False) for _, old_net, _ in probes], extra, module, held)
+    probe_copy(args.new, new_copy, [(new_net, inverted) for new_net, _, inverted in probes], held=held)
+    command = args.prover.split() + [old_copy, new_copy, f"{folder}/prover"] + args.prover_liberty
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    PROVER_CALLS.append((result.stdout.strip().splitlines() or ["no output"])[-1])
+    print(f"Patch: prover call {len(PROVER_CALLS)}: {len(probes)} probes, {len(held)} registers held: {PROVER_CALLS[-1]}")
     report = {}
     try:
         report = json.load(open(f"{folder}/prover/report.json"))
     except (OSError, ValueError):
         pass
-    return status, report
+    return result.returncode, report
+
+
+PROVER_CALLS = []
 
 
 def differences(report):
-    """Points that differ, each with the prover's values for its leaves."""
+    """Points that differ, each with the prover's values for its leaves,
+    sorted by point and values, so that their order never rests on the
+    order of the report."""
     found = []
     for item in report.get("diagnosis", {}).get("failing", []):
         found.append((item["golden"], {witness_key(name): value for name, value in item.get("leaves", {}).items()}))
     for item in report.get("comparison", {}).get("differences", []):
         found.append((item["golden"], {witness_key(name): value for name, value in item.get("witness", {}).items()}))
-    return found
+    return sorted(found, key=lambda item: (item[0], json.dumps(item[1], sort_keys=True)))
+
+
+def probe_index(point):
+    match = re.fullmatch(r"probe\[(\d+)\]", point)
+    return int(match.group(1)) if match else None
+
+
+def prove_each(args, probes, folder, extra="", module="", held=()):
+    """Proves every probe. The prover names one difference a run, so each
+    probe that it names is taken out and the rest asked again, until they
+    are equal. Returns the exit code of the last run, the failing probes as
+    (index, cube) and the other points that differ."""
+    left = list(range(len(probes)))
+    failing = []
+    while True:
+        status, report = prove(args, [probes[index] for index in left], folder, extra, module, held)
+        if status != 1:
+            return status, failing, []
+        found = differences(report)
+        other = sorted({point for point, _ in found if probe_index(point) is None})
+        named = sorted({probe_index(point) for point, _ in found if probe_index(point) is not None})
+        if any(index >= len(left) for index in named):
+            print(f"Patch: FAIL the prover names a probe beyond the {len(left)} asked")
+            sys.exit(1)
+        failing.extend((left[probe_index(point)], cube) for point, cube in found if probe_index(point) is not None)
+        if other or not named:
+            return status, failing, other
+        left = [index for position, index in enumerate(left) if position not in named]
+        if not left:
+            return 1, failing, []
 
 
 def main():
@@ -304,9 +360,8 @@ def main():
     parser.add_argument("--liberty", required=True, help="Liberty whose functions the simulation takes")
     parser.add_argument("--old", required=True)
     parser.add_argument("--new", required=True)
-    parser.add_argument("--prover", required=True, help="command: OLD NEW FOLDER THREADS LIBERTY...")
+    parser.add_argument("--prover", required=True, help="command: OLD NEW FOLDER LIBERTY...")
     parser.add_argument("--prover-liberty", nargs="+", required=True)
-    parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--folder", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rounds", type=int, default=30)
@@ -365,25 +420,30 @@ def main():
     generator = numpy.random.default_rng(args.seed)
     cubes = []
 
-    # Changed registers, from the prover
-    status, report = prove(args, [], args.folder)
-    if status == 0:
+    # Changed registers, from the prover, one a run: each one found is held
+    # in the next run, until the rest are equal
+    changed = []
+    while True:
+        status, report = prove(args, [], args.folder, held=changed)
+        if status == 0:
+            break
+        if status != 1:
+            print(f"Patch: FAIL the prover gave no answer (exit {status})")
+            sys.exit(1)
+        found = differences(report)
+        for point, cube in found:
+            if not point.endswith(":data"):
+                print(f"Patch: FAIL {point} differs, and only registers' data inputs are mapped")
+                sys.exit(1)
+            cubes.append(cube)
+        names = sorted({point[:-len(":data")] for point, _ in found} - set(changed))
+        if not names:
+            print("Patch: FAIL the prover finds a difference but names no new register")
+            sys.exit(1)
+        changed = sorted(changed + names)
+    if not changed:
         print("Patch: FAIL the netlists are equal, so there is nothing to build")
         sys.exit(1)
-    if status != 1:
-        print(f"Patch: FAIL the prover gave no answer (exit {status})")
-        sys.exit(1)
-    changed = []
-    for point, cube in differences(report):
-        cubes.append(cube)
-        if point.endswith(":data"):
-            name = point[:-len(":data")]
-            if name not in changed:
-                changed.append(name)
-        else:
-            print(f"Patch: FAIL {point} differs, and only registers' data inputs are mapped")
-            sys.exit(1)
-    changed.sort()
     print(f"Patch: {len(changed)} registers with another next state")
     for name in changed:
         print(f"Patch: changed register {name}")
@@ -448,9 +508,9 @@ def main():
             connections.append(f".{name_of('reg:' + name)}({wire})")
         extra = "\n".join(wires) + "\n" + "\n".join(f" wire {wire};" for wire in outputs) + \
             "\n patch_logic patch_proof (" + ", ".join(connections) + ");\n"
-        status, report = prove(args, [(new_registers[name], wire, False) for name, wire in zip(changed, outputs)],
-                               args.folder, extra, "\n".join(lines) + "\n")
-        return lines, name_of, status, report
+        status, failing, other = prove_each(args, [(new_registers[name], wire, False) for name, wire in zip(changed, outputs)],
+                                            args.folder, extra, "\n".join(lines) + "\n", changed)
+        return lines, name_of, status, failing, other
 
     proved = {}
     forms = {}
@@ -655,21 +715,23 @@ def main():
         print(f"Patch: round {round_number}: {len(gates)} gates, {len(inputs)} inputs, {len(pending)} to prove, "
               f"{len(cubes)} cubes from the prover")
         if not pending:
-            lines, name_of, status, report = build_module(inputs, order, gates, form_terms)
-            failing = [(point, cube) for point, cube in differences(report) if point.startswith("probe[")]
+            lines, name_of, status, failing, other = build_module(inputs, order, gates, form_terms)
             if status not in (0, 1):
                 print(f"Patch: FAIL the prover gave no answer on the new logic (exit {status})")
+                sys.exit(1)
+            if other or (status == 1 and not failing):
+                print(f"Patch: FAIL the new logic's proof ends with other differences: {other[:5]}")
                 sys.exit(1)
             if not failing:
                 print(f"Patch: round {round_number}: the new logic on the old nets equals the new netlist's data inputs")
                 break
             cubes.extend(cube for _, cube in failing)
             # A form that the proof refutes is not tried again.
-            for index in {int(point[len("probe["):-1]) for point, _ in failing}:
+            for index in sorted({index for index, _ in failing}):
                 name = changed[index]
                 if name in forms:
                     refuted.add((name, tuple(forms[name][1])))
-            print(f"Patch: round {round_number}: the new logic differs at {len(set(p for p, _ in failing))} registers, "
+            print(f"Patch: round {round_number}: the new logic differs at {len({index for index, _ in failing})} registers, "
                   "their cubes join the words")
             continue
         probes = []
@@ -678,43 +740,21 @@ def main():
                 probes.append((net, "1'b" + source, False))
             else:
                 probes.append((net, source, kind == "not"))
-        status, report = prove(args, probes, args.folder)
-        if status == 0:
-            for net, source, kind in pending:
-                proved[net] = (kind, source)
-            continue
-        if status != 1:
+        status, failing, other = prove_each(args, probes, args.folder, held=changed)
+        if status not in (0, 1):
             print(f"Patch: FAIL the prover gave no answer on the pairings (exit {status})")
             sys.exit(1)
-        # The changed registers differ in every round; only probes count.
-        expected = {name + ":data" for name in changed}
-        failing = [(point, cube) for point, cube in differences(report) if point.startswith("probe[")]
-        other = {point for point, _ in differences(report)} - expected - {point for point, _ in failing}
-        # The prover lists a few differences a run, so more changed
-        # registers can turn up here.
-        late = sorted(point[:-len(":data")] for point in other if point.endswith(":data"))
-        other = {point for point in other if not point.endswith(":data")}
-        if other:
-            print(f"Patch: FAIL the pairings' proof ends with other differences: {sorted(other)[:5]}")
-            sys.exit(1)
-        if late:
-            for name in late:
-                if name not in old_registers or name not in new_registers:
-                    print(f"Patch: FAIL register {name} is missing from one netlist")
-                    sys.exit(1)
-                print(f"Patch: changed register {name}")
-            changed = sorted(changed + late)
-            cubes.extend(cube for point, cube in differences(report) if point.endswith(":data"))
-            continue
-        if report.get("comparison", {}).get("differences_truncated"):
-            print("Patch: FAIL the prover listed only some of the differences")
+        # Every changed register is held, so any other point that differs
+        # is a fault of the copies.
+        if other or (status == 1 and not failing):
+            print(f"Patch: FAIL the pairings' proof ends with other differences: {other[:5]}")
             sys.exit(1)
         if not failing:
             for net, source, kind in pending:
                 proved[net] = (kind, source)
             continue
         cubes.extend(cube for _, cube in failing)
-        print(f"Patch: round {round_number}: {len(set(p for p, _ in failing))} pairings fail, their cubes join the words")
+        print(f"Patch: round {round_number}: {len({index for index, _ in failing})} pairings fail, their cubes join the words")
     else:
         print(f"Patch: FAIL pairings still fail after {args.rounds} rounds")
         sys.exit(1)
