@@ -53,50 +53,81 @@ METAL_MAKE = $(MAKE) VARIANT=metal BUILD=$(METAL_BUILD) ECO_FINAL=$(ECO_FINAL) C
 # again whole, and some had met4 wiring, so met4 changes in any case.
 METAL_TOP_LAYER ?= met4
 
-.PHONY: metal-layout metal-views metal-stages metal-dry-run-on
+# The patch that the fix applies, an ECO script of odb commands. The normal
+# build only applies it. The patch search renews it on request alone:
+# make metal-search writes a new script and the layout built from it into
+# METAL_SEARCH, and make metal-patch also copies the script over this one.
+METAL_ECO_SCRIPT ?= eco/metal/patch.tcl
+METAL_SEARCH ?= $(METAL_BUILD)/patch
+
+.PHONY: metal-layout metal-views metal-stages metal-search metal-patch metal-search-stages metal-dry-run-on
 metal-layout: eco-layout $(METAL_NETLIST)
 	$(METAL_MAKE) metal-stages
+
+metal-search: eco-layout $(METAL_NETLIST)
+	$(METAL_MAKE) metal-search-stages
+
+metal-patch: metal-search
+	if cmp -s $(METAL_SEARCH)/patch.tcl $(METAL_ECO_SCRIPT); then \
+		echo "Patch: $(METAL_ECO_SCRIPT) is already the search's script"; \
+	else \
+		cp $(METAL_SEARCH)/patch.tcl $(METAL_ECO_SCRIPT); \
+		echo "Patch: $(METAL_ECO_SCRIPT) renewed from $(METAL_SEARCH)/patch.tcl"; \
+	fi
 
 # The dry run on another ECO database: make metal-dry-run-on DRY_RUN_ECO=FOLDER
 DRY_RUN_BUILD = build/$(DESIGN)/metal_dry_run
 metal-dry-run-on: $(METAL_NETLIST)
 	$(MAKE) VARIANT=metal BUILD=$(DRY_RUN_BUILD) ECO_FINAL=$(DRY_RUN_ECO) CLOCK_STAGES=6_final \
-		FUNC_SDC=constraints/eco/func.sdc SHIFT_SDC=constraints/eco/shift.sdc metal-dry-run
+		FUNC_SDC=constraints/eco/func.sdc SHIFT_SDC=constraints/eco/shift.sdc \
+		METAL_SEARCH=$(DRY_RUN_BUILD)/patch metal-dry-run
 
 metal-views: metal-layout
 	$(METAL_MAKE) views
 
 ifeq ($(VARIANT),metal)
 METAL_LOGS = $(BUILD)/logs
-PATCH = $(BUILD)/patch
 CELL_LIB_TT = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 
+# The fix's sessions run on 8 threads whatever THREADS says, because the
+# router's result depends on its thread count, and a committed patch must
+# route alike on every build.
+METAL_THREADS = 8
+
 # $(call metal_session,script,log)
-metal_session = env BASE_BUILD=$(ECO_FINAL) ECO_DB=$(ECO_FINAL)/6_final.odb $(call layout_session,$(1),$(2))
+metal_session = env BASE_BUILD=$(ECO_FINAL) ECO_DB=$(ECO_FINAL)/6_final.odb \
+	$(call layout_session,$(1),$(2),$(METAL_THREADS))
+
+# Patch search
+# Every file of a search, its logs and the layout built from its script
+# stay in its own folder.
+PATCH = $(METAL_SEARCH)
+SEARCH_LOGS = $(PATCH)/logs
 
 # Logic that changed, as gates on proved nets of the ECO revision
 $(PATCH)/eco.v: $(ECO_FINAL)/6_final.odb flow/checks/write_netlist.tcl
-	mkdir -p $(@D) $(METAL_LOGS)
+	mkdir -p $(@D) $(SEARCH_LOGS)
 	env BUILD=$(ECO_FINAL) STAGE=6_final NETLIST=$(abspath $@) \
-		$(call layout_session,flow/checks/write_netlist.tcl,$(METAL_LOGS)/eco_netlist.log)
+		$(call layout_session,flow/checks/write_netlist.tcl,$(SEARCH_LOGS)/eco_netlist.log,$(METAL_THREADS))
 
 # Slow-corner limits of every driver in the ECO revision, and the wire's
 # capacitance per um, for the tap and buffer rules
 $(PATCH)/reach.txt: $(PATCH)/eco.v flow/metal/reach.py flow/semeru_jtg/setup.tcl flow/semeru_jtg/spares.tcl constraints/semeru_jtg.sdc
-	python3 flow/metal/reach.py --netlist $(PATCH)/eco.v --table $@ --json $(PATCH)/reach.json > $(METAL_LOGS)/reach.log
+	python3 flow/metal/reach.py --netlist $(PATCH)/eco.v --table $@ --json $(PATCH)/reach.json > $(SEARCH_LOGS)/reach.log
 
 # Pins of old gates moved to new sources, where the change is no term on
 # the registers (eco/metal/pin_moves.txt names the registers)
 $(PATCH)/moved.v $(PATCH)/moves.txt &: $(PATCH)/eco.v $(METAL_NETLIST) flow/metal/move_pins.py eco/metal/pin_moves.txt
 	python3 flow/metal/move_pins.py --liberty $(CELL_LIB_TT) --old $(PATCH)/eco.v --new $(METAL_NETLIST) \
 		--scope eco/metal/pin_moves.txt --out $(PATCH)/moved.v --moves $(PATCH)/moves.txt \
-		--report $(PATCH)/moves.json > $(METAL_LOGS)/move_pins.log 2>&1 || \
-		{ grep -h '^Moves:' $(METAL_LOGS)/move_pins.log; exit 1; }
-	grep -h '^Moves:' $(METAL_LOGS)/move_pins.log
+		--report $(PATCH)/moves.json > $(SEARCH_LOGS)/move_pins.log 2>&1 || \
+		{ grep -h '^Moves:' $(SEARCH_LOGS)/move_pins.log; exit 1; }
+	grep -h '^Moves:' $(SEARCH_LOGS)/move_pins.log
 
 # Extracted loads of the ECO revision's nets at the slow corner
 $(PATCH)/loads.txt: $(ECO_FINAL)/6_final.odb flow/metal/loads.tcl $(SRAM_LIB) $(SRAM_LEF)
-	env LOADS=$@ $(call metal_session,flow/metal/loads.tcl,$(METAL_LOGS)/loads.log)
+	mkdir -p $(@D) $(SEARCH_LOGS)
+	env LOADS=$@ $(call metal_session,flow/metal/loads.tcl,$(SEARCH_LOGS)/loads.log)
 
 # The rest as terms on the registers, over the netlist with the moves,
 # mapped, and tried in a dry run of the spare choice and buffering. A net
@@ -109,7 +140,7 @@ $(PATCH)/loads.txt: $(ECO_FINAL)/6_final.odb flow/metal/loads.tcl $(SRAM_LIB) $(
 PATCH_ATTEMPTS = 4
 $(PATCH)/patch.json $(PATCH)/patch.v $(PATCH)/mapped.json $(PATCH)/gates.txt &: $(PATCH)/moved.v $(PATCH)/moves.txt \
 		$(PATCH)/loads.txt $(PATCH)/reach.txt $(METAL_NETLIST) $(ECO_FINAL)/6_final.odb \
-		flow/metal/find_patch.py flow/metal/map_patch.py flow/metal/apply.tcl tools/compare_netlists.sh $(SRAM_LIB) $(SRAM_LEF)
+		flow/metal/find_patch.py flow/metal/map_patch.py flow/metal/eco_script.tcl tools/compare_netlists.sh $(SRAM_LIB) $(SRAM_LEF)
 	mkdir -p $(PATCH)/trial
 	: > $(PATCH)/not_tapped.txt
 	for attempt in $$(seq $(PATCH_ATTEMPTS)); do \
@@ -117,21 +148,20 @@ $(PATCH)/patch.json $(PATCH)/patch.v $(PATCH)/mapped.json $(PATCH)/gates.txt &: 
 			--loads $(PATCH)/loads.txt --reach-table $(PATCH)/reach.txt --headroom 16 --margin 0.8 \
 			--not-tapped-nets $(PATCH)/not_tapped.txt --old $(PATCH)/moved.v --new $(METAL_NETLIST) \
 			--prover tools/compare_netlists.sh --prover-liberty $(SLOW_LIB) $(SRAM_LIB) \
-			--folder $(PATCH)/find --module $(PATCH)/patch.v --report $(PATCH)/patch.json > $(METAL_LOGS)/find_patch.log 2>&1 || \
-			{ grep -h '^Patch:' $(METAL_LOGS)/find_patch.log; exit 1; }; \
-		grep -h '^Patch:' $(METAL_LOGS)/find_patch.log | grep -v 'round'; \
+			--folder $(PATCH)/find --module $(PATCH)/patch.v --report $(PATCH)/patch.json > $(SEARCH_LOGS)/find_patch_$$attempt.log 2>&1 || \
+			{ grep -h '^Patch:' $(SEARCH_LOGS)/find_patch_$$attempt.log | grep -v 'prover call'; exit 1; }; \
+		grep -h '^Patch:' $(SEARCH_LOGS)/find_patch_$$attempt.log | grep -v 'round\|prover call'; \
 		if ! python3 flow/metal/map_patch.py --patch $(PATCH)/patch.v --report $(PATCH)/patch.json --gates NAND,NOR \
 			--folder $(PATCH)/map --out $(PATCH)/mapped.json; then \
 			echo "Patch: attempt $$attempt: the map refused the patch, new words"; continue; fi; \
 		cat $(PATCH)/moves.txt $(PATCH)/mapped.txt > $(PATCH)/gates.txt; \
-		env DRY_RUN=1 MAPPED=$(PATCH)/gates.txt REACH_TABLE=$(PATCH)/reach.txt \
-			PATCHED_DB=$(PATCH)/trial/patch.odb PATCHED_DEF=$(PATCH)/trial/patch.def \
-			CHANGED_NETS=$(PATCH)/trial/changed_nets.txt USED_REPORT=$(PATCH)/trial/spares_used.txt \
-			$(call metal_session,flow/metal/apply.tcl,$(METAL_LOGS)/trial_$$attempt.log) || \
-			{ grep -h '^Fix:' $(METAL_LOGS)/trial_$$attempt.log; exit 1; }; \
-		if ! grep -q '^Fix: shortage' $(METAL_LOGS)/trial_$$attempt.log; then exit 0; fi; \
-		grep -h '^Fix: shortage' $(METAL_LOGS)/trial_$$attempt.log; \
-		short=$$(sed -n 's/^Fix: shortage: \([^,]*\), tap,.*/\1/p' $(METAL_LOGS)/trial_$$attempt.log | tr -d '\\'); \
+		env DRY_RUN=1 MAPPED=$(PATCH)/gates.txt REACH_TABLE=$(PATCH)/reach.txt ECO_SCRIPT=$(PATCH)/trial/patch.tcl \
+			USED_REPORT=$(PATCH)/trial/spares_used.txt \
+			$(call metal_session,flow/metal/eco_script.tcl,$(SEARCH_LOGS)/trial_$$attempt.log) || \
+			{ grep -h '^Fix:' $(SEARCH_LOGS)/trial_$$attempt.log; exit 1; }; \
+		if ! grep -q '^Fix: shortage' $(SEARCH_LOGS)/trial_$$attempt.log; then exit 0; fi; \
+		grep -h '^Fix: shortage' $(SEARCH_LOGS)/trial_$$attempt.log; \
+		short=$$(sed -n 's/^Fix: shortage: \([^,]*\), tap,.*/\1/p' $(SEARCH_LOGS)/trial_$$attempt.log | tr -d '\\'); \
 		if [ -z "$$short" ]; then echo "Patch: FAIL shortages on new nets, which no other patch mends"; exit 1; fi; \
 		echo "Patch: attempt $$attempt: no buffer in reach behind" $$short; \
 		echo $$short | tr ' ' '\n' >> $(PATCH)/not_tapped.txt; \
@@ -140,57 +170,96 @@ $(PATCH)/patch.json $(PATCH)/patch.v $(PATCH)/mapped.json $(PATCH)/gates.txt &: 
 
 # Dry run of the spare choice and buffering, with shortages listed
 .PHONY: metal-dry-run
-metal-dry-run: $(PATCH)/gates.txt $(PATCH)/reach.txt $(ECO_FINAL)/6_final.odb flow/metal/apply.tcl $(SRAM_LIB) $(SRAM_LEF)
-	mkdir -p $(BUILD)/dry_run
-	env DRY_RUN=1 MAPPED=$(PATCH)/gates.txt REACH_TABLE=$(PATCH)/reach.txt \
-		PATCHED_DB=$(BUILD)/dry_run/patch.odb PATCHED_DEF=$(BUILD)/dry_run/patch.def \
-		CHANGED_NETS=$(BUILD)/dry_run/changed_nets.txt USED_REPORT=$(BUILD)/dry_run/spares_used.txt \
-		$(call metal_session,flow/metal/apply.tcl,$(METAL_LOGS)/dry_run.log) || \
-		{ grep -h '^Fix:' $(METAL_LOGS)/dry_run.log; exit 1; }
-	grep -h '^Fix:' $(METAL_LOGS)/dry_run.log
-	cat $(BUILD)/dry_run/spares_used.txt.summary
+metal-dry-run: $(PATCH)/gates.txt $(PATCH)/reach.txt $(ECO_FINAL)/6_final.odb flow/metal/eco_script.tcl $(SRAM_LIB) $(SRAM_LEF)
+	mkdir -p $(PATCH)/dry_run
+	env DRY_RUN=1 MAPPED=$(PATCH)/gates.txt REACH_TABLE=$(PATCH)/reach.txt ECO_SCRIPT=$(PATCH)/dry_run/patch.tcl \
+		USED_REPORT=$(PATCH)/dry_run/spares_used.txt \
+		$(call metal_session,flow/metal/eco_script.tcl,$(SEARCH_LOGS)/dry_run.log) || \
+		{ grep -h '^Fix:' $(SEARCH_LOGS)/dry_run.log; exit 1; }
+	grep -h '^Fix:' $(SEARCH_LOGS)/dry_run.log
+	cat $(PATCH)/dry_run/spares_used.txt.summary
 
-# Spares connected, and the changed nets routed with every other net held
+# The search's ECO script: spares chosen, buffered and connected, written
+# as a script, and the script applied and routed by the rules below in the
+# search's own layout folder. A spare that the router finds shut in is left
+# out and the choice made again, up to four times. The session that writes
+# the script also writes its own database, which must equal the one that the
+# script rebuilds, and a layout built from the script ends the search.
+SEARCH_LAYOUT = $(PATCH)/layout
+METAL_ATTEMPTS = 4
+search_layout = $(MAKE) BUILD=$(SEARCH_LAYOUT) METAL_ECO_SCRIPT=$(PATCH)/chosen/patch.tcl
+$(PATCH)/patch.tcl: $(PATCH)/gates.txt $(PATCH)/reach.txt $(ECO_FINAL)/6_final.odb flow/metal/eco_script.tcl \
+		flow/metal/apply.tcl flow/metal/tables.tcl flow/metal/hold_nets.py flow/metal/route.tcl flow/metal/route_faults.py \
+		flow/metal/final.tcl $(SRAM_LIB) $(SRAM_LEF)
+	rm -rf $(PATCH)/chosen $(SEARCH_LAYOUT)
+	mkdir -p $(PATCH)/chosen
+	: > $(PATCH)/chosen/spares_shut_in.txt
+	for attempt in $$(seq $(METAL_ATTEMPTS)); do \
+		rm -rf $(SEARCH_LAYOUT)/5_1_patch.def $(SEARCH_LAYOUT)/5_2_route.def $(SEARCH_LAYOUT)/reports/spares_shut_in.txt; \
+		env MAPPED=$(PATCH)/gates.txt REACH_TABLE=$(PATCH)/reach.txt ECO_SCRIPT=$(PATCH)/chosen/patch.tcl \
+			USED_REPORT=$(PATCH)/chosen/spares_used.txt CHANGED_NETS=$(PATCH)/chosen/changed_nets.txt \
+			PATCHED_DEF=$(PATCH)/chosen/patch.def EXCLUDED=$(PATCH)/chosen/spares_shut_in.txt \
+			$(call metal_session,flow/metal/eco_script.tcl,$(SEARCH_LOGS)/choice_$$attempt.log) || \
+			{ grep -h '^Fix:' $(SEARCH_LOGS)/choice_$$attempt.log; exit 1; }; \
+		grep -h '^Fix:' $(SEARCH_LOGS)/choice_$$attempt.log; \
+		if $(search_layout) $(SEARCH_LAYOUT)/5_2_route.def; then \
+			cmp $(PATCH)/chosen/patch.def $(SEARCH_LAYOUT)/5_1_patch.def && \
+				cmp $(PATCH)/chosen/changed_nets.txt $(SEARCH_LAYOUT)/reports/changed_nets.txt || \
+				{ echo "Patch: FAIL the script does not rebuild the session's database"; exit 1; }; \
+			$(search_layout) $(SEARCH_LAYOUT)/final.def || exit 1; \
+			cp $(PATCH)/chosen/patch.tcl $@; \
+			echo "Patch: ECO script $@, attempt $$attempt"; \
+			exit 0; \
+		fi; \
+		if [ ! -s $(SEARCH_LAYOUT)/reports/spares_shut_in.txt ]; then exit 1; fi; \
+		echo "Patch: attempt $$attempt: spares left out:" $$(cat $(SEARCH_LAYOUT)/reports/spares_shut_in.txt); \
+		cat $(SEARCH_LAYOUT)/reports/spares_shut_in.txt >> $(PATCH)/chosen/spares_shut_in.txt; \
+	done; \
+	echo "Patch: FAIL spares still shut in after $(METAL_ATTEMPTS) attempts"; exit 1
+
+metal-search-stages: $(PATCH)/patch.tcl
+
+# The committed script applied, after its spares and nets are checked on
+# the ECO database
+$(BUILD)/5_1_patch.def $(BUILD)/reports/changed_nets.txt $(BUILD)/reports/spares_used.txt &: \
+		$(METAL_ECO_SCRIPT) $(ECO_FINAL)/6_final.odb flow/metal/apply.tcl flow/metal/tables.tcl $(SRAM_LEF)
+	mkdir -p $(BUILD)/reports $(METAL_LOGS)
+	env ECO_SCRIPT=$(METAL_ECO_SCRIPT) PATCHED_DB=$(BUILD)/5_1_patch.odb PATCHED_DEF=$(BUILD)/5_1_patch.def \
+		CHANGED_NETS=$(BUILD)/reports/changed_nets.txt USED_REPORT=$(BUILD)/reports/spares_used.txt \
+		PINS_REPORT=$(BUILD)/reports/pins_moved.txt \
+		$(call metal_session,flow/metal/apply.tcl,$(METAL_LOGS)/5_1_patch.log) || \
+		{ grep -h '^Fix:' $(METAL_LOGS)/5_1_patch.log; exit 1; }
+	grep -h '^Fix:' $(METAL_LOGS)/5_1_patch.log
+
+# The changed nets routed with every other net held
 # A spare's pin can lie under a held net's metal, which the router could
 # route over while the spare was unused, and then has no access; or the
 # changed nets can meet in a crowded spot that the router can't clear.
-# The spares there are left out and the fix is built again, up to four
-# times.
-METAL_ATTEMPTS = 4
-$(BUILD)/5_2_route.def $(BUILD)/reports/changed_nets.txt $(BUILD)/reports/spares_used.txt &: \
-		$(PATCH)/gates.txt $(PATCH)/reach.txt $(ECO_FINAL)/6_final.odb flow/metal/apply.tcl flow/metal/hold_nets.py \
-		flow/metal/route.tcl flow/metal/route_faults.py $(SRAM_LEF)
-	mkdir -p $(BUILD)/reports
-	: > $(BUILD)/reports/spares_shut_in.txt
-	for attempt in $$(seq $(METAL_ATTEMPTS)); do \
-		env MAPPED=$(PATCH)/gates.txt REACH_TABLE=$(PATCH)/reach.txt PATCHED_DB=$(BUILD)/5_1_patch.odb PATCHED_DEF=$(BUILD)/5_1_patch.def \
-			CHANGED_NETS=$(BUILD)/reports/changed_nets.txt USED_REPORT=$(BUILD)/reports/spares_used.txt \
-			EXCLUDED=$(BUILD)/reports/spares_shut_in.txt \
-			$(call metal_session,flow/metal/apply.tcl,$(METAL_LOGS)/5_1_patch.log) || \
-			{ grep -h '^Fix:' $(METAL_LOGS)/5_1_patch.log; exit 1; }; \
-		grep -h '^Fix:' $(METAL_LOGS)/5_1_patch.log; \
-		python3 flow/metal/hold_nets.py hold --layout $(BUILD)/5_1_patch.def \
-			--changed $(BUILD)/reports/changed_nets.txt --out $(BUILD)/5_2_scratch.def || exit 1; \
-		if env SCRATCH_DEF=$(BUILD)/5_2_scratch.def TOP_LAYER=$(METAL_TOP_LAYER) ROUTED_DEF=$(BUILD)/5_2_scratch_routed.def \
-			DRC_REPORT=$(BUILD)/reports/5_2_route.drc.rpt ANTENNA_REPORT=$(BUILD)/reports/5_2_route.antenna.rpt \
-			$(call layout_session,flow/metal/route.tcl,$(METAL_LOGS)/5_2_route.log); then \
-			shut=$$(python3 flow/metal/route_faults.py $(BUILD)/reports/5_2_route.drc.rpt \
-				$(BUILD)/reports/changed_nets.txt $(BUILD)/reports/spares_used.txt) || exit 1; \
-			if [ -z "$$shut" ]; then \
-				python3 flow/metal/hold_nets.py splice --layout $(BUILD)/5_1_patch.def \
-					--changed $(BUILD)/reports/changed_nets.txt --routed $(BUILD)/5_2_scratch_routed.def \
-					--out $(BUILD)/5_2_route.def; \
-				exit $$?; \
-			fi; \
-			echo "Fix: attempt $$attempt: route faults on changed nets beside" $$shut; \
-		else \
-			shut=$$(grep -o 'No access point for [^/ ]*' $(METAL_LOGS)/5_2_route.log | awk '{print $$NF}' | sort -u); \
-			if [ -z "$$shut" ]; then echo "Fix: FAIL the route stopped (log $(METAL_LOGS)/5_2_route.log)"; exit 1; fi; \
-			echo "Fix: attempt $$attempt: no pin access on" $$shut; \
-		fi; \
-		echo "$$shut" >> $(BUILD)/reports/spares_shut_in.txt; \
-	done; \
-	echo "Fix: FAIL spares still shut in after $(METAL_ATTEMPTS) attempts"; exit 1
+# The spares there are written to reports/spares_shut_in.txt, and the
+# search leaves them out; a committed script that meets them needs a new
+# search.
+$(BUILD)/5_2_route.def: $(BUILD)/5_1_patch.def $(BUILD)/reports/changed_nets.txt $(BUILD)/reports/spares_used.txt \
+		flow/metal/hold_nets.py flow/metal/route.tcl flow/metal/route_faults.py $(SRAM_LEF)
+	python3 flow/metal/hold_nets.py hold --layout $(BUILD)/5_1_patch.def \
+		--changed $(BUILD)/reports/changed_nets.txt --out $(BUILD)/5_2_scratch.def
+	if env SCRATCH_DEF=$(BUILD)/5_2_scratch.def TOP_LAYER=$(METAL_TOP_LAYER) ROUTED_DEF=$(BUILD)/5_2_scratch_routed.def \
+		DRC_REPORT=$(BUILD)/reports/5_2_route.drc.rpt ANTENNA_REPORT=$(BUILD)/reports/5_2_route.antenna.rpt \
+		$(call layout_session,flow/metal/route.tcl,$(METAL_LOGS)/5_2_route.log,$(METAL_THREADS)); then \
+		shut=$$(python3 flow/metal/route_faults.py $(BUILD)/reports/5_2_route.drc.rpt \
+			$(BUILD)/reports/changed_nets.txt $(BUILD)/reports/spares_used.txt) || exit 1; \
+		what="route faults on changed nets beside"; \
+	else \
+		shut=$$(grep -o 'No access point for [^/ ]*' $(METAL_LOGS)/5_2_route.log | awk '{print $$NF}' | sort -u); \
+		if [ -z "$$shut" ]; then echo "Fix: FAIL the route stopped (log $(METAL_LOGS)/5_2_route.log)"; exit 1; fi; \
+		what="no pin access on"; \
+	fi; \
+	if [ -n "$$shut" ]; then \
+		echo "$$shut" > $(BUILD)/reports/spares_shut_in.txt; \
+		echo "Fix: FAIL $$what" $$shut "(make metal-patch finds a patch without them)"; \
+		exit 1; \
+	fi
+	python3 flow/metal/hold_nets.py splice --layout $(BUILD)/5_1_patch.def \
+		--changed $(BUILD)/reports/changed_nets.txt --routed $(BUILD)/5_2_scratch_routed.def --out $@
 
 $(BUILD)/6_final.odb: $(BUILD)/5_2_route.def flow/metal/final.tcl $(SRAM_LIB)
 	$(call metal_session,flow/metal/final.tcl,$(METAL_LOGS)/6_final.log)

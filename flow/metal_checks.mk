@@ -11,13 +11,13 @@ METAL_SLACK_CORNERS = ss_100C_1v60 ff_n40C_1v95
 
 .PHONY: metal-own-checks check-metal-clock test-metal-clock-check check-metal-spares test-metal-spares-check \
 	check-metal-spares-left test-metal-spares-left-check check-metal-nets test-metal-nets-check \
-	check-metal-slack test-metal-slack-check
+	check-metal-slack test-metal-slack-check test-metal-patch-check
 
 metal-own-checks:
 	status=0; \
 	for check in check-metal-clock test-metal-clock-check check-metal-spares test-metal-spares-check \
 		check-metal-spares-left test-metal-spares-left-check check-metal-nets test-metal-nets-check \
-		check-metal-slack test-metal-slack-check; do \
+		check-metal-slack test-metal-slack-check test-metal-patch-check; do \
 		$(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
@@ -170,3 +170,25 @@ test-metal-slack-check: $(METAL_DB) $(METAL_CHECKS)/eco.nets.txt $(METAL_SLACK_F
 	grep -h '^Check: FAIL' $(METAL_CHECKS)/tests/slack.ss_100C_1v60.log
 	grep -q '^Check: FAIL ss_100C_1v60: setup slack -[0-9.]* ns at .* is negative' $(METAL_CHECKS)/tests/slack.ss_100C_1v60.log
 	echo "Check: the slack check fails the constraints with short clock periods"
+
+# The ECO script's check of its inputs must fail a copy of the ECO database
+# in which the script's first spare is in use and the first old net that it
+# connects is renamed, and name both.
+METAL_PATCH_TESTS = $(METAL_CHECKS)/tests/patch
+test-metal-patch-check: $(ECO_DB) $(METAL_ECO_SCRIPT) flow/metal/apply.tcl flow/metal/tables.tcl tests/break_metal_eco.tcl
+	mkdir -p $(METAL_PATCH_TESTS)
+	env CHECK_DB=$< ECO_SCRIPT=$(METAL_ECO_SCRIPT) BROKEN_DB=$(METAL_PATCH_TESTS)/broken_eco.odb \
+		$(call metal_broken_copy,tests/break_metal_eco.tcl,$(METAL_PATCH_TESTS)/break_eco.log)
+	grep -h '^Broken:' $(METAL_PATCH_TESTS)/break_eco.log
+	if timeout $(CHECK_TIME_LIMIT) env ECO_DB=$(METAL_PATCH_TESTS)/broken_eco.odb ECO_SCRIPT=$(METAL_ECO_SCRIPT) \
+		PATCHED_DB=$(METAL_PATCH_TESTS)/patch.odb PATCHED_DEF=$(METAL_PATCH_TESTS)/patch.def \
+		CHANGED_NETS=$(METAL_PATCH_TESTS)/changed_nets.txt USED_REPORT=$(METAL_PATCH_TESTS)/spares_used.txt \
+		PINS_REPORT=$(METAL_PATCH_TESTS)/pins_moved.txt \
+		$(call layout_session,flow/metal/apply.tcl,$(METAL_PATCH_TESTS)/apply.log); then \
+		echo "Check: FAIL the ECO script applied to the broken copy"; exit 1; fi
+	grep -h '^Fix: FAIL' $(METAL_PATCH_TESTS)/apply.log | head -5
+	spare=$$(sed -n 's/^Broken: spare \([^ ]*\) .*/\1/p' $(METAL_PATCH_TESTS)/break_eco.log); \
+		grep -qF "Fix: FAIL spare $$spare (line" $(METAL_PATCH_TESTS)/apply.log
+	net=$$(sed -n 's/^Broken: net \([^ ]*\) renamed .*/\1/p' $(METAL_PATCH_TESTS)/break_eco.log); \
+		grep -qF "Fix: FAIL net $$net (line" $(METAL_PATCH_TESTS)/apply.log
+	echo "Check: the ECO script's inputs check fails the copy with a spare in use and a net renamed"
