@@ -284,7 +284,7 @@ The review of release 1.2 read its README, run records, the plan's spare
 and metal-fix sections, the interface's Limit reached section, the pending
 list and the fix's make file, and ran no flow. Cases Q1 to Q5 came from
 it; Q6 to Q11 were found while release 1.3's stage and checks were written
-and tried.
+and tried. K1 came from run R4's failed first try.
 
 .. list-table::
    :header-rows: 1
@@ -395,3 +395,16 @@ and tried.
        patch is found again from other words; the sign-off's ``equiv``
        compares the whole fix as well.
      - run M2
+   * - K1
+     - The patch search's proofs ran on eight threads with a 900 s wall
+       budget, so the counterexamples, and the patch built from them,
+       changed from run to run. A clean build failed all four attempts
+       where a build in the working tree had fitted.
+     - high
+     - The proofs run on one thread with a step budget, and a wall budget
+       only stops a hung run, which fails the search. Counterexamples are
+       sorted. The chosen patch is committed as an ECO script, which the
+       build applies after checking its spares and nets, and the search
+       runs only on request.
+     - run K1 (two searches, the same script and byte-equal final DEFs),
+       ``test-metal-patch-check``

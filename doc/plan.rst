@@ -968,24 +968,31 @@ it feeds the counter's enable and its clock gate's enable alike (33 pins
 each). The moves are written into a copy of the ECO's netlist.
 
 An equivalence run against that copy then names the registers whose next
-state still differs (the read-back data register bits 7:4). A changed
-register keeps its old data input and takes one more term, OR or AND. The
-term is built from existing nets that random words, joined by the
-equivalence checker's counterexamples, nominate as equal to signals of the
-patched netlist, and each nomination, and at the end the whole new logic,
-is proved by the equivalence checker. So only the difference is built. The
-patch ORs the new fields into the read word after the case and keeps two
-nets of the patched synthesis, so that the earlier revisions' read
-multiplexer serves unchanged. A net is tapped only where its driver keeps
-16 fF at ss within 80% of its usable load (the smaller of its capacitance
-and slew limits at ss) over the load that extraction with the max rules
-finds on the net, room for a buffer's input and about 50 um of stub. The
-new logic is mapped to NAND2, NOR2 and inverters, and a dry run of the
-spare choice and buffering below follows. A tapped driver that finds no
-free buffer within the stub that its room allows is tapped no more, and
-the patch is found again; so is a patch that feeds a changed register
-straight from an old net, which can only come from words that missed the
-register's change. The stage makes up to four such attempts.
+state still differs (the read-back data register bits 7:4). The checker
+runs on one thread with a budget of steps, not of seconds, so the same
+netlists give the same counterexamples on a busy machine as on an idle one,
+and it often names one difference a run. The search therefore holds each
+register that it has found, with the data input in both copies fed from one
+new input, and asks again until the rest are equal. A changed register
+keeps its old data input and takes one more term, OR or AND. The term is
+built from existing nets that random words, joined by the equivalence
+checker's counterexamples, nominate as equal to signals of the patched
+netlist, and each nomination, and at the end the whole new logic, is proved
+by the equivalence checker. A probe that fails is taken out and the others
+asked again, and the counterexamples are sorted by point and values before
+they join the words. So only the difference is built. The patch ORs the new
+fields into the read word after the case and keeps two nets of the patched
+synthesis, so that the earlier revisions' read multiplexer serves
+unchanged. A net is tapped only where its driver keeps 16 fF at ss within
+80% of its usable load (the smaller of its capacitance and slew limits at
+ss) over the load that extraction with the max rules finds on the net, room
+for a buffer's input and about 50 um of stub. The new logic is mapped to
+NAND2, NOR2 and inverters, and a dry run of the spare choice and buffering
+below follows. A tapped driver that finds no free buffer within the stub
+that its room allows is tapped no more, and the patch is found again; so is
+a patch that feeds a changed register straight from an old net, which can
+only come from words that missed the register's change. The search makes up
+to four such attempts.
 
 Each gate then belongs to one of two sides. A gate whose every source
 lies over 150 um from the registers or pins that it feeds is on the source
@@ -1023,11 +1030,44 @@ The changed nets are then routed with every other net held: in a scratch
 layout every other net is a special net whose wiring is the same metal, so
 the router can't move it, clock trunks included. A spare whose pin lies
 under a held net's metal, or beside a fault that the router leaves on the
-changed nets, is left out and the fix built again. The new wiring is
-spliced into the patched layout and metal fill within spacing of it is
-removed. No cell is added, moved, resized or removed, and via4 and met5
-stay as they are. The old nets that the fix taps are routed again whole,
-and some had met4 wiring, so met4 changes with the layers below it.
+changed nets, is left out and the spares chosen again, up to four times.
+The new wiring is spliced into the patched layout and metal fill within
+spacing of it is removed. No cell is added, moved, resized or removed, and
+via4 and met5 stay as they are. The old nets that the fix taps are routed
+again whole, and some had met4 wiring, so met4 changes with the layers
+below it.
+
+ECO script
+^^^^^^^^^^
+
+Everything above is the patch search, which runs only on request. It ends
+with the choice that routed cleanly, written as an ECO script of plain odb
+commands: each spare taken, its inputs untied and its pins connected, the
+new nets made, the old pins moved and the buffers inserted, in the order in
+which the search made them. The script is committed as
+``eco/metal/patch.tcl``, and its first line names the script that wrote it
+and the make target that renews it. ``make metal-search`` writes a new
+script, with a layout built from it, into a folder of its own
+(``METAL_SEARCH``, by default ``build/semeru_jtg/metal/patch``). ``make
+metal-patch`` runs the same search and then copies the script over the
+committed one. The search checks that the script rebuilds its own session's
+database exactly (the same DEF and the same changed nets).
+
+The normal build of the metal fix only applies the committed script. It
+first reads every line, and a line of any other form stops it. Then it
+checks on the ECO revision's database that every instance, pin and net that
+the script names is there, that every spare is still free, and that no net
+that the script makes is there already, and lists every problem before it
+stops. The changed nets are those that lost or gained a pin, with the new
+ones, and are routed as above. A spare that the router finds shut in stops
+the build and is named; a new search leaves it out.
+
+Nothing in the search depends on the machine. The words come from a seeded
+generator, nets and registers are visited in sorted order, the checker's
+counterexamples are sorted, and every layout session of the fix runs on 8
+threads whatever ``THREADS`` is, because the router's result depends on its
+thread count. In run K1 two searches on the same ECO database wrote the same
+script, and the final DEFs built from them were byte-equal.
 
 Reach of spare drivers
 ^^^^^^^^^^^^^^^^^^^^^^

@@ -318,3 +318,14 @@ and area is the standard-cell area in um2 without the macros.
      - 0
      - 438,801
      - signoff_r4.rst
+   * - K1
+     - metal fix from the committed ECO script on SP2's ECO, after two
+       patch searches that wrote the same script and final DEF; slack,
+       electrical, frozen and equiv pass
+     - +0.946
+     - 0
+     - +0.065
+     - changed nets only
+     - not run
+     - 438,801
+     - metal_k1.rst

@@ -126,11 +126,6 @@ Open:
 - The B1 and B2 counter erratum of the base and ECO revisions, whose RTL is
   frozen: `check-counter-timing` stays in as their listed miss
   (`signoff/pending`, doc/verification.rst), so `make signoff` exits 1.
-- The metal fix's patch search is not repeatable run to run, since the
-  equivalence checker's counterexamples vary with its threads; the stage
-  makes up to four attempts, and run R4's first try failed on all four
-  before the spare choice took the taps' reach into account
-  (runs/signoff_r4.rst).
 - The counter checks place a count within about 30 words, so a count up
   to about 20 cycles late would pass them (doc/verification.rst).
 
@@ -139,8 +134,9 @@ included), reference model, RTL and the metal-fix patch with the counter
 correction, testbench with the `counters` run, coverage and mutants,
 constraints, the flow to GDS with the corrected spare mix and the spare
 outputs held through routing, the ECO stage, the metal-fix stage with pin
-moves, the tap rule at ss and its buffers, its own checks, the hand-off
-views of all three revisions with their checks, the logic power goal, and
+moves, the tap rule at ss and its buffers, a repeatable patch search whose
+ECO script is committed and applied (runs/metal_k1.rst), its own checks,
+the hand-off views of all three revisions with their checks, the logic power goal, and
 CI.
 
 Records of release 1.3: runs D2 (dry run), SP2 (spares and pin access),
@@ -169,8 +165,12 @@ and runs the early sign-off on the placed layout.
 with its spares to GDS and its hand-off views, the ECO revision on the
 base's final database (`make eco-layout`, `make eco-views`), and the metal
 fix on the ECO's final database (`make metal-layout`, `make metal-views`),
-which synthesizes the patched copy and proves its new logic with the
-equivalence checker. It runs the whole sign-off on each (`--out
+which synthesizes the patched copy and applies the committed ECO script
+`eco/metal/patch.tcl`. The patch search, which proves the new logic with
+the equivalence checker, runs only on request: `make metal-patch` renews
+the script, and `make metal-search METAL_SEARCH=<folder>` writes a new one
+and its layout into a folder of its own (run K1).
+It runs the whole sign-off on each (`--out
 build/signoff_full`, `build/signoff_eco` and `build/signoff_metal`) and our
 own checks (`ci-checks`, `check-floorplan`, `check-views`, the long B3 limit
 run, `check-spare-access`, `eco-checks`, `metal-checks` and
@@ -195,7 +195,7 @@ and their versions are listed in [tools/README.rst](tools/README.rst).
 |---|---|
 | `doc/` | the plan (specification, floorplan, clocking), the interface, the design review, verification and integration notes |
 | `rtl/` | the RTL, one module per file |
-| `eco/` | the metal-fix revision's patches to the RTL, testbench and model, and its design file |
+| `eco/` | the metal-fix revision's patches to the RTL, testbench and model, its ECO script and its design file |
 | `model/` | the bit-exact reference model |
 | `tb/` | the top-level testbench |
 | `constraints/` | the SDC of each mode |
