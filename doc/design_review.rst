@@ -284,7 +284,7 @@ The review of release 1.2 read its README, run records, the plan's spare
 and metal-fix sections, the interface's Limit reached section, the pending
 list and the fix's make file, and ran no flow. Cases Q1 to Q5 came from
 it; Q6 to Q11 were found while release 1.3's stage and checks were written
-and tried. K1 came from run R4's failed first try.
+and tried.
 
 .. list-table::
    :header-rows: 1
@@ -401,8 +401,9 @@ Release 1.4 compact derivative
 
 The review of release 1.3 read its README, runs D2, SP2, M2 and R4, the
 pending list, the sign-off configurations, the plan's Floorplan section and
-the pictures, and ran no flow. Cases K1 to K5 came from it; K6 to K9 were
-found while the derivative was laid out and its checks were run.
+the pictures, and ran no flow. Cases K1 to K5 came from it, K1 from run
+R4's failed first try; K6 to K9 were found while the derivative was laid
+out and its checks were run.
 
 .. list-table::
    :header-rows: 1
