@@ -329,3 +329,33 @@ and area is the standard-cell area in um2 without the macros.
      - not run
      - 438,801
      - metal_k1.rst
+   * - C1 try a
+     - compact derivative, first floorplan, to the routed layout (slack,
+       electrical, clocks, IR)
+     - +0.290
+     - 0
+     - +0.122
+     - 10
+     - 0
+     - -
+     - compact_c1.rst
+   * - C1 tries b to h
+     - compact derivative, global route: density, regions, routability,
+       a soft strip; try g kept
+     - -4.564 to +0.655 at global route
+     - -
+     - -
+     - 2 to 31,236 (g: 4)
+     - -
+     - -
+     - compact_c1.rst
+   * - C2
+     - compact derivative, final layout: sign-off all passed but record;
+       own checks after three check fixes
+     - +0.711
+     - 0
+     - +0.127
+     - 4
+     - 0
+     - 437,114
+     - compact_c2.rst
