@@ -321,6 +321,22 @@ Own checks
        base and of the ECO revision keeps an access point whose via pad
        clears other nets' met1
      - another net's met1 over a free NAND2's output
+   * - ``check-power-sources``
+     - The IR check's feed points in the outline's settings file (the
+       strip's for the base, ECO and metal fix, the compact derivative's
+       own) equal those written from the final layout's met5 straps, one at
+       each end of each strap
+     - one feed point moved off its strap
+
+The compact derivative runs the base's checks on its own layout, views and
+patched sources (``make compact-checks``): the scan flush, reset, clock,
+floorplan, scan-chain, views, feed-point, spare-access, B3-limit and
+counter checks, each with its broken-input test, against the derivative's
+settings. On the patched testbench a B3 LIMIT of 1,025 fails first on
+STATUS[7:4], which reads 0 at the 1,024th error frame where the testbench
+expects the limit bit, and the broken-input test looks for that fault.
+The counters count on their marker words there, so ``check-counter-timing``
+passes.
 
 There is one level, so flat timing across a hierarchy does not apply.
 
@@ -333,6 +349,10 @@ start, which the interface specification lists as an erratum (section
 Errata). The plan (section Error insertion) has them count on the word that
 raises the marker bit, the B1 byte at word 1,080 and the first B2 word at
 word 4,320, and the model counts there. The metal fix counts there and
-passes. The bench list's ``counters`` run holds the base and ECO revisions
-to the erratum's timing, so a further change to their counters would still
-show.
+passes, as does the compact derivative, which has the metal fix's RTL.
+The bench list's ``counters`` run holds the base and ECO revisions to the
+erratum's timing, so a further change to their counters would still show.
+
+The testbench, the model and the metal fix's testbench and model patches
+were held fixed in release 1.4, so the weakness of the counter checks
+above (a count up to about 20 cycles late passes) stays open.
