@@ -71,7 +71,7 @@ layout, GDS and picture in 2 min 50 s::
     Fix: eco/metal/patch.tcl: 564 commands, 56 spares, 56 nets made, 62 instances in all; every spare free and every net in place
 
 Its ``6_final.def`` and ``final.def`` are byte-equal to both searches' and
-to run R4's clean build in ``/var/cache/semeru_r4``, and so are its changed
+to run R4's clean build of 4e22543, and so are its changed
 nets. The base and ECO revisions built here are byte-equal to run R4's too:
 
 .. list-table::
