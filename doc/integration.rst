@@ -422,9 +422,10 @@ Revisions
 
 Four revisions exist. The base and ECO revisions share the RTL, and the
 table below sets them apart. The metal fix is the ECO revision changed in
-metal and vias only: its pins, budgets and views match the ECO's figures
-(``make metal-views``), and its function differs in STATUS[7:4] and the
-B1 and B2 counters, so INFO[7:4] reads 1. The compact derivative has the
+metal and vias only: its pins and budgets are the ECO's, its views
+(``make metal-views``) are checked against its own layout, and its
+function differs in STATUS[7:4] and the B1 and B2 counters, so INFO[7:4]
+reads 1. The compact derivative has the
 metal fix's function, INFO[7:4] reading 1 as well, in an outline of its
 own, in the section Compact derivative below.
 
