@@ -359,3 +359,13 @@ and area is the standard-cell area in um2 without the macros.
      - 0
      - 437,114
      - compact_c2.rst
+   * - R5
+     - make signoff from a clean checkout of e3daa31: base, ECO, metal fix
+       and compact derivative SIGNOFF PASS; make release on the same build
+     - +0.947 (metal fix +0.946, compact +0.711)
+     - 0
+     - +0.064 (compact +0.127)
+     - 40 (compact 4)
+     - 0
+     - 438,801 (compact 437,114)
+     - signoff_r5.rst

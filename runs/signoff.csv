@@ -14,6 +14,21 @@ semeru_jtg-base,setup_slack_ns,0.946525
 semeru_jtg-base,synth_cells,28903
 semeru_jtg-base,timed_endpoints,43676
 semeru_jtg-base,wire_length_um,2.91509e+06
+semeru_jtg-compact,bench_line_mbps,2488.34
+semeru_jtg-compact,cell_area_um2,437114
+semeru_jtg-compact,core_area_um2,4.36108e+06
+semeru_jtg-compact,die_area_um2,4.40689e+06
+semeru_jtg-compact,excepted_endpoints,17444
+semeru_jtg-compact,exceptions,10
+semeru_jtg-compact,hold_slack_ns,0.126735
+semeru_jtg-compact,logic_power_mw,37.388
+semeru_jtg-compact,max_delays_ns,62.86
+semeru_jtg-compact,period_ns,12.86
+semeru_jtg-compact,power_mw,109.672
+semeru_jtg-compact,setup_slack_ns,0.711442
+semeru_jtg-compact,synth_cells,29039
+semeru_jtg-compact,timed_endpoints,43388
+semeru_jtg-compact,wire_length_um,2.78645e+06
 semeru_jtg-eco,bench_line_mbps,2488.34
 semeru_jtg-eco,cell_area_um2,438801
 semeru_jtg-eco,core_area_um2,5.06229e+06
