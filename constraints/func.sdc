@@ -1,6 +1,10 @@
 # semeru_jtg, functional mode
 
-set line_period 12.86
+# The FEC-rate grade's SDC sets line_period and its output budgets before it
+# sources this file.
+if {![info exists line_period]} {
+    set line_period 12.86
+}
 set ctrl_period 20.0
 
 # Port budgets in percent of the period
@@ -8,7 +12,9 @@ set ctrl_period 20.0
 if {![info exists serdes_output_pct]} {
     set serdes_output_pct 40.0
 }
-set marker_output_pct 35.0
+if {![info exists marker_output_pct]} {
+    set marker_output_pct 35.0
+}
 set cfg_input_pct 45.0
 set cfg_output_pct 45.0
 set scan_port_pct 20.0

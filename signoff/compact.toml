@@ -1,9 +1,10 @@
-# Semeru-JTG sign-off, compact derivative: the metal fix's function laid out
-# anew in a 2:1 outline, with the ECO revision's interface
+# Semeru-JTG sign-off, compact derivative at 77.76 MHz: the metal fix's
+# function laid out anew in a 2:1 outline, with the ECO revision's interface.
+# The same layout is signed off at the FEC-rate grade by compact_fec.toml.
 include = ["signoff/semeru_jtg.limits.toml", "signoff/semeru_jtg-compact.limits.toml", "signoff/common.toml",
     "signoff/compact_power.toml"]
 name = "semeru_jtg-compact"
-design = "eco/metal/design.json"
+design = "eco/compact/design.json"
 
 [vars]
 variant = "compact"
