@@ -31,13 +31,14 @@ ci-signoff-metal: metal-sources
 ci:
 	.ci/run
 
-# Whole sign-off of the four revisions from the RTL: the base revision's
+# Whole sign-off of the five levels from the RTL: the base revision's
 # layout and views, the ECO revision's stages on the base's final database,
 # the metal fix's on the ECO's, their views, the sign-off command on each,
 # and our own checks, each run even when another fails. The compact
-# derivative's chain (layout, views, sign-off and checks) runs beside that
-# chain, once the metal fix's patched sources are made, and its log is
-# printed at the end. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# derivative's chain (layout and views once, then the sign-off of both
+# speed grades on that layout, and its checks) runs beside that chain, once
+# the metal fix's patched sources are made, and its log is printed at the
+# end. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 # check-counter-timing fails on the base and ECO revisions, a listed miss,
 # so their targets exit 1 until the erratum is fixed there.
 SIGNOFF_FLAGS ?=
@@ -47,6 +48,8 @@ SIGNOFF_METAL_CONFIG = signoff/metal.toml
 SIGNOFF_METAL_OUT = build/signoff_metal
 SIGNOFF_COMPACT_CONFIG = signoff/compact.toml
 SIGNOFF_COMPACT_OUT = build/signoff_compact
+SIGNOFF_FEC_CONFIG = signoff/compact_fec.toml
+SIGNOFF_FEC_OUT = build/signoff_compact_fec
 COMPACT_CHAIN_LOG = build/compact_chain.log
 
 .PHONY: signoff signoff-base signoff-eco signoff-metal signoff-compact compact-chain release
@@ -95,16 +98,28 @@ signoff-metal:
 
 signoff-compact:
 	status=0; \
-	$(MAKE) metal-sources || status=1; \
+	$(MAKE) compact-sources || status=1; \
+	signoff run $(SIGNOFF_FEC_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FEC_OUT) || status=1; \
 	signoff run $(SIGNOFF_COMPACT_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_COMPACT_OUT) || status=1; \
 	$(MAKE) compact-checks || status=1; \
 	exit $$status
 
-# Release bars of the four revisions, on layouts that make signoff has built
+# Release bars of the five levels, on layouts that make signoff has built,
+# in one run: three side by side, then two, each bar on a third of the
+# cores
+RELEASE_THREADS ?= 5
+release_bar = signoff run $(1) -j $(RELEASE_THREADS) --release --out build/release_$(2) > build/release_$(2).log 2>&1
 release:
+	mkdir -p build
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --release --out build/release_base || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=eco --release --out build/release_eco || status=1; \
-	signoff run $(SIGNOFF_METAL_CONFIG) --release --out build/release_metal || status=1; \
-	signoff run $(SIGNOFF_COMPACT_CONFIG) --release --out build/release_compact || status=1; \
+	$(call release_bar,$(SIGNOFF_CONFIG),base) & base=$$!; \
+	$(call release_bar,$(SIGNOFF_CONFIG) -D variant=eco,eco) & eco=$$!; \
+	$(call release_bar,$(SIGNOFF_FEC_CONFIG),compact_fec) & fec=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; wait $$fec || status=1; \
+	$(call release_bar,$(SIGNOFF_METAL_CONFIG),metal) & metal=$$!; \
+	$(call release_bar,$(SIGNOFF_COMPACT_CONFIG),compact) & compact=$$!; \
+	wait $$metal || status=1; wait $$compact || status=1; \
+	for bar in base eco compact_fec metal compact; do \
+		echo "Release bar $$bar:"; grep -h '^PASS\|^FAIL\|^ERROR\|^SIGNOFF' build/release_$$bar.log; \
+	done; \
 	exit $$status

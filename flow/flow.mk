@@ -53,18 +53,21 @@ $(SRAM_LEF): $(KIT_SRAM_LEF)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 # Synthesis
-# The compact derivative synthesizes the metal fix's patched copy of the
-# RTL into its own folder.
+# The compact derivative synthesizes its own patched copy of the RTL (the
+# metal fix's, then its own patch; flow/compact.mk) into its own folder, at
+# its faster grade's clock.
 ifeq ($(VARIANT),compact)
-SYNTH_SOURCES = $(patsubst rtl/%,build/$(DESIGN)/metal/src/rtl/%,$(RTL_SOURCES))
-SYNTH_INPUTS = build/$(DESIGN)/metal/src/rtl/.patched
+SYNTH_SOURCES = $(patsubst rtl/%,build/$(DESIGN)/compact/src/rtl/%,$(RTL_SOURCES))
+SYNTH_INPUTS = build/$(DESIGN)/compact/src/rtl/.patched constraints/fec/func.sdc
+SYNTH_SDC = constraints/fec/func.sdc
 else
 SYNTH_SOURCES = $(RTL_SOURCES)
 SYNTH_INPUTS = $(RTL_SOURCES)
+SYNTH_SDC = constraints/func.sdc
 endif
 $(NETLIST): $(SYNTH_INPUTS) $(CONSTRAINTS) tools/synth.tcl $(SRAM_LIB)
 	mkdir -p $(LOGS)
-	$(call synthesize,$(DESIGN),$(SYNTH_SOURCES),constraints/func.sdc,$(SLOW_LIB) $(SRAM_LIB),$(TECH_LEF),$(BUILD)/synth,$(LOGS)/1_synth.log)
+	$(call synthesize,$(DESIGN),$(SYNTH_SOURCES),$(SYNTH_SDC),$(SLOW_LIB) $(SRAM_LIB),$(TECH_LEF),$(BUILD)/synth,$(LOGS)/1_synth.log)
 
 # Layout stages, each from the one before
 # The ECO and metal-fix revisions make their stages from earlier final

@@ -1,8 +1,12 @@
 # Checks of the hand-off views, read as the chip's integration reads them
 
-VIEW_CHECK = $(BUILD)/views_check
+VIEW_CHECK ?= $(BUILD)/views_check
 VIEW_LEF = $(VIEWS)/$(DESIGN).lef
-VIEWS_REPORT = $(BUILD)/reports/views.rpt
+VIEWS_REPORT ?= $(BUILD)/reports/views.rpt
+
+# SDC views that the Liberty check reads, NAME.func.sdc and NAME.views.sdc;
+# a second speed grade has its own
+VIEW_NAME ?= $(DESIGN)
 
 # Widest difference allowed between a view and the block at any port, in ns
 # It is about three times the largest difference on the base layout (7 ps),
@@ -44,15 +48,15 @@ test-views-lef-check: $(VIEW_LEF) $(BUILD)/final.def flow/checks/check_views_lef
 
 # Port timing of the block and of each view, one layout session each
 # $(call port_figures,side,corner,views folder,figures file)
-port_figures = timeout $(CHECK_TIME_LIMIT) env CORNER=$(2) SIDE=$(1) VIEWS=$(3) FIGURES=$(4) \
+port_figures = timeout $(CHECK_TIME_LIMIT) env CORNER=$(2) SIDE=$(1) VIEWS=$(3) FIGURES=$(4) VIEW_NAME=$(VIEW_NAME) \
 	$(call layout_session,flow/checks/check_views_liberty.tcl,$(basename $(4)).log)
 
-$(VIEW_CHECK)/block.%.txt: $(BUILD)/6_final.odb $(VIEWS)/$(DESIGN).%.spef $(VIEWS)/$(DESIGN).views.sdc \
+$(VIEW_CHECK)/block.%.txt: $(BUILD)/6_final.odb $(VIEWS)/$(DESIGN).%.spef $(VIEWS)/$(VIEW_NAME).views.sdc \
 		flow/checks/check_views_liberty.tcl
 	mkdir -p $(@D)
 	$(call port_figures,block,$*,$(VIEWS),$@) || { grep -h '^Check:' $(basename $@).log; rm -f $@; exit 1; }
 
-$(VIEW_CHECK)/model.%.txt: $(VIEWS)/$(DESIGN).%.lib $(VIEWS)/$(DESIGN).views.sdc flow/checks/check_views_liberty.tcl
+$(VIEW_CHECK)/model.%.txt: $(VIEWS)/$(DESIGN).%.lib $(VIEWS)/$(VIEW_NAME).views.sdc flow/checks/check_views_liberty.tcl
 	mkdir -p $(@D)
 	$(call port_figures,model,$*,$(VIEWS),$@) || { grep -h '^Check:' $(basename $@).log; rm -f $@; exit 1; }
 
@@ -61,7 +65,8 @@ VIEW_SOURCE = $(BUILD), final database of $(shell date -u -r $(BUILD)/6_final.od
 
 # $(call liberty_compare,views folder,figures folder,report)
 liberty_compare = python3 flow/checks/check_views_liberty.py --views $(1) --figures $(2) \
-	--corners $(VIEW_CORNERS) --tolerance $(VIEW_TOLERANCE) --report $(3) --source "$(VIEW_SOURCE)"
+	--corners $(VIEW_CORNERS) --tolerance $(VIEW_TOLERANCE) --report $(3) --source "$(VIEW_SOURCE)" \
+	--sdc-name $(VIEW_NAME)
 
 check-views-liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/block.$(corner).txt $(VIEW_CHECK)/model.$(corner).txt) \
 		flow/checks/check_views_liberty.py

@@ -134,9 +134,9 @@ def sdc_commands(path):
     return commands + ([pending] if pending else [])
 
 
-def check_sdc(views):
-    func = views / f"{DESIGN}.func.sdc"
-    derived = views / f"{DESIGN}.views.sdc"
+def check_sdc(views, name):
+    func = views / f"{name}.func.sdc"
+    derived = views / f"{name}.views.sdc"
     if not func.is_file() or not derived.is_file():
         fail(f"missing {func} or {derived}")
         return
@@ -157,9 +157,10 @@ def main():
     parser.add_argument("--tolerance", type=float, required=True, help="ns")
     parser.add_argument("--report", type=Path, required=True)
     parser.add_argument("--source", default="", help="build named in the report's head")
+    parser.add_argument("--sdc-name", default=DESIGN, help="name of the SDC views, NAME.func.sdc and NAME.views.sdc")
     arguments = parser.parse_args()
 
-    check_sdc(arguments.views)
+    check_sdc(arguments.views, arguments.sdc_name)
     block = {corner: read_figures(arguments.figures / f"block.{corner}.txt") for corner in arguments.corners}
     model = {corner: read_figures(arguments.figures / f"model.{corner}.txt") for corner in arguments.corners}
 

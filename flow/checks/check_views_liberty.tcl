@@ -4,7 +4,11 @@ source [file join [file dirname [info script]] .. semeru_jtg setup.tcl]
 set corner $::env(CORNER)
 set side $::env(SIDE)
 set views $::env(VIEWS)
-set views_sdc $views/$design.views.sdc
+set view_name $design
+if {[info exists ::env(VIEW_NAME)]} {
+    set view_name $::env(VIEW_NAME)
+}
+set views_sdc $views/$view_name.views.sdc
 
 # Port groups
 # Outputs give their clock-to-output, inputs their setup and hold at the pin.

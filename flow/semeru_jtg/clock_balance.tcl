@@ -209,6 +209,32 @@ global_route -end_incremental
 # Extraction drops the router's patches, so the router runs once more
 # after the last one.
 detailed_route_holding_spares -output_drc $build/reports/5_3_clock_balance.drc.rpt -verbose 0
+
+# Further electrical rounds
+# A buffer that the repair places on the straight line between a south-band
+# driver and a middle-band load can face the TB1-TB2 gap, which carries no
+# route, and its new wire then runs round a macro and breaks the slew limit
+# that the repair estimated. Each round repairs what the routed wires show,
+# until none is over. The base revision is frozen, and its routes passed.
+set electrical_rounds [expr {$revision eq "compact" ? 3 : 0}]
+for {set round 1} {$round <= $electrical_rounds} {incr round} {
+    extract_for_timing $rc_rules(max)
+    set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
+    puts "Electrical round $round: $slews slew and $caps capacitance violations on routed wires"
+    if {$slews + $caps == 0} {
+        break
+    }
+    global_route -start_incremental
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design_all_nets -slew_margin 10 -cap_margin 10
+    read_constraints func
+    set_propagated_clock [all_clocks]
+    detailed_placement
+    global_connect
+    global_route -end_incremental
+    detailed_route_holding_spares -output_drc $build/reports/5_3_clock_balance.drc.rpt -verbose 0
+}
 check_placement -verbose
 check_antennas -report_file $build/reports/5_3_clock_balance.antenna.rpt
 save_stage 5_3_clock_balance

@@ -67,6 +67,9 @@ if {$core_width < $row_width} {
     set core_width $row_width
 }
 set core_height [expr {max($core_width / $aspect, $stack_height)}]
+if {[info exists floorplan_core]} {
+    lassign $floorplan_core core_width core_height
+}
 
 set site_width 0.46
 set row_height 2.72
@@ -113,6 +116,9 @@ if {$revision eq "compact"} {
     set row_y(south) [on_grid [expr {$south_top - $macro_height}] 0.005]
     set row_y(north) [on_grid [expr {$north_top - $macro_height}] 0.005]
     set gaps(south) [list $channel $narrow_gap $channel]
+    if {$north_row_ends eq "flush"} {
+        set north_channel [expr {($core_width - 3 * $macro_width - 2 * $end_gap) / 2}]
+    }
     set gaps(north) [list $north_channel $north_channel]
     set row_start(south) [expr {$margin_x + $end_gap}]
     set row_start(north) [expr {$die_width / 2 - 1.5 * $macro_width - $north_channel}]
@@ -155,9 +161,12 @@ if {$revision eq "compact"} {
     }
     set channels [list \
         south [expr {$macro_x(u_tb0) + $macro_width}] $macro_x(u_tb1) \
-        south [expr {$macro_x(u_tb2) + $macro_width}] $macro_x(u_tb3) \
-        north [expr {$macro_x(u_epa) + $macro_width}] $macro_x(u_prf) \
-        north [expr {$macro_x(u_prf) + $macro_width}] $macro_x(u_epb)]
+        south [expr {$macro_x(u_tb2) + $macro_width}] $macro_x(u_tb3)]
+    if {$north_row_ends ne "flush"} {
+        lappend channels \
+            north [expr {$macro_x(u_epa) + $macro_width}] $macro_x(u_prf) \
+            north [expr {$macro_x(u_prf) + $macro_width}] $macro_x(u_epb)
+    }
     foreach {row x0 x1} $channels {
         set blockage [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu [expr {$row_y($row) - $mouth}]] \
                           [to_dbu $x1] [to_dbu [expr {$row_y($row) + $macro_height + $mouth}]]]

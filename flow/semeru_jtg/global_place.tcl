@@ -43,6 +43,46 @@ foreach {wrapper port} {u_tb0 0 u_tb1 0 u_tb2 0 u_tb3 0 u_epa 1 u_epb 1} {
     puts "Global placement: $members cells of $wrapper held $side of its macro"
 }
 
+# Tone tables
+# Each tone's quarter-wave table is a cone of some 600 small gates behind
+# its sample and slope registers, wired densely among themselves. The placer
+# packs each into a round clump at the target density, whose own wires then
+# fill every track over it. Padding its cells spreads the clump.
+if {$table_padding > 0} {
+    set table_cells {}
+    set frontier {}
+    foreach inst [$block getInsts] {
+        if {[regexp {u_tone_nco\.(sample|slope)_q} [$inst getName]]} {
+            set net [[$inst findITerm D] getNet]
+            lappend frontier $net
+        }
+    }
+    array set seen {}
+    while {[llength $frontier]} {
+        set net [lindex $frontier end]
+        set frontier [lrange $frontier 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            if {[info exists seen([$driver getName])] ||
+                [regexp {__(s?dfr|s?dfs|s?dfx|dl|sdl|edf|conb)} [[$driver getMaster] getName]]} {
+                continue
+            }
+            set seen([$driver getName]) 1
+            lappend table_cells [$driver getName]
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend frontier [$input getNet]
+                }
+            }
+        }
+    }
+    set_placement_padding -instances $table_cells -left $table_padding -right $table_padding
+    puts "Global placement: [llength $table_cells] cells of the tone tables padded by $table_padding sites"
+}
+
 # The logic gathers in the south band's middle at the target density, where
 # global routing overflowed met1 and met3 at 0.5.
 global_placement -timing_driven -density $placement_density -skip_routability

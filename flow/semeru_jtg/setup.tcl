@@ -56,10 +56,12 @@ if {[info exists ::env(VARIANT)] && $::env(VARIANT) eq "compact"} {
 }
 
 # Constraints
-# The compact derivative has the ECO revision's interface.
+# The compact derivative has the ECO revision's interface and is laid out
+# at its faster speed grade, the FEC rate's 12.00 ns; the 77.76 MHz grade is
+# signed off on the same layout under the ECO revision's constraints.
 set constraints_dir [file normalize $flow_dir/../constraints]
 if {$revision eq "compact"} {
-    set constraints_dir $constraints_dir/eco
+    set constraints_dir $constraints_dir/fec
 }
 set sdc_file(func) $constraints_dir/func.sdc
 set sdc_file(shift) $constraints_dir/shift.sdc
@@ -69,14 +71,19 @@ set sdc_file(shift) $constraints_dir/shift.sdc
 if {$revision eq "compact"} {
     set floorplan_utilization 0.53
     set floorplan_aspect 2.0
+    # The outline stays as released in 1.4, where 53% of the first
+    # synthesis in a 2:1 rectangle gave this core; the chip has placed it.
+    set floorplan_core {2952.74 1476.96}
     set macro_rows {
         south {u_tb0 R180 u_tb1 MX u_tb2 R180 u_tb3 MX}
         north {u_epa R0 u_prf R0 u_epb MY}
     }
     set band_heights {south 100.0 middle 410.0 north 130.0}
     set north_channel 60.0
+    set north_row_ends centred
     set least_channel 60.0
     set placement_density 0.35
+    set table_padding 0
     set route_setup_repair 1
 } else {
     set floorplan_utilization 0.46
@@ -87,6 +94,7 @@ if {$revision eq "compact"} {
     set band_heights {south 430.0 north 130.0}
     set least_channel 50.0
     set placement_density 0.4
+    set table_padding 0
     set route_setup_repair 0
 }
 
