@@ -427,7 +427,9 @@ metal and vias only: its pins and budgets are the ECO's, its views
 function differs in STATUS[7:4] and the B1 and B2 counters, so INFO[7:4]
 reads 1. The compact derivative has the
 metal fix's function, INFO[7:4] reading 1 as well, in an outline of its
-own, in the section Compact derivative below.
+own, in the section Compact derivative below. One layout of it is signed
+off at two speed grades, ``semeru_jtg-compact`` at 77.76 MHz and
+``semeru_jtg-compact-fec`` with the line clock up to 83.33 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -545,3 +547,56 @@ points of the IR check are in the derivative's own sign-off settings. With
 was 8.9 mV (0.50%, ``VGND``, at PRF) in run C2. The scan ports, resets and
 test pins stand on the west edge along the middle band, and the test-mode
 rules are those of the section Scan and test mode.
+
+Speed grades
+~~~~~~~~~~~~
+
+From release 1.5 one layout of the derivative serves two speed grades.
+The FEC-rate grade is for OC-48 links with FEC at 2,666.06 Mb/s, where the
+SerDes transmit PLL gives a line clock of 83.314 MHz. The outline, every
+pin's place, layer and size, and the met5 feed points are release 1.4's at
+both grades, so the top's placement of release 1.4 stands.
+
+.. list-table:: The derivative's speed grades
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - 77.76 MHz grade
+     - FEC-rate grade
+   * - Level
+     - ``semeru_jtg-compact``
+     - ``semeru_jtg-compact-fec``
+   * - ``line_clk``
+     - 77.76 MHz (12.86 ns)
+     - up to 83.33 MHz (12.00 ns)
+   * - Constraints
+     - ``constraints/eco/func.sdc`` and ``shift.sdc``
+     - ``constraints/fec/func.sdc`` and ``shift.sdc``
+   * - SDC views
+     - ``semeru_jtg.func.sdc``, ``semeru_jtg.shift.sdc``
+     - ``semeru_jtg.fec.func.sdc``, ``semeru_jtg.fec.shift.sdc``
+   * - SerDes outputs against the pin
+     - 50% (6.43 ns)
+     - 6.43 ns (54%)
+   * - ``marker`` against the pin
+     - 35% (4.50 ns)
+     - 4.50 ns (38%)
+   * - Scan ports in ``func``, against the mean arrival
+     - 20% (2.572 ns)
+     - 20% (2.40 ns)
+   * - SRAM power in the IR check
+     - 6 mW per SRAM
+     - 6.5 mW per SRAM
+
+Every other view is one set for both grades: the GDS, the netlists, the
+LEF, and the Liberty view and SPEF at each corner (ss_100C_1v60,
+tt_025C_1v80, ff_n40C_1v95). The Liberty views are written from the
+77.76 MHz grade's ``views.sdc``, as in release 1.4, because their arcs do
+not depend on the period, and the views check runs at both grades.
+
+The SerDes takes one 4x-oversampled 128-bit word and its interpolator
+code on every line clock at either rate, and how fast it serializes them
+is the chip's concern. Its 6.43 ns counts from the clock pin at both
+grades, so the block's clock insertion delay is spent inside the block's
+share of the period, 6.43 ns at 77.76 MHz and 5.57 ns at 12.00 ns.

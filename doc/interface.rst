@@ -23,7 +23,9 @@ Ports
    * - ``line_clk``
      - in
      -
-     - Line clock, 77.76 MHz (12.86 ns), from the SerDes transmit PLL
+     - Line clock from the SerDes transmit PLL, 77.76 MHz (12.86 ns), or
+       83.314 MHz in the compact derivative's FEC-rate grade (up to
+       83.33 MHz, 12.00 ns)
    * - ``ctrl_clk``
      - in
      -
@@ -509,9 +511,10 @@ after a reset ends is taken as soon as ready rises.
 Revisions
 ---------
 
-Four revisions of the block exist. They share the ports and registers of
-this page and differ in the function revision that INFO[7:4] reads and in
-where some pins stand.
+Four revisions of the block exist, and the compact derivative has two
+speed grades. They share the ports and registers of this page and differ
+in the function revision that INFO[7:4] reads, in where some pins stand
+and in the line clock.
 
 .. list-table::
    :header-rows: 1
@@ -541,6 +544,18 @@ where some pins stand.
      - 1
      - the metal fix's function and the ECO revision's pins and budgets,
        laid out anew in a 2:1 outline for a shorter and deeper slot
+   * - Compact derivative, FEC-rate grade
+     - ``semeru_jtg-compact-fec``
+     - 1
+     - the compact derivative's layout, ports and registers, with the line
+       clock up to 83.33 MHz for OC-48 with FEC at 2,666.06 Mb/s
+
+Times on this page are given at 77.76 MHz. In the FEC-rate grade every
+count in words and frames stays, but a frame takes 116.7 us, so STATUS[4]
+leads the B1 counter by 13.0 us and STATUS[5] the B2 counter by 51.9 us.
+A tone's frequency word follows the line clock (the plan, section Tones),
+so the word for a given tone frequency is smaller by 238/255 than at
+77.76 MHz.
 
 Errata
 ------

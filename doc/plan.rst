@@ -1289,7 +1289,9 @@ interface is the ECO revision's: SerDes outputs at 50% of the line period
 against the clock pin, the marker bus at 35% on the south edge's east
 400 um, the configuration streams at 45%. Every other target is the
 base's. The layout uses the base's stages; the settings that differ are
-in the stages' shared settings under the revision ``compact``.
+in the stages' shared settings under the revision ``compact``. From
+release 1.5 the one layout has two speed grades: 77.76 MHz, as above, and
+a faster grade for OC-48 with FEC (FEC-rate speed grade below).
 
 Outline
 ~~~~~~~
@@ -1459,6 +1461,121 @@ reachable through routing as in the base. Full scan is the base's: 16
 chains of up to 458 flops (15 on ``line_clk``, one on ``ctrl_clk``), each
 a horizontal stripe of its clock's flops stitched east and back west, so
 both ends lie at the west edge with the scan pins.
+
+FEC-rate speed grade
+~~~~~~~~~~~~~~~~~~~~
+
+The next chip's test card also stresses OC-48 links that carry out-of-band
+FEC at the rate of the RS(255,239) code of ITU-T G.975, which is 255/238 of
+2,488.32 Mb/s, or 2,666.06 Mb/s. The SerDes transmit PLL then gives a line
+clock of 83.314 MHz, and the generator does the same work on each word as at
+77.76 MHz. This FEC grade is a level of its own, ``semeru_jtg-compact-fec``,
+on the same GDS, DEF and netlist as ``semeru_jtg-compact``. Each level signs
+off that one layout with its own configuration, modes and limits, and the
+FEC grade's limits are the specification's for that grade together with the
+derivative's outline.
+
+The line clock is constrained at 12.00 ns (83.33 MHz), which covers
+83.314 MHz with 228 ppm to spare, more than the test set's rate offset of
+up to +/-100 ppm.
+
+.. list-table:: Targets of the two grades
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - 77.76 MHz grade
+     - FEC grade
+   * - ``line_clk`` period
+     - 12.86 ns
+     - 12.00 ns
+   * - ``line_clk`` uncertainty, setup and hold
+     - 0.39 and 0.05 ns
+     - 0.39 and 0.05 ns
+   * - ``serdes_data``, ``serdes_interp`` output delay against the pin
+     - 50% (6.43 ns)
+     - 6.43 ns (54%)
+   * - ``marker`` output delay against the pin
+     - 35% (4.50 ns)
+     - 4.50 ns (38%)
+   * - Configuration streams
+     - 45% of 20 ns
+     - 45% of 20 ns
+   * - Scan ports in ``func``, against the mean arrival
+     - 20% (2.572 ns)
+     - 20% (2.40 ns)
+   * - Bound on crossings and asynchronous resets
+     - 12.86 ns
+     - 12.00 ns
+   * - SRAM power in the IR check
+     - 6 mW each
+     - 6.5 mW each
+   * - Logic power on the workload
+     - at most 43.0 mW (37.39 mW in release 1.4)
+     - at most 43.0 mW (about 40 mW expected)
+   * - Throughput (testbench's ``line_mbps``)
+     - at least 2,488 Mb/s
+     - at least 2,666 Mb/s
+
+The uncertainties stay, because the PLL's jitter does not shrink with the
+period. Neither do the SerDes's setup and the wires to it and to the
+marker's receiver, and those two budgets keep their outside time in
+nanoseconds. At 50% the SerDes would get 6.00 ns, where it needs 6.43 ns.
+The 6.43 ns counts from the clock pin, so the insertion delay and the wire
+to the pin come out of the block's 5.57 ns. Crossings take the faster
+clock's period, now 12.00 ns.
+
+Frames stay STS-48 and are sent faster, 9,720 line cycles each (125 us at
+77.76 MHz, 116.7 us at 83.314 MHz). A tone's frequency word follows the
+line clock, ``F = f_tone 2^48 / f_line``, and at the FEC grade the word
+for a given tone is smaller by 238/255. A 1 kHz tone, for example, needs
+F = 3,619,791,367 at 77.76 MHz and 3,378,471,943 at the FEC rate's exact
+83.3143 MHz. The line buffer's reach of +/-16,384 UI is +/-6.58 us at
+2,488.32 Mb/s and +/-6.15 us at 2,666.06 Mb/s. The SerDes takes one
+4x-oversampled word of 128 bits and its interpolator code on every line
+clock at either rate, and how fast it serializes them is the chip's
+concern.
+
+Each SRAM's 6 mW scales with the clock to 6.43 mW, rounded up to 6.5 mW.
+The logic power limit is 43.0 mW at both grades on the same workload.
+That workload runs 7% faster at the FEC grade, and release 1.4's 37.39 mW
+scales to about 40 mW. At 12.00 ns the testbench reports 2,666.67 Mb/s.
+The control clock, scan shift at 20 MHz, the clock tree's insertion delay
+(at most 3.5 ns, aim 3.0 ns), skew and clock-pin slew, the electrical and
+IR drop limits, the routing layers, the cell ceiling and the die limit are
+the same at both grades, and so is the function, cycle for cycle, with
+INFO[7:4] = 1.
+
+Because the next chip's top level has placed the derivative as released
+in 1.4, its outline (die 2,961.94 x 1,487.84 um), every pin's place, layer
+and size, and its met5 feed points stay as released. ``make
+check-fixed-pins`` holds the layout's outline and pin shapes to a table
+written from release 1.4's final layout. Anything inside may change. The
+layout is closed at 12.00 ns, and the 77.76 MHz grade is signed off on the
+same layout, where every timing check is looser or equal and power and IR
+drop are lower.
+
+Each grade has a design file on the derivative's own sources (the metal
+fix's patched copy with the derivative's own patch on top, empty so far),
+with ``line_clk`` at 12.86 or 12.00 ns. The sign-off runs the testbench and
+the power workload at that period and proves the netlist against the RTL
+that the file names. Synthesis and layout run at the FEC grade, from
+``constraints/fec/func.sdc`` and ``shift.sdc``, which set the 12.00 ns
+period and the budgets in nanoseconds and then source the shared
+constraints.
+
+Release 1.4's derivative had +0.711 ns at 12.86 ns on tone 0's amplitude
+product. Timed as it stands at 12.00 ns, that path would read about
+-0.15 ns, and every path within 0.86 ns of its limit fails. The SerDes
+outputs' +1.754 ns becomes about +0.89 ns. We close the gap in this order:
+
+1. Placement and floorplan, inside the fixed outline.
+2. Latency-neutral RTL changes as the derivative's own patch. The phase
+   path keeps its 12 stages, and each changed unit is proven equal to its
+   release 1.4 RTL by a sequential proof from reset, closed by induction.
+3. Sizing and buffering in the flow's repair, and the clock tree's
+   insertion delay, which the SerDes outputs gain directly because their
+   budget counts from the clock pin.
 
 RTL freeze
 ----------
