@@ -62,9 +62,11 @@ compact-early: compact-place
 	signoff run signoff/compact_fec.toml -j $(THREADS) --early $(COMPACT_BUILD)/3_place.def --out build/signoff_early_compact
 
 # Continuous integration: the derivative's flow through placement with the
-# base's placement checks on its own settings, and its early sign-off
+# base's placement checks on its own settings, its outline and pins, and
+# its early sign-off
 ci-compact: compact-sources
 	$(COMPACT_MAKE) ci-flow
+	$(MAKE) check-fixed-pins FIXED_PINS_DEF=$(COMPACT_BUILD)/3_place.def
 	$(MAKE) compact-early
 
 # Our own checks of the derivative: those of the base revision on its
@@ -111,8 +113,11 @@ compare_pins = python3 flow/checks/pin_table.py $(1) $(2) && \
 	else \
 		echo "Check: FAIL $(1) differs from release 1.4's outline and pins (diff in $(2).diff)"; false; fi
 
+# CI holds the placed layout to the table, make signoff the final one.
+FIXED_PINS_DEF ?= $(COMPACT_BUILD)/final.def
+
 .PHONY: check-fixed-pins test-fixed-pins-check
-check-fixed-pins: $(COMPACT_BUILD)/final.def flow/checks/pin_table.py $(COMPACT_PINS)
+check-fixed-pins: $(FIXED_PINS_DEF) flow/checks/pin_table.py $(COMPACT_PINS)
 	mkdir -p $(COMPACT_BUILD)/reports
 	$(call compare_pins,$<,$(COMPACT_BUILD)/reports/pins.txt)
 

@@ -215,13 +215,18 @@ detailed_route_holding_spares -output_drc $build/reports/5_3_clock_balance.drc.r
 # driver and a middle-band load can face the TB1-TB2 gap, which carries no
 # route, and its new wire then runs round a macro and breaks the slew limit
 # that the repair estimated. Each round repairs what the routed wires show,
-# until none is over. The base revision is frozen, and its routes passed.
+# until none is over. The metal fill adds coupling afterwards, which took
+# pins at 1.50 ns to 1.54 ns, so a round counts against 90% of the SDC's
+# 1.5 ns. The base revision is frozen, and its routes passed.
 set electrical_rounds [expr {$revision eq "compact" ? 3 : 0}]
 for {set round 1} {$round <= $electrical_rounds} {incr round} {
     extract_for_timing $rc_rules(max)
+    set_max_transition 1.35 [current_design]
     set slews [sta::max_slew_violation_count]
     set caps [sta::max_capacitance_violation_count]
-    puts "Electrical round $round: $slews slew and $caps capacitance violations on routed wires"
+    read_constraints func
+    set_propagated_clock [all_clocks]
+    puts "Electrical round $round: $slews slew and $caps capacitance violations on routed wires, slew against 90% of its limit"
     if {$slews + $caps == 0} {
         break
     }

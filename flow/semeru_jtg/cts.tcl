@@ -43,6 +43,15 @@ if {$revision eq "compact"} {
     }
     set south_drop_y [expr {$south_row_bottom - round(10.0 * $dbu)}]
 }
+
+# South taps of the compact derivative
+# The south band's few line-clock registers lie up to 1.4 mm apart, and a
+# tree over a whole half of the band took four levels of single buffers.
+# With more taps along the band, each channel's node feeds the taps on its
+# side, and each tap's tree spans a shorter stretch.
+proc south_half {part} {
+    return [expr {$part * 2 / $::south_taps}]
+}
 set row_bottom [[[lindex $macros 0] getBBox] yMin]
 set row_top [[[lindex $macros 0] getBBox] yMax]
 set row_middle [expr {($row_bottom + $row_top) / 2}]
@@ -89,7 +98,7 @@ proc region_of {iterm} {
     set half [expr {min(max(int(2 * ($position - $column)), 0), 1)}]
     if {$revision eq "compact"} {
         if {$y < $::south_row_middle} {
-            return [list south [expr {$column >= $columns / 2}] 0 0]
+            return [list south [expr {$column * $::south_taps / $columns}] 0 0]
         }
         return [list middle $column [expr {$y > $::middle_y}] $half]
     }
@@ -150,8 +159,8 @@ set needed {}
 foreach region $regions {
     lassign $region band column row
     if {$band eq "south" && $revision eq "compact"} {
-        dict set needed [list middle 1 $column] 1
-        dict set needed [list south 2 $column] 1
+        dict set needed [list middle 1 [south_half $column]] 1
+        dict set needed [list south 2 [south_half $column]] 1
         continue
     }
     dict set needed [list $band 1 [expr {$column / 4}]] 1
@@ -207,14 +216,17 @@ proc column_feed {region} {
     global node_net
     lassign $region band column row
     if {$band eq "south" && $::revision eq "compact"} {
-        return [dict get $node_net [list south 2 $column]]
+        return [dict get $node_net [list south 2 [south_half $column]]]
     }
     return [dict get $node_net [list $band 2 [expr {$column / 2}]]]
 }
 proc column_node {region} {
     lassign $region band column row
     if {$band eq "south" && $::revision eq "compact"} {
-        return [node_place south 2 $column]
+        if {$::south_taps == 2} {
+            return [node_place south 2 $column]
+        }
+        return [list [column_x $column $::south_taps] $::south_drop_y]
     }
     return [node_place $band 2 [expr {$column / 2}]]
 }

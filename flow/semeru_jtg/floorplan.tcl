@@ -301,8 +301,8 @@ set west_pins [concat line_rst_n ctrl_rst_n scan_en test_mode [bus scan_in 16] [
 if {$revision eq "compact"} {
     set marker_span 400.0
     place_pin_line [bus marker 16] met2 [expr {$die_width - $marker_span}] 0 $die_width 0
-    set band_bottom [expr {$row_y(south) + $macro_height}]
-    place_pin_line $west_pins met3 0 $band_bottom 0 $row_y(north)
+    lassign $west_pin_span span_bottom span_top
+    place_pin_line $west_pins met3 0 $span_bottom 0 $span_top
 } else {
     set band_top [expr {$margin_y + $south_band}]
     place_pin_line [bus marker 16] met3 $die_width $margin_y $die_width $band_top

@@ -14,6 +14,7 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 # that carries the captured port: port 0 for the template banks, port 1
 # for the line buffers. Port 0's data bus faces south unless the macro is
 # flipped upside down (R180, MX), as the compact derivative's south row is.
+# A strip stops at the core's edge.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set capture_depth [expr {round(100.0 * $dbu)}]
@@ -28,7 +29,7 @@ foreach {wrapper port} {u_tb0 0 u_tb1 0 u_tb2 0 u_tb3 0 u_epa 1 u_epb 1} {
         set y1 [expr {[$box yMin] - $capture_gap}]
     } else {
         set y0 [expr {[$box yMax] + $capture_gap}]
-        set y1 [expr {[$box yMax] + $capture_gap + $capture_depth}]
+        set y1 [expr {min([$box yMax] + $capture_gap + $capture_depth, [[$block getCoreArea] yMax])}]
     }
     set region [odb::dbRegion_create $block ${wrapper}_capture]
     odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1

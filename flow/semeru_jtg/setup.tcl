@@ -74,17 +74,21 @@ if {$revision eq "compact"} {
     # The outline stays as released in 1.4, where 53% of the first
     # synthesis in a 2:1 rectangle gave this core; the chip has placed it.
     set floorplan_core {2952.74 1476.96}
+    # The west pins keep their places too, along release 1.4's middle band
+    # between the rows.
+    set west_pin_span {518.5 929.96}
     set macro_rows {
         south {u_tb0 R180 u_tb1 MX u_tb2 R180 u_tb3 MX}
         north {u_epa R0 u_prf R0 u_epb MY}
     }
-    set band_heights {south 100.0 middle 410.0 north 130.0}
+    set band_heights {south 100.0 middle 430.0 north 105.0}
     set north_channel 60.0
     set north_row_ends centred
     set least_channel 60.0
     set placement_density 0.35
     set table_padding 0
     set route_setup_repair 1
+    set south_taps 4
 } else {
     set floorplan_utilization 0.46
     set floorplan_aspect 5.0
