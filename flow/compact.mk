@@ -129,3 +129,13 @@ test-fixed-pins-check: $(COMPACT_BUILD)/final.def flow/checks/pin_table.py $(COM
 		echo "Check: FAIL the fixed-pin check passed a copy with test_mode moved"; exit 1; fi
 	grep -q '^+pin test_mode ' $(COMPACT_BUILD)/tests/pins_moved.txt.diff
 	echo "Check: the fixed-pin check fails a copy with test_mode moved by 3.4 um"
+
+# Headroom of the FEC grade: the worst setup slack at shorter periods on the
+# sign-off's wires, to find the period where it reaches zero
+HEADROOM_PERIODS ?= 12.0 11.2 11.0 10.9
+HEADROOM_SPEF = build/signoff_compact_fec/parasitics/ss_100C_1v60.spef
+.PHONY: compact-headroom
+compact-headroom: $(COMPACT_BUILD)/6_final.odb $(HEADROOM_SPEF) scripts/period_headroom.tcl
+	env BUILD=$(COMPACT_BUILD) VARIANT=compact SPEF=$(HEADROOM_SPEF) PERIODS="$(HEADROOM_PERIODS)" \
+		$(call layout_session,scripts/period_headroom.tcl,$(COMPACT_BUILD)/logs/headroom.log)
+	grep -h '^Headroom:' $(COMPACT_BUILD)/logs/headroom.log
