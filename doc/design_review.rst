@@ -500,3 +500,104 @@ out and its checks were run.
        of overflow, +0.66 ns at global route. Three other tries are in run
        C1, and the figure is listed as open.
      - run C1
+
+Release 1.5 FEC-rate speed grade
+--------------------------------
+
+The review of release 1.4 read its README, runs C1, C2 and R5, the
+pending list, the constraints, the derivative's settings in the flow and
+its pictures, and ran no flow. Cases G1 to G3 came from the plan's review
+of the grade; L1 to L6 were found while the derivative was laid out again
+at 12.00 ns and its checks were run at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 33 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Both grades would use the metal fix's design file, whose
+       ``line_clk`` is 12.86 ns and whose RTL is the metal fix's. At the
+       FEC grade the bench would print 2,488.34 Mb/s against the locked
+       2,666.0, the power check would find the workload 7.2% off the SDC's
+       clock, and a changed derivative would be compared with the metal
+       fix's RTL.
+     - high
+     - A design file for each grade on the derivative's own sources
+       (``eco/compact/design.json`` at 12.86 ns, ``design_fec.json`` at
+       12.00 ns).
+     - the FEC grade's ``design``, ``bench``, ``power``, ``equiv`` and
+       ``goals`` (run R6)
+   * - G2
+     - Port budgets in percent shrink with the period: 50% of 12.00 ns
+       accepts 6.00 ns where the SerDes needs 6.43 ns outside, and the
+       marker bus would lose 0.3 ns the same way.
+     - medium
+     - The grade's constraints give the SerDes outputs 6.43 ns and the
+       marker bus 4.5 ns, as the locked limits do.
+     - the FEC grade's ``sdc`` and ``slack`` (run R6)
+   * - G3
+     - Moved registers would be shown only by simulation, and no tone in
+       the locked testbench uses amplitude bits 22 and 23, so a retiming
+       error there passes the bench at both rates and passes ``equiv``,
+       which compares the netlist with the new RTL only.
+     - high
+     - Each changed unit is proven equal to its release 1.4 RTL by a
+       sequential proof from reset, closed by induction. The grade closed
+       without an RTL change (run F1), so the derivative's own patch is
+       empty; the proof still runs on ``tone_nco`` and on any unit that a
+       patch changes, and it fails a copy with amplitude bit 23 dropped
+       from the high product, which the locked testbench passes.
+     - ``check-compact-rtl``, ``test-compact-rtl-check``
+   * - L1
+     - The west pins were spread along the middle band between the rows,
+       so a taller middle band (try D of run F2) moved all 36 of them,
+       which the next chip's top has placed.
+     - high
+     - The west pins take release 1.4's span (518.5 to 929.96 um) from the
+       derivative's settings, whatever the rows do.
+     - ``check-fixed-pins`` (failed try D, passes the kept layout)
+   * - L2
+     - The routed electrical repair put a buffer in the south band under
+       the 12 um TB1-TB2 gap, on the straight line to its load. The gap
+       carries no route, and the new wire ran 2 mm round TB1 (1.721 ns on
+       a 1.5 ns limit).
+     - medium
+     - The repair runs in rounds on extracted wires until none shows a
+       violation.
+     - runs F1 and F2, the FEC grade's ``electrical``
+   * - L3
+     - A round that counted slew against the full limit left pins at
+       1.50 ns, and the metal fill added up to 0.04 ns after it (1.659 and
+       1.512 ns at sign-off in try D).
+     - low
+     - A round counts slew against 90% of the limit.
+     - run F2, the FEC grade's ``electrical``
+   * - L4
+     - The views check compared the timing views with the block under the
+       77.76 MHz grade's views SDC only, and its SDC comparison named that
+       grade's files.
+     - low
+     - The FEC grade's SDC views have names of their own
+       (``semeru_jtg.fec.*.sdc``), and the Liberty check runs again under
+       them.
+     - ``check-views-liberty`` at both grades (``make compact-checks``)
+   * - L5
+     - The B3 limit run and the counter check ran the bench at 12.86 ns
+       only, so their figures in time said nothing of the FEC grade.
+     - low
+     - On the derivative both run at 12.86 and 12.00 ns.
+     - ``make compact-checks``
+   * - L6
+     - The round hot spots of release 1.4's congestion map, beside the
+       reset and test pins, had no recorded cause.
+     - low
+     - They are the tones' quarter-wave tables, about 650 gates each with
+       wires mostly among themselves, and no cells are stacked at the
+       pins. Padding them removed the spots but raised the overflow from
+       11 to 21 tracks, so they stay.
+     - run F2 (tries B, C and F)

@@ -327,6 +327,18 @@ Own checks
        own) equal those written from the final layout's met5 straps, one at
        each end of each strap
      - one feed point moved off its strap
+   * - ``check-fixed-pins``
+     - The compact derivative's die area and every pin shape's layer, box,
+       place and orientation against the table written from release 1.4's
+       final layout (``eco/compact/pins.txt``), on the placed layout in CI
+       and on the final one in ``make signoff``
+     - ``test_mode`` moved by 3.4 um
+   * - ``check-compact-rtl``
+     - A sequential proof from reset, closed by induction, that the
+       derivative's ``tone_nco`` and every unit that its own patch changes
+       equal release 1.4's RTL
+     - amplitude bit 23 dropped from the high product
+       (``test-compact-rtl-check``), which the locked testbench passes
 
 The compact derivative runs the base's checks on its own layout, views and
 patched sources (``make compact-checks``): the scan flush, reset, clock,
@@ -336,7 +348,11 @@ settings. On the patched testbench a B3 LIMIT of 1,025 fails first on
 STATUS[7:4], which reads 0 at the 1,024th error frame where the testbench
 expects the limit bit, and the broken-input test looks for that fault.
 The counters count on their marker words there, so ``check-counter-timing``
-passes.
+passes. The derivative's one layout serves two speed grades, so the checks
+whose figures depend on the line period run at both: the views' timing
+against the block's under each grade's SDC views, and the B3 limit and
+counter runs at 12.86 ns and 12.00 ns. ``check-fixed-pins`` and
+``check-compact-rtl`` are the derivative's alone.
 
 There is one level, so flat timing across a hierarchy does not apply.
 
@@ -354,5 +370,10 @@ The bench list's ``counters`` run holds the base and ECO revisions to the
 erratum's timing, so a further change to their counters would still show.
 
 The testbench, the model and the metal fix's testbench and model patches
-were held fixed in release 1.4, so the weakness of the counter checks
-above (a count up to about 20 cycles late passes) stays open.
+were held fixed in releases 1.4 and 1.5, so the weakness of the counter
+checks above (a count up to about 20 cycles late passes) stays open. So
+does a second one, found in the plan's review of release 1.5: no tone of
+the testbench uses amplitude bits 22 and 23 (the amplitudes reach
+0x25A5A5), so an error in those bits passes the bench at either grade.
+``check-compact-rtl`` holds the derivative's ``tone_nco`` to release 1.4's
+RTL in its place. Both stand in signoff/pending.
