@@ -1327,7 +1327,7 @@ turned to face them, with the frame sequencer in the band between.
      - Gaps
    * - North
      - EPA (R0), PRF (R0), EPB (MY)
-     - 929.96 um
+     - 957.56 um (929.96 um in release 1.4)
      - two 60 um channels
    * - South
      - TB0 (R180), TB1 (MX), TB2 (R180), TB3 (MX)
@@ -1362,21 +1362,21 @@ overflow in either north channel (run C1).
      - Contents
    * - South band, 96.5 um
      - configuration port and command FIFO under TB0 and TB1 near their
-       pins, the response FIFO under the west end of TB2, both where the
-       placer put them, and marker flip-flops at the south-east corner under
-       the marker pins
+       pins, where the placer put them, and marker flip-flops at the
+       south-east corner under the marker pins (release 1.4 had the
+       response FIFO here too, under the west end of TB2)
    * - South row, 416.5 um
      - TB0 to TB3 and their channels
-   * - Middle band, 411.5 um
-     - template banks' capture strips along the south row; tones and
-       register bank in the west half, overlay and phase sum at the centre,
-       frame sequencer in the east half
+   * - Middle band, 439.1 um (411.5 um in release 1.4)
+     - template banks' capture strips along the south row; frame sequencer
+       in the west half with the response FIFO above the TB0-TB1 channel,
+       overlay, register bank and phase sum at the centre, tones and
+       profile player in the east half (release 1.5)
    * - North row, 416.5 um
      - EPA, PRF and EPB, with rows in the 392 um at each side
-   * - North band, 135.9 um
-     - line buffers' capture strips, shifter, most of the profile player
-       above PRF, and one SerDes flip-flop under each pin along the whole
-       edge
+   * - North band, 108.3 um (135.9 um in release 1.4)
+     - line buffers' capture strips, shifter, and one SerDes flip-flop
+       under each pin along the whole edge
 
 Placement targets a density of 0.35, against 0.4 in the base. At 0.4 the
 register bank, overlay and profile player gathered under PRF's port-0
@@ -1385,7 +1385,11 @@ from the response FIFO, east of the TB1-TB2 gap in the south band, to the
 register bank's read-back register stretched on its first routes to
 -1.2 ns at global route, so the derivative repairs setup on the first
 global routes too. Both together left 4 tracks of overflow, all by one
-track in single routing cells of the middle band (run C1).
+track in single routing cells of the middle band (run C1). Release 1.5
+shares the free height as 100, 430 and 105 in place of 100, 410 and 130,
+which gives the middle band 27.6 um more for its horizontal traffic, and
+left 2 tracks (run F2). A north band under about 105 um overflowed, since
+the SerDes outputs and the line buffers' read side need its tracks.
 
 Pins
 ~~~~
@@ -1403,13 +1407,15 @@ Pins
      - ``cfg_*`` and ``ctrl_clk`` under the TB0-TB1 channel, 5 um apart;
        ``marker[15:0]`` on the east 400 um
    * - West
-     - resets, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` along the
-       middle band
+     - resets, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` along
+       release 1.4's middle band, 518.5 to 929.96 um, where they stay
 
-A SerDes output budgeted at 50% leaves ``12.86 - 6.43 - L`` for the flop's
-clock-to-output, its port buffer and the wire to the pin, where ``L`` is the
-flop's clock arrival. The latest register arrives at 3.12 ns at the slow
-corner on extracted wires, which leaves 3.31 ns. Each SerDes flop stands
+A SerDes output budgeted at 6.43 ns leaves ``P - 6.43 - L`` for the
+flop's clock-to-output, its port buffer and the wire to the pin, where
+``P`` is the period and ``L`` is the flop's clock arrival. The latest
+register arrives at 3.14 ns at the slow corner on extracted wires in
+release 1.5 (3.12 ns in release 1.4), which leaves 3.29 ns at 12.86 ns and
+2.43 ns at 12.00 ns. Each SerDes flop stands
 in the top row under its pin, so the wire is one row's drop of under 3 um,
 and clock-to-output and buffer take about 1.2 ns of it at the slow corner.
 The figures at sign-off are in run C2.
@@ -1426,7 +1432,9 @@ middle band's four second-level nodes and, on its side, one node 10 um
 below the south row in the TB0-TB1 or TB2-TB3 channel for the south band.
 Every tap is two trunk buffers from the pin. The north band has eight taps
 (columns), the middle band 32 (a quarter column in each half of its
-height) and the south band two (its halves), and the tree builder, the
+height) and the south band four (its quarters, from release 1.5; two
+halves before, whose trees took four levels of single buffers over
+1.4 mm), and the tree builder, the
 gate copies at the leaves and the delay pads work below them as in the
 base. The farthest register, a marker flip-flop at the south-east corner,
 is about 2.9 mm of Manhattan distance from the pin, against about 3.5 mm

@@ -369,3 +369,23 @@ and area is the standard-cell area in um2 without the macros.
      - 0
      - 438,801 (compact 437,114)
      - signoff_r5.rst
+   * - F1
+     - compact derivative at 12.00 ns: release 1.4's layout timed there,
+       then laid out again on release 1.4's floorplan and RTL
+     - -0.149 on 1.4's layout; +0.795 laid out again
+     - 0
+     - +0.110
+     - 11
+     - 0
+     - 489,370 by the flow's area report, which reads F2's kept layout (451,030 at sign-off) as 490,124
+     - compact_f1.rst
+   * - F2
+     - thirteen floorplan and clock tries at 12.00 ns; kept: a taller
+       middle band, release 1.4's west pins, four south taps
+     - +1.000 (SerDes output; registers +1.211)
+     - 0
+     - +0.116
+     - 2 (tries 1 to 2,325)
+     - 0
+     - 451,030
+     - compact_f2.rst
