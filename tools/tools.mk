@@ -17,6 +17,12 @@ simulate = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS)
 # $(call check_equivalence,top,sources,netlist,hints dir,libraries,work dir)
 check_equivalence = tools/equivalence.sh $(1) "$(2)" $(3) $(4) "$(5)" $(6) $(THREADS)
 
+# Sequential equivalence of one RTL unit from reset, the candidate copy
+# synthesized first: $(call check_unit_equivalence,liberty,tech lef), to
+# which the caller adds unit, file, reference rtl dir, candidate rtl dir,
+# work dir, seconds, clock and reset
+check_unit_equivalence = tools/unit_equivalence.sh $(1) $(2) $(THREADS)
+
 # SDC queries that matched nothing in a layout log: $(call check_sdc_matches,logs)
 check_sdc_matches = tools/sdc_matches.sh $(1)
 
