@@ -8,6 +8,7 @@ include flow/eco.mk
 include flow/metal.mk
 include flow/metal_checks.mk
 include flow/compact.mk
+include flow/compact_rtl.mk
 include flow/bench.mk
 
 # Continuous integration: sign-off of the sources, the flow through
