@@ -11,12 +11,12 @@ path = f"{copy}/func.sdc"
 with open(path) as file:
     text = file.read()
 for clock in ("line", "ctrl"):
-    pattern = rf"^set {clock}_period ([0-9.]+)$"
-    match = re.search(pattern, text, re.MULTILINE)
-    if not match:
-        sys.exit(f"{path}: no line 'set {clock}_period'")
-    period = float(match.group(1))
-    text = re.sub(pattern, f"set {clock}_period {period / 10:g}", text, flags=re.MULTILINE)
+    pattern = rf"^(\s*)set {clock}_period ([0-9.]+)$"
+    matches = re.findall(pattern, text, re.MULTILINE)
+    if len(matches) != 1:
+        sys.exit(f"{path}: {len(matches)} lines 'set {clock}_period', expected one")
+    period = float(matches[0][1])
+    text = re.sub(pattern, rf"\g<1>set {clock}_period {period / 10:g}", text, flags=re.MULTILINE)
     print(f"Broken: {clock}_clk period {period:g} ns, in the copy {period / 10:g} ns")
 with open(path, "w") as file:
     file.write(text)
