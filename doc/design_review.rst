@@ -507,8 +507,9 @@ Release 1.5 FEC-rate speed grade
 The review of release 1.4 read its README, runs C1, C2 and R5, the
 pending list, the constraints, the derivative's settings in the flow and
 its pictures, and ran no flow. Cases G1 to G3 came from the plan's review
-of the grade; L1 to L6 were found while the derivative was laid out again
-at 12.00 ns and its checks were run at both grades.
+of the grade, L6 and L7 from the review's findings; L1 to L5 were found
+while the derivative was laid out again at 12.00 ns and its checks were
+run at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -601,3 +602,11 @@ at 12.00 ns and its checks were run at both grades.
        pins. Padding them removed the spots but raised the overflow from
        11 to 21 tracks, so they stay.
      - run F2 (tries B, C and F)
+   * - L7
+     - ``make release`` ran the bars one after another, about 35 minutes
+       each, so with a fifth level the set would not finish in a session,
+       and release 1.4's last bar was run by hand beside it.
+     - medium
+     - ``make release`` runs the five bars in one run, three side by side
+       and then two, each on five threads, and prints every verdict.
+     - run R6

@@ -466,10 +466,11 @@ at 50% against the pin, ``marker[15:0]`` on the south edge's east 400 um,
 configuration streams at 45%. Its pin plan and floorplan are in the plan's
 section Compact derivative. ``make compact-views`` writes its views into
 ``build/semeru_jtg/compact/views/``, with the files and checks of the
-section Hand-off views. The figures below come from run C2, the layout of
-commit 06d6830 checked by ``make compact-checks``.
+section Hand-off views. The figures below come from the views of run R6,
+release 1.5's layout, which ``make compact-checks`` held to the block at
+both grades; the timing views' arcs are the same at both.
 
-.. list-table:: Insertion delay at the derivative's registers and SRAM clock pins, in ns (source: run C2)
+.. list-table:: Insertion delay at the derivative's registers and SRAM clock pins, in ns (source: run R6)
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -481,28 +482,28 @@ commit 06d6830 checked by ``make compact-checks``.
      - ``ctrl_clk`` latest
      - ``ctrl_clk`` spread
    * - ss_100C_1v60
-     - 2.302
-     - 2.730
-     - 0.428
-     - 1.328
-     - 1.467
-     - 0.139
+     - 2.324
+     - 2.749
+     - 0.425
+     - 1.823
+     - 1.971
+     - 0.148
    * - tt_025C_1v80
-     - 1.249
-     - 1.476
-     - 0.227
-     - 0.716
-     - 0.801
-     - 0.085
+     - 1.253
+     - 1.483
+     - 0.230
+     - 0.988
+     - 1.086
+     - 0.098
    * - ff_n40C_1v95
-     - 0.823
-     - 0.978
-     - 0.155
-     - 0.473
-     - 0.535
-     - 0.061
+     - 0.821
+     - 0.980
+     - 0.158
+     - 0.651
+     - 0.721
+     - 0.070
 
-.. list-table:: Port figures of the derivative from the clock pin, in ns (source: run C2)
+.. list-table:: Port figures of the derivative from the clock pin, in ns (source: run R6)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -512,30 +513,30 @@ commit 06d6830 checked by ``make compact-checks``.
      - ff_n40C_1v95 max
      - ff_n40C_1v95 min
    * - ``serdes_data``, clock to output
-     - 4.188
-     - 3.275
-     - 1.413
-     - 1.122
+     - 4.048
+     - 3.273
+     - 1.372
+     - 1.126
    * - ``serdes_interp``, clock to output
-     - 4.146
-     - 3.341
-     - 1.430
-     - 1.153
+     - 3.835
+     - 3.380
+     - 1.341
+     - 1.163
    * - ``marker``, clock to output
-     - 5.209
-     - 3.586
-     - 1.740
-     - 1.241
+     - 5.090
+     - 3.558
+     - 1.701
+     - 1.218
    * - ``cfg_out_*`` and ``cfg_in_ready``, clock to output
-     - 6.514
-     - 2.337
-     - 2.145
-     - 0.826
+     - 6.211
+     - 2.864
+     - 2.077
+     - 1.003
    * - ``cfg_in_*`` and ``cfg_out_ready``, setup and hold
-     - 7.439
-     - -1.140
-     - 2.382
-     - -0.358
+     - 8.430
+     - -1.358
+     - 2.603
+     - -0.395
 
 The derivative's supply grid is the base's kind. Its met4 pairs stand at a
 pitch of 110.4 um from an offset of 83.26 um, which puts one pair in each
@@ -543,9 +544,10 @@ of its four channels, and its met5 straps are 15 per net across the whole
 width (``VPWR`` at y = 25.44 um and every 100 um above, ``VGND`` 50 um above
 each). The chip grid continues them at the east and west edges; the 60 feed
 points of the IR check are in the derivative's own sign-off settings. With
-109.7 mW of total power on the sustained workload, the worst static drop
-was 8.9 mV (0.50%, ``VGND``, at PRF) in run C2. The scan ports, resets and
-test pins stand on the west edge along the middle band, and the test-mode
+111.4 mW of total power on the sustained workload at 77.76 MHz, the worst
+static drop was 9.3 mV (0.52%, ``VPWR``, at PRF), and 10.0 mV (0.56%) with
+119.7 mW at the FEC grade (run R6). The scan ports, resets and test pins
+stand on the west edge along release 1.4's middle band, and the test-mode
 rules are those of the section Scan and test mode.
 
 Speed grades
