@@ -389,3 +389,14 @@ and area is the standard-cell area in um2 without the macros.
      - 0
      - 451,030
      - compact_f2.rst
+   * - R6
+     - make signoff from a clean checkout of e28f0c7: five levels SIGNOFF
+       PASS (the derivative at 12.00 and 12.86 ns on one layout); one make
+       release of all five bars on the same build
+     - +0.947 (compact +1.000 at 12.00 ns, +1.860 at 12.86 ns)
+     - 0
+     - +0.064 (compact +0.116)
+     - 40 (compact 2)
+     - 0
+     - 438,801 (compact 451,030)
+     - signoff_r6.rst
