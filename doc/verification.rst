@@ -334,11 +334,12 @@ Own checks
        and on the final one in ``make signoff``
      - ``test_mode`` moved by 3.4 um
    * - ``check-compact-rtl``
-     - A sequential proof from reset, closed by induction, that the
-       derivative's ``tone_nco`` and every unit that its own patch changes
-       equal release 1.4's RTL
-     - amplitude bit 23 dropped from the high product
-       (``test-compact-rtl-check``), which the locked testbench passes
+     - Two sequential proofs from reset that the derivative's ``tone_nco``
+       and every unit that its own patch changes equal release 1.4's RTL:
+       the synthesized unit by the equivalence check with registers free,
+       and the two RTL copies by an open prover, closed by induction
+     - amplitude bit 23 dropped from the high product, which both proofs
+       fail and the locked testbench passes (``test-compact-rtl-check``)
 
 The compact derivative runs the base's checks on its own layout, views and
 patched sources (``make compact-checks``): the scan flush, reset, clock,
