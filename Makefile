@@ -10,6 +10,7 @@ include flow/metal_checks.mk
 include flow/compact.mk
 include flow/compact_rtl.mk
 include flow/bench.mk
+include flow/bench_faults.mk
 
 # Continuous integration: sign-off of the sources, the flow through
 # placement with its checks, equivalence, and the early sign-off
