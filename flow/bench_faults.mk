@@ -10,6 +10,8 @@
 FAULTS_BUILD = build/checks/faults
 FAULT_MACRO_MODEL = $(BENCH_CHECK_BUILD)/sram_model.v
 BENCH_FAULTS :=
+BENCH_FAULTS_base :=
+BENCH_FAULTS_metal :=
 
 # Sources of each kind: folder holding rtl/, tb/ and model/
 fault_root_base = .
@@ -35,6 +37,7 @@ fault_verdict = first=$$(grep -m 1 ' FAULT ' $(1) | sed 's/^.*\] FAULT //'); \
 # $(call bench_fault,name,sources,plusargs,periods,expected first fault)
 define bench_fault
 BENCH_FAULTS += $(1)
+BENCH_FAULTS_$(2) += $(1)
 .PHONY: test-bench-fault-$(1)
 test-bench-fault-$(1): tests/break_$(1).py $(FAULT_MACRO_MODEL) $(fault_needs_$(2))
 	rm -rf $(FAULTS_BUILD)/$(1)
@@ -60,8 +63,18 @@ endef
 # Registered copies, one file for each function
 include $(sort $(wildcard flow/faults/*.mk))
 
-.PHONY: test-bench-faults
-test-bench-faults:
+.PHONY: test-bench-faults test-bench-faults-base test-bench-faults-metal
+run_faults = if [ -z "$(strip $(1))" ]; then echo "Check: FAIL no broken copies registered"; exit 1; fi; \
 	status=0; \
-	for name in $(BENCH_FAULTS); do $(MAKE) --no-print-directory test-bench-fault-$$name || status=1; done; \
+	for name in $(1); do $(MAKE) --no-print-directory test-bench-fault-$$name || status=1; done; \
+	if [ $$status -eq 0 ]; then echo "Check: the bench fails all $(words $(1)) broken copies ($(strip $(1)))"; fi; \
 	exit $$status
+
+test-bench-faults:
+	$(call run_faults,$(BENCH_FAULTS))
+
+test-bench-faults-base:
+	$(call run_faults,$(BENCH_FAULTS_base))
+
+test-bench-faults-metal:
+	$(call run_faults,$(BENCH_FAULTS_metal))
