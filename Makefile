@@ -81,6 +81,7 @@ signoff-base:
 	$(MAKE) check-spare-access test-spare-access-check || status=1; \
 	$(MAKE) check-counter-timing || status=1; \
 	$(MAKE) check-power-sources test-power-sources-check || status=1; \
+	$(MAKE) test-bench-faults-base || status=1; \
 	exit $$status
 
 signoff-eco:
@@ -96,6 +97,7 @@ signoff-metal:
 	signoff run $(SIGNOFF_METAL_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_METAL_OUT) || status=1; \
 	$(MAKE) metal-checks || status=1; \
 	$(MAKE) check-counter-timing-metal || status=1; \
+	$(MAKE) test-bench-faults-metal || status=1; \
 	exit $$status
 
 signoff-compact:
