@@ -2,21 +2,14 @@
 
 BENCH_CHECK_BUILD = build/checks/$(VARIANT)/bench
 BENCH_SOURCES = model/semeru_model_pkg.sv tb/semeru_tb_pkg.sv tb/semeru_tb.sv
-BENCH_SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM).v
 BENCH_FILES = $(BENCH_CHECK_BUILD)/files.f
 BENCH_LINE_PERIOD = 12.86
 
 .PHONY: check-b3-limit test-b3-limit-check check-counter-timing
 
 # Sources
-# The kit's SRAM model prints every access unless VERBOSE is 0, which would
-# fill gigabytes over a long run.
-$(BENCH_CHECK_BUILD)/sram_model.v: $(BENCH_SRAM_MODEL)
+$(BENCH_FILES): $(SRAM_MODEL) $(RTL_SOURCES) $(BENCH_SOURCES)
 	mkdir -p $(@D)
-	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
-	grep -q 'parameter VERBOSE = 0 ;' $@
-
-$(BENCH_FILES): $(BENCH_CHECK_BUILD)/sram_model.v $(RTL_SOURCES) $(BENCH_SOURCES)
 	$(call sim_files,$< $(RTL_SOURCES),$(BENCH_SOURCES)) > $@
 
 # $(call bench_run,plusargs,log)

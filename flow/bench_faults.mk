@@ -8,7 +8,7 @@
 # run fails it, and so does a run of the unbroken sources that does not pass.
 
 FAULTS_BUILD = build/checks/faults
-FAULT_MACRO_MODEL = $(BENCH_CHECK_BUILD)/sram_model.v
+FAULT_MACRO_MODEL = $(SRAM_MODEL)
 BENCH_FAULTS :=
 BENCH_FAULTS_base :=
 BENCH_FAULTS_metal :=

@@ -27,7 +27,7 @@ $(CHECK_BUILD)/%.v: $(BUILD)/%.odb flow/checks/write_netlist.tcl
 # register sees its neighbour's new value through clock buffers that take
 # no time.
 CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM).v
+SRAM_MODEL = tb/sram_macro.v
 UNIT_DELAY := -DUNIT_DELAY=\#1
 sim_files = printf '%s\n' -DFUNCTIONAL '$(UNIT_DELAY)' '-v $(CELL_MODELS)/primitives.v' \
 	'-v $(CELL_MODELS)/sky130_fd_sc_hd.v' $(1) $(if $(3),+incdir+$(3)) $(2)

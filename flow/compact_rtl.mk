@@ -34,12 +34,7 @@ COMPACT_RTL_BENCH = $(COMPACT_RTL_BUILD)/bench
 COMPACT_RTL_BENCH_TESTS ?= tones workload
 COMPACT_RTL_BENCH_PERIODS ?= 12.86 12.0
 
-$(COMPACT_RTL_BENCH)/sram_model.v: $(SRAM_MODEL)
-	mkdir -p $(@D)
-	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
-	grep -q 'parameter VERBOSE = 0 ;' $@
-
-test-compact-rtl-check: compact-sources tests/break_tone_nco.py $(COMPACT_RTL_BENCH)/sram_model.v
+test-compact-rtl-check: compact-sources tests/break_tone_nco.py $(SRAM_MODEL)
 	rm -rf $(COMPACT_RTL_MUTANT)
 	mkdir -p $(COMPACT_RTL_MUTANT)
 	cp $(COMPACT_SOURCES)/rtl/*.sv $(COMPACT_RTL_MUTANT)/
@@ -55,7 +50,8 @@ test-compact-rtl-check: compact-sources tests/break_tone_nco.py $(COMPACT_RTL_BE
 	if [ -z "$$depth" ] || [ -z "$$frames" ]; then exit 1; fi; \
 	echo "Check: both proofs fail the mutant, the RTL proof with a counterexample of depth $$depth cycles" \
 		"and the equivalence check of its netlist with a witness of $$frames frames"
-	$(call sim_files,$(COMPACT_RTL_BENCH)/sram_model.v $(COMPACT_RTL_MUTANT_SOURCES),$(METAL_BENCH_SOURCES)) \
+	mkdir -p $(COMPACT_RTL_BENCH)
+	$(call sim_files,$(SRAM_MODEL) $(COMPACT_RTL_MUTANT_SOURCES),$(METAL_BENCH_SOURCES)) \
 		> $(COMPACT_RTL_BENCH)/files.f
 	failed=0; \
 	for test in $(COMPACT_RTL_BENCH_TESTS); do for period in $(COMPACT_RTL_BENCH_PERIODS); do \

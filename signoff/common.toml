@@ -3,9 +3,13 @@
 # SRAM macros, all seven of the kit's dual-port 512x32
 # The layout reads a run-time copy of the kit's LEF that gives every input
 # pin a gate area of 0.06 um2, which the kit's LEF lacks.
+# The testbench's own model returns a garbled word to a port 1 read of the
+# word that port 0 writes in the same cycle, where the kit's returns the old
+# or the new data depending on the simulator's order.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/semeru_jtg/$variant/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/sram_macro.v"]
 
 # SRAM input pins carry a 0.04 ns slew limit in the macro's view
 [[timing.macro_pin]]
