@@ -137,6 +137,51 @@ INFO differs. With the model's limit bits held at 0, or with
 ``METAL_REVISION`` left at 0, it fails on the first read that finds a limit
 reached.
 
+SRAM model
+~~~~~~~~~~
+
+Every simulation of the RTL or a netlist with the SRAMs uses our own model
+of the kit's macro (``tb/sram_macro.v``), in the sign-off's bench and gate
+simulation and in our own checks. The scan flush alone keeps its black box.
+The model keeps the kit model's ports and the timing that ``sram_512x32``
+relies on. Both ports sample their inputs at the rising edge, port 0 writes
+under its byte mask or reads, and both ports return read data at the
+falling edge. The memory is a plain array, so the gate simulation's random
+starts fill it.
+
+The real macro's result is undefined when port 1 reads the word that port 0
+writes in the same cycle. The kit's model returns the old or the new word
+there, whichever its blocks happen to run first, and the bench could not
+tell a missing guard from a working one. Our model returns a word that
+differs from both, so any use of such a read shows at the pins. The profile
+memory's ``FORWARD`` and the line buffer's bypass of its two newest words
+keep the released RTL away from these reads. With the model, all twelve
+runs pass in the sign-off's bench check on the base and the metal fix at
+12.86 ns and on the FEC grade at 12.00 ns. Two broken copies, run by
+``make test-bench-faults``, check that the runs see a missing guard.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Broken copy
+     - Change
+     - Run that fails it
+   * - ``prf_forward``
+     - ``u_prf`` without ``FORWARD``
+     - ``collision`` at 12.86 and 12.00 ns, on the first word after a host
+       write that takes the garbled entry (word 1,489 and 1,490)
+   * - ``line_bypass``
+     - The bypass takes only the newest pair, so the second-newest word
+       (offset 0x201) is read from its macro in the cycle that writes it
+     - ``clamp`` at 12.86 and 12.00 ns, word 1,056
+
+With the kit's model ``collision`` passes the first copy, because the bench
+takes any word after the write as the first with the new entry. ``clamp``
+fails the second copy with either model, since the simulator runs the
+kit's read before its write there and returns the word that the write
+replaces. No run changed, so the model adds no simulated time.
+
 Runs outside the bench list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
