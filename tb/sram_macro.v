@@ -49,34 +49,34 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     end
   endfunction
 
-  // Inputs sampled at the rising edge
-  always @(posedge clk0) begin
-    read0_q <= !csb0 && web0;
-    write0_q <= !csb0 && !web0;
-    mask0_q <= wmask0;
-    address0_q <= addr0;
-    data0_q <= din0;
+  // Port 0
+  // Read data holds only until the next rising edge, as in the kit's model.
+  // The write is nonblocking so that a port 1 read at the same falling edge
+  // sees the old word whichever block the simulator runs first.
+  always @(posedge clk0 or negedge clk0) begin
+    if (clk0) begin
+      read0_q <= !csb0 && web0;
+      write0_q <= !csb0 && !web0;
+      mask0_q <= wmask0;
+      address0_q <= addr0;
+      data0_q <= din0;
+      dout0_q <= 32'bx;
+    end else begin
+      if (write0_q) memory[address0_q] <= (memory[address0_q] & ~bit_mask0) | (data0_q & bit_mask0);
+      if (read0_q) dout0_q <= memory[address0_q];
+    end
   end
 
-  always @(posedge clk1) begin
-    read1_q <= !csb1;
-    address1_q <= addr1;
-  end
-
-  // Port 0 access at the falling edge
-  // The write is nonblocking so that a port 1 read at the same edge sees the
-  // old word whichever block the simulator runs first.
-  always @(negedge clk0) begin
-    if (write0_q) memory[address0_q] <= (memory[address0_q] & ~bit_mask0) | (data0_q & bit_mask0);
-    if (read0_q) dout0_q <= memory[address0_q];
-  end
-
-  // Port 1 read at the falling edge
+  // Port 1
   // The real macro's result is undefined when port 0 writes the same word in
   // the same cycle. Verilator has no X, so we return a word that is neither
   // the old nor the new data to make any use of it visible.
-  always @(negedge clk1) begin
-    if (read1_q) begin
+  always @(posedge clk1 or negedge clk1) begin
+    if (clk1) begin
+      read1_q <= !csb1;
+      address1_q <= addr1;
+      dout1_q <= 32'bx;
+    end else if (read1_q) begin
       if (write0_q && mask0_q != 4'h0 && address0_q == address1_q)
         dout1_q <= garbled(memory[address1_q], (memory[address1_q] & ~bit_mask0) | (data0_q & bit_mask0));
       else
