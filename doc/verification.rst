@@ -146,7 +146,8 @@ simulation and in our own checks. The scan flush alone keeps its black box.
 The model keeps the kit model's ports and the timing that ``sram_512x32``
 relies on. Both ports sample their inputs at the rising edge, port 0 writes
 under its byte mask or reads, and both ports return read data at the
-falling edge. The memory is a plain array, so the gate simulation's random
+falling edge. The data is X again from the next rising edge, as in the
+kit's model. The memory is a plain array, so the gate simulation's random
 starts fill it.
 
 The real macro's result is undefined when port 1 reads the word that port 0
@@ -181,6 +182,11 @@ takes any word after the write as the first with the new entry. ``clamp``
 fails the second copy with either model, since the simulator runs the
 kit's read before its write there and returns the word that the write
 replaces. No run changed, so the model adds no simulated time.
+
+With the model, the sign-off's gate simulation passes all twelve runs on
+the base's synthesized netlist from each of its four starts. The base's
+mutant and coverage checks give the figures of run R4 again: 27 of 30 and
+18 of 20 mutants caught, 1,417 of 1,419 lines and 591 of 604 branches.
 
 Runs outside the bench list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
