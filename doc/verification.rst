@@ -184,9 +184,11 @@ kit's read before its write there and returns the word that the write
 replaces. No run changed, so the model adds no simulated time.
 
 With the model, the sign-off's gate simulation passes all twelve runs on
-the base's synthesized netlist from each of its four starts. The base's
-mutant and coverage checks give the figures of run R4 again: 27 of 30 and
-18 of 20 mutants caught, 1,417 of 1,419 lines and 591 of 604 branches.
+the base's synthesized and final netlists from each of its four starts. The
+base's mutant and coverage checks give the figures of run R4 again: 27 of
+30 and 18 of 20 mutants caught, 1,417 of 1,419 lines and 591 of 604
+branches. The sign-off's power check on the base's layout gives 110.3 mW
+on the ``workload`` run (logic 38.0 mW), as in run R6.
 
 Runs outside the bench list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
