@@ -28,10 +28,11 @@ COMPACT_RTL_MUTANT_SOURCES = $(patsubst rtl/%,$(COMPACT_RTL_MUTANT)/%,$(RTL_SOUR
 COMPACT_RTL_MUTANT_LOG = $(COMPACT_RTL_BUILD)/mutant/proof.log
 
 # Testbench runs on the mutant
-# No tone of the testbench has an amplitude above 0x25A5A5, so these runs
-# are expected to pass the mutant.
+# The workload run's tones stay far below amplitude bit 23, so it is
+# expected to pass the mutant. The tones run fails it, which the broken copy
+# tone_nco holds it to (make test-bench-fault-tone_nco).
 COMPACT_RTL_BENCH = $(COMPACT_RTL_BUILD)/bench
-COMPACT_RTL_BENCH_TESTS ?= tones workload
+COMPACT_RTL_BENCH_TESTS ?= workload
 COMPACT_RTL_BENCH_PERIODS ?= 12.86 12.0
 
 $(COMPACT_RTL_BENCH)/sram_model.v: $(SRAM_MODEL)
