@@ -238,8 +238,9 @@ Reset values are zero unless the table gives another.
    * - 0x010
      - PTR_VALUE
      - shadow
-     - [9:0] pointer value at generator start. A write whose bits 9:0 are
-       above 782 is ignored and does not count as a write of the group
+     - [9:0] pointer value at generator start, 0 to 782. A write whose
+       bits 9:0 are above 782 is ignored and does not count as a write of
+       the group
    * - 0x011
      - PTR_CTRL
      - shadow
@@ -247,15 +248,19 @@ Reset values are zero unless the table gives another.
    * - 0x012
      - PTR_PERIOD
      - shadow
-     - [15:0] frames between regular adjustments; values below 4 act as 4
+     - [15:0] frames between regular adjustments, 4 to 65,535; 0 to 3 act
+       as 4
    * - 0x013
      - PTR_BURST
      - shadow
-     - [15:0] periods with adjustment; [31:16] periods without
+     - [15:0] periods with adjustment and [31:16] periods without, each
+       0 to 65,535. With [15:0] at 0 no period has an adjustment, and with
+       [31:16] at 0 every period has one
    * - 0x014
      - PTR_EXTRA
      - shadow
-     - [15:0] N, every Nth regular adjustment is doubled or omitted; 0 acts as 1
+     - [15:0] N, every Nth regular adjustment is doubled or omitted, 1 to
+       65,535; 0 acts as 1
    * - 0x015
      - PTR_NDF
      - shadow
@@ -264,11 +269,12 @@ Reset values are zero unless the table gives another.
    * - 0x020
      - B1_ERR
      - shadow
-     - [7:0] error mask; [31:16] interval in frames, 0 is off
+     - [7:0] error mask; [31:16] interval in frames, 1 to 65,535, 0 is
+       off
    * - 0x021
      - B1_LIMIT
      - shadow
-     - [15:0] number of errors, 0 is unlimited
+     - [15:0] number of error frames, 1 to 65,535, 0 is unlimited
    * - 0x022, 0x023
      - B2_ERR, B2_LIMIT
      - shadow
@@ -280,11 +286,12 @@ Reset values are zero unless the table gives another.
    * - 0x026
      - BIT_ERR
      - shadow
-     - [31:0] interval in line bits, 0 is off; 1 to 31 act as 32
+     - [31:0] interval in line bits, 32 to 4,294,967,295, 0 is off; 1 to
+       31 act as 32
    * - 0x027
      - BIT_LIMIT
      - shadow
-     - [15:0] number of errors, 0 is unlimited
+     - [15:0] number of inverted bits, 1 to 65,535, 0 is unlimited
    * - 0x030 to 0x037
      - counters
      - RO
@@ -301,7 +308,9 @@ Reset values are zero unless the table gives another.
    * - 0x042 + 4t
      - TONE_AMP
      - shadow
-     - [23:0] amplitude in 1/256 UI
+     - [23:0] amplitude in 1/256 UI, 0 to just under 65,536 UI. Above
+       16,384 UI (0x400000) a tone alone drives the phase into its clamp
+       over part of its cycle
    * - 0x043 + 4t
      - TONE_CTRL
      - shadow
@@ -313,15 +322,17 @@ Reset values are zero unless the table gives another.
    * - 0x061
      - PRF_FIRST
      - shadow
-     - [8:0] first profile word
+     - [8:0] first profile word, 0 to 511
    * - 0x062
      - PRF_LAST
      - shadow
-     - [8:0] last profile word
+     - [8:0] last profile word, 0 to 511. Below PRF_FIRST, playback
+       wraps from word 511 to word 0
    * - 0x063
      - PRF_HOLD_UNIT
      - shadow
-     - [15:0] output words per hold step; reset value 1, 0 acts as 1
+     - [15:0] output words per hold step, 1 to 65,535; reset value 1, 0
+       acts as 1
    * - 0x064
      - PRF_POSITION
      - RO
