@@ -58,7 +58,9 @@ run has a watchdog and ends in BENCH PASS.
        NDF into rows 0 to 2 of the next frame, PTR_VALUE writes above 782
    * - ``errors``
      - B1, B2, B3 and bit errors at programmed intervals and limits, counted
-       by the analyzer and in the counters, with a restart mid-schedule
+       by the analyzer and in the counters, with a restart mid-schedule;
+       every pointer and error field at its top bit, the values that act as
+       others, and the shadow registers read back after each write
    * - ``limits``
      - STATUS[7:4] over two runs: each group's bit set by its own limit and
        cleared by a commit that wrote the group, by a stop and by a start;
@@ -78,11 +80,14 @@ run has a watchdog and ends in BENCH PASS.
        specification
    * - ``tones``
      - All three tones against the model, frequency and amplitude changes, a
-       tone switched off at a large sample and on again (R5)
+       tone switched off at a large sample and on again (R5); amplitudes
+       with bits 22 and 23 set, each tone alone and all three at full
+       amplitude, also on the profile's largest and smallest entries
    * - ``profile``
      - Step and ramp entries, loop, done, FIRST above LAST, pointer steps at
        k = 0, +200 and -200 (R2) and a read point that skips the event's
-       word (S4)
+       word (S4); PRF_FIRST and PRF_LAST with bit 8 set, PRF_HOLD_UNIT at
+       0x8002 and 0
    * - ``clamp``
      - Both clamp limits and beyond, the last 32 UI below +16,384 UI (R1,
        S3), read points next to the newest buffer words
@@ -130,12 +135,145 @@ runs each of ``--only design,bench`` on the base revision (24.8 s and
 11.5 s. The RTL holds an assertion in ``edge_placer`` that checks the
 12-cycle depth of the phase path on every run.
 
+The amplitude steps of this release take ``tones`` from 68,288 to 90,976
+line cycles (1.2 to about 1.4 s), and the field writes add 187 cycles to
+``errors`` and 81 to ``profile``. With them the twelve runs took 23.9 s in
+one ``--only design,bench`` on the base revision, against 27.8 s for the
+runs before the change on the same machine a few minutes earlier, which
+shows how much the shared machine moves the figure.
+
 On the metal-fix revision, all twelve runs pass on the patched copy with the
 simulator and in Verilator. The patched testbench fails on the base RTL,
 whose INFO reads 0x03, and on the metal-fix RTL with the base model, whose
 INFO differs. With the model's limit bits held at 0, or with
 ``METAL_REVISION`` left at 0, it fails on the first read that finds a limit
 reached.
+
+Top bits and amplitudes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Until this release no tone used amplitude bits 22 and 23, and no run wrote
+a field's top bit, so a copy that lost one of them passed the bench. The
+``tones`` run now ends with six short starts of 2,500 valid words each:
+each tone alone (amplitudes 0xC5A5A5, 0xE3C3C3 and 0xFFFFFF), then all
+three at 0xFFFFFF, on their own and on a one-entry profile loop of
+0x7FFFFF and of 0x800000. The bench's tone reference adds the profile value
+and clamps, so it follows every word.
+
+Those bits show at the pins only in valid words whose phase is not
+clamped, and a tone at full amplitude clamps about 84% of its words. Each
+step therefore counts them and fails below 200. The steps give 253 to 499,
+so 200 leaves some margin, and a change of stimulus that lets the clamp
+hide the bits fails the run. The three full-amplitude steps must also take
+the sum before the clamp past 2\ :sup:`25` either way, where a 26-bit sum
+would wrap. They reach -58,008,061 and +58,639,356 with the profile.
+
+The ``errors`` and ``profile`` runs write each field at its top bit over a
+small low part, so a copy without the top bit acts on the low part within
+the run. After each write they read the group's shadow registers back,
+which catches a top bit lost as the register bank stores it. To see where a
+bit lost on the active side shows, we dropped each field's top bit from the
+active registers of a scratch copy of the base RTL, one at a time, and ran
+the bench in Verilator. Every copy failed at the frame below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 38
+
+   * - Field
+     - Value written
+     - Run
+     - First failing frame without the top bit
+   * - PTR_VALUE
+     - 512 to 782
+     - ``errors``
+     - 0 (J1 placement)
+   * - PTR_PERIOD
+     - 0x8004 (mode 4)
+     - ``errors``
+     - 4 of the restarted run
+   * - PTR_BURST[15:0]
+     - 0x8000 (mode 5)
+     - ``errors``
+     - 0
+   * - PTR_BURST[31:16]
+     - 0x8000 with [15:0] at 1
+     - ``errors``
+     - 10 of the restarted run
+   * - PTR_EXTRA
+     - 0x8001 (mode 4)
+     - ``errors``
+     - 8
+   * - B1_ERR interval, B1_LIMIT
+     - 0x8002, 0x8001
+     - ``errors``
+     - 2 and 7 of the restarted run
+   * - B2_ERR interval, B2_LIMIT
+     - 0x8001, 0x8002
+     - ``errors``
+     - 1 of the restarted run, and 6
+   * - B3_ERR interval, B3_LIMIT
+     - 0x8003, 0x8002
+     - ``errors``
+     - 3 and 8 of the restarted run
+   * - BIT_ERR
+     - 0x800186A3
+     - ``errors``
+     - 8 (its word 3,125)
+   * - BIT_LIMIT
+     - 0x8028
+     - ``errors``
+     - 6 (its word 40)
+   * - PRF_FIRST, PRF_LAST
+     - 505 and 276, 276
+     - ``profile``
+     - 0 and 4
+   * - PRF_HOLD_UNIT
+     - 0x8002
+     - ``profile``
+     - 16 (its word 4)
+
+The values that act as others are written as well: PTR_PERIOD 0 (mode 5)
+and 3 (mode 2), which show, PTR_EXTRA 0 in mode 4, BIT_ERR 31 and 1,
+intervals and LIMITs of 0, and PRF_HOLD_UNIT 0. PTR_PERIOD 1 and 2 are
+written only where no adjustment would move (a slot outside the burst, and
+a mode 4 schedule that leaves every slot out), so a copy that took them at
+face value would pass. Profile entries already used a hold of 127, negative
+values and ramps.
+
+Four broken copies hold these checks to their purpose (``make
+test-bench-faults``). Each run below first passes on the unbroken sources
+and then fails on the copy with the first fault shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 14 14 24
+
+   * - Copy
+     - Change
+     - Sources
+     - Run, period
+     - First fault
+   * - ``tone_nco``
+     - amplitude bit 23 dropped from the high partial product
+     - metal fix
+     - ``tones``, 12.86 and 12.00 ns
+     - word 32 of the first step, ``marker[9]`` missing
+   * - ``phase_sum``
+     - the sum of tones and profile in 26 bits
+     - metal fix
+     - ``tones``, 12.86 and 12.00 ns
+     - word 1,024 of the all-tones step, phase at the other limit
+   * - ``ptr_period``
+     - PTR_PERIOD bit 15 dropped as the register bank stores it
+     - base
+     - ``errors``, 12.86 ns
+     - the first read-back, 0x0004 for 0x8004
+   * - ``bit_limit``
+     - BIT_LIMIT bit 15 dropped where the overlay compares it
+     - metal fix
+     - ``errors``, 12.86 ns
+     - frame 6 word 40, the 41st bit error missing
 
 Runs outside the bench list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -339,7 +477,8 @@ Own checks
        the synthesized unit by the equivalence check with registers free,
        and the two RTL copies by an open prover, closed by induction
      - amplitude bit 23 dropped from the high product, which both proofs
-       fail and the locked testbench passes (``test-compact-rtl-check``)
+       fail (``test-compact-rtl-check``). The ``tones`` run fails it as
+       well, and ``workload`` passes it
 
 The compact derivative runs the base's checks on its own layout, views and
 patched sources (``make compact-checks``): the scan flush, reset, clock,
@@ -372,9 +511,8 @@ erratum's timing, so a further change to their counters would still show.
 
 The testbench, the model and the metal fix's testbench and model patches
 were held fixed in releases 1.4 and 1.5, so the weakness of the counter
-checks above (a count up to about 20 cycles late passes) stays open. So
-does a second one, found in the plan's review of release 1.5: no tone of
-the testbench uses amplitude bits 22 and 23 (the amplitudes reach
-0x25A5A5), so an error in those bits passes the bench at either grade.
-``check-compact-rtl`` holds the derivative's ``tone_nco`` to release 1.4's
-RTL in its place. Both stand in signoff/pending.
+checks above (a count up to about 20 cycles late passes) stays open and
+stands in signoff/pending. The second one, found in the plan's review of
+release 1.5, is closed: the ``tones`` run now uses amplitude bits 22 and 23
+(section Top bits and amplitudes), and fails a copy without bit 23 at both
+grades.
