@@ -137,10 +137,11 @@ runs each of ``--only design,bench`` on the base revision (24.8 s and
 
 The amplitude steps of this release take ``tones`` from 68,288 to 90,976
 line cycles (1.2 to about 1.4 s), and the field writes add 187 cycles to
-``errors`` and 81 to ``profile``. With them the twelve runs took 23.9 s in
-one ``--only design,bench`` on the base revision, against 27.8 s for the
-runs before the change on the same machine a few minutes earlier, which
-shows how much the shared machine moves the figure.
+``errors`` and 81 to ``profile``. With them the twelve runs took 23.9 s on
+the base revision, 24.9 s on the metal fix and 27.3 s at the FEC grade, in
+one ``--only design,bench`` each. The runs before the change took 27.8 s on
+the base on the same machine a few minutes earlier, which shows how much
+the shared machine moves the figure.
 
 On the metal-fix revision, all twelve runs pass on the patched copy with the
 simulator and in Verilator. The patched testbench fails on the base RTL,
