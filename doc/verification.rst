@@ -244,7 +244,12 @@ values and ramps.
 
 Four broken copies hold these checks to their purpose (``make
 test-bench-faults``). Each run below first passes on the unbroken sources
-and then fails on the copy with the first fault shown.
+and then fails on the copy with the first fault shown. The bench before
+this release passed all four in the runs named (in Verilator, by hand).
+Its ``config`` run already failed ``ptr_period`` on a random read-back,
+though, so that copy shows the read-back rather than a new catch. A
+PTR_PERIOD lost on the active side shows only at the schedule's second slot,
+four frames on, as the table above gives.
 
 .. list-table::
    :header-rows: 1
