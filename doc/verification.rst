@@ -242,14 +242,15 @@ a mode 4 schedule that leaves every slot out), so a copy that took them at
 face value would pass. Profile entries already used a hold of 127, negative
 values and ramps.
 
-Four broken copies hold these checks to their purpose (``make
+Five broken copies hold these checks to their purpose (``make
 test-bench-faults``). Each run below first passes on the unbroken sources
 and then fails on the copy with the first fault shown. The bench before
-this release passed all four in the runs named (in Verilator, by hand).
+this release passed all five in the runs named (in Verilator, by hand).
 Its ``config`` run already failed ``ptr_period`` on a random read-back,
-though, so that copy shows the read-back rather than a new catch. A
-PTR_PERIOD lost on the active side shows only at the schedule's second slot,
-four frames on, as the table above gives.
+though, so that copy shows the read-back rather than a new catch.
+``overlay_period`` passed the old ``config``, ``pointer`` and ``errors``
+runs. A PTR_PERIOD lost on the active side shows only at the schedule's
+second slot, four frames after the first.
 
 .. list-table::
    :header-rows: 1
@@ -275,6 +276,11 @@ four frames on, as the table above gives.
      - base
      - ``errors``, 12.86 ns
      - the first read-back, 0x0004 for 0x8004
+   * - ``overlay_period``
+     - PTR_PERIOD bit 15 dropped where the overlay reads it
+     - base
+     - ``errors``, 12.86 ns
+     - frame 4 of the restarted run, an increment too many
    * - ``bit_limit``
      - BIT_LIMIT bit 15 dropped where the overlay compares it
      - metal fix
