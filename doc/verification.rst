@@ -153,17 +153,19 @@ reached.
 Top bits and amplitudes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Until this release no tone used amplitude bits 22 and 23, and no run wrote
-a field's top bit, so a copy that lost one of them passed the bench. The
-``tones`` run now ends with six short starts of 2,500 valid words each:
+Until this release no tone used amplitude bits 22 and 23, and no field's
+top bit ever acted on a schedule or on the profile (``config`` writes them
+only to read them back), so a copy that lost one of them passed the
+bench. The ``tones`` run now ends with six short starts of 2,500 valid
+words each:
 each tone alone (amplitudes 0xC5A5A5, 0xE3C3C3 and 0xFFFFFF), then all
 three at 0xFFFFFF, on their own and on a one-entry profile loop of
 0x7FFFFF and of 0x800000. The bench's tone reference adds the profile value
 and clamps, so it follows every word.
 
-Those bits show at the pins only in valid words whose phase is not
-clamped, and a tone at full amplitude clamps about 84% of its words. Each
-step therefore counts them and fails below 200. The steps give 253 to 499,
+An error in those bits is hidden in every word that clamps either way,
+and a tone at full amplitude clamps about 84% of its words. Each step
+therefore counts the valid words that do not clamp and fails below 200. The steps give 253 to 499,
 so 200 leaves some margin, and a change of stimulus that lets the clamp
 hide the bits fails the run. The three full-amplitude steps must also take
 the sum before the clamp past 2\ :sup:`25` either way, where a 26-bit sum
@@ -235,7 +237,8 @@ the bench in Verilator. Every copy failed at the frame below.
      - 16 (its word 4)
 
 The values that act as others are written as well: PTR_PERIOD 0 (mode 5)
-and 3 (mode 2), which show, PTR_EXTRA 0 in mode 4, BIT_ERR 31 and 1,
+and 3 (mode 2), where another reading would move an adjustment, PTR_EXTRA
+0 in mode 4, BIT_ERR 31 and 1,
 intervals and LIMITs of 0, and PRF_HOLD_UNIT 0. PTR_PERIOD 1 and 2 are
 written only where no adjustment would move (a slot outside the burst, and
 a mode 4 schedule that leaves every slot out), so a copy that took them at
