@@ -433,6 +433,11 @@ Run R4 measured them again with the ``counters`` run in the bench list:
 the same 27 of 30 and 18 of 20 mutants caught, 99.86% of lines and 97.85%
 of branches on the base RTL (97.86% on the metal fix's).
 
+With the amplitude steps and the fields at their top bits, one run of the
+sign-off's bench, coverage and mutants checks on the base gave 1,417 of
+1,419 lines, 592 of 604 branches (98.01%, one more than before) and the
+same 27 of 30 and 18 of 20 mutants, with the same survivors.
+
 Own checks
 ----------
 
