@@ -230,7 +230,8 @@ Reset values are zero unless the table gives another.
    * - 0x008
      - GEN_CTRL
      - RW
-     - [0] run. Takes effect at once, not through a commit
+     - [0] run. Takes effect at once, not through a commit (see Start and
+       stop)
    * - 0x009
      - COMMIT
      - WO
@@ -354,6 +355,52 @@ each group that was written since the previous commit, at the frame where the
 commit applies. Other groups carry on. A tone restarts only when its enable
 goes from 0 to 1. Frequency and amplitude changes keep its phase running.
 GEN_CTRL starts every schedule from frame 0 with the active set.
+
+Start and stop
+--------------
+
+A write of 1 to GEN_CTRL[0] starts the generator and a write of 0 stops it,
+as the plan describes (section Start and stop). Neither waits for a commit.
+A stop is timed from the rising edge of ``ctrl_clk`` that transfers the data
+word of the GEN_CTRL write on the configuration stream. ``serdes_data``,
+``serdes_interp`` and ``marker`` are zero from at most 24 line cycles after
+that edge (309 ns) and stay zero until the next start. The bound adds up as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - Line cycles
+   * - The port hands the word to the command FIFO, one ``ctrl_clk`` cycle
+       (20 ns, below two line cycles at either grade)
+     - 2
+   * - The first stage of the FIFO's pointer synchronizer takes the word's
+       pointer at the next ``line_clk`` edge, or at the one after when that
+       stage resolves late
+     - 2
+   * - The pointer passes the three further stages
+     - 3
+   * - The register bank carries out the write, and GEN_CTRL[0] reads 0
+     - 1
+   * - The generator drains and its outputs fall to zero
+     - 16
+   * - Total
+     - 24
+
+The bound assumes that no commit is pending. From a commit until its copy
+the register bank takes no command (section Commits), so a stop written in
+that time is carried out only after the copy.
+
+Once the outputs are zero, STATUS[3:0] and PRF_POSITION read 0 until the
+next start. STATUS[0] is the run bit. A commit applies at once while the
+generator is stopped, so STATUS[1] reads 0 as well. The profile bits
+STATUS[3:2] clear, and so do the profile word and the done bit of
+PRF_POSITION. STATUS[7:4] behaves as given in the section Limit reached.
+FRAME_COUNT, POINTER, EVENTS and the counters keep their values. Whether
+these include the events of the last few words before the stop depends on
+the word at which the stop lands.
 
 Limit reached
 -------------
