@@ -106,6 +106,36 @@ Each such edge must see at least one read on each side. Every read is also
 compared with the values that the model held while it was under way, as in
 the other runs.
 
+A stop is held to the interface specification's section Start and stop.
+The outputs must be zero 24 line cycles after the ``ctrl_clk`` edge that
+transferred the GEN_CTRL write's data word. After the drain, STATUS and
+PRF_POSITION must read the model's one value, which is 0 in STATUS[3:0],
+while the counters, FRAME_COUNT, POINTER and EVENTS may read any value that
+the model held while stopping. In release 1.5 the deadline ran from the
+response's arrival at the host, which added the read-back crossing and the
+host's random ready, and STATUS and PRF_POSITION were also judged against
+every value held while stopping. A copy whose STATUS[0] stays 1 after a stop
+and a copy that stops 17 line cycles late both passed that testbench, and
+``collision`` now fails both (``make test-bench-fault-stop_status`` at
+12.86 ns, ``make test-bench-fault-stop_late`` at 12.86 and 12.00 ns).
+
+Over the 16 stops of the bench list with the simulator (seed 1), the RTL's
+outputs were zero 7.6 to 8.6 line cycles after that edge, at 12.86 and
+12.00 ns alike. A scratch copy with the command FIFO's pointer synchronizer
+one stage longer lands every command one line cycle late. Its outputs were
+zero after 8.6 to 9.6 line cycles, and all twelve runs passed on it at both
+periods. The reads after a stop still start 16.5 line cycles after the
+stop's response, so every run keeps its stimulus, and each base run took the
+same number of line cycles as before in the sign-off's bench check.
+
+Two weaknesses remain. The bound allows the specification's 16 line cycles
+of drain, but the RTL's outputs are zero 2 line cycles after it takes the
+write, so a stop up to 14 line cycles slower than the RTL's still passes.
+The first STATUS read after a stop reached the register bank 49 to 53 line
+cycles after the write's edge, as a probe in a scratch copy of the RTL showed
+over the nine stops of six runs at both periods. A STATUS[0] that clears
+late, but before that read, passes as well.
+
 Release 1.1 kept the testbench and the model as they were. Its clock gates
 stop the clocks of registers that keep their own load conditions, so a gate
 that opens more often than it should changes no value, and no bench run can
