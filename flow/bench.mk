@@ -61,7 +61,7 @@ METAL_BENCH_SOURCES = $(patsubst %,$(METAL_SOURCES)/%,$(BENCH_SOURCES))
 check-counter-timing: $(BENCH_FILES)
 	status=0; $(call bench_run,+test=counters +plan_timing +keep_going,$(COUNTERS_LOG)) || status=$$?; \
 		grep -h 'FAULT' $(COUNTERS_LOG) | head -n 8; \
-		grep -h 'new values from\|at the pins:' $(COUNTERS_LOG); \
+		grep -h ': [0-9]* in sequencer word\|at the pins:' $(COUNTERS_LOG); \
 		$(call sim_verdict,$$status,$(COUNTERS_LOG),$(COUNTERS_PASS),the counter run)
 
 check-counter-timing-metal: metal-sources
