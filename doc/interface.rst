@@ -355,6 +355,47 @@ commit applies. Other groups carry on. A tone restarts only when its enable
 goes from 0 to 1. Frequency and amplitude changes keep its phase running.
 GEN_CTRL starts every schedule from frame 0 with the active set.
 
+Read timing
+-----------
+
+The register bank reads a register packet's registers in address order, one
+per line cycle, and each response word holds the value that its register had
+in the cycle in which it was sampled. The first register is sampled a fixed
+number of cycles after the header's transfer, as follows. E is the rising
+edge of ``ctrl_clk`` at which the header is transferred on ``cfg_in``, and L
+is the first rising edge of ``line_clk`` at or after the second ``ctrl_clk``
+edge after E.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Line cycle
+   * - The header enters the command FIFO
+     - The port hands it over at the second ``ctrl_clk`` edge after E
+   * - Register ``address`` is sampled
+     - The cycle that begins 4 ``line_clk`` edges after L, or 5 when the
+       command FIFO's synchronizer misses L
+   * - Register ``address + i``, for i up to 8
+     - i cycles after register ``address``
+
+The first sample thus falls in a window of two line cycles, and a read can't
+be placed more closely from the host's side. At 77.76 MHz and 50 MHz it
+comes 91 to 117 ns after E. The timing holds because the register bank is
+idle when the header arrives. The port takes a header only after the
+previous response, and the status of a COMMIT write is sent once the commit
+has applied, so no commit is pending either. The response path holds an
+output register and 8 FIFO entries, so a packet of up to 9 registers is
+sampled in consecutive cycles whatever the host does on ``cfg_out``. The registers after the ninth wait for room in
+the response path, which depends on how fast the host takes the words.
+
+Within one packet the samples keep their distance exactly, so a register
+that changes in every cycle dates the others. For example, with BIT_ERR 32
+and BIT_LIMIT 0 the bit-error counter counts every word, and a read of
+0x030 to 0x033 finds from its bit-error count the cycle in which the B1
+counter was sampled, three cycles earlier.
+
 Limit reached
 -------------
 
@@ -389,6 +430,10 @@ The bits change on line-clock edges, as follows.
    * - The generator stops
      - 0, from the second line cycle in which ``gen_run`` is low, and while
        the generator stays stopped
+
+Bits of several groups that change in the same cycle change together in
+every read. A read of STATUS alone places a change only within the two
+cycles of section Read timing.
 
 For example, with B1_ERR interval 8 and B1_LIMIT 3 from a generator start,
 frames 0, 8 and 16 are B1 error frames and STATUS[4] reads 1 from word 1 of frame 16 until a
@@ -604,3 +649,7 @@ cycles after it enters.
    * - Bit errors
      - 2 cycles after the word that carries the inverted bit enters
      - As in the base revision
+
+Every counter clears when the generator starts and keeps its count while the
+generator is stopped. A commit clears no counter, not even one whose group it
+restarts.
