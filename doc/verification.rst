@@ -26,8 +26,11 @@ STATUS[7:4] bit while its group is limited and has made LIMIT errors since
 its last restart, as the interface specification's section Limit reached
 gives it. The patched self-check adds the specification's B1 example with a
 bit-error limit, a commit, a stop and a start. The model steps once per word,
-so it clears a bit in the word where a commit applies rather than one cycle
-before it. No register read can tell the two apart.
+so it clears a bit in the step of the word where a commit applies and sets
+it again there for LIMIT 1. The bench, which dates reads to the line cycle,
+takes the bit as cleared in that word and as the model's from the next. The
+model also counts each B1 and B2 error frame at its start, as the base and
+ECO revisions do, for the bench's reads of those revisions.
 
 Testbench
 ---------
@@ -65,17 +68,19 @@ run has a watchdog and ends in BENCH PASS.
        the B1 example of the interface specification (interval 8, LIMIT 3,
        set from word 1 of frame 16); B2 unlimited and with interval 0;
        LIMIT 1 reached again in the commit's own frame; a commit of the
-       pointer group alone; the error counters. The base and ECO revisions
+       pointer group alone; the error counters. Each change is read 100
+       words before its word and in its word. The base and ECO revisions
        must read 0 throughout
    * - ``counters``
-     - B1 and B2 counters of the LIMIT-th error frame read just before and
-       just after the word from which they count, with STATUS[5:4] watched
-       at word 1 and the counters read again one frame on; ``marker[5]``,
-       ``marker[6]`` and the first errored B1 and B2 bytes at their output
-       words; a commit that restarts both groups; stops before the B1 word
-       and between the B1 and B2 words. The base and ECO revisions are held
-       to their erratum (counting at word 2), the metal fix to the
-       specification
+     - With one bit error in every word, the B1, B2 and B3 counters read in
+       the cycle from which they count and in the one before, each read
+       dated by the bit-error counter; STATUS[5:4] read in word 1 of frame
+       4, where both rise; the counters around the B1 and B2 words of that
+       frame and one frame on; ``marker[5]``, ``marker[6]`` and the first
+       errored B1 and B2 bytes at their output words; a commit that
+       restarts both groups; stops before the B1 word and between the B1
+       and B2 words. The base and ECO revisions are held to their erratum
+       (counting at word 2), the metal fix to the specification
    * - ``tones``
      - All three tones against the model, frequency and amplitude changes, a
        tone switched off at a large sample and on again (R5)
@@ -97,14 +102,85 @@ run has a watchdog and ends in BENCH PASS.
        around a FIFO transfer (S2). The second seed starts from a random
        state
 
-Register reads cross both FIFOs, so the bench can't tell in which line
-cycle a read was taken. Around each word from which STATUS[7:4] changes, the
-``limits`` run reads STATUS back to back and judges only the reads that were
-sent and answered wholly before or wholly after that word. It counts 12 words
-between the frame sequencer and the pins, and allows two words either side.
-Each such edge must see at least one read on each side. Every read is also
-compared with the values that the model held while it was under way, as in
-the other runs.
+Reads in the line domain
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register read crosses both FIFOs, but the line cycle in which the register
+bank samples each register follows from the header's transfer edge, as the
+interface specification gives it (section Read timing). The bench notes the
+first ``line_clk`` edge at or after the second ``ctrl_clk`` edge after each
+header, and so knows the two cycles in which the packet's first register can
+have been sampled. The model keeps its counters and STATUS[7:4] after every
+word, and the bench shifts them to the cycles of the specification: 7 cycles
+after the marker word for B1, B2 and B3 in the metal fix (word 2 of the frame
+in the erratum), 2 cycles after the word for bit errors, 1 for a limit bit,
+and a limit bit cleared in a commit's own word. Every read of up to 9
+registers that includes STATUS or an error counter and that the generator
+answers while running is judged this way, in every run. All of its STATUS
+limit bits and error counters must match in one of the two cycles.
+
+The two cycles are one apart, so a read alone places a change only within
+two cycles. When the packet holds the bit-error counter and that counts every
+word (BIT_ERR 32), only one of the two cycles can match, and the read is dated
+to one cycle. ``counters`` runs with one bit error per word for that reason.
+To read a register in a chosen cycle, the bench waits for a ``ctrl_clk`` edge
+from which the header lands within three cycles of it and starts the packet
+up to three registers lower (``aimed_read``). The simulator's synchronizer
+takes the first edge unless a ``ctrl_clk`` edge and a ``line_clk`` edge fall
+in the same picosecond, so an aimed read samples its cycle. An aimed and
+dated read that samples the next cycle fails as a bench error.
+
+Each change of an error counter in ``counters`` is read in its own cycle and
+in the cycle before, one frame apart. A counter one cycle late reads the old
+value in its cycle, and one cycle early the new value in the cycle before.
+STATUS[5:4] rise together in word 1 of frame 4, so the read in that word
+catches either bit alone one cycle late. A lone limit bit in
+``limits`` is read in its word and 100 words before, which catches it one
+cycle late only because the simulator's synchronizer takes the first edge,
+and catches no bit that rises one cycle early. The bit-error counter dates
+the reads, so a shift of its own shows as a shift of every other counter,
+and the B1 and B2 reads of ``counters`` fail on it.
+
+Other reads keep the earlier check. Each register is compared with the values
+that the model held while the read was under way, and a dated counter skips
+that comparison.
+
+The broken copies below are made by a script each on a fresh copy of the
+sources (``make test-bench-fault-NAME``). Each fails the ``counters`` run
+with the first FAULT shown, at 12.86 ns and, for the metal fix's copies, at
+12.00 ns too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Copy
+     - Change
+     - First FAULT
+   * - ``b1_count_late``
+     - Base: the B1 counter's event through one more flop
+     - B1 counter 1 in sequencer word 2 of frame 1, dated by the bit-error
+       counter, expected B1 counter 2
+   * - ``b2_count_late``
+     - Base: the same for B2
+     - B2 counter 2 in sequencer word 2 of frame 2, dated by the bit-error
+       counter, expected B2 counter 3
+   * - ``metal_b1_count_late``
+     - Metal fix: the B1 counter's event through one more flop
+     - B1 counter 0 in sequencer word 1087 of frame 0, dated by the
+       bit-error counter, expected B1 counter 1
+   * - ``metal_b2_count_late``
+     - Metal fix: the same for B2
+     - B2 counter 0 in sequencer word 4327 of frame 0, dated by the
+       bit-error counter, expected B2 counter 1
+   * - ``metal_b1_limit_late``
+     - Metal fix: STATUS[4] read through one more flop
+     - STATUS[7:4] 0010 sampled in sequencer word 1 or 2 of frame 4,
+       expected STATUS[7:4] 0011
+
+The ``limits`` run fails ``metal_b1_limit_late`` as well, on the third B1
+error frame (STATUS[7:4] 1110 in word 1 or 2 of frame 16), in our own
+Verilator runs at both periods.
 
 Release 1.1 kept the testbench and the model as they were. Its clock gates
 stop the clocks of registers that keep their own load conditions, so a gate
@@ -129,6 +205,14 @@ runs each of ``--only design,bench`` on the base revision (24.8 s and
 ``counters`` takes 0.6 to 0.7 s of that, and ``pointer`` the most, 7.7 to
 11.5 s. The RTL holds an assertion in ``edge_placer`` that checks the
 12-cycle depth of the phase path on every run.
+
+The dated reads made ``counters`` three frames longer, 75,311 line cycles
+against 46,155, and left the other runs' lengths as they were. One run of
+``--only design,bench`` each took 27.8 s on the base revision (24.1 s
+before the change, on the same shared machine), 28.7 s on the metal fix and
+28.2 s on the FEC grade. In our own Verilator runs of single tests,
+``counters`` took 0.8 to 1.3 s and ``limits`` 2.0 to 3.1 s, against 0.5 to
+0.8 s and 2.1 to 2.8 s before.
 
 On the metal-fix revision, all twelve runs pass on the patched copy with the
 simulator and in Verilator. The patched testbench fails on the base RTL,
@@ -177,27 +261,28 @@ STATUS[6] watched.
 
 ``make signoff`` runs ``check-counter-timing`` for the base and the ECO
 revision and ``check-counter-timing-metal`` for the metal fix. On the base
-RTL it fails on the first read after STATUS would rise, where the counters
-already read 2::
+RTL it fails on the first dated read after the B1 word of frame 0, where the
+B2 counter already reads 1::
 
-   FAULT counters as the limits of frame 1 rise: error counters 2 2 1 3, expected 1 1 1 3
+   FAULT B1 counter from its word in frame 0: B2 counter 1 in sequencer word 1088 of frame 0, dated by the bit-error counter, expected B2 counter 0
    Check: FAIL the counter run did not pass (exit 1, log build/checks/base/bench/counters.log)
 
-On the metal fix it passes::
+On the metal fix it passes, with every counter read in its own word and in
+the word before::
 
-   B1 counter of frame 1: new values from a sequencer word between 1057 and 1127 of frame 1
-   B2 counter of frame 1: new values from a sequencer word between 4299 and 4370 of frame 1
-   frame 1 at the pins: marker[5] at word 1080, its B1 byte in word 1592; marker[6] at word 4320, its B2 bytes from word 4832
+   B1 counter from its word in frame 0: 1 in sequencer word 1087 of frame 0, bit-error counter 1089
+   B2 counter from its word in frame 0: 1 in sequencer word 4327 of frame 0, bit-error counter 4328
+   B1 counter before its word in frame 1: 1 in sequencer word 1086 of frame 1, bit-error counter 10808
+   B2 counter before its word in frame 1: 1 in sequencer word 4326 of frame 1, bit-error counter 14047
+   B3 counter from its word in frame 2: 3 in sequencer word 7603 of frame 2, bit-error counter 27043
+   B3 counter before its word in frame 3: 3 in sequencer word 7602 of frame 3, bit-error counter 36762
+   frame 4 at the pins: marker[5] at word 1080, its B1 byte in word 1592; marker[6] at word 4320, its B2 bytes from word 4832
    Check: every error counter counts at its marker word
 
-A register read spans about 30 words and the bench can't tell in which of
-them the line domain sampled it, so the run pins the counters' word only to
-that window. With the B1 counter moved 20 cycles late in a scratch copy of
-the metal fix, ``counters`` still passed. Moved 30 cycles late, onto the B2
-or B3 word's flag, or back to the frame start, it failed. The words in the
-interface specification's section Limit reached come from the RTL and were
-matched cycle by cycle in a simulation that probed the counters, which is
-not part of the testbench.
+Before the reads were dated, a read spanned about 30 words, and the B1
+counter moved 20 cycles late in a scratch copy of the metal fix still
+passed ``counters``. The broken copies of section Reads in the line domain
+now hold each B1 and B2 counter to its cycle.
 
 Mutants
 -------
@@ -370,11 +455,28 @@ passes, as does the compact derivative, which has the metal fix's RTL.
 The bench list's ``counters`` run holds the base and ECO revisions to the
 erratum's timing, so a further change to their counters would still show.
 
-The testbench, the model and the metal fix's testbench and model patches
-were held fixed in releases 1.4 and 1.5, so the weakness of the counter
-checks above (a count up to about 20 cycles late passes) stays open. So
-does a second one, found in the plan's review of release 1.5: no tone of
-the testbench uses amplitude bits 22 and 23 (the amplitudes reach
+The counter checks of releases 1.4 and 1.5 let a count up to about 20
+cycles late pass. The reads dated in the line domain close that for the B1,
+B2 and B3 counters, which are now read in their own cycle and the one
+before. What stays open is listed here.
+
+- A read places a lone STATUS bit only within two cycles. A bit one cycle
+  late fails because the simulator's synchronizer takes the first edge,
+  and a bit one cycle early passes. STATUS[4] and STATUS[5] are compared
+  with each other in one read, and STATUS[6] and STATUS[7] with no other
+  bit.
+- The bit-error counter dates the other counters and is itself checked
+  only through them. All four counters one cycle early together would look
+  like the synchronizer's late edge, which the specification allows, and
+  only the aimed reads of ``counters`` fail that, as a bench error.
+- The clears at a stop and the counters' clear at a start are not judged
+  by cycle. Reads while the generator stops, and reads that need a value
+  from before word 0 of the run, keep the window of the values that the
+  model held.
+- No broken copy moves the B3 counter or the bit-error counter.
+
+A second weakness, found in the plan's review of release 1.5, stays too: no
+tone of the testbench uses amplitude bits 22 and 23 (the amplitudes reach
 0x25A5A5), so an error in those bits passes the bench at either grade.
 ``check-compact-rtl`` holds the derivative's ``tone_nco`` to release 1.4's
 RTL in its place. Both stand in signoff/pending.
