@@ -72,11 +72,11 @@ run has a watchdog and ends in BENCH PASS.
        words before its word and in its word. The base and ECO revisions
        must read 0 throughout
    * - ``counters``
-     - With one bit error in every word, the B1, B2 and B3 counters read in
-       the cycle from which they count and in the one before, each read
-       dated by the bit-error counter; STATUS[5:4] read in word 1 of frame
-       4, where both rise; the counters around the B1 and B2 words of that
-       frame and one frame on; ``marker[5]``, ``marker[6]`` and the first
+     - With one bit error in every word up to frame 4, the B1, B2 and B3
+       counters read in the cycle from which they count and in the one
+       before, each read dated by the bit-error counter; STATUS[7:4] read in
+       word 1 of frame 4, where all four rise; the counters around the B1
+       and B2 words of that frame and one frame on; ``marker[5]``, ``marker[6]`` and the first
        errored B1 and B2 bytes at their output words; a commit that
        restarts both groups; stops before the B1 word and between the B1
        and B2 words. The base and ECO revisions are held to their erratum
@@ -128,13 +128,16 @@ from which the header lands within three cycles of it and starts the packet
 up to three registers lower (``aimed_read``). The simulator's synchronizer
 takes the first edge unless a ``ctrl_clk`` edge and a ``line_clk`` edge fall
 in the same picosecond, so an aimed read samples its cycle. An aimed and
-dated read that samples the next cycle fails as a bench error.
+dated read that samples the next cycle fails as a bench error. Every dated
+read of our runs at 12.86 and 12.00 ns found its first register sampled in
+the first of the two cycles, as the specification's timing has it.
 
 Each change of an error counter in ``counters`` is read in its own cycle and
 in the cycle before, one frame apart. A counter one cycle late reads the old
 value in its cycle, and one cycle early the new value in the cycle before.
-STATUS[5:4] rise together in word 1 of frame 4, so the read in that word
-catches either bit alone one cycle late. A lone limit bit in
+All four limit bits rise together in word 1 of frame 4 (B1, B2 and B3 at
+interval 1 with LIMIT 5, and the 38,881st bit error in word 0), so the read
+in that word catches any one of them one cycle late. A lone limit bit in
 ``limits`` is read in its word and 100 words before, which catches it one
 cycle late only because the simulator's synchronizer takes the first edge,
 and catches no bit that rises one cycle early. The bit-error counter dates
@@ -148,7 +151,8 @@ that comparison.
 The broken copies below are made by a script each on a fresh copy of the
 sources (``make test-bench-fault-NAME``). Each fails the ``counters`` run
 with the first FAULT shown, at 12.86 ns and, for the metal fix's copies, at
-12.00 ns too.
+12.00 ns too. B3 and bit errors count alike in every revision, so their
+counters are moved in the base alone.
 
 .. list-table::
    :header-rows: 1
@@ -173,10 +177,22 @@ with the first FAULT shown, at 12.86 ns and, for the metal fix's copies, at
      - Metal fix: the same for B2
      - B2 counter 0 in sequencer word 4327 of frame 0, dated by the
        bit-error counter, expected B2 counter 1
+   * - ``b3_count_late``
+     - Base: the same for B3
+     - B3 counter 2 in sequencer word 7603 of frame 2, dated by the
+       bit-error counter, expected B3 counter 3
+   * - ``bits_count_late``
+     - Base: the same for bit errors
+     - bit-error counter 9723 sampled in sequencer word 5 or 6 of frame 1,
+       expected bit-error counter 9724 or bit-error counter 9725
    * - ``metal_b1_limit_late``
      - Metal fix: STATUS[4] read through one more flop
-     - STATUS[7:4] 0010 sampled in sequencer word 1 or 2 of frame 4,
-       expected STATUS[7:4] 0011
+     - STATUS[7:4] 1110 sampled in sequencer word 1 or 2 of frame 4,
+       expected STATUS[7:4] 1111
+   * - ``metal_bits_limit_late``
+     - Metal fix: the same for STATUS[7]
+     - STATUS[7:4] 0111 sampled in sequencer word 1 or 2 of frame 4,
+       expected STATUS[7:4] 1111
 
 The ``limits`` run fails ``metal_b1_limit_late`` as well, on the third B1
 error frame (STATUS[7:4] 1110 in word 1 or 2 of frame 16), in our own
@@ -460,20 +476,21 @@ cycles late pass. The reads dated in the line domain close that for the B1,
 B2 and B3 counters, which are now read in their own cycle and the one
 before. What stays open is listed here.
 
-- A read places a lone STATUS bit only within two cycles. A bit one cycle
-  late fails because the simulator's synchronizer takes the first edge,
-  and a bit one cycle early passes. STATUS[4] and STATUS[5] are compared
-  with each other in one read, and STATUS[6] and STATUS[7] with no other
-  bit.
-- The bit-error counter dates the other counters and is itself checked
-  only through them. All four counters one cycle early together would look
-  like the synchronizer's late edge, which the specification allows, and
-  only the aimed reads of ``counters`` fail that, as a bench error.
+- A read places a lone STATUS bit only within two cycles. In ``limits`` a
+  bit one cycle late fails because the simulator's synchronizer takes the
+  first edge, and a bit one cycle early passes. The read in ``counters``
+  in which all four bits rise together catches any of them one cycle late,
+  alone or together, but no bit one cycle early.
+- The bit-error counter dates the other counters, so it is itself held
+  only to the header's two cycles and to the others. One cycle late it
+  fails (``bits_count_late``), but all four counters one cycle early
+  together would look like the synchronizer's late edge, which the
+  specification allows. Only the aimed reads of ``counters`` fail that, as
+  a bench error.
 - The clears at a stop and the counters' clear at a start are not judged
   by cycle. Reads while the generator stops, and reads that need a value
   from before word 0 of the run, keep the window of the values that the
   model held.
-- No broken copy moves the B3 counter or the bit-error counter.
 
 A second weakness, found in the plan's review of release 1.5, stays too: no
 tone of the testbench uses amplitude bits 22 and 23 (the amplitudes reach
