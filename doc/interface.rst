@@ -387,14 +387,16 @@ idle when the header arrives. The port takes a header only after the
 previous response, and the status of a COMMIT write is sent once the commit
 has applied, so no commit is pending either. The response path holds an
 output register and 8 FIFO entries, so a packet of up to 9 registers is
-sampled in consecutive cycles whatever the host does on ``cfg_out``. The registers after the ninth wait for room in
-the response path, which depends on how fast the host takes the words.
+sampled in consecutive cycles whatever the host does on ``cfg_out``. The
+registers after the ninth wait for room in the response path, which depends
+on how fast the host takes the words.
 
 Within one packet the samples keep their distance exactly, so a register
 that changes in every cycle dates the others. For example, with BIT_ERR 32
-and BIT_LIMIT 0 the bit-error counter counts every word, and a read of
-0x030 to 0x033 finds from its bit-error count the cycle in which the B1
-counter was sampled, three cycles earlier.
+and BIT_LIMIT 0 from a generator start, the bit-error counter counts every
+word and reads n in the cycle in which word n + 1 of the run enters the
+frame sequencer (section Errata). A read of 0x030 to 0x033 that returns n
+as its bit-error count sampled the B1 counter in the cycle of word n - 2.
 
 Limit reached
 -------------
