@@ -223,10 +223,10 @@ runs each of ``--only design,bench`` on the base revision (24.8 s and
 12-cycle depth of the phase path on every run.
 
 The dated reads made ``counters`` three frames longer, 75,311 line cycles
-against 46,155, and left the other runs' lengths as they were. Three runs
-of ``--only design,bench`` each took 27.0 to 30.3 s of simulation on the
+against 46,155, and left the other runs' lengths as they were. Four runs
+of ``--only design,bench`` each took 22.6 to 30.3 s of simulation on the
 base revision (24.1 s in one run before the change, on the same shared
-machine), 28.7 to 31.1 s on the metal fix and 25.2 to 29.3 s on the FEC
+machine), 25.1 to 31.1 s on the metal fix and 25.0 to 29.3 s on the FEC
 grade. In our own Verilator runs of single tests, ``counters`` took 0.8 to
 1.3 s and ``limits`` 2.0 to 3.1 s, against 0.5 to 0.8 s and 2.1 to 2.8 s
 before. The load on the machine moves these figures by more than the change
