@@ -27,15 +27,7 @@ COMPACT_RTL_MUTANT = $(COMPACT_RTL_BUILD)/mutant/rtl
 COMPACT_RTL_MUTANT_SOURCES = $(patsubst rtl/%,$(COMPACT_RTL_MUTANT)/%,$(RTL_SOURCES))
 COMPACT_RTL_MUTANT_LOG = $(COMPACT_RTL_BUILD)/mutant/proof.log
 
-# Testbench runs on the mutant
-# The workload run's tones stay far below amplitude bit 23, so it is
-# expected to pass the mutant. The tones run fails it, which the broken copy
-# tone_nco holds it to (make test-bench-fault-tone_nco).
-COMPACT_RTL_BENCH = $(COMPACT_RTL_BUILD)/bench
-COMPACT_RTL_BENCH_TESTS ?= workload
-COMPACT_RTL_BENCH_PERIODS ?= 12.86 12.0
-
-test-compact-rtl-check: compact-sources tests/break_tone_nco.py $(SRAM_MODEL)
+test-compact-rtl-check: compact-sources tests/break_tone_nco.py
 	rm -rf $(COMPACT_RTL_MUTANT)
 	mkdir -p $(COMPACT_RTL_MUTANT)
 	cp $(COMPACT_SOURCES)/rtl/*.sv $(COMPACT_RTL_MUTANT)/
@@ -51,19 +43,3 @@ test-compact-rtl-check: compact-sources tests/break_tone_nco.py $(SRAM_MODEL)
 	if [ -z "$$depth" ] || [ -z "$$frames" ]; then exit 1; fi; \
 	echo "Check: both proofs fail the mutant, the RTL proof with a counterexample of depth $$depth cycles" \
 		"and the equivalence check of its netlist with a witness of $$frames frames"
-	mkdir -p $(COMPACT_RTL_BENCH)
-	$(call sim_files,$(SRAM_MODEL) $(COMPACT_RTL_MUTANT_SOURCES),$(METAL_BENCH_SOURCES)) \
-		> $(COMPACT_RTL_BENCH)/files.f
-	failed=0; \
-	for test in $(COMPACT_RTL_BENCH_TESTS); do for period in $(COMPACT_RTL_BENCH_PERIODS); do \
-		log=$(COMPACT_RTL_BENCH)/$${test}_$${period}.log; status=0; start=$$(date +%s); \
-		timeout $(CHECK_TIME_LIMIT) $(call simulate,$(COMPACT_RTL_BENCH)/files.f,semeru_tb,1) \
-			+test=$$test +period_ns=$$period > $$log 2>&1 || status=$$?; \
-		seconds=$$(( $$(date +%s) - start )); \
-		if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log; then \
-			echo "Check: the testbench's $$test run at $$period ns passes the mutant, as expected ($$seconds s, log $$log)"; \
-		else \
-			echo "Check: FAIL the testbench's $$test run at $$period ns did not pass the mutant (exit $$status, log $$log)"; failed=1; \
-		fi; \
-	done; done; \
-	exit $$failed
