@@ -53,11 +53,13 @@ SIGNOFF_COMPACT_OUT = build/signoff_compact
 SIGNOFF_FEC_CONFIG = signoff/compact_fec.toml
 SIGNOFF_FEC_OUT = build/signoff_compact_fec
 COMPACT_CHAIN_LOG = build/compact_chain.log
+SIGNOFF_ENDED = build/signoff_ended
 
 .PHONY: signoff signoff-base signoff-eco signoff-metal signoff-compact compact-chain release
 signoff: metal-sources
 	status=0; \
 	mkdir -p build; \
+	rm -f $(SIGNOFF_ENDED); \
 	$(MAKE) compact-chain > $(COMPACT_CHAIN_LOG) 2>&1 & chain=$$!; \
 	$(MAKE) layout views eco-views metal-views || status=1; \
 	$(MAKE) signoff-base || status=1; \
@@ -66,6 +68,7 @@ signoff: metal-sources
 	wait $$chain || status=1; \
 	echo "Compact derivative's chain, from $(COMPACT_CHAIN_LOG):"; \
 	grep -h '^Check:\|^SIGNOFF\|^PASS\|^FAIL\|^ERROR\|Error' $(COMPACT_CHAIN_LOG); \
+	echo "make signoff ended $$(date -u '+%F %T') UTC, exit $$status" > $(SIGNOFF_ENDED); \
 	exit $$status
 
 compact-chain:
@@ -110,11 +113,14 @@ signoff-compact:
 
 # Release bars of the five levels, on layouts that make signoff has built,
 # in one run: three side by side, then two, each bar on a third of the
-# cores
+# cores. They start only once make signoff has left its stamp, since a bar
+# reads checks and records that make signoff writes up to its end.
 RELEASE_THREADS ?= 5
 release_bar = signoff run $(1) -j $(RELEASE_THREADS) --release --out build/release_$(2) > build/release_$(2).log 2>&1
 release:
-	mkdir -p build
+	@if [ ! -f $(SIGNOFF_ENDED) ]; then \
+		echo "Check: FAIL make signoff has not ended on this build, so the bars would read unfinished checks"; exit 1; fi
+	cat $(SIGNOFF_ENDED)
 	status=0; \
 	$(call release_bar,$(SIGNOFF_CONFIG),base) & base=$$!; \
 	$(call release_bar,$(SIGNOFF_CONFIG) -D variant=eco,eco) & eco=$$!; \

@@ -610,3 +610,130 @@ run at both grades.
      - ``make release`` runs the five bars in one run, three side by side
        and then two, each on five threads, and prints every verdict.
      - run R6
+
+Release 1.6 testbench
+---------------------
+
+The review of release 1.5 read the interface specification, the
+verification notes, the testbench, the model and the pending list, and
+judged where the twelve runs would pass a wrong design. It ran no flow.
+Cases H1 to H5 came from that review. J1 to J6 were found while the
+testbench was changed, and each stays as a listed weakness where its
+column says so. Every broken copy named below is made by
+``tests/break_NAME.py`` on a fresh copy of the sources and run by
+``make test-bench-faults``, which passes only when the named run fails it
+with the expected fault after the same run passed on the unbroken sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 33 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A same-cycle collision on a macro returned the old or the new word,
+       whichever the kit's model ran first, never X, and ``collision``
+       took any word after the write as the switch. ``u_prf`` without
+       ``FORWARD`` passed every run.
+     - high
+     - The testbench's own macro model (``tb/sram_macro.v``) returns a
+       word unlike both the old and the new data when port 1 reads the
+       word that port 0 writes in the same cycle, on all seven macros, in
+       the bench, the gate simulation and our own checks.
+     - ``collision`` (``prf_forward``), ``clamp`` (``line_bypass``), both
+       grades
+   * - H2
+     - No run used a field's top bit or the small values that act as
+       others. A copy that drops bit 15 of PTR_PERIOD passed.
+     - high
+     - ``errors`` and ``profile`` write every pointer, error and profile
+       field at its top bit over a small low part, read the shadow
+       registers back, and write PTR_PERIOD 0 to 3, PTR_EXTRA 0, BIT_ERR
+       1 and 31, PRF_HOLD_UNIT 0, intervals 0 and LIMIT 0.
+     - ``errors`` (``ptr_period``, ``overlay_period``, ``bit_limit``)
+   * - H3
+     - After a stop, the accepted values were every value that the model
+       held while stopping, so STATUS[0] stuck at 1 passed.
+     - high
+     - STATUS and PRF_POSITION must read exactly 0 after the drain. The
+       window stays for the counters, FRAME_COUNT, POINTER and EVENTS,
+       whose last values depend on the word where the stop lands.
+     - ``collision`` (``stop_status``)
+   * - H4
+     - STATUS[7:4] was judged only by reads wholly before or after its
+       word, with two words of margin, so STATUS[4] rising at word 2 to 10
+       passed ``limits``.
+     - medium
+     - Every read is dated from its header's transfer edge to two line
+       cycles, and to one where the bit-error counter counts every word.
+       In ``counters`` all four limit bits rise in one word and are read
+       there together.
+     - ``counters`` (``metal_b1_limit_late``, ``metal_bits_limit_late``),
+       both grades
+   * - H5
+     - The stop deadline counted from the response's arrival at the host,
+       which added the read-back crossing and the host's random ready, so
+       outputs reaching zero 25 cycles after the stop's write passed.
+     - medium
+     - The deadline is 24 line cycles from the ``ctrl_clk`` edge that
+       transfers the write's data word, derived in the interface
+       specification (section Start and stop).
+     - ``collision`` (``stop_late``), both grades
+   * - H6
+     - No tone used amplitude bits 22 and 23, so a copy without bit 23 in
+       the high product passed at both grades.
+     - high
+     - ``tones`` ends with six short starts at amplitudes that set bits 22
+       and 23, the profile at zero and then at its extremes, and fails
+       when fewer than 200 valid words escape the clamp in a step, or when
+       the sum does not pass 2\ :sup:`25` either way.
+     - ``tones`` (``tone_nco``, ``phase_sum``), both grades
+   * - H7
+     - The counter checks placed a count within about 30 words, so a count
+       up to about 20 cycles late passed.
+     - high
+     - Counters are read in their own cycle and the one before, dated by
+       the bit-error counter in the same packet.
+     - ``counters`` (``b1_count_late``, ``b2_count_late``,
+       ``b3_count_late``, ``bits_count_late`` on the base,
+       ``metal_b1_count_late``, ``metal_b2_count_late`` on the metal fix)
+   * - J1
+     - A read places a lone STATUS[7:4] bit only within the two cycles
+       that the command FIFO's synchronizer allows, so a bit one cycle
+       early passes.
+     - low
+     - Listed (signoff/pending, ``testbench_counter_resolution``). A bit
+       one cycle late fails only because the simulator's synchronizer
+       takes the first edge.
+     - open
+   * - J2
+     - The stop may take the specification's 16 cycles to drain where the
+       RTL takes 2, so a stop up to 14 cycles slower than the RTL's
+       passes, and a STATUS[0] that clears late but before the first read
+       (49 to 53 line cycles after the write) passes.
+     - low
+     - Listed in the verification notes (section Open items).
+     - open
+   * - J3
+     - PTR_PERIOD 1 and 2 are written only where no adjustment moves, so
+       a copy that took them literally would pass.
+     - low
+     - Listed in the verification notes.
+     - open
+   * - J4
+     - The sequential RTL check of release 1.5 expected the testbench to
+       pass its broken copy of ``tone_nco``, which ``tones`` now fails.
+     - low
+     - ``test-compact-rtl-check`` judges the copy by its two proofs alone,
+       and the broken copy ``tone_nco`` holds the bench to failing it.
+     - ``test-compact-rtl-check``, ``tone_nco``
+   * - J5
+     - Run R6's ``make release`` started while the metal fix's last checks
+       were still running.
+     - medium
+     - ``make signoff`` leaves a stamp when it ends, and ``make release``
+       refuses a build without it.
+     - run R7

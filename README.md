@@ -186,7 +186,10 @@ R5.
 
 Pictures: [the derivative's final layout](runs/pictures/compact_fec_final.png),
 [its line-clock tree](runs/pictures/compact_fec_clock_tree.png),
-[its congestion at global route](runs/pictures/compact_fec_congestion.png),
+[its congestion at global route](runs/pictures/compact_fec_congestion.png)
+(the three round spots at the east end of the middle band are the tones'
+quarter-wave tables, each a cone of about 650 gates with its wires mostly
+among its own cells, run F2),
 [at the first layout at 12.00 ns](runs/pictures/compact_fec_congestion_first.png)
 and [with the tone tables padded](runs/pictures/compact_fec_congestion_padded_tables.png),
 [its spare cells](runs/pictures/compact_fec_spares.png); release 1.4's
