@@ -1585,6 +1585,64 @@ outputs' +1.754 ns becomes about +0.89 ns. We close the gap in this order:
    insertion delay, which the SerDes outputs gain directly because their
    budget counts from the clock pin.
 
+Testbench of release 1.6
+------------------------
+
+The derivative's mask set is the next tape-out, and the testbench decides
+its bench, gate simulation and mutant checks. Releases 1.4 and 1.5 held the
+testbench and model fixed with two listed weaknesses: no tone used
+amplitude bits 22 and 23, and the counter checks placed a count within
+about 30 words. Release 1.6 opens the testbench, the model and the metal
+fix's patches to them, closes both weaknesses in the bench, and adds what
+the review of its plan found (design review, cases H1 to H5). No RTL,
+constraint, setting or layout changes, so every level's final DEF and
+netlist stay byte-equal to run R6's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Release 1.6
+   * - Bench list
+     - the same twelve runs, under 40 s in total at 12.86 and 12.00 ns; new
+       checks go into the runs that own the function
+   * - Workload run
+     - stimulus unchanged, so throughput and logic power stay comparable
+       with run R6
+   * - Amplitude
+     - ``tones`` drives each tone alone and all three at once with bits 22
+       and 23 set and the profile at zero, and counts the compared words
+       that the clamp does not hide; the profile's extremes are a step of
+       their own
+   * - Counters and status
+     - each read dated in the line domain from its header's transfer edge
+       and, where the bit-error counter counts every word, to one cycle;
+       the interface specification states the read timing (section Read
+       timing) and its window of two cycles
+   * - Stop
+     - STATUS and PRF_POSITION exactly 0 after the drain, and the outputs'
+       deadline counted from the GEN_CTRL write's transfer edge (section
+       Start and stop)
+   * - Fields
+     - every field at its top bit over a small low part, and the values
+       that act as others, in ``errors`` and ``profile``
+   * - SRAM collisions
+     - the testbench's own macro model garbles a port 1 read of the word
+       that port 0 writes in the same cycle, in the bench and the gate
+       simulation
+   * - Broken copies
+     - each a script on a copy of the sources, run by ``make
+       test-bench-faults`` outside the bench list, in ``make signoff`` and
+       in CI
+   * - Release process
+     - the release commit is the one whose clean checkout ran ``make
+       signoff`` with every own check passing, and ``make release`` runs on
+       that build once ``make signoff`` has ended
+
+``check-compact-rtl`` and ``check-counter-timing`` stay, since they prove
+more than a bench can.
+
 RTL freeze
 ----------
 
