@@ -230,7 +230,8 @@ Reset values are zero unless the table gives another.
    * - 0x008
      - GEN_CTRL
      - RW
-     - [0] run. Takes effect at once, not through a commit
+     - [0] run. Takes effect at once, not through a commit (see Start and
+       stop)
    * - 0x009
      - COMMIT
      - WO
@@ -238,8 +239,9 @@ Reset values are zero unless the table gives another.
    * - 0x010
      - PTR_VALUE
      - shadow
-     - [9:0] pointer value at generator start. A write whose bits 9:0 are
-       above 782 is ignored and does not count as a write of the group
+     - [9:0] pointer value at generator start, 0 to 782. A write whose
+       bits 9:0 are above 782 is ignored and does not count as a write of
+       the group
    * - 0x011
      - PTR_CTRL
      - shadow
@@ -247,15 +249,19 @@ Reset values are zero unless the table gives another.
    * - 0x012
      - PTR_PERIOD
      - shadow
-     - [15:0] frames between regular adjustments; values below 4 act as 4
+     - [15:0] frames between regular adjustments, 4 to 65,535; 0 to 3 act
+       as 4
    * - 0x013
      - PTR_BURST
      - shadow
-     - [15:0] periods with adjustment; [31:16] periods without
+     - [15:0] periods with adjustment and [31:16] periods without, each
+       0 to 65,535. With [15:0] at 0 no period has an adjustment, and with
+       [31:16] at 0 every period has one
    * - 0x014
      - PTR_EXTRA
      - shadow
-     - [15:0] N, every Nth regular adjustment is doubled or omitted; 0 acts as 1
+     - [15:0] N, every Nth regular adjustment is doubled or omitted, 1 to
+       65,535; 0 acts as 1
    * - 0x015
      - PTR_NDF
      - shadow
@@ -264,11 +270,12 @@ Reset values are zero unless the table gives another.
    * - 0x020
      - B1_ERR
      - shadow
-     - [7:0] error mask; [31:16] interval in frames, 0 is off
+     - [7:0] error mask; [31:16] interval in frames, 1 to 65,535, 0 is
+       off
    * - 0x021
      - B1_LIMIT
      - shadow
-     - [15:0] number of errors, 0 is unlimited
+     - [15:0] number of error frames, 1 to 65,535, 0 is unlimited
    * - 0x022, 0x023
      - B2_ERR, B2_LIMIT
      - shadow
@@ -280,11 +287,12 @@ Reset values are zero unless the table gives another.
    * - 0x026
      - BIT_ERR
      - shadow
-     - [31:0] interval in line bits, 0 is off; 1 to 31 act as 32
+     - [31:0] interval in line bits, 32 to 4,294,967,295, 0 is off; 1 to
+       31 act as 32
    * - 0x027
      - BIT_LIMIT
      - shadow
-     - [15:0] number of errors, 0 is unlimited
+     - [15:0] number of inverted bits, 1 to 65,535, 0 is unlimited
    * - 0x030 to 0x037
      - counters
      - RO
@@ -301,7 +309,9 @@ Reset values are zero unless the table gives another.
    * - 0x042 + 4t
      - TONE_AMP
      - shadow
-     - [23:0] amplitude in 1/256 UI
+     - [23:0] amplitude in 1/256 UI, 0 to just under 65,536 UI. Above
+       16,384 UI (0x400000) a tone alone drives the phase into its clamp
+       over part of its cycle
    * - 0x043 + 4t
      - TONE_CTRL
      - shadow
@@ -313,15 +323,17 @@ Reset values are zero unless the table gives another.
    * - 0x061
      - PRF_FIRST
      - shadow
-     - [8:0] first profile word
+     - [8:0] first profile word, 0 to 511
    * - 0x062
      - PRF_LAST
      - shadow
-     - [8:0] last profile word
+     - [8:0] last profile word, 0 to 511. Below PRF_FIRST, playback
+       wraps from word 511 to word 0
    * - 0x063
      - PRF_HOLD_UNIT
      - shadow
-     - [15:0] output words per hold step; reset value 1, 0 acts as 1
+     - [15:0] output words per hold step, 1 to 65,535; reset value 1, 0
+       acts as 1
    * - 0x064
      - PRF_POSITION
      - RO
@@ -354,6 +366,95 @@ each group that was written since the previous commit, at the frame where the
 commit applies. Other groups carry on. A tone restarts only when its enable
 goes from 0 to 1. Frequency and amplitude changes keep its phase running.
 GEN_CTRL starts every schedule from frame 0 with the active set.
+
+Start and stop
+--------------
+
+A write of 1 to GEN_CTRL[0] starts the generator and a write of 0 stops it,
+as the plan describes (section Start and stop). Neither waits for a commit.
+A stop is timed from the rising edge of ``ctrl_clk`` that transfers the data
+word of the GEN_CTRL write on the configuration stream. ``serdes_data``,
+``serdes_interp`` and ``marker`` are zero from at most 24 line cycles after
+that edge (309 ns) and stay zero until the next start. The bound adds up as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - Line cycles
+   * - The port hands the word to the command FIFO, one ``ctrl_clk`` cycle
+       (20 ns, below two line cycles at either grade)
+     - 2
+   * - The first stage of the FIFO's pointer synchronizer takes the word's
+       pointer at the next ``line_clk`` edge, or at the one after when that
+       stage resolves late
+     - 2
+   * - The pointer passes the three further stages
+     - 3
+   * - The register bank carries out the write, and GEN_CTRL[0] reads 0
+     - 1
+   * - The generator drains and its outputs fall to zero
+     - 16
+   * - Total
+     - 24
+
+The bound assumes that no commit is pending. From a commit until its copy
+the register bank takes no command (section Commits), so a stop written in
+that time is carried out only after the copy.
+
+Once the outputs are zero, STATUS[3:0] and PRF_POSITION read 0 until the
+next start. STATUS[0] is the run bit. A commit applies at once while the
+generator is stopped, so STATUS[1] reads 0 as well. The profile bits
+STATUS[3:2] clear, and so do the profile word and the done bit of
+PRF_POSITION. STATUS[7:4] behaves as given in the section Limit reached.
+FRAME_COUNT, POINTER, EVENTS and the counters keep their values. Whether
+these include the events of the last few words before the stop depends on
+the word at which the stop lands.
+
+Read timing
+-----------
+
+The register bank reads a register packet's registers in address order, one
+per line cycle, and each response word holds the value that its register had
+in the cycle in which it was sampled. The first register is sampled a fixed
+number of cycles after the header's transfer, as follows. E is the rising
+edge of ``ctrl_clk`` at which the header is transferred on ``cfg_in``, and L
+is the first rising edge of ``line_clk`` at or after the second ``ctrl_clk``
+edge after E.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Line cycle
+   * - The header enters the command FIFO
+     - The port hands it over at the second ``ctrl_clk`` edge after E
+   * - Register ``address`` is sampled
+     - The cycle that begins 4 ``line_clk`` edges after L, or 5 when the
+       command FIFO's synchronizer misses L
+   * - Register ``address + i``, for i up to 8
+     - i cycles after register ``address``
+
+The first sample thus falls in a window of two line cycles, and a read can't
+be placed more closely from the host's side. At 77.76 MHz and 50 MHz it
+comes 91 to 117 ns after E. The timing holds because the register bank is
+idle when the header arrives. The port takes a header only after the
+previous response, and the status of a COMMIT write is sent once the commit
+has applied, so no commit is pending either. The response path holds an
+output register and 8 FIFO entries, so a packet of up to 9 registers is
+sampled in consecutive cycles whatever the host does on ``cfg_out``. The
+registers after the ninth wait for room in the response path, which depends
+on how fast the host takes the words.
+
+Within one packet the samples keep their distance exactly, so a register
+that changes in every cycle dates the others. For example, with BIT_ERR 32
+and BIT_LIMIT 0 from a generator start, the bit-error counter counts every
+word and reads n in the cycle in which word n + 1 of the run enters the
+frame sequencer (section Errata). A read of 0x030 to 0x033 that returns n
+as its bit-error count sampled the B1 counter in the cycle of word n - 2.
 
 Limit reached
 -------------
@@ -389,6 +490,10 @@ The bits change on line-clock edges, as follows.
    * - The generator stops
      - 0, from the second line cycle in which ``gen_run`` is low, and while
        the generator stays stopped
+
+Bits of several groups that change in the same cycle change together in
+every read. A read of STATUS alone places a change only within the two
+cycles of section Read timing.
 
 For example, with B1_ERR interval 8 and B1_LIMIT 3 from a generator start,
 frames 0, 8 and 16 are B1 error frames and STATUS[4] reads 1 from word 1 of frame 16 until a
@@ -604,3 +709,7 @@ cycles after it enters.
    * - Bit errors
      - 2 cycles after the word that carries the inverted bit enters
      - As in the base revision
+
+Every counter clears when the generator starts and keeps its count while the
+generator is stopped. A commit clears no counter, not even one whose group it
+restarts.

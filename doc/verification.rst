@@ -26,8 +26,11 @@ STATUS[7:4] bit while its group is limited and has made LIMIT errors since
 its last restart, as the interface specification's section Limit reached
 gives it. The patched self-check adds the specification's B1 example with a
 bit-error limit, a commit, a stop and a start. The model steps once per word,
-so it clears a bit in the word where a commit applies rather than one cycle
-before it. No register read can tell the two apart.
+so it clears a bit in the step of the word where a commit applies and sets
+it again there for LIMIT 1. The bench, which dates reads to the line cycle,
+takes the bit as cleared in that word and as the model's from the next. The
+model also counts each B1 and B2 error frame at its start, as the base and
+ECO revisions do, for the bench's reads of those revisions.
 
 Testbench
 ---------
@@ -58,31 +61,38 @@ run has a watchdog and ends in BENCH PASS.
        NDF into rows 0 to 2 of the next frame, PTR_VALUE writes above 782
    * - ``errors``
      - B1, B2, B3 and bit errors at programmed intervals and limits, counted
-       by the analyzer and in the counters, with a restart mid-schedule
+       by the analyzer and in the counters, with a restart mid-schedule;
+       every pointer and error field at its top bit, the values that act as
+       others, and the shadow registers read back after each write
    * - ``limits``
      - STATUS[7:4] over two runs: each group's bit set by its own limit and
        cleared by a commit that wrote the group, by a stop and by a start;
        the B1 example of the interface specification (interval 8, LIMIT 3,
        set from word 1 of frame 16); B2 unlimited and with interval 0;
        LIMIT 1 reached again in the commit's own frame; a commit of the
-       pointer group alone; the error counters. The base and ECO revisions
+       pointer group alone; the error counters. Each change is read 100
+       words before its word and in its word. The base and ECO revisions
        must read 0 throughout
    * - ``counters``
-     - B1 and B2 counters of the LIMIT-th error frame read just before and
-       just after the word from which they count, with STATUS[5:4] watched
-       at word 1 and the counters read again one frame on; ``marker[5]``,
-       ``marker[6]`` and the first errored B1 and B2 bytes at their output
-       words; a commit that restarts both groups; stops before the B1 word
-       and between the B1 and B2 words. The base and ECO revisions are held
-       to their erratum (counting at word 2), the metal fix to the
-       specification
+     - With one bit error in every word up to frame 4, the B1, B2 and B3
+       counters read in the cycle from which they count and in the one
+       before, each read dated by the bit-error counter; STATUS[7:4] read in
+       word 1 of frame 4, where all four rise; the counters around the B1
+       and B2 words of that frame and one frame on; ``marker[5]``, ``marker[6]`` and the first
+       errored B1 and B2 bytes at their output words; a commit that
+       restarts both groups; stops before the B1 word and between the B1
+       and B2 words. The base and ECO revisions are held to their erratum
+       (counting at word 2), the metal fix to the specification
    * - ``tones``
      - All three tones against the model, frequency and amplitude changes, a
-       tone switched off at a large sample and on again (R5)
+       tone switched off at a large sample and on again (R5); amplitudes
+       with bits 22 and 23 set, each tone alone and all three at full
+       amplitude, also on the profile's largest and smallest entries
    * - ``profile``
      - Step and ramp entries, loop, done, FIRST above LAST, pointer steps at
        k = 0, +200 and -200 (R2) and a read point that skips the event's
-       word (S4)
+       word (S4); PRF_FIRST and PRF_LAST with bit 8 set, PRF_HOLD_UNIT at
+       0x8002 and 0
    * - ``clamp``
      - Both clamp limits and beyond, the last 32 UI below +16,384 UI (R1,
        S3), read points next to the newest buffer words
@@ -97,14 +107,131 @@ run has a watchdog and ends in BENCH PASS.
        around a FIFO transfer (S2). The second seed starts from a random
        state
 
-Register reads cross both FIFOs, so the bench can't tell in which line
-cycle a read was taken. Around each word from which STATUS[7:4] changes, the
-``limits`` run reads STATUS back to back and judges only the reads that were
-sent and answered wholly before or wholly after that word. It counts 12 words
-between the frame sequencer and the pins, and allows two words either side.
-Each such edge must see at least one read on each side. Every read is also
-compared with the values that the model held while it was under way, as in
-the other runs.
+Reads in the line domain
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register read crosses both FIFOs, but the line cycle in which the register
+bank samples each register follows from the header's transfer edge, as the
+interface specification gives it (section Read timing). The bench notes the
+first ``line_clk`` edge at or after the second ``ctrl_clk`` edge after each
+header, and so knows the two cycles in which the packet's first register can
+have been sampled. The model keeps its counters and STATUS[7:4] after every
+word, and the bench shifts them to the cycles of the specification: 7 cycles
+after the marker word for B1, B2 and B3 in the metal fix (word 2 of the frame
+in the erratum), 2 cycles after the word for bit errors, 1 for a limit bit,
+and a limit bit cleared in a commit's own word. Every read of up to 9
+registers that includes STATUS or an error counter and that the generator
+answers while running is judged this way, in every run. All of its STATUS
+limit bits and error counters must match in one of the two cycles.
+
+The two cycles are one apart, so a read alone places a change only within
+two cycles. When the packet holds the bit-error counter and that counts every
+word (BIT_ERR 32), only one of the two cycles can match, and the read is dated
+to one cycle. ``counters`` runs with one bit error per word for that reason.
+To read a register in a chosen cycle, the bench waits for a ``ctrl_clk`` edge
+from which the header lands within three cycles of it and starts the packet
+up to three registers lower (``aimed_read``). The simulator's synchronizer
+takes the first edge unless a ``ctrl_clk`` edge and a ``line_clk`` edge fall
+in the same picosecond, so an aimed read samples its cycle. An aimed and
+dated read that samples the next cycle fails as a bench error. Every dated
+read of our runs at 12.86 and 12.00 ns found its first register sampled in
+the first of the two cycles, as the specification's timing has it.
+
+Each change of an error counter in ``counters`` is read in its own cycle and
+in the cycle before, one frame apart. A counter one cycle late reads the old
+value in its cycle, and one cycle early the new value in the cycle before.
+All four limit bits rise together in word 1 of frame 4 (B1, B2 and B3 at
+interval 1 with LIMIT 5, and the 38,881st bit error in word 0), so the read
+in that word catches any one of them one cycle late. A lone limit bit in
+``limits`` is read in its word and 100 words before, which catches it one
+cycle late only because the simulator's synchronizer takes the first edge,
+and catches no bit that rises one cycle early. The bit-error counter dates
+the reads, so a shift of its own shows as a shift of every other counter,
+and the B1 and B2 reads of ``counters`` fail on it.
+
+Other reads keep the earlier check. Each register is compared with the values
+that the model held while the read was under way, and a dated counter skips
+that comparison.
+
+The broken copies below are made by a script each on a fresh copy of the
+sources (``make test-bench-fault-NAME``). Each fails the ``counters`` run
+with the first FAULT shown, at 12.86 ns and, for the metal fix's copies, at
+12.00 ns too. B3 and bit errors count alike in every revision, so their
+counters are moved in the base alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Copy
+     - Change
+     - First FAULT
+   * - ``b1_count_late``
+     - Base: the B1 counter's event through one more flop
+     - B1 counter 1 in sequencer word 2 of frame 1, dated by the bit-error
+       counter, expected B1 counter 2
+   * - ``b2_count_late``
+     - Base: the same for B2
+     - B2 counter 2 in sequencer word 2 of frame 2, dated by the bit-error
+       counter, expected B2 counter 3
+   * - ``metal_b1_count_late``
+     - Metal fix: the B1 counter's event through one more flop
+     - B1 counter 0 in sequencer word 1087 of frame 0, dated by the
+       bit-error counter, expected B1 counter 1
+   * - ``metal_b2_count_late``
+     - Metal fix: the same for B2
+     - B2 counter 0 in sequencer word 4327 of frame 0, dated by the
+       bit-error counter, expected B2 counter 1
+   * - ``b3_count_late``
+     - Base: the same for B3
+     - B3 counter 2 in sequencer word 7603 of frame 2, dated by the
+       bit-error counter, expected B3 counter 3
+   * - ``bits_count_late``
+     - Base: the same for bit errors
+     - bit-error counter 9723 sampled in sequencer word 5 or 6 of frame 1,
+       expected bit-error counter 9724 or bit-error counter 9725
+   * - ``metal_b1_limit_late``
+     - Metal fix: STATUS[4] read through one more flop
+     - STATUS[7:4] 1110 sampled in sequencer word 1 or 2 of frame 4,
+       expected STATUS[7:4] 1111
+   * - ``metal_bits_limit_late``
+     - Metal fix: the same for STATUS[7]
+     - STATUS[7:4] 0111 sampled in sequencer word 1 or 2 of frame 4,
+       expected STATUS[7:4] 1111
+
+The ``limits`` run fails ``metal_b1_limit_late`` as well, on the third B1
+error frame (STATUS[7:4] 1110 in word 1 or 2 of frame 16), in our own
+Verilator runs at both periods.
+
+A stop is held to the interface specification's section Start and stop.
+The outputs must be zero 24 line cycles after the ``ctrl_clk`` edge that
+transferred the GEN_CTRL write's data word. After the drain, STATUS and
+PRF_POSITION must read the model's one value, which is 0 in STATUS[3:0],
+while the counters, FRAME_COUNT, POINTER and EVENTS may read any value that
+the model held while stopping. In release 1.5 the deadline ran from the
+response's arrival at the host, which added the read-back crossing and the
+host's random ready, and STATUS and PRF_POSITION were also judged against
+every value held while stopping. A copy whose STATUS[0] stays 1 after a stop
+and a copy that stops 17 line cycles late both passed that testbench, and
+``collision`` now fails both (``make test-bench-fault-stop_status`` at
+12.86 ns, ``make test-bench-fault-stop_late`` at 12.86 and 12.00 ns).
+
+Over the 16 stops of the bench list with the simulator (seed 1), the RTL's
+outputs were zero 7.6 to 8.6 line cycles after that edge, at 12.86 and
+12.00 ns alike. A scratch copy with the command FIFO's pointer synchronizer
+one stage longer lands every command one line cycle late. Its outputs were
+zero after 8.6 to 9.6 line cycles, and all twelve runs passed on it at both
+periods. The reads after a stop still start 16.5 line cycles after the
+stop's response, so every run keeps its stimulus, and each base run took the
+same number of line cycles as before in the sign-off's bench check.
+
+Two weaknesses remain. The bound allows the specification's 16 line cycles
+of drain, but the RTL's outputs are zero 2 line cycles after it takes the
+write, so a stop up to 14 line cycles slower than the RTL's still passes.
+The first STATUS read after a stop reached the register bank 49 to 53 line
+cycles after the write's edge, as a probe in a scratch copy of the RTL showed
+over the nine stops of six runs at both periods. A STATUS[0] that clears
+late, but before that read, passes as well.
 
 Release 1.1 kept the testbench and the model as they were. Its clock gates
 stop the clocks of registers that keep their own load conditions, so a gate
@@ -130,12 +257,170 @@ runs each of ``--only design,bench`` on the base revision (24.8 s and
 11.5 s. The RTL holds an assertion in ``edge_placer`` that checks the
 12-cycle depth of the phase path on every run.
 
+The amplitude steps of this release take ``tones`` from 68,288 to 90,976
+line cycles (1.2 to about 1.4 s), and the field writes add 187 cycles to
+``errors`` and 81 to ``profile``. With them the twelve runs took 23.9 s on
+the base revision, 24.9 s on the metal fix and 27.3 s at the FEC grade, in
+one ``--only design,bench`` each. The runs before the change took 27.8 s on
+the base on the same machine a few minutes earlier, which shows how much
+the shared machine moves the figure.
+
+The dated reads made ``counters`` three frames longer, 75,311 line cycles
+against 46,155, and left the other runs' lengths as they were. Four runs
+of ``--only design,bench`` each took 22.6 to 30.3 s of simulation on the
+base revision (24.1 s in one run before the change, on the same shared
+machine), 25.1 to 31.1 s on the metal fix and 25.0 to 29.3 s on the FEC
+grade. In our own Verilator runs of single tests, ``counters`` took 0.8 to
+1.3 s and ``limits`` 2.0 to 3.1 s, against 0.5 to 0.8 s and 2.1 to 2.8 s
+before. The load on the machine moves these figures by more than the change
+does, except for ``counters``.
+
 On the metal-fix revision, all twelve runs pass on the patched copy with the
 simulator and in Verilator. The patched testbench fails on the base RTL,
 whose INFO reads 0x03, and on the metal-fix RTL with the base model, whose
 INFO differs. With the model's limit bits held at 0, or with
 ``METAL_REVISION`` left at 0, it fails on the first read that finds a limit
 reached.
+
+Top bits and amplitudes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Until this release no tone used amplitude bits 22 and 23, and no field's
+top bit ever acted on a schedule or on the profile (``config`` writes them
+only to read them back), so a copy that lost one of them passed the
+bench. The ``tones`` run now ends with six short starts of 2,500 valid
+words each:
+each tone alone (amplitudes 0xC5A5A5, 0xE3C3C3 and 0xFFFFFF), then all
+three at 0xFFFFFF, on their own and on a one-entry profile loop of
+0x7FFFFF and of 0x800000. The bench's tone reference adds the profile value
+and clamps, so it follows every word.
+
+An error in those bits is hidden in every word that clamps either way,
+and a tone at full amplitude clamps about 84% of its words. Each step
+therefore counts the valid words that do not clamp and fails below 200. The steps give 253 to 499,
+so 200 leaves some margin, and a change of stimulus that lets the clamp
+hide the bits fails the run. The three full-amplitude steps must also take
+the sum before the clamp past 2\ :sup:`25` either way, where a 26-bit sum
+would wrap. They reach -58,008,061 and +58,639,356 with the profile.
+
+The ``errors`` and ``profile`` runs write each field at its top bit over a
+small low part, so a copy without the top bit acts on the low part within
+the run. After each write they read the group's shadow registers back,
+which catches a top bit lost as the register bank stores it. To see where a
+bit lost on the active side shows, we dropped each field's top bit from the
+active registers of a scratch copy of the base RTL, one at a time, and ran
+the bench in Verilator. Every copy failed at the frame below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 38
+
+   * - Field
+     - Value written
+     - Run
+     - First failing frame without the top bit
+   * - PTR_VALUE
+     - 512 to 782
+     - ``errors``
+     - 0 (J1 placement)
+   * - PTR_PERIOD
+     - 0x8004 (mode 4)
+     - ``errors``
+     - 4 of the restarted run
+   * - PTR_BURST[15:0]
+     - 0x8000 (mode 5)
+     - ``errors``
+     - 0
+   * - PTR_BURST[31:16]
+     - 0x8000 with [15:0] at 1
+     - ``errors``
+     - 10 of the restarted run
+   * - PTR_EXTRA
+     - 0x8001 (mode 4)
+     - ``errors``
+     - 8
+   * - B1_ERR interval, B1_LIMIT
+     - 0x8002, 0x8001
+     - ``errors``
+     - 2 and 7 of the restarted run
+   * - B2_ERR interval, B2_LIMIT
+     - 0x8001, 0x8002
+     - ``errors``
+     - 1 of the restarted run, and 6
+   * - B3_ERR interval, B3_LIMIT
+     - 0x8003, 0x8002
+     - ``errors``
+     - 3 and 8 of the restarted run
+   * - BIT_ERR
+     - 0x800186A3
+     - ``errors``
+     - 8 (its word 3,125)
+   * - BIT_LIMIT
+     - 0x8028
+     - ``errors``
+     - 6 (its word 40)
+   * - PRF_FIRST, PRF_LAST
+     - 505 and 276, 276
+     - ``profile``
+     - 0 and 4
+   * - PRF_HOLD_UNIT
+     - 0x8002
+     - ``profile``
+     - 16 (its word 4)
+
+The values that act as others are written as well: PTR_PERIOD 0 (mode 5)
+and 3 (mode 2), where another reading would move an adjustment, PTR_EXTRA
+0 in mode 4, BIT_ERR 31 and 1,
+intervals and LIMITs of 0, and PRF_HOLD_UNIT 0. PTR_PERIOD 1 and 2 are
+written only where no adjustment would move (a slot outside the burst, and
+a mode 4 schedule that leaves every slot out), so a copy that took them at
+face value would pass. Profile entries already used a hold of 127, negative
+values and ramps.
+
+Five broken copies hold these checks to their purpose (``make
+test-bench-faults``). Each run below first passes on the unbroken sources
+and then fails on the copy with the first fault shown. The bench before
+this release passed all five in the runs named (in Verilator, by hand).
+Its ``config`` run already failed ``ptr_period`` on a random read-back,
+though, so that copy shows the read-back rather than a new catch.
+``overlay_period`` passed the old ``config``, ``pointer`` and ``errors``
+runs. A PTR_PERIOD lost on the active side shows only at the schedule's
+second slot, four frames after the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 14 14 24
+
+   * - Copy
+     - Change
+     - Sources
+     - Run, period
+     - First fault
+   * - ``tone_nco``
+     - amplitude bit 23 dropped from the high partial product
+     - metal fix
+     - ``tones``, 12.86 and 12.00 ns
+     - word 32 of the first step, ``marker[9]`` missing
+   * - ``phase_sum``
+     - the sum of tones and profile in 26 bits
+     - metal fix
+     - ``tones``, 12.86 and 12.00 ns
+     - word 1,024 of the all-tones step, phase at the other limit
+   * - ``ptr_period``
+     - PTR_PERIOD bit 15 dropped as the register bank stores it
+     - base
+     - ``errors``, 12.86 ns
+     - the first read-back, 0x0004 for 0x8004
+   * - ``overlay_period``
+     - PTR_PERIOD bit 15 dropped where the overlay reads it
+     - base
+     - ``errors``, 12.86 ns
+     - frame 4 of the restarted run, an increment too many
+   * - ``bit_limit``
+     - BIT_LIMIT bit 15 dropped where the overlay compares it
+     - metal fix
+     - ``errors``, 12.86 ns
+     - frame 6 word 40, the 41st bit error missing
 
 SRAM model
 ~~~~~~~~~~
@@ -230,27 +515,28 @@ STATUS[6] watched.
 
 ``make signoff`` runs ``check-counter-timing`` for the base and the ECO
 revision and ``check-counter-timing-metal`` for the metal fix. On the base
-RTL it fails on the first read after STATUS would rise, where the counters
-already read 2::
+RTL it fails on the first dated read after the B1 word of frame 0, where the
+B2 counter already reads 1::
 
-   FAULT counters as the limits of frame 1 rise: error counters 2 2 1 3, expected 1 1 1 3
+   FAULT B1 counter from its word in frame 0: B2 counter 1 in sequencer word 1088 of frame 0, dated by the bit-error counter, expected B2 counter 0
    Check: FAIL the counter run did not pass (exit 1, log build/checks/base/bench/counters.log)
 
-On the metal fix it passes::
+On the metal fix it passes, with every counter read in its own word and in
+the word before::
 
-   B1 counter of frame 1: new values from a sequencer word between 1057 and 1127 of frame 1
-   B2 counter of frame 1: new values from a sequencer word between 4299 and 4370 of frame 1
-   frame 1 at the pins: marker[5] at word 1080, its B1 byte in word 1592; marker[6] at word 4320, its B2 bytes from word 4832
+   B1 counter from its word in frame 0: 1 in sequencer word 1087 of frame 0, bit-error counter 1089
+   B2 counter from its word in frame 0: 1 in sequencer word 4327 of frame 0, bit-error counter 4328
+   B1 counter before its word in frame 1: 1 in sequencer word 1086 of frame 1, bit-error counter 10808
+   B2 counter before its word in frame 1: 1 in sequencer word 4326 of frame 1, bit-error counter 14047
+   B3 counter from its word in frame 2: 3 in sequencer word 7603 of frame 2, bit-error counter 27043
+   B3 counter before its word in frame 3: 3 in sequencer word 7602 of frame 3, bit-error counter 36762
+   frame 4 at the pins: marker[5] at word 1080, its B1 byte in word 1592; marker[6] at word 4320, its B2 bytes from word 4832
    Check: every error counter counts at its marker word
 
-A register read spans about 30 words and the bench can't tell in which of
-them the line domain sampled it, so the run pins the counters' word only to
-that window. With the B1 counter moved 20 cycles late in a scratch copy of
-the metal fix, ``counters`` still passed. Moved 30 cycles late, onto the B2
-or B3 word's flag, or back to the frame start, it failed. The words in the
-interface specification's section Limit reached come from the RTL and were
-matched cycle by cycle in a simulation that probed the counters, which is
-not part of the testbench.
+Before the reads were dated, a read spanned about 30 words, and the B1
+counter moved 20 cycles late in a scratch copy of the metal fix still
+passed ``counters``. The broken copies of section Reads in the line domain
+now hold each B1 and B2 counter to its cycle.
 
 Mutants
 -------
@@ -333,6 +619,11 @@ Run R4 measured them again with the ``counters`` run in the bench list:
 the same 27 of 30 and 18 of 20 mutants caught, 99.86% of lines and 97.85%
 of branches on the base RTL (97.86% on the metal fix's).
 
+With the amplitude steps and the fields at their top bits, one run of the
+sign-off's bench, coverage and mutants checks on the base gave 1,417 of
+1,419 lines, 592 of 604 branches (98.01%, one more than before) and the
+same 27 of 30 and 18 of 20 mutants, with the same survivors.
+
 Own checks
 ----------
 
@@ -392,7 +683,8 @@ Own checks
        the synthesized unit by the equivalence check with registers free,
        and the two RTL copies by an open prover, closed by induction
      - amplitude bit 23 dropped from the high product, which both proofs
-       fail and the locked testbench passes (``test-compact-rtl-check``)
+       fail (``test-compact-rtl-check``). The ``tones`` run fails it as
+       well, and ``workload`` passes it
 
 The compact derivative runs the base's checks on its own layout, views and
 patched sources (``make compact-checks``): the scan flush, reset, clock,
@@ -423,11 +715,28 @@ passes, as does the compact derivative, which has the metal fix's RTL.
 The bench list's ``counters`` run holds the base and ECO revisions to the
 erratum's timing, so a further change to their counters would still show.
 
-The testbench, the model and the metal fix's testbench and model patches
-were held fixed in releases 1.4 and 1.5, so the weakness of the counter
-checks above (a count up to about 20 cycles late passes) stays open. So
-does a second one, found in the plan's review of release 1.5: no tone of
-the testbench uses amplitude bits 22 and 23 (the amplitudes reach
-0x25A5A5), so an error in those bits passes the bench at either grade.
-``check-compact-rtl`` holds the derivative's ``tone_nco`` to release 1.4's
-RTL in its place. Both stand in signoff/pending.
+The counter checks of releases 1.4 and 1.5 let a count up to about 20
+cycles late pass. The reads dated in the line domain close that for the B1,
+B2 and B3 counters, which are now read in their own cycle and the one
+before. What stays open is listed here.
+
+- A read places a lone STATUS bit only within two cycles. In ``limits`` a
+  bit one cycle late fails because the simulator's synchronizer takes the
+  first edge, and a bit one cycle early passes. The read in ``counters``
+  in which all four bits rise together catches any of them one cycle late,
+  alone or together, but no bit one cycle early.
+- The bit-error counter dates the other counters, so it is itself held
+  only to the header's two cycles and to the others. One cycle late it
+  fails (``bits_count_late``), but all four counters one cycle early
+  together would look like the synchronizer's late edge, which the
+  specification allows. Only the aimed reads of ``counters`` fail that, as
+  a bench error.
+- The clears at a stop and the counters' clear at a start are not judged
+  by cycle. Reads while the generator stops, and reads that need a value
+  from before word 0 of the run, keep the window of the values that the
+  model held.
+
+The second weakness of releases 1.4 and 1.5, found in the plan's review
+of release 1.5, is closed: the ``tones`` run now uses amplitude bits 22 and
+23 (section Top bits and amplitudes), and fails a copy without bit 23 at
+both grades.
