@@ -249,31 +249,18 @@ lists the same runs on the patched copy of the RTL, testbench and model.
 The ``workload`` run is unchanged, since power is compared across releases
 on it.
 
-The twelve runs take 21 to 25 s of simulation together in the sign-off's
-bench check on the build machine, against 40 s allowed. That is over two
-runs each of ``--only design,bench`` on the base revision (24.8 s and
-22.3 s) and on the metal fix (21.4 s and 25.4 s), on a shared machine.
-``counters`` takes 0.6 to 0.7 s of that, and ``pointer`` the most, 7.7 to
-11.5 s. The RTL holds an assertion in ``edge_placer`` that checks the
-12-cycle depth of the phase path on every run.
+The RTL holds an assertion in ``edge_placer`` that checks the 12-cycle
+depth of the phase path on every run.
 
-The amplitude steps of this release take ``tones`` from 68,288 to 90,976
-line cycles (1.2 to about 1.4 s), and the field writes add 187 cycles to
-``errors`` and 81 to ``profile``. With them the twelve runs took 23.9 s on
-the base revision, 24.9 s on the metal fix and 27.3 s at the FEC grade, in
-one ``--only design,bench`` each. The runs before the change took 27.8 s on
-the base on the same machine a few minutes earlier, which shows how much
-the shared machine moves the figure.
-
-The dated reads made ``counters`` three frames longer, 75,311 line cycles
-against 46,155, and left the other runs' lengths as they were. Four runs
-of ``--only design,bench`` each took 22.6 to 30.3 s of simulation on the
-base revision (24.1 s in one run before the change, on the same shared
-machine), 25.1 to 31.1 s on the metal fix and 25.0 to 29.3 s on the FEC
-grade. In our own Verilator runs of single tests, ``counters`` took 0.8 to
-1.3 s and ``limits`` 2.0 to 3.1 s, against 0.5 to 0.8 s and 2.1 to 2.8 s
-before. The load on the machine moves these figures by more than the change
-does, except for ``counters``.
+The twelve runs must take under 40 s of simulation together. This release
+made ``tones`` longer (68,288 to 90,976 line cycles) and ``counters`` (46,155
+to 75,311), added 187 cycles to ``errors`` and 81 to ``profile``, and left
+the other runs' lengths, ``workload``'s stimulus included, as they were. In
+one ``--only design,bench`` run each on the merged testbench (runs T1
+below), the twelve runs took 16.5 s on the base revision, 16.5 s on the
+metal fix and 17.2 s at the FEC grade, with ``pointer`` the longest at
+about 6.7 s. The figure moves with the load on the shared machine. Release
+1.5's testbench took 21 to 25 s there on a busier machine.
 
 On the metal-fix revision, all twelve runs pass on the patched copy with the
 simulator and in Verilator. The patched testbench fails on the base RTL,
@@ -735,6 +722,20 @@ before. What stays open is listed here.
   by cycle. Reads while the generator stops, and reads that need a value
   from before word 0 of the run, keep the window of the values that the
   model held.
+
+Three more weaknesses were found while this release's checks were
+written, and stay open:
+
+- The stop's deadline allows the specification's 16 cycles of drain where
+  the RTL takes 2, so a stop up to 14 line cycles slower than the RTL's
+  passes, as does a STATUS[0] that clears late but before the first read
+  after the stop (section Reads in the line domain).
+- The host's read-back ready keeps its random pattern during stops. The
+  plan asked for it to be held high there, but the deadline no longer
+  depends on it, and holding it would change ``workload``'s host traffic.
+- PTR_PERIOD 1 and 2 are written only where no adjustment moves, so a copy
+  that took them literally would pass. PTR_PERIOD 0 and 3 act on the
+  schedule within ``errors``.
 
 The second weakness of releases 1.4 and 1.5, found in the plan's review
 of release 1.5, is closed: the ``tones`` run now uses amplitude bits 22 and
