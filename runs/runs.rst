@@ -400,3 +400,14 @@ and area is the standard-cell area in um2 without the macros.
      - 0
      - 438,801 (compact 451,030)
      - signoff_r6.rst
+   * - T1
+     - the testbench of release 1.6 on the sources: bench at 12.86 and
+       12.00 ns, coverage, mutants at two seeds on the base and the metal
+       fix, 17 broken copies; no layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench_t1.rst
