@@ -547,6 +547,14 @@ pins to show the run's next word at that edge. ``resets`` catches the
 mutant there in its second seed, at the line reset that stops a running
 generator.
 
+Release 1.6 drew the same mutants again with its testbench, at the
+default seed and seed 2, on the base and the metal fix's RTL, and caught
+the same ones: 27 and 28 of 30 on the base, 27 and 29 of 30 on the metal
+fix, 18 of 20 in control logic in all four draws (runs T1). We looked at
+every survivor again in the light of the dated reads, the stop checks and
+the garbling SRAM model. None of them changes a register or a memory read
+that these checks see, so each keeps its reason below.
+
 We looked at each survivor. All but one can't be reached at the ports, for
 the reasons below. Bit 10 of the B3 limit's non-zero test can be reached
 only by a limit of exactly 1,024 error frames, about 10 million line cycles
@@ -606,10 +614,9 @@ Run R4 measured them again with the ``counters`` run in the bench list:
 the same 27 of 30 and 18 of 20 mutants caught, 99.86% of lines and 97.85%
 of branches on the base RTL (97.86% on the metal fix's).
 
-With the amplitude steps and the fields at their top bits, one run of the
-sign-off's bench, coverage and mutants checks on the base gave 1,417 of
-1,419 lines, 592 of 604 branches (98.01%, one more than before) and the
-same 27 of 30 and 18 of 20 mutants, with the same survivors.
+With release 1.6's testbench the base reaches 1,417 of 1,419 lines and 592
+of 604 branches (98.01%, one more than before), and the metal fix 1,422 of
+1,424 lines and 595 of 607 branches (runs T1).
 
 Own checks
 ----------
