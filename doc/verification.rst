@@ -470,10 +470,11 @@ replaces. No run changed, so the model adds no simulated time.
 
 With the model, the sign-off's gate simulation passes all twelve runs on
 the base's synthesized and final netlists from each of its four starts. The
-base's mutant and coverage checks give the figures of run R4 again: 27 of
-30 and 18 of 20 mutants caught, 1,417 of 1,419 lines and 591 of 604
-branches. The sign-off's power check on the base's layout gives 110.3 mW
-on the ``workload`` run (logic 38.0 mW), as in run R6.
+base's mutant and coverage checks give 27 of 30 and 18 of 20 mutants
+caught, 1,417 of 1,419 lines and 592 of 604 branches, the figures of the
+same bench with the kit's model. The sign-off's power check on the base's
+layout gives 110.3 mW on the ``workload`` run (logic 38.0 mW), as in run
+R6.
 
 Runs outside the bench list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
