@@ -617,9 +617,10 @@ Release 1.6 testbench
 The review of release 1.5 read the interface specification, the
 verification notes, the testbench, the model and the pending list, and
 judged where the twelve runs would pass a wrong design. It ran no flow.
-Cases H1 to H5 came from that review. J1 to J6 were found while the
+Cases H1 to H5 came from that review, H6 and H7 are the two weaknesses
+that releases 1.4 and 1.5 listed, and J1 to J6 were found while the
 testbench was changed, and each stays as a listed weakness where its
-column says so. Every broken copy named below is made by
+last column says so. Every broken copy named below is made by
 ``tests/break_NAME.py`` on a fresh copy of the sources and run by
 ``make test-bench-faults``, which passes only when the named run fails it
 with the expected fault after the same run passed on the unbroken sources.
@@ -737,3 +738,12 @@ with the expected fault after the same run passed on the unbroken sources.
      - ``make signoff`` leaves a stamp when it ends, and ``make release``
        refuses a build without it.
      - run R7
+   * - J6
+     - The SRAM wrapper's port 0 capture enable stuck at 1 passes with
+       either macro model, because the consumer takes the data in the
+       cycle right after the capture. The review's second failing case of
+       H1, the line buffer's bypass one word short, failed ``config`` and
+       ``clamp`` already with the kit's model.
+     - low
+     - Listed in the verification notes.
+     - open

@@ -731,7 +731,7 @@ before. What stays open is listed here.
   from before word 0 of the run, keep the window of the values that the
   model held.
 
-Three more weaknesses were found while this release's checks were
+Four more weaknesses were found while this release's checks were
 written, and stay open:
 
 - The stop's deadline allows the specification's 16 cycles of drain where
@@ -741,6 +741,9 @@ written, and stay open:
 - The host's read-back ready keeps its random pattern during stops. The
   plan asked for it to be held high there, but the deadline no longer
   depends on it, and holding it would change ``workload``'s host traffic.
+- The SRAM wrapper's port 0 capture enable stuck at 1 passes with either
+  macro model, because the consumer takes the data in the cycle right
+  after the capture.
 - PTR_PERIOD 1 and 2 are written only where no adjustment moves, so a copy
   that took them literally would pass. PTR_PERIOD 0 and 3 act on the
   schedule within ``errors``.
