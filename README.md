@@ -9,48 +9,73 @@ transmit SerDes, at 77.76 MHz, or up to 83.33 MHz in the compact derivative's
 FEC-rate grade. It is one flat partition, `semeru_jtg`, in sky130hd, with
 seven 512x32 SRAMs.
 
-![Routed layout of the compact derivative, release 1.5](runs/pictures/compact_fec_final.png)
+![Routed layout of the compact derivative, release 1.5's layout, unchanged in 1.6](runs/pictures/compact_fec_final.png)
 
-Release 1.5 is commit e28f0c7, the state of run R6 below, which built all
-revisions from a clean checkout of it with `make signoff` and ran every
-release bar on that build in one `make release`. The commits after it
-change no stage, source or setting of any layout. They add the
-derivative's sequential RTL check to its own checks (run on its own for
-this release), mend the generator of the metal fix's broken constraints,
-whose test stopped in run R6 because this release indented the line it
-looks for (53602ee; the metal fix's checks then passed on run R6's
-build), and add records, pictures and notes. Build the release from the
-newest commit. runs/signoff.csv is the record of run R6.
+Release 1.6 is commit ad6c94d, the state of run R7, which built all five
+levels from a clean checkout of it with an empty build folder, ran the
+sign-off and every own check of ours in one `make signoff`, and then every
+release bar on that build in one `make release`. The commits after it add
+records and notes only. Release 1.6 changes the testbench, the reference
+model, the metal fix's patches to them and the macros' simulation model,
+and no RTL, constraint, setting or layout: every level's final DEF and
+synthesized netlist are byte-equal to run R6's.
 
-The release gives the compact derivative a faster speed grade for OC-48
-links with FEC at 2,666.06 Mb/s, where the SerDes PLL gives the line clock
-at 83.314 MHz: one layout and one mask set, signed off as
+What the testbench now checks that it did not in release 1.5
+(doc/verification.rst, runs/bench_t1.rst):
+
+- Reads of STATUS and the error counters are dated in the line domain,
+  from the header's transfer edge to two line cycles and, by a bit-error
+  counter that counts every word, to one. The B1, B2, B3 and bit-error
+  counters are read in their own cycle and the one before, on each
+  revision at its own timing (the erratum's on base and ECO), and the four
+  limit bits in the word where they rise. A count one cycle late fails.
+- A stop must bring the outputs to zero within 24 line cycles of the
+  GEN_CTRL write's transfer edge, and STATUS and PRF_POSITION must read
+  exactly 0 after it.
+- `tones` sets amplitude bits 22 and 23, each tone alone and all three,
+  with the profile at zero and at its extremes, and counts the compared
+  words that the clamp does not hide.
+- `errors` and `profile` write every field at its top bit over a small low
+  part, and the values that act as others (PTR_PERIOD 0 to 3, PTR_EXTRA 0,
+  BIT_ERR below 32, PRF_HOLD_UNIT 0).
+- The testbench's own SRAM model garbles a port 1 read of the word that
+  port 0 writes in the same cycle, in the bench and the gate simulation.
+- 17 broken copies of the design, each a script on a copy of the sources,
+  must fail a named run (`make test-bench-faults`, in `make signoff` and in
+  CI). Release 1.5's testbench passed 15 of them.
+
+The interface specification now gives the register bank's read timing,
+the stop's deadline and what STATUS and PRF_POSITION read after it, and
+every field's full range (sections Read timing, Start and stop, and
+Registers).
+
+Release 1.5 is commit e28f0c7 (run R6), which added the compact
+derivative's FEC-rate grade: one layout and one mask set, signed off as
 `semeru_jtg-compact-fec` with the line clock at 12.00 ns and as
 `semeru_jtg-compact` at 77.76 MHz (plan, section FEC-rate speed grade). The
 derivative's outline, pins and feed points are release 1.4's, held by `make
-check-fixed-pins`; inside, it was laid out again at 12.00 ns on release
-1.4's RTL, since the first run there closed setup without an RTL change
-(runs/compact_f1.rst and compact_f2.rst). Its worst setup slack at
-ss_100C_1v60 is +1.000 ns at 12.00 ns, on the SerDes output
-`serdes_data[0]`, whose 6.43 ns budget counts from the clock pin, and
-+1.211 ns between registers. Timed again on the sign-off's wires at shorter
-periods it reads +0.199 ns at 11.20 ns and -0.001 ns at 11.00 ns, so setup
-would reach zero at about 11.0 ns, 90.9 MHz (`make compact-headroom`).
-
-The base, ECO and metal-fix revisions are release 1.3's, and run R6
-rebuilt them byte for byte equal (final DEFs and synthesized netlists) to
-run R5's clean build of release 1.4. Release 1.4's derivative still builds
-from its commit: a clean checkout of e3daa31 gave a final DEF and netlist
-byte-equal to run R5's.
+check-fixed-pins`. Its layouts build from e28f0c7. The metal fix's slack
+test fails there, since its broken-copy generator missed an indented line,
+and passes from 53602ee on, whose layouts and sources are the same. Its
+worst setup slack at ss_100C_1v60 is +1.000 ns at 12.00 ns, on the SerDes
+output `serdes_data[0]`, whose 6.43 ns budget counts from the clock pin,
+and +1.211 ns between registers. Timed again at shorter periods it reads
+-0.001 ns at 11.00 ns, so setup would reach zero at about 11.0 ns,
+90.9 MHz (`make compact-headroom`). A later speed job would start at that
+path: its flop, an `sdfrtp_1`, drives 37.8 fF with 1.0 ns from clock to
+Q, behind 0.90 ns of clock balance pads.
 
 Release 1.4 is commit e3daa31 (run R5), release 1.3 is commit 4e22543 (run
 R4), release 1.2 is commit 142c25b (run R3), release 1.1 is commit f9c7e0e
 (run R2) and release 1.0 is commit 13a1f4a (run R1). Each builds from its
-own checkout with `make signoff`. Run R5 showed release 1.3's base, ECO
-and metal fix byte-equal to run R4's, release 1.3 showed two clean builds
-of 142c25b byte-equal to each other in the base's and the ECO's final DEF
-and the synthesized netlist, release 1.2 the same for f9c7e0e against run
-R2, and release 1.1 for 13a1f4a against run R1 (runs/signoff_r2.rst).
+own checkout with `make signoff`. Run R6 rebuilt release 1.4's base, ECO
+and metal fix byte-equal to run R5's, and a clean checkout of e3daa31 built
+its derivative byte-equal to run R5's. Run R5 showed release 1.3's base,
+ECO and metal fix byte-equal to run R4's, release 1.3 showed two clean
+builds of 142c25b byte-equal to each other in the base's and the ECO's
+final DEF and the synthesized netlist, release 1.2 the same for f9c7e0e
+against run R2, and release 1.1 for 13a1f4a against run R1
+(runs/signoff_r2.rst).
 
 ## Erratum
 
@@ -66,12 +91,14 @@ the base and ECO revisions (`signoff/pending`).
 
 ## Targets and results
 
-Figures come from run R6 (runs/signoff_r6.rst): the whole sign-off of each
+Figures come from run R7 (runs/signoff_r7.rst): the whole sign-off of each
 level and our own checks, on the layouts that `make signoff` built from
-commit e28f0c7. The base, ECO and metal-fix layouts are byte-equal to runs
-R5's and R4's. The derivative's layout is one for both grades; its column
-for 77.76 MHz gives release 1.5's layout, where release 1.4's had setup
-+0.711 ns, SerDes +1.754 ns, insertion 3.115 ns and 4 tracks of overflow.
+commit ad6c94d. Every level's final DEF and synthesized netlist are
+byte-equal to run R6's, and the base, ECO and metal-fix layouts to runs
+R5's and R4's too, so the layout figures are run R6's as well. The
+derivative's layout is one for both grades, release 1.5's; release 1.4's
+had setup +0.711 ns, SerDes +1.754 ns, insertion 3.115 ns and 4 tracks of
+overflow.
 
 | Target | Limit | Base | ECO | Metal fix | Compact, 77.76 MHz | Compact, FEC grade | Source |
 |---|---|---|---|---|---|---|---|
@@ -99,33 +126,35 @@ for 77.76 MHz gives release 1.5's layout, where release 1.4's had setup
 | Metal-fix change | base layers, clock tree, ports, pins, pin order, outline, via4 and met5 kept; no cell added, moved, resized or removed | - | - | 0 changes to every frozen item; 100 nets routed again; clock networks equal to the ECO's | - | - | sign-off, frozen; own metal-fix checks |
 | The derivative's RTL | equal to release 1.4's, sequentially from reset | - | - | - | `tone_nco` equal from reset (own patch empty), both proofs | the same RTL | own check (`check-compact-rtl`) |
 | Counters against their marker words | the specification's timing | **listed miss** (erratum) | **listed miss** (erratum) | passes | passes at 12.86 ns | passes at 12.00 ns | own check (`check-counter-timing`) |
-| Verification | coverage, mutants (85% and 70%) | 99.86% of lines, 97.85% of branches; mutants 90% and 90% | the same | 99.86% and 97.86%; 90% and 90% | 99.86% and 97.86%; 90% and 90% | the same | sign-off, coverage and mutants |
+| Verification | coverage, mutants (85% and 70%) | 99.86% of lines, 98.01% of branches; mutants 90% and 90% | the same | 99.86% and 98.02%; 90% and 90% | 99.86% and 98.02%; 90% and 90% | the same | sign-off, coverage and mutants |
+| Broken copies of the design | each fails its named bench run | 10 of 10 fail | (the base's RTL) | 7 of 7 fail at 12.86 ns | (the metal fix's RTL) | 6 of the 7 run at 12.00 ns too, and fail | own check (`test-bench-faults`) |
 
 ## Status
 
-**Base revision: signed off.** SIGNOFF PASS in run R6, and our own checks
+**Base revision: signed off.** SIGNOFF PASS in run R7, and our own checks
 pass: clock insertion and skew, floorplan and utilization, scan flush
 through all 16 chains with the 40 spare flip-flops, four-state reset, the
 hand-off views' checks, the B3 limit run of 1,024 error frames, the free
-spares' pin access and the strip's feed points. `check-counter-timing`
-fails, the listed miss of the erratum.
+spares' pin access, the strip's feed points and the ten broken copies on
+the base's RTL. `check-counter-timing` fails, the listed miss of the
+erratum.
 
-**ECO revision: signed off.** SIGNOFF PASS in run R6 with the `frozen`
+**ECO revision: signed off.** SIGNOFF PASS in run R7 with the `frozen`
 check, and our own checks pass: the base's checks, clock networks equal to
 the base's, 16 instances touched, the seven SRAMs at the base's places and
 the free spares' pin access. `check-counter-timing` fails, as on the base.
 
-**Metal-fix revision: signed off.** SIGNOFF PASS in run R6, `frozen` and
+**Metal-fix revision: signed off.** SIGNOFF PASS in run R7, `frozen` and
 `electrical` included, built from the committed ECO script. Our own checks
-pass on run R6's build, run again after the broken-copy generator of the
-slack test was mended (runs/signoff_r6.rst): clock networks and their wiring equal to the ECO's, 56 spares used at
-their places with nothing else moved or resized, 732 left by region, 100
-nets changed with none on a clock, supply, met5 or via4, the changed
-logic's slack at both corners, the ECO script's own test, the hand-off
-views and their checks, scan flush, four-state reset, and
-`check-counter-timing-metal`.
+pass in the same run: clock networks and their wiring equal to the ECO's,
+56 spares used at their places with nothing else moved or resized, 732
+left by region, 100 nets changed with none on a clock, supply, met5 or
+via4, the changed logic's slack at both corners with its slack test, the
+ECO script's own test, the hand-off views and their checks, scan flush,
+four-state reset, `check-counter-timing-metal`, and the seven broken
+copies on the metal fix's RTL.
 
-**Compact derivative, both grades: signed off.** SIGNOFF PASS in run R6 for
+**Compact derivative, both grades: signed off.** SIGNOFF PASS in run R7 for
 `semeru_jtg-compact-fec` and `semeru_jtg-compact` on the same GDS, DEF and
 netlist, each with its own design file, constraints and limits. Our own
 checks pass: clock insertion and skew, floorplan on the derivative's
@@ -136,9 +165,8 @@ B3 limit run and `check-counter-timing` at 12.86 ns and 12.00 ns, and
 `check-compact-rtl`, which proves `tone_nco` equal to release 1.4's from
 reset twice (the open prover on the RTL, closed by induction, and the
 equivalence check on its synthesized netlist) and fails a copy with
-amplitude bit 23 dropped, which the testbench passes. That check landed
-while run R6 ran, so it ran on its own on release 1.5's commit
-(runs/signoff_r6.rst).
+amplitude bit 23 dropped, which the testbench's `tones` run now fails as
+well, at both grades.
 
 **Release bars:** on run R6's build one `make release` ran all five bars,
 three side by side and then two, from 07:20 to 08:39 UTC, and each ended
@@ -165,24 +193,32 @@ Open:
 - The B1 and B2 counter erratum of the base and ECO revisions, whose RTL is
   frozen: `check-counter-timing` stays in as their listed miss
   (`signoff/pending`, doc/verification.rst), so `make signoff` exits 1.
-- The testbench and model stay held, so two of their weaknesses stay open
-  (`signoff/pending`): the counter checks place a count within about 30
-  words, and no tone uses amplitude bits 22 and 23, which
-  `check-compact-rtl` covers for the derivative instead.
+- The testbench's remaining weaknesses (`signoff/pending`,
+  `testbench_counter_resolution`, and doc/verification.rst, section Open
+  items): a read places a lone STATUS[7:4] bit only within two line
+  cycles, so a bit one cycle early passes; the bit-error counter that
+  dates the other reads is held only to that window; the stop's deadline
+  allows the specification's 16 cycles of drain where the RTL takes 2;
+  PTR_PERIOD 1 and 2 are written only where no adjustment moves; and the
+  SRAM wrapper's capture enable stuck at 1 passes with either macro model.
+- The FEC grade's worst path, `serdes_data[0]`, is where a later speed job
+  would start (its flop's 1.0 ns from clock to Q and 0.90 ns of clock
+  balance pads); nothing in the layouts changed in this release.
 
-Closed: specification and review tables (cases G1 to G3 and L1 to L7 of
+Closed: specification and review tables (cases H1 to H7 and J1 to J6 of
 this release included), reference model, RTL and the metal-fix patch with
-the counter correction, testbench, coverage and mutants, constraints of
+the counter correction, testbench with its dated reads, exact stop,
+amplitude steps, fields at their top bits, SRAM collision model and 17
+broken copies, coverage and mutants, constraints of
 every revision and grade, the flow to GDS for the strip and the compact
 derivative, the ECO stage, the metal-fix stage with its committed ECO
 script, the feed points of each outline, our own checks, the hand-off views
 of all revisions with their checks at both of the derivative's grades, the
 logic power goal at both grades, and CI.
 
-Records of release 1.5: runs F1 (release 1.4's layout at 12.00 ns and the
-first layout there), F2 (the closure tries) and R6 (runs/compact_f1.rst,
-compact_f2.rst, signoff_r6.rst). Release 1.4's records are C1, C2, K1 and
-R5.
+Records of release 1.6: runs T1 (the testbench on the sources, its broken
+copies and mutant draws) and R7 (runs/bench_t1.rst, signoff_r7.rst).
+Release 1.5's records are F1, F2 and R6, release 1.4's C1, C2, K1 and R5.
 
 Pictures: [the derivative's final layout](runs/pictures/compact_fec_final.png),
 [its line-clock tree](runs/pictures/compact_fec_clock_tree.png),
@@ -208,7 +244,8 @@ R5 and R6): [base final layout](runs/pictures/base_final.png),
 The test command, which CI runs, is `bash .ci/run`. It checks that the tools
 are installed, runs the sign-off command on the sources (`lock`, `design`,
 `bench`, `mutants` and `coverage`), runs the metal-fix revision's bench on
-its patched copy, runs the flow through placement with its constraint,
+its patched copy, runs the 17 broken copies that the bench must fail
+(`make test-bench-faults`), runs the flow through placement with its constraint,
 floorplan and scan checks, proves the synthesized netlist equal to the RTL,
 runs the early sign-off on the placed layout, and does the same placement
 and checks for the compact derivative, with its pins and outline held to
@@ -234,10 +271,11 @@ sign-off on each level (`--out build/signoff_full`, `build/signoff_eco`,
 `build/signoff_compact`) and our own checks, each even when another fails,
 so it exits 1 on the counter check's listed miss of the base and ECO
 revisions. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. It took
-132 minutes on this machine's 15 cores (run R6) and is not run in
-CI. `make release` then runs the release bars of the five levels in one
-run, three side by side and then two, on five threads each
-(79 minutes in run R6). `make compact-headroom` gives the FEC
+128 minutes on this machine's 15 cores (run R7) and is not
+run in CI. It leaves `build/signoff_ended` when it ends, and only then does
+`make release` run the release bars of the five levels in one run, three
+side by side and then two, on five threads each (R7_RELEASE_MINUTES minutes
+in run R7). `make compact-headroom` gives the FEC
 grade's worst setup slack at shorter periods, `make pictures` draws a
 revision's pictures, `make power-sources` writes an outline's feed points
 from its final layout, and `make metal-dry-run-on DRY_RUN_ECO=<folder>`
@@ -258,11 +296,11 @@ and their versions are listed in [tools/README.rst](tools/README.rst).
 | `rtl/` | the RTL, one module per file |
 | `eco/` | the metal-fix revision's patches to the RTL, testbench and model, its ECO script and its design file; the compact derivative's design files for both grades and release 1.4's pin table (`eco/compact`) |
 | `model/` | the bit-exact reference model |
-| `tb/` | the top-level testbench |
+| `tb/` | the top-level testbench and its SRAM macro model |
 | `constraints/` | the SDC of each mode, for each revision and the FEC grade |
-| `flow/` | the Tcl flow, the block's stage scripts with the compact derivative's settings, the ECO stage (`flow/eco`), the metal-fix stage and its checks (`flow/metal`) and our own checks |
+| `flow/` | the Tcl flow, the block's stage scripts with the compact derivative's settings, the ECO stage (`flow/eco`), the metal-fix stage and its checks (`flow/metal`), our own checks, and the broken copies that the testbench must fail (`flow/bench_faults.mk`, `flow/faults`) |
 | `tools/` | everything that names the team's four tools |
 | `signoff/` | the sign-off configurations, the locked limits, the feed points of each outline and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `scripts/` | the generator of the quarter-wave table, the clock-power table of a sign-off run, and the FEC grade's headroom at shorter periods |
-| `tests/` | the broken copies that our own checks must fail |
+| `tests/` | the broken copies that our own checks and the testbench must fail |
