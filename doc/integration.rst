@@ -122,6 +122,15 @@ views' tables away from zero input slew and 0.020 pF. The SRAMs have a
 typical view only, but no timed path runs between a port and an SRAM, so
 the port figures do not rest on that view.
 
+The netlists instantiate the kit's SRAM macro by name. In the chip's own
+simulation we use ``tb/sram_macro.v`` in place of the kit's model. It
+behaves as the kit's for every access but one: a port 1 read of the word
+that port 0 writes in the same cycle returns a word unlike both the old
+and the new data, as the real macro's result is undefined there, where the
+kit's model returns either word by the simulator's order. The block never
+makes such a read, and a top-level simulation with this model shows it if
+a change ever does.
+
 Pins
 ----
 
