@@ -11,8 +11,14 @@ sign-off command and our own checks on each, the broken copies of the
 testbench included. Beside that chain it built the compact derivative
 once, signed its layout off at both grades and ran its own checks, the
 sequential RTL check included, from 10:33 to 11:58 UTC. ``make release``
-ran on the same build from R7_RELEASE_START to R7_RELEASE_END UTC, once
-``make signoff`` had left its stamp, and ended with exit R7_RELEASE_EXIT.
+ran on the same build from R7_RELEASE_START to R7_RELEASE_END UTC and ended
+with exit R7_RELEASE_EXIT. A first ``make release``, started by the stamp
+that ``make signoff`` left at 12:40, passed its first three bars (base 30,
+ECO 31, FEC grade 30) and was cut short at about 13:30, when the machine's
+disk filled with this session's other builds beside the second wave: the
+metal fix's bar reported ``power``, ``ir`` and ``drc`` as errors, and the
+derivative's 77.76 MHz bar crashed writing a proof file. We freed the disk and
+ran the whole ``make release`` again, uninterrupted, on the same build.
 
 This release changed the testbench, the model, the metal fix's patches to
 them and the macros' simulation model, and no RTL, constraint, setting or
