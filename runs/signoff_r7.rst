@@ -150,4 +150,8 @@ CI
 
 ``env HOME= bash .ci/run`` on a clean checkout of commit ad6c94d, beside
 this run: 8 passed, 0 failed, in 18 minutes on the loaded machine (the
-broken copies are a step of their own now).
+broken copies are a step of their own now). On a clean checkout of
+9b9ea91, whose later commits change notes and the pending list only, a
+first run stopped in its ``early`` step when the disk filled, and the run
+again beside the second ``make release`` passed: 8 passed, 0 failed, in 12
+minutes.
