@@ -411,3 +411,15 @@ and area is the standard-cell area in um2 without the macros.
      - -
      - -
      - bench_t1.rst
+   * - R7
+     - make signoff from a clean checkout of ad6c94d: five levels SIGNOFF
+       PASS, every own check passing but the erratum's listed miss, the
+       17 broken copies included; one make release of all five bars on
+       the same build; layouts byte-equal to R6's
+     - +0.947 (compact +1.000 at 12.00 ns, +1.860 at 12.86 ns)
+     - 0
+     - +0.064 (compact +0.116)
+     - 40 (compact 2)
+     - 0
+     - 438,801 (compact 451,030)
+     - signoff_r7.rst

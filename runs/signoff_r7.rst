@@ -11,8 +11,8 @@ sign-off command and our own checks on each, the broken copies of the
 testbench included. Beside that chain it built the compact derivative
 once, signed its layout off at both grades and ran its own checks, the
 sequential RTL check included, from 10:33 to 11:58 UTC. ``make release``
-ran on the same build from R7_RELEASE_START to R7_RELEASE_END UTC and ended
-with exit R7_RELEASE_EXIT. A first ``make release``, started by the stamp
+ran on the same build from 13:34 to 14:39 UTC and ended
+with exit 0. A first ``make release``, started by the stamp
 that ``make signoff`` left at 12:40, passed its first three bars (base 30,
 ECO 31, FEC grade 30) and was cut short at about 13:30, when the machine's
 disk filled with this session's other builds beside the second wave: the
@@ -143,7 +143,17 @@ run R6's (``cmp`` on the two builds, by hand, during the run):
 Release bars
 ------------
 
-R7_RELEASE_BARS
+One ``make release``, from 13:34 to 14:39 UTC, three bars side by side and
+then two, each on five threads::
+
+    SIGNOFF PASS semeru_jtg-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS semeru_jtg-eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS semeru_jtg-compact-fec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS semeru_jtg-metal: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS semeru_jtg-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The first wave took 37 minutes and the second 28. Every level passes its
+release bar, the record included.
 
 CI
 --

@@ -169,10 +169,12 @@ equivalence check on its synthesized netlist) and fails a copy with
 amplitude bit 23 dropped, which the testbench's `tones` run now fails as
 well, at both grades.
 
-**Release bars:** on run R6's build one `make release` ran all five bars,
-three side by side and then two, from 07:20 to 08:39 UTC, and each ended
-in SIGNOFF PASS, the record included (base 30 passed, ECO 31, metal fix
-31, compact derivative at the FEC grade 30 and at 77.76 MHz 30).
+**Release bars:** on run R7's build, once `make signoff` had ended, one
+`make release` ran all five bars, three side by side and then two, from
+13:34 to 14:39 UTC, and each ended in SIGNOFF PASS, the record included
+(base 30 passed, ECO 31, metal fix 31, compact derivative at the FEC grade
+30 and at 77.76 MHz 30). An earlier `make release` on the same build was
+cut short by a full disk after its first three bars (runs/signoff_r7.rst).
 
 Open:
 - Global-route overflow of the compact derivative: 2 tracks against the
@@ -275,7 +277,7 @@ revisions. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. It took
 128 minutes on this machine's 15 cores (run R7) and is not
 run in CI. It leaves `build/signoff_ended` when it ends, and only then does
 `make release` run the release bars of the five levels in one run, three
-side by side and then two, on five threads each (R7_RELEASE_MINUTES minutes
+side by side and then two, on five threads each (66 minutes
 in run R7). `make compact-headroom` gives the FEC
 grade's worst setup slack at shorter periods, `make pictures` draws a
 revision's pictures, `make power-sources` writes an outline's feed points
