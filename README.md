@@ -16,7 +16,7 @@ levels from a clean checkout of it with an empty build folder, ran the
 sign-off and every own check of ours in one `make signoff` (all passed but
 the erratum's listed miss below), and then every release bar on that build
 in one `make release`. The commits after it add
-records and notes only. Release 1.6 changes the testbench, the reference
+records, notes and one row of the pending list only. Release 1.6 changes the testbench, the reference
 model, the metal fix's patches to them and the macros' simulation model,
 and no RTL, constraint, setting or layout: every level's final DEF and
 synthesized netlist are byte-equal to run R6's.
