@@ -1643,6 +1643,57 @@ netlist stay byte-equal to run R6's.
 ``check-compact-rtl`` and ``check-counter-timing`` stay, since they prove
 more than a bench can.
 
+Testbench of release 1.7
+------------------------
+
+Release 1.6 left five weaknesses of the testbench listed: a lone STATUS[7:4]
+bit one cycle early passed, the bit-error counter that dates the other
+reads was held only to the header's two cycles, a stop up to 14 cycles
+slower than the design's passed, PTR_PERIOD 1 and 2 were written only
+where no adjustment moves, and the SRAM wrapper's capture enable stuck at 1
+passed. A probe of that testbench found five more faults that every run
+passed (design review, cases I1 to I5). The derivative's mask set goes out
+on this testbench, so release 1.7 closes these, and again changes no RTL,
+constraint, setting or layout. Every level's final DEF and netlist stay
+byte-equal to run R7's, which the release run shows with
+``scripts/layout_digest.sh`` against runs/layout_r7.sha256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Release 1.7
+   * - Specification
+     - states first what the new checks need: the stop's drain bound
+       stage by stage and STATUS[0]'s first cycle at 0, what the ports show
+       of STATUS[7:4] and the bit-error counter, the NDF for every pointer
+       value and mode, the alternate option in modes 4 to 6, the parser's
+       time-out with the command path blocked, a start without a commit
+       after a line reset, and addresses above the memories and the
+       register map
+   * - Limit bits and bit-error counter
+     - each placed to one line cycle by something that does not depend on
+       the value under test, or, where the ports show only a window, held
+       to the specification's statement of that window
+   * - Stop
+     - held to the derived bound, so one cycle slower fails, with STATUS[0]
+       read in the first cycle that the specification allows
+   * - PTR_PERIOD 1 and 2
+     - written where adjustments move, in a run other than ``pointer``
+   * - SRAM capture enable
+     - a test that fails the stuck enable, or a proof that it is equal at
+       the wrapper's ports, kept as a check
+   * - Cases I1 to I5
+     - each in the run that owns its function, within that run's frames
+   * - Bench and broken copies
+     - twelve runs under 40 s at both periods, the workload's stimulus
+       unchanged, the 17 copies of release 1.6 and one copy for every new
+       check
+   * - README
+     - a hand-off page of about 120 lines; the release history moves to
+       the releases document
+
 RTL freeze
 ----------
 
