@@ -249,8 +249,8 @@ Reset values are zero unless the table gives another.
    * - 0x012
      - PTR_PERIOD
      - shadow
-     - [15:0] frames between regular adjustments, 4 to 65,535; 0 to 3 act
-       as 4
+     - [15:0] frames between regular adjustments, 4 to 65,535. The
+       pointer schedule takes 0 to 3 as 4
    * - 0x013
      - PTR_BURST
      - shadow
