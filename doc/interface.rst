@@ -372,33 +372,67 @@ Start and stop
 
 A write of 1 to GEN_CTRL[0] starts the generator and a write of 0 stops it,
 as the plan describes (section Start and stop). Neither waits for a commit.
-A stop is timed from the rising edge of ``ctrl_clk`` that transfers the data
-word of the GEN_CTRL write on the configuration stream. ``serdes_data``,
-``serdes_interp`` and ``marker`` are zero from at most 24 line cycles after
-that edge (309 ns) and stay zero until the next start. The bound adds up as
-follows.
+A stop is timed from the rising edge E of ``ctrl_clk`` that transfers the
+data word of the GEN_CTRL write on the configuration stream. The port hands
+the word to the command FIFO at the next ``ctrl_clk`` edge, the hand-over,
+and Lh is the first rising edge of ``line_clk`` at or after the hand-over.
+The generator does not drain its pipeline at a stop. The output registers of
+``serdes_data`` and ``serdes_interp`` (stage 12 of ``edge_placer``) and of
+``marker`` (stage 12 of ``marker_out``) take zero at the first line edge
+after ``gen_run`` falls, so the words then in stages 0 to 11 of
+``frame_seq``, ``overlay``, ``phase_sum``, ``edge_placer`` and
+``marker_out`` never reach the pins. The generator's clock gate stays open
+for 16 line cycles after ``gen_run`` falls, so the output registers and the
+stages that clear themselves while ``gen_run`` is low see a running clock.
+The stop adds up as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 80 20
+   :widths: 62 16 22
 
    * - Step
-     - Line cycles
-   * - The port hands the word to the command FIFO, one ``ctrl_clk`` cycle
-       (20 ns, below two line cycles at either grade)
+     - Line cycles from E, at most
+     - Line edge after Lh
+   * - The port's hold register hands the word to the command FIFO, one
+       ``ctrl_clk`` cycle (20 ns, below two line cycles at 12.86 ns and at
+       12.00 ns)
      - 2
+     - -
    * - The first stage of the FIFO's pointer synchronizer takes the word's
-       pointer at the next ``line_clk`` edge, or at the one after when that
-       stage resolves late
+       pointer at Lh, or at the next edge when that stage resolves late
      - 2
-   * - The pointer passes the three further stages
+     - 0 (1)
+   * - The pointer passes the three further stages, and the register bank
+       sees the entry
      - 3
-   * - The register bank carries out the write, and GEN_CTRL[0] reads 0
+     - 3 (4)
+   * - The register bank carries out the write in that cycle and clears the
+       run bit, so GEN_CTRL[0] reads 0 from the next cycle
      - 1
-   * - The generator drains and its outputs fall to zero
-     - 16
+     - 4 (5)
+   * - ``gen_run`` falls, and STATUS[0] reads 0 from this edge on
+     - 1
+     - 5 (6)
+   * - The output registers take zero
+     - 1
+     - 6 (7)
    * - Total
-     - 24
+     - 10
+     -
+
+The figures in parentheses hold when the synchronizer's first stage misses
+Lh. ``serdes_data``, ``serdes_interp`` and ``marker`` are thus zero from
+the sixth ``line_clk`` edge after Lh, or the seventh, and in every case from
+at most 10 line cycles after E (128.6 ns at 12.86 ns, 120.0 ns at
+12.00 ns). They stay zero until the next start.
+
+STATUS[0] reads 1 up to the line cycle that begins 5 edges after Lh, and 0
+from that cycle on, or from the cycle after it when the synchronizer misses
+Lh. In that first cycle the run's last word is on the pins. A read can't be
+placed there from the host's side. The port takes the next header only
+after the stop's status word, which the register bank sends once it has
+carried out the write, so the first read after a stop samples STATUS well
+after it has cleared.
 
 The bound assumes that no commit is pending. From a commit until its copy
 the register bank takes no command (section Commits), so a stop written in
