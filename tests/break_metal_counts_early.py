@@ -1,0 +1,19 @@
+"""B1, B2, B3 and bit-error counters of the metal fix one line cycle early together"""
+
+import sys
+
+if len(sys.argv) != 2:
+    sys.exit("usage: break_metal_counts_early.py SOURCE_ROOT")
+
+path = f"{sys.argv[1]}/rtl/overlay.sv"
+text = open(path).read()
+
+# Counter outputs; slices 6 to 3 hold the B1, B2, B3 and bit errors
+old = "    assign count_values[c] = count_q;\n"
+count = text.count(old)
+if count != 1:
+    sys.exit(f"break_metal_counts_early.py: {count} matches for the counter outputs in {path}, expected 1")
+text = text.replace(old, "    assign count_values[c] = (c >= 3 && count_events[c] && !starting) ? count_q + 32'd1 : count_q;\n")
+
+open(path, "w").write(text)
+print("Broken copy: the metal fix's overlay.sv shows the four error counters' next counts in their events' cycles, a line cycle early")
