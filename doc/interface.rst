@@ -455,6 +455,8 @@ and BIT_LIMIT 0 from a generator start, the bit-error counter counts every
 word and reads n in the cycle in which word n + 1 of the run enters the
 frame sequencer (section Errata). A read of 0x030 to 0x033 that returns n
 as its bit-error count sampled the B1 counter in the cycle of word n - 2.
+The clamped-words counter and EVENTS[0] date a read in the same way
+(section Phase clamp).
 
 Limit reached
 -------------
@@ -539,6 +541,49 @@ of LIMIT, and a stop before the errored bytes have left cuts them off. The
 bit-error counter counts within two cycles of its bit, so the same frame
 covers it. A B3 column can lie in the frame's last column, whose bytes leave
 the pins in the next frame, so for STATUS[6] the host waits two frames.
+
+Phase clamp
+-----------
+
+The phase of output word ``n`` is summed and clamped in stage 6 of the phase
+path (the plan, section Timing of the pipeline). The stage's registers take
+the result at the end of the cycle in which word ``n + 5`` enters the frame
+sequencer, and the register bank's EVENTS flag takes it one cycle later. The
+clamp then shows as follows, each cycle named by the word that enters the
+frame sequencer in it, as in the section Limit reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event of a clamped output word ``n``
+     - First cycle
+   * - The clamped-words counter (0x037) reads one more
+     - word ``n + 6``
+   * - EVENTS[0] reads 1
+     - word ``n + 7``
+   * - ``marker[9]`` at the pins
+     - word ``n + 12``
+
+While the phase stays in its clamp, the counter counts every word. A packet
+of 0x030 to 0x037 is then placed to one cycle by the clamped-words counter,
+whatever the error counters read. EVENTS[0] places a STATUS read when the
+first clamped word of a run is chosen so that EVENTS[0] rises one cycle
+after the packet's EVENTS sample. For example, if output words up to
+19,434 of a run are not clamped and word 19,435 is, EVENTS[0] reads 1 from
+the cycle of word 19,442 (word 2 of frame 2). A packet of STATUS and EVENTS
+whose STATUS is sampled in word 19,440 reads EVENTS in word 19,441 and
+finds 0. Had the synchronizer missed L, STATUS would be sampled in word
+19,441 and EVENTS in word 19,442, which reads 1. EVENTS[0] thus tells which
+of the two cycles of section Read timing the packet's STATUS was sampled in.
+
+Every register is placed in this way only against the others and against
+the pins. If all registers of this page moved by the same line cycle, a read
+would look like a packet whose synchronizer missed L. The requirement as
+seen at the ports is therefore that each register keeps the timing that
+this page gives it relative to the words entering the frame sequencer, which
+the markers at the pins show 12 cycles later, and that a packet's first
+sample falls in the window of section Read timing.
 
 Order where requests meet
 -------------------------
