@@ -246,6 +246,8 @@ Reset values are zero unless the table gives another.
      - PTR_CTRL
      - shadow
      - [2:0] mode; [3] polarity (0 increment, 1 decrement); [4] alternate
+       polarity on odd slots, in modes 2 to 5 (plan, section Pointer
+       sequences)
    * - 0x012
      - PTR_PERIOD
      - shadow
@@ -265,8 +267,10 @@ Reset values are zero unless the table gives another.
    * - 0x015
      - PTR_NDF
      - shadow
-     - [9:0] new pointer value; [16] request an NDF event. Values above 782
-       make the request void
+     - [9:0] new pointer value; [16] request an NDF event, in every mode.
+       Values above 782 make the request void. J1 moves within the NDF
+       frame for values 0 to 521 and in the next frame for 522 to 782 (plan,
+       section Pointer sequences)
    * - 0x020
      - B1_ERR
      - shadow

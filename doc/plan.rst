@@ -232,11 +232,48 @@ and ``N = max(PTR_EXTRA, 1)``, regular slot ``k`` (k = 0, 1, ...) is frame
      - Off
      - None
 
-An NDF request is carried out in every mode, 0 and 7 included. PTR_CTRL[3]
-gives the polarity. With PTR_CTRL[4] set in modes 2 to 5, the
+An NDF request is carried out in every mode, 0 and 7 included. Frame ``js``
+then carries NDF = 1001 and the new value ``P'`` in H1 and H2, and J1 moves to
+offset ``P'`` of that frame's own pointer window. Where that lies depends on
+the value, as below. Modes 1 to 6 start their adjustments at ``js + 4``, and
+modes 0 and 7 make none. A request with a value above 782 is void, so frame
+``js`` is a plain frame or the mode's first adjustment.
+
+.. list-table:: J1 after an NDF to ``P'`` in frame ``js``
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - ``P'``
+     - Frame
+     - Row
+     - SPE column ``c``
+   * - 0 to 521
+     - ``js``
+     - ``3 + P' div 87``
+     - ``P' mod 87``
+   * - 522 to 782
+     - ``js + 1``
+     - ``P' div 87 - 6``
+     - ``P' mod 87``
+
+An NDF to 0 in frame 74, for example, puts J1 at row 3, column 0 of frame 74
+itself (frame word 3,276), where an NDF to 700 would put it at row 2, column 4
+of frame 75. With an old value of 522 or more and a new one below 522, the
+NDF frame holds two J1 columns, the old pointer's in rows 0 to 2 and the new
+one below.
+
+PTR_CTRL[3] gives the polarity. With PTR_CTRL[4] set in modes 2 to 5, the
 adjustment of regular slot ``k`` has the other polarity when ``k`` is odd, and
-an extra adjustment has its slot's polarity. At generator start the schedule
-starts at frame 0 from the active set.
+an extra adjustment has its slot's polarity. Slot ``k`` counts every regular
+slot, also those that modes 4 and 5 leave without an adjustment. In mode 4
+with N = 3 and PTR_CTRL[3] at 0, slots 0 to 5 give an increment, a decrement,
+none, a decrement, an increment and none. With N = 2 every adjustment falls on
+an even slot, so the option changes nothing. In mode 5 with a burst of 2 and
+1 the same sequence follows, and with PTR_BURST[15:0] at 1 and an even sum of
+the two fields every adjustment is on an even slot as well. Modes 1 and 6
+ignore PTR_CTRL[4]. In mode 6 the adjustment at ``jb`` has the polarity of
+PTR_CTRL[3] and the one at ``jb + 4`` the other, for either value. At
+generator start the schedule starts at frame 0 from the active set.
 
 An increment frame's stuff column and a decrement frame's H3 column begin
 with the event's first word, frame words 3,276 and 3,264. An NDF frame's
