@@ -18,7 +18,9 @@ the registers as the host sees them. The testbench calls it once per output
 word and compares ``serdes_data``, ``serdes_interp`` and ``marker`` bit for
 bit in every cycle. Its own self-check (``semeru_model_check``) covers the
 framing bytes, the scrambler's first bits, the PRBS start, parity, pointer
-moves, tone samples in every quadrant, profile entries and the commit rules.
+moves, an NDF to 0 in mode 7 with J1 in the NDF frame itself, tone samples
+in every quadrant, profile entries and the commit rules. No make target
+runs the self-check, so it is run by hand after a change to the model.
 
 The metal-fix revision's model is the base model with a patch of its own,
 applied by ``make metal-sources``. It reads INFO[7:4] as 1 and sets each
@@ -57,13 +59,18 @@ run has a watchdog and ends in BENCH PASS.
        RW1C, loads of all five memories read back, host writes meeting the
        sequencer's template reads, commits that hold back later writes
    * - ``pointer``
-     - Every pointer mode at 4-frame spacing across the four-frame sequence,
-       NDF into rows 0 to 2 of the next frame, PTR_VALUE writes above 782
+     - Modes 1 and 3 to 7 at 4-frame spacing across the four-frame
+       sequence (mode 2 runs in ``workload`` and ``profile``), the alternate
+       option on odd adjusting slots of modes 3, 4 (N = 3) and 5 (a burst
+       of 2 and 1), mode 6 in both polarities, an NDF to 700 into rows 0 to
+       2 of the next frame and one to 0 in mode 7 into row 3 of its own
+       frame, a void NDF, PTR_VALUE writes above 782
    * - ``errors``
      - B1, B2, B3 and bit errors at programmed intervals and limits, counted
        by the analyzer and in the counters, with a restart mid-schedule;
        every pointer and error field at its top bit, the values that act as
-       others, and the shadow registers read back after each write
+       others (PTR_PERIOD 1 and 2 on adjustments that move), and the shadow
+       registers read back after each write
    * - ``limits``
      - STATUS[7:4] over two runs: each group's bit set by its own limit and
        cleared by a commit that wrote the group, by a stop and by a start;
@@ -72,7 +79,11 @@ run has a watchdog and ends in BENCH PASS.
        LIMIT 1 reached again in the commit's own frame; a commit of the
        pointer group alone; the error counters. Each change is read 100
        words before its word and in its word. The base and ECO revisions
-       must read 0 throughout
+       must read 0 throughout. Two clamped runs at the end date STATUS[7:4]
+       to one cycle by EVENTS[0] and read the four bits in the word before
+       they rise and in their word. The first also reads each error counter
+       in the cycle before its word and in its word, dated by the
+       clamped-words counter
    * - ``counters``
      - With one bit error in every word up to frame 4, the B1, B2 and B3
        counters read in the cycle from which they count and in the one
@@ -98,7 +109,8 @@ run has a watchdog and ends in BENCH PASS.
        S3), read points next to the newest buffer words
    * - ``collision``
      - Host writes of a PRF word that a one-entry loop reads every cycle
-       (R3)
+       (R3), and the stop's deadline and STATUS after it (the stop's broken
+       copies)
    * - ``resets``, two seeds
      - Each reset alone in mid-load and mid-read-back, both together, at the
        minimum length, a header in the first cycle after each reset, a
@@ -119,23 +131,40 @@ have been sampled. The model keeps its counters and STATUS[7:4] after every
 word, and the bench shifts them to the cycles of the specification: 7 cycles
 after the marker word for B1, B2 and B3 in the metal fix (word 2 of the frame
 in the erratum), 2 cycles after the word for bit errors, 1 for a limit bit,
-and a limit bit cleared in a commit's own word. Every read of up to 9
-registers that includes STATUS or an error counter and that the generator
-answers while running is judged this way, in every run. All of its STATUS
-limit bits and error counters must match in one of the two cycles.
+and a limit bit cleared in a commit's own word. The clamped-words counter
+and EVENTS[0] are kept in the same way, 6 and 7 cycles after the clamped
+output word (interface specification, section Phase clamp). EVENTS counts
+as dated only while no host write has cleared it during the run, because
+the model takes such a write when it is submitted. Every read of up to 9
+registers that includes STATUS, an error counter or the clamped-words
+counter and that the generator answers while running is judged this way,
+in every run. All of its dated registers must match in one of the two
+cycles.
 
 The two cycles are one apart, so a read alone places a change only within
-two cycles. When the packet holds the bit-error counter and that counts every
-word (BIT_ERR 32), only one of the two cycles can match, and the read is dated
-to one cycle. ``counters`` runs with one bit error per word for that reason.
+two cycles. When the packet holds a register that changes in every word,
+only one of the two cycles can match, and the read is dated to one cycle.
+Three registers can do this. The clamped-words counter counts every word
+while the phase stays in its clamp, EVENTS[0] rises in a chosen cycle when
+the run's first clamp is placed there, and the bit-error counter counts
+every word at BIT_ERR 32. The bench trusts them in that order, so the
+register that dates a read is never the one under test where another is in
+the packet, and the FAULT line names it. ``counters`` runs with one bit
+error per word for that reason.
 To read a register in a chosen cycle, the bench waits for a ``ctrl_clk`` edge
 from which the header lands within three cycles of it and starts the packet
 up to three registers lower (``aimed_read``). The simulator's synchronizer
 takes the first edge unless a ``ctrl_clk`` edge and a ``line_clk`` edge fall
 in the same picosecond, so an aimed read samples its cycle. An aimed and
-dated read that samples the next cycle fails as a bench error. Every dated
+dated read that samples the next cycle is counted, and the run fails at its
+end as a bench error. The error is held back so that a dating register's
+own fault shows first where another register places the read. Every dated
 read of our runs at 12.86 and 12.00 ns found its first register sampled in
-the first of the two cycles, as the specification's timing has it.
+the first of the two cycles, as the specification's timing has it. With a
+scratch copy whose command FIFO synchronizer has one stage more, so that
+every command lands a line cycle late, ``limits`` and ``counters`` failed
+only on that bench error at both periods, and no dated verdict rejected
+the late landing.
 
 Each change of an error counter in ``counters`` is read in its own cycle and
 in the cycle before, one frame apart. A counter one cycle late reads the old
@@ -143,21 +172,41 @@ value in its cycle, and one cycle early the new value in the cycle before.
 All four limit bits rise together in word 1 of frame 4 (B1, B2 and B3 at
 interval 1 with LIMIT 5, and the 38,881st bit error in word 0), so the read
 in that word catches any one of them one cycle late. A lone limit bit in
-``limits`` is read in its word and 100 words before, which catches it one
-cycle late only because the simulator's synchronizer takes the first edge,
-and catches no bit that rises one cycle early. The bit-error counter dates
-the reads, so a shift of its own shows as a shift of every other counter,
-and the B1 and B2 reads of ``counters`` fail on it.
+``limits`` is read in its word and 100 words before, and both cycles of
+such a read expect the same value.
+
+Only the two clamped runs at the end of ``limits`` place a bit's rise to
+one cycle. There the phase stays at zero up to a chosen output word and in
+its clamp from then on, so EVENTS[0] first reads 1 in a known cycle and the
+clamped-words counter counts every word. STATUS and EVENTS are read in one
+packet, and EVENTS[0] rises one cycle after the packet's EVENTS sample, so
+EVENTS reads 0 only if STATUS was sampled in the aimed cycle. B1, B2 and B3
+at interval 1 with LIMIT 3 and the bit-error limit of 19,441 raise all four
+bits in word 1 of frame 2. The first run reads them in word 0 and the
+second in word 1, so a bit one cycle early or late fails whichever edge
+the synchronizer takes. After a commit that restarts every group
+unlimited, the first run also reads the B1, B2 and B3 counters in the
+cycle before their words of frame 4 and in their words of frame 5 (word 2
+in the erratum), with the bit-error and clamped-words counters in the
+packet. The clamped-words counter dates those reads, so a bit-error counter
+one cycle off is named as such, and all four counters one cycle early
+together fail. In ``counters`` the bit-error counter still dates the reads,
+and a shift of its own fails the B1 and B2 reads there.
 
 Other reads keep the earlier check. Each register is compared with the values
 that the model held while the read was under way, and a dated counter skips
 that comparison.
 
 The broken copies below are made by a script each on a fresh copy of the
-sources (``make test-bench-fault-NAME``). Each fails the ``counters`` run
-with the first FAULT shown, at 12.86 ns and, for the metal fix's copies, at
-12.00 ns too. B3 and bit errors count alike in every revision, so their
-counters are moved in the base alone.
+sources (``make test-bench-fault-NAME``). The eight that move a count or a
+bit one cycle late fail the ``counters`` run, and the four that move one a
+cycle early fail ``limits``, with the first FAULT shown, at 12.86 ns and,
+for the metal fix's copies, at 12.00 ns too. B3 and bit errors count alike
+in every revision, so their counters are moved in the base alone. The four
+early copies came with release 1.7. Release 1.6's testbench passed
+``metal_b1_limit_early`` in all twelve runs, and failed the other three
+only in ``counters``, on an aimed read that landed late or on counters that
+the shifted bit-error counter misdated.
 
 .. list-table::
    :header-rows: 1
@@ -198,40 +247,93 @@ counters are moved in the base alone.
      - Metal fix: the same for STATUS[7]
      - STATUS[7:4] 0111 sampled in sequencer word 1 or 2 of frame 4,
        expected STATUS[7:4] 1111
+   * - ``metal_b1_limit_early``
+     - Metal fix: STATUS[4] rises one cycle early
+     - ``limits``: STATUS[7:4] 0001 in sequencer word 0 of frame 2, dated
+       by EVENTS[0], expected STATUS[7:4] 0000
+   * - ``bits_count_early``
+     - Base: the bit-error counter one cycle early
+     - ``limits``: bit-error counter 29164 in sequencer word 3 of frame 4,
+       dated by the clamped-words counter, expected bit-error counter 29163
+   * - ``metal_bits_count_early``
+     - Metal fix: the same
+     - ``limits``: bit-error counter 30250 in sequencer word 1089 of frame
+       4, dated by the clamped-words counter, expected bit-error counter
+       30249
+   * - ``metal_counts_early``
+     - Metal fix: the B1, B2, B3 and bit-error counters all one cycle
+       early
+     - ``limits``: B1 counter 5 in sequencer word 1086 of frame 4, dated by
+       the clamped-words counter, expected B1 counter 4
 
 The ``limits`` run fails ``metal_b1_limit_late`` as well, on the third B1
 error frame (STATUS[7:4] 1110 in word 1 or 2 of frame 16), in our own
 Verilator runs at both periods.
 
-A stop is held to the interface specification's section Start and stop.
-The outputs must be zero 24 line cycles after the ``ctrl_clk`` edge that
-transferred the GEN_CTRL write's data word. After the drain, STATUS and
-PRF_POSITION must read the model's one value, which is 0 in STATUS[3:0],
-while the counters, FRAME_COUNT, POINTER and EVENTS may read any value that
-the model held while stopping. In release 1.5 the deadline ran from the
-response's arrival at the host, which added the read-back crossing and the
-host's random ready, and STATUS and PRF_POSITION were also judged against
-every value held while stopping. A copy whose STATUS[0] stays 1 after a stop
-and a copy that stops 17 line cycles late both passed that testbench, and
-``collision`` now fails both (``make test-bench-fault-stop_status`` at
-12.86 ns, ``make test-bench-fault-stop_late`` at 12.86 and 12.00 ns).
+A stop is held to the interface specification's section Start and stop,
+which derives its bound stage by stage from the hand-over, one ``ctrl_clk``
+cycle after the edge that transferred the GEN_CTRL write's data word. The
+bench notes the first ``line_clk`` edge at or after the hand-over, and the
+outputs must be zero from the sixth line edge after it. The specification
+allows the seventh where the synchronizer misses its first edge. The
+simulator's synchronizer takes the first edge, so the bench allows the
+seventh only where that line edge comes within 1 ns of the hand-over
+(``HANDOVER_MARGIN_NS``). The margin covers the kit's unit delay in a
+netlist simulation, where the flops switch 1 ns after the clock, and it is
+the bench's choice, not a figure of the specification. In our own runs of
+the merged testbench by hand (seed 1), every one of the bench list's
+STOPS_ALL stops had its outputs zero from the sixth edge, at both periods,
+and the margin held STOPS_B of them to the seventh edge at 12.86 ns and
+STOPS_M at 12.00 ns.
 
-Over the 16 stops of the bench list with the simulator (seed 1), the RTL's
-outputs were zero 7.6 to 8.6 line cycles after that edge, at 12.86 and
-12.00 ns alike. A scratch copy with the command FIFO's pointer synchronizer
-one stage longer lands every command one line cycle late. Its outputs were
-zero after 8.6 to 9.6 line cycles, and all twelve runs passed on it at both
-periods. The reads after a stop still start 16.5 line cycles after the
-stop's response, so every run keeps its stimulus, and each base run took the
-same number of line cycles as before in the sign-off's bench check.
+After the drain, STATUS and PRF_POSITION must read the model's one value,
+which is 0 in STATUS[3:0]. The counters, FRAME_COUNT, POINTER and EVENTS
+may read any value that the model held while stopping, and the model runs
+on 16 words past the deadline (``STOP_MODEL_WORDS``) because the register
+bank takes some counts from sequencer words 12 cycles or more ahead of the
+pins. Outside ``workload`` the host holds its read-back ready high from the
+stop until the first read after it, and queues a read of STATUS behind the
+stop, which the port takes as soon as the stop's status word is out. That
+read samples STATUS 25 to 26 line cycles after the hand-over's line edge at
+12.86 ns and 26 to 27 at 12.00 ns, the earliest that the port allows.
+``workload`` keeps its host traffic and its random ready.
 
-Two weaknesses remain. The bound allows the specification's 16 line cycles
-of drain, but the RTL's outputs are zero 2 line cycles after it takes the
-write, so a stop up to 14 line cycles slower than the RTL's still passes.
-The first STATUS read after a stop reached the register bank 49 to 53 line
-cycles after the write's edge, as a probe in a scratch copy of the RTL showed
-over the nine stops of six runs at both periods. A STATUS[0] that clears
-late, but before that read, passes as well.
+Four broken copies of the base hold the stop checks, each in ``collision``.
+Release 1.5's testbench passed the first two, and release 1.6's passed the
+last two in ``collision`` and ``tones`` at both periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 12 28
+
+   * - Copy
+     - Change
+     - Periods
+     - First FAULT
+   * - ``stop_status``
+     - STATUS[0] taken from FRAME_COUNT not being 0, so it stays 1 after a
+       stop
+     - 12.86 ns
+     - first read after the stop, register 003 reads 00000001, expected
+       00000000
+   * - ``stop_late``
+     - the run bit cleared 17 line cycles late
+     - 12.86 and 12.00 ns
+     - outputs not zero 6 line_clk edges after the stop's hand-over
+   * - ``stop_drain``
+     - ``gen_run`` held high two cycles after ``gen_run_q`` falls, one
+       edge past the bound even with the late landing
+     - 12.86 and 12.00 ns
+     - the same
+   * - ``stop_status_late``
+     - ``gen_run_q``, and with it STATUS[0], cleared one cycle late
+     - 12.86 and 12.00 ns
+     - the same
+
+With ``+keep_going`` in ``tones``, which has eight stops, ``stop_drain``
+failed every stop at both periods and ``stop_status_late`` every stop
+outside the 1 ns margin. A STATUS[0] alone that clears late, with
+``gen_run`` on time, is not seen (section Open items).
 
 Release 1.1 kept the testbench and the model as they were. Its clock gates
 stop the clocks of registers that keep their own load conditions, so a gate
@@ -272,7 +374,7 @@ reached.
 Top bits and amplitudes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Until this release no tone used amplitude bits 22 and 23, and no field's
+Until release 1.6 no tone used amplitude bits 22 and 23, and no field's
 top bit ever acted on a schedule or on the profile (``config`` writes them
 only to read them back), so a copy that lost one of them passed the
 bench. The ``tones`` run now ends with six short starts of 2,500 valid
@@ -319,9 +421,9 @@ the bench in Verilator. Every copy failed at the frame below.
      - ``errors``
      - 0
    * - PTR_BURST[31:16]
-     - 0x8000 with [15:0] at 1
+     - 0x8000 with [15:0] at 2
      - ``errors``
-     - 10 of the restarted run
+     - 14 of the restarted run
    * - PTR_EXTRA
      - 0x8001 (mode 4)
      - ``errors``
@@ -355,19 +457,31 @@ the bench in Verilator. Every copy failed at the frame below.
      - ``profile``
      - 16 (its word 4)
 
-The values that act as others are written as well: PTR_PERIOD 0 (mode 5)
-and 3 (mode 2), where another reading would move an adjustment, PTR_EXTRA
-0 in mode 4, BIT_ERR 31 and 1,
-intervals and LIMITs of 0, and PRF_HOLD_UNIT 0. PTR_PERIOD 1 and 2 are
-written only where no adjustment would move (a slot outside the burst, and
-a mode 4 schedule that leaves every slot out), so a copy that took them at
-face value would pass. Profile entries already used a hold of 127, negative
-values and ramps.
+The values that act as others are written as well, each where another
+reading would move an adjustment or an error. They are PTR_PERIOD 0 in
+mode 5 (in the first half of ``errors``, slots 0 and 4), PTR_PERIOD 3 in
+mode 2 (in ``profile``), PTR_EXTRA 0 in mode 4, BIT_ERR 31 and 1,
+intervals and LIMITs of 0, and PRF_HOLD_UNIT 0. Profile entries already
+used a hold of 127, negative values and ramps.
 
-Five broken copies hold these checks to their purpose (``make
+Until release 1.7, PTR_PERIOD 1 and 2 were written only where no
+adjustment moved, so a copy that took them at face value passed. In the
+restarted run of ``errors``, a mode 5 burst of two slots with PTR_PERIOD 2
+now makes decrements in frames 6 and 10, and mode 2 with PTR_PERIOD 1
+makes increments in frames 16 and 20. After the stop, the bench's own
+schedule of that run is held to a written list (increments in frames 0,
+16 and 20, decrements in frames 6 and 10, none elsewhere), as in
+``pointer``. A copy that takes either value as written adjusts again one
+or two frames after the first slot and fails there. The change made
+``errors`` 63,063 line cycles longer at 12.86 ns and moved the stop to
+word 5,000 of frame 20.
+
+Seven broken copies hold these checks to their purpose (``make
 test-bench-faults``). Each run below first passes on the unbroken sources
-and then fails on the copy with the first fault shown. The bench before
-this release passed all five in the runs named (in Verilator, by hand).
+and then fails on the copy with the first fault shown. Release 1.5's bench
+passed the first five in the runs named (in Verilator, by hand), and
+release 1.6's passed ``overlay_period_1`` and ``overlay_period_2`` in all
+twelve runs with the simulator at 12.86 ns.
 Its ``config`` run already failed ``ptr_period`` on a random read-back,
 though, so that copy shows the read-back rather than a new catch.
 ``overlay_period`` passed the old ``config``, ``pointer`` and ``errors``
@@ -408,6 +522,104 @@ second slot, four frames after the first.
      - metal fix
      - ``errors``, 12.86 ns
      - frame 6 word 40, the 41st bit error missing
+   * - ``overlay_period_1``
+     - PTR_PERIOD 1 taken as written where the overlay reads it
+     - base
+     - ``errors``, 12.86 ns
+     - frame 17 of the restarted run, an increment one frame after slot 0
+   * - ``overlay_period_2``
+     - the same for PTR_PERIOD 2
+     - base
+     - ``errors``, 12.86 ns
+     - frame 8 of the restarted run, a decrement two frames after slot 0
+
+Pointer actions
+~~~~~~~~~~~~~~~
+
+Until release 1.7, ``pointer`` sent one NDF that acted, to 700, whose J1
+lands in rows 0 to 2 of the next frame. A target armed late moves J1 only
+for values 0 to 521, so it passed, as did an NDF dropped in mode 0 or 7.
+The alternate option was set only where every adjusting slot is even, and
+mode 6 ran increment-first only. The run keeps its 75 frames and its
+length, and now covers the cases below. The plan gives the rules (section
+Pointer sequences). The bench's schedule is checked for frames 0 to 75,
+and the analyzer must count 7 increments, 8 decrements and 2 NDFs (6, 9
+and 1 before) and check J1 in 73 frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Frames
+     - Mode and settings
+     - Actions
+   * - 0 to 12
+     - 3, increment, alternate, T = 8, N = 2, PTR_VALUE 782
+     - 0 increment (782 to 0), 8 decrement (slot 1), 12 decrement (the
+       extra one, with slot 1's polarity)
+   * - 16 to 21
+     - 3, decrement, T = 5, N = 1
+     - 16 and 21 decrement, no extra at T below 8. A PTR_VALUE commit
+       that applies at 18 must not move 21 to 20
+   * - 25 to 33
+     - 4, increment, alternate, T = 4, N = 3
+     - 25 increment, 29 decrement (slot 1), none at 33 (slot 2)
+   * - 34 to 46
+     - 5, decrement, alternate, T = 4, a burst of 2 and 1
+     - 34 decrement, 38 increment (slot 1), none at 42, 46 increment
+       (slot 3, after the wrap)
+   * - 50 to 54
+     - 6, increment first
+     - 50 increment, 54 decrement
+   * - 58 to 66
+     - 6, decrement first, NDF to 700
+     - 58 NDF (J1 in row 2 of frame 59), 62 decrement, 66 increment
+   * - 70
+     - 1, increment, NDF to 800 (void)
+     - 70 increment
+   * - 74
+     - 7, NDF to 0
+     - 74 NDF, J1 at row 3, column 0 of frame 74
+
+Mode 2 left ``pointer``, because the 21 slots that these cases need do not
+fit in 75 frames with mode 2's added. Mode 2 with the alternate option
+runs in ``workload`` (an increment in frame 0 and a decrement in frame 4)
+and in ``profile``. POINTER is now checked by value in frame 22 (779) and
+after the stop (0).
+
+Five broken copies of the base hold these checks, each in ``pointer`` at
+12.86 ns. Release 1.6's ``pointer`` run passed all five. Line data leaves
+the pins 512 output words after its sequencer word at zero phase, so J1 of
+the NDF to 0 (line word 3,276) shows at output word 3,788. The other copies
+show first on ``marker`` at the event word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Copy
+     - Change
+     - First fault
+   * - ``ndf_row8``
+     - NDF target armed at the end of row 8, not row 2
+     - frame 74 word 3,788, J1 of the NDF to 0
+   * - ``ndf_mode7``
+     - NDF request dropped in mode 7
+     - frame 74 word 3,240, ``marker[4]`` missing
+   * - ``alternate_modes``
+     - alternate polarity in modes 2 and 3 only
+     - frame 29 word 3,264, mode 4's slot 1 an increment
+   * - ``pair_direction``
+     - mode 6's second adjustment always a decrement
+     - frame 66 word 3,264, a decrement for an increment
+   * - ``alternate_burst``
+     - alternate polarity left out of mode 5
+     - frame 38 word 3,264, mode 5's slot 1 a decrement
+
+The pointer logic is the same in the metal fix, and each of the five
+scripts applied to the metal fix's patched copy failed ``pointer`` with
+the same first fault at 12.86 and 12.00 ns, by hand. They are registered
+on the base only.
 
 SRAM model
 ~~~~~~~~~~
