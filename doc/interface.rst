@@ -128,7 +128,11 @@ fully transferred on the read-back stream.
 
 A packet covers the words ``address`` to ``address + count``, in increasing
 order. A register packet wraps from 0xFFFF to 0x0000. A memory packet must
-stay inside the memory, so that ``address + count`` is at most 511.
+stay inside the memory, so that ``address + count`` is at most 511. The port
+checks all 16 address bits, so a memory packet that starts above word 511
+is out of range even where its low 9 bits plus ``count`` would fit. For
+example, a write of one word at 0x0205 ends BAD_RANGE and leaves word 5 as
+it was.
 
 Responses
 ---------
@@ -159,7 +163,8 @@ status code in bits 27:24, in place of the target.
        words are returned as zero
    * - 3
      - BAD_RANGE
-     - Memory packet with ``address + count`` above 511. Handled as BAD_TARGET
+     - Memory packet with ``address`` or ``address + count`` above 511.
+       Handled as BAD_TARGET
    * - 4
      - TIMEOUT
      - A write packet's next data word did not arrive within 4,096 cycles of
@@ -176,6 +181,19 @@ ignore writes, with status OK. A write to a read-only register is ignored.
 The status of a write packet is sent once its last word has been carried out
 in the line domain, so OK after a COMMIT write means that the commit has
 applied.
+
+A time-out can also fall while the command path is full. After a COMMIT
+write that waits for its frame start (section Commits), the command FIFO's
+8 entries and the port's hold register take the next 9 words of the
+stream, and ``cfg_in_ready`` then stays low. If the packet's next word does
+not come within the 4,096 cycles, the port takes no further word and
+leaves ``cfg_in_ready`` low. It waits until the hold register has passed
+its word to the FIFO, and then closes the packet with a header of its own,
+behind the words it took. The line domain carries out those words in
+order once the commit has applied, and the TIMEOUT status follows them,
+at most one frame (125 us) after the time-out, as for any write. The
+timer stands still while the host offers a word, so a host that keeps
+offering its next word through the stall gets no time-out at all.
 
 Registers
 ---------
@@ -340,7 +358,12 @@ Reset values are zero unless the table gives another.
      - [8:0] profile word in use; [16] done
 
 Tone registers exist for t below TONES. Addresses of absent tones are
-unmapped. The counters wrap at 2\ :sup:`32` and clear when the generator
+unmapped. The register bank decodes all 16 address bits, and every address
+from 0x0080 to 0xFFFF is unmapped. A register packet above 0x00FF
+therefore never reaches a register of the map. A write at 0x0110 or 0x8010
+leaves PTR_VALUE unchanged, and a read at 0x0100 returns zero, not ID.
+
+The counters wrap at 2\ :sup:`32` and clear when the generator
 starts. In a RW1C register, a host write of 1 clears the bit, and an event in
 the same cycle sets it again, so no event is lost. The cycle in which each
 error counter counts differs between the revisions, as given under Errata
@@ -583,8 +606,12 @@ tester drives the resets directly.
 A line reset alone returns every register to its reset value, so the
 generator stops, ``serdes_data``, ``serdes_interp`` and ``marker`` are zero
 from the fourth ``line_clk`` edge after assertion, and RESET_FLAGS[0] reads 1. Memory
-contents are kept. The line domain's FIFO halves are cleared. The control
-domain is not reset, and handles the packet in progress as follows:
+contents are kept. The reset covers the active set as well as the shadow
+registers, so a start after it without a commit runs on the reset values:
+pointer value 0 with no adjustment and no NDF event, no B1, B2, B3 or bit
+errors, every tone off and no profile playback, with the phase at 0. The
+line domain's FIFO halves are cleared. The control domain is not reset,
+and handles the packet in progress as follows:
 
 - ``cfg_in_ready`` is low from at most eight ``ctrl_clk`` cycles after the line
   reset asserts until the line domain is out of reset and has answered the
