@@ -19,7 +19,9 @@ word and compares ``serdes_data``, ``serdes_interp`` and ``marker`` bit for
 bit in every cycle. Its own self-check (``semeru_model_check``) covers the
 framing bytes, the scrambler's first bits, the PRBS start, parity, pointer
 moves, an NDF to 0 in mode 7 with J1 in the NDF frame itself, tone samples
-in every quadrant, profile entries and the commit rules. No make target
+in every quadrant, profile entries, the commit rules, and the address
+rules (register writes at 128 and above ignored, memory words above 511
+refused, the active set cleared by a line reset). No make target
 runs the self-check, so it is run by hand after a change to the model.
 
 The metal-fix revision's model is the base model with a patch of its own,
@@ -55,9 +57,12 @@ run has a watchdog and ends in BENCH PASS.
        analyzer; the line rate (``FIGURE line_mbps``) and the activity for
        power
    * - ``config``
-     - Every packet kind and malformed packet, the time-out, every register,
-       RW1C, loads of all five memories read back, host writes meeting the
-       sequencer's template reads, commits that hold back later writes
+     - Every packet kind and malformed packet, the time-out, also with the
+       command FIFO full and the hold register busy behind a waiting
+       commit, every register, RW1C, a memory packet at 0x0205 and
+       register writes at 0x0110 and 0x8010, loads of all five memories
+       read back, host writes meeting the sequencer's template reads,
+       commits that hold back later writes
    * - ``pointer``
      - Modes 1 and 3 to 7 at 4-frame spacing across the four-frame
        sequence (mode 2 runs in ``workload`` and ``profile``), the alternate
@@ -113,11 +118,12 @@ run has a watchdog and ends in BENCH PASS.
        copies)
    * - ``resets``, two seeds
      - Each reset alone in mid-load and mid-read-back, both together, at the
-       minimum length, a header in the first cycle after each reset, a
-       400-word load cut by a line reset (S1), memory words outside the
-       interrupted access (S5), and the assertion swept over 16 cycles
-       around a FIFO transfer (S2). The second seed starts from a random
-       state
+       minimum length, a start without a commit after the line reset in
+       mid-traffic (4,000 words against the reset values), a header in the
+       first cycle after each reset, a 400-word load cut by a line reset
+       (S1), memory words outside the interrupted access (S5), and the
+       assertion swept over 16 cycles around a FIFO transfer (S2). The
+       second seed starts from a random state
 
 Reads in the line domain
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -620,6 +626,81 @@ The pointer logic is the same in the metal fix, and each of the five
 scripts applied to the metal fix's patched copy failed ``pointer`` with
 the same first fault at 12.86 and 12.00 ns, by hand. They are registered
 on the base only.
+
+Packets and resets
+~~~~~~~~~~~~~~~~~~
+
+Until release 1.7 every time-out fell with the generator stopped and the
+port's hold register free, every start followed a commit of the whole
+shadow set, and no address above 0x00FF reached a register or a memory
+word. ``config`` now ends with a second short run. Right after the start, a
+register write packet at 0x009 with a count of 16 carries a COMMIT and
+nine more words (six unmapped words, PTR_VALUE, PTR_CTRL and PTR_PERIOD)
+and then stops. The commit waits for the next frame start, the command
+FIFO's 8 entries and the hold register take the nine words, and the
+4,096-cycle timer expires with the hold register still busy (interface
+specification, section Responses). The bench requires all 10 data words
+taken, the apply at least 20 control cycles after the expiry (otherwise
+the case did not happen and it is a bench error), TIMEOUT within 1,000
+line cycles of the apply, and the words read back. The stop then waits
+for word 4,500 of frame 1, so that the erratum's B1 and B2 counts equal
+the model's.
+
+``config`` also writes one memory word at 0x0205 and expects BAD_RANGE
+with word 5 unchanged, reads 0x0205 and expects BAD_RANGE with zero data,
+and writes registers 0x0110 and 0x8010 with PTR_VALUE read back unchanged.
+The value written is PTR_VALUE + 391 modulo 783, so it always differs from
+the old value and stays legal, and 0x8010 shows any decode narrower than 16
+bits. The unmapped reads at 0x0100, 0x01FF and 0x8000 already held the
+read decode.
+
+Before its line reset in mid-traffic, ``resets`` runs with every group of
+the active set in use: a pointer schedule (mode 2 at period 4), B1 errors
+at interval 1, tone 0 and a two-entry profile loop. After the reset and the
+register-map read it starts the generator without a commit and compares
+4,000 words with the model, which runs on the reset values (interface
+specification, section Resets). Scratch copies that keep one group each
+through the reset failed the start on their own, the tone and the profile
+in word 0 (``marker[10]`` and ``marker[13]``), the pointer schedule in word
+3,276 (``marker[2]``) and the B1 schedule in word 1,080 (``marker[5]``).
+The tone's amplitude is 0 and the profile's steps leave phase bits 5:0 at
+0. Verilator carries ``edge_placer``'s ``a_phase_depth`` attempt that began
+before the line reset across it, and compares the new run's first word
+with the phase from before the reset. With a tone at 0x100000 the
+sign-off's Verilator bench failed ``resets`` seed 2 on that assertion,
+although the outputs were right. The simulator passed the same run.
+
+Four broken copies of the base hold these checks, each at 12.86 and
+12.00 ns. Release 1.6's testbench passed all four in ``config`` or
+``resets`` (seed 1, 12.86 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 10 30
+
+   * - Copy
+     - Change
+     - Run
+     - First FAULT
+   * - ``timeout_hold``
+     - the parser leaves for its wait state on expiry without waiting for
+       the hold register, so it sends no closing header
+     - ``config``
+     - time-out behind a commit, no status 1,000 line cycles after the
+       apply, ``cfg_in_ready`` 0
+   * - ``range_high``
+     - the range check without address bits 15:9
+     - ``config``
+     - memory write at 0x0205, status 30000205, expected 33000205
+   * - ``register_decode``
+     - shadow writes decoded on address bits 7:0
+     - ``config``
+     - PTR_VALUE after a write to 0x0110, register 010 changed
+   * - ``active_reset``
+     - the pointer, error, tone and profile active registers without a
+       reset
+     - ``resets``
+     - word 0 of the run after the line reset, ``marker`` 2401 for 0001
 
 SRAM model
 ~~~~~~~~~~
