@@ -288,9 +288,9 @@ seventh only where that line edge comes within 1 ns of the hand-over
 netlist simulation, where the flops switch 1 ns after the clock, and it is
 the bench's choice, not a figure of the specification. In our own runs of
 the merged testbench by hand (seed 1), every one of the bench list's
-STOPS_ALL stops had its outputs zero from the sixth edge, at both periods,
-and the margin held STOPS_B of them to the seventh edge at 12.86 ns and
-STOPS_M at 12.00 ns.
+25 stops had its outputs zero from the sixth edge, at both periods, and
+the margin held 4 of them to the seventh edge at 12.86 ns and none at
+12.00 ns.
 
 After the drain, STATUS and PRF_POSITION must read the model's one value,
 which is 0 in STATUS[3:0]. The counters, FRAME_COUNT, POINTER and EVENTS
@@ -360,15 +360,98 @@ on it.
 The RTL holds an assertion in ``edge_placer`` that checks the 12-cycle
 depth of the phase path on every run.
 
-The twelve runs must take under 40 s of simulation together. This release
-made ``tones`` longer (68,288 to 90,976 line cycles) and ``counters`` (46,155
-to 75,311), added 187 cycles to ``errors`` and 81 to ``profile``, and left
-the other runs' lengths, ``workload``'s stimulus included, as they were. In
-one ``--only design,bench`` run each on the merged testbench (runs T1
-below), the twelve runs took 16.5 s on the base revision, 16.5 s on the
-metal fix and 17.2 s at the FEC grade, with ``pointer`` the longest at
-about 6.7 s. The figure moves with the load on the shared machine. Release
-1.5's testbench took 21 to 25 s there on a busier machine.
+The twelve runs must take under 40 s of simulation together, at 12.86 ns
+on the base and at 12.00 ns on the metal fix's sources. In release 1.6 they
+took 16.5 to 17.2 s in the sign-off's bench check (runs T1 below). Release
+1.7 makes ``errors``, ``limits``, ``config`` and ``resets`` longer, and
+every run with a stop gains a few cycles, because the bench now ends the
+stop at its deadline and sends the STATUS read at once. ``workload``'s
+stimulus is unchanged, and its log differs only in the stop's new note
+(``FIGURE line_mbps 2488.34`` at 12.86 ns and 2666.67 at 12.00 ns, before
+and after). The line cycles below come from our own runs by hand with the
+simulator, seed 1 and 2 for ``resets``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Run
+     - Release 1.6, base, 12.86 ns
+     - Release 1.7, base, 12.86 ns
+     - Release 1.6, metal fix, 12.00 ns
+     - Release 1.7, metal fix, 12.00 ns
+   * - ``workload``
+     - 64,684
+     - 64,684
+     - 64,715
+     - 64,715
+   * - ``config``
+     - 84,347
+     - 98,797
+     - 86,759
+     - 101,399
+   * - ``pointer``
+     - 735,729
+     - 735,737
+     - 735,758
+     - 735,768
+   * - ``errors``
+     - 236,069
+     - 299,146
+     - 236,137
+     - 299,213
+   * - ``limits``
+     - 184,303
+     - 262,779
+     - 184,345
+     - 262,860
+   * - ``counters``
+     - 75,311
+     - 75,325
+     - 75,354
+     - 75,364
+   * - ``tones``
+     - 90,976
+     - 91,029
+     - 91,072
+     - 91,137
+   * - ``profile``
+     - 171,369
+     - 171,375
+     - 171,425
+     - 171,435
+   * - ``clamp``
+     - 17,713
+     - 17,719
+     - 17,765
+     - 17,770
+   * - ``collision``
+     - 8,308
+     - 8,314
+     - 8,369
+     - 8,374
+   * - ``resets`` seed 1
+     - 76,600
+     - 80,867
+     - 79,185
+     - 83,442
+   * - ``resets`` seed 2
+     - 76,116
+     - 80,319
+     - 78,612
+     - 82,925
+   * - Total
+     - 1,821,525
+     - 1,986,091
+     - 1,829,496
+     - 1,994,402
+
+The seconds move with the load on the shared machine. Run one thread each
+and three at a time, each run's wall time including its compile, the
+twelve summed to 21.9 s on the base at 12.86 ns and 28.7 s on the metal
+fix at 12.00 ns, against 21.7 s and 18.5 s for release 1.6's testbench in
+the same session. ``pointer`` is the longest run, at 6.6 to 9.1 s. The
+sign-off's bench check was not run on this testbench.
 
 On the metal-fix revision, all twelve runs pass on the patched copy with the
 simulator and in Verilator. The patched testbench fails on the base RTL,
@@ -642,7 +725,10 @@ FIFO's 8 entries and the hold register take the nine words, and the
 specification, section Responses). The bench requires all 10 data words
 taken, the apply at least 20 control cycles after the expiry (otherwise
 the case did not happen and it is a bench error), TIMEOUT within 1,000
-line cycles of the apply, and the words read back. The stop then waits
+line cycles of the apply, and the words read back. In our own runs of the
+merged testbench by hand, the commit applied 42.8 us after the expiry at
+12.86 ns and 34.4 us at 12.00 ns, and TIMEOUT came 13.9 and 12.6 line
+cycles after the apply. The stop then waits
 for word 4,500 of frame 1, so that the erratum's B1 and B2 counts equal
 the model's.
 
@@ -1003,45 +1089,104 @@ passes, as does the compact derivative, which has the metal fix's RTL.
 The bench list's ``counters`` run holds the base and ECO revisions to the
 erratum's timing, so a further change to their counters would still show.
 
-The counter checks of releases 1.4 and 1.5 let a count up to about 20
-cycles late pass. The reads dated in the line domain close that for the B1,
-B2 and B3 counters, which are now read in their own cycle and the one
-before. What stays open is listed here.
+Release 1.6 left five weaknesses of the testbench listed. Release 1.7
+closes four of them. A lone limit bit one cycle early and the bit-error
+counter one cycle off fail the clamped runs of ``limits``, a stop one cycle
+slower than the derived bound fails ``collision``, and PTR_PERIOD 1 and 2
+act on adjustments that move in ``errors``. The fifth, the SRAM wrapper's
+capture enable, stays open. The weaknesses below stay open as well.
 
-- A read places a lone STATUS bit only within two cycles. In ``limits`` a
-  bit one cycle late fails because the simulator's synchronizer takes the
-  first edge, and a bit one cycle early passes. The read in ``counters``
-  in which all four bits rise together catches any of them one cycle late,
-  alone or together, but no bit one cycle early.
-- The bit-error counter dates the other counters, so it is itself held
-  only to the header's two cycles and to the others. One cycle late it
-  fails (``bits_count_late``), but all four counters one cycle early
-  together would look like the synchronizer's late edge, which the
-  specification allows. Only the aimed reads of ``counters`` fail that, as
-  a bench error.
-- The clears at a stop and the counters' clear at a start are not judged
-  by cycle. Reads while the generator stops, and reads that need a value
-  from before word 0 of the run, keep the window of the values that the
-  model held.
+Dated reads:
 
-Four more weaknesses were found while this release's checks were
-written, and stay open:
+- Every register is placed to one cycle only against the others and
+  against the pins. A shift of all of them by the same cycle looks like the
+  synchronizer's late edge, which the interface specification allows
+  (section Phase clamp). The clamped-words counter and EVENTS[0], which
+  date the others, are themselves placed only against each other and the
+  bit-error counter, and no broken copy shifts them.
+- The clears are not read by cycle. The register bank takes no command
+  while a commit is pending, so no read can sample the cycles just before
+  the copy, and reads held behind the commit are not judged. Reads while
+  the generator stops, and reads that need a value from before word 0 of
+  the run, such as the counters' clear at a start, keep the window of the
+  values that the model held.
+- The clamped runs place the four limit bits' rise at the LIMIT-th error
+  after a start. The LIMIT 1 rise in a commit's own frame is read only by
+  the two-cycle reads of ``limits``.
+- ``counters`` alone can't tell a bit-error counter one cycle early from
+  B1, B2 and B3 one cycle late. It fails such a copy but names the wrong
+  counter, and ``limits`` names it correctly.
+- EVENTS is not dated in a run that clears it while running (``clamp``),
+  and only the clamped runs change it within a read's window.
 
-- The stop's deadline allows the specification's 16 cycles of drain where
-  the RTL takes 2, so a stop up to 14 line cycles slower than the RTL's
-  passes, as does a STATUS[0] that clears late but before the first read
-  after the stop (section Reads in the line domain).
-- The host's read-back ready keeps its random pattern during stops. The
-  plan asked for it to be held high there, but the deadline no longer
-  depends on it, and holding it would change ``workload``'s host traffic.
+Stop:
+
+- STATUS[0] reads 0 from the fifth line cycle after the hand-over's line
+  edge, but no read can be placed there, since the port takes a header only
+  after the stop's status word. The first read samples STATUS about 20
+  cycles later, so a STATUS[0] alone that clears up to about 20 cycles
+  late, with ``gen_run`` on time, passes all twelve runs. A scratch copy
+  built that way did. A clear one cycle late that comes from ``gen_run``
+  fails on the outputs' deadline.
+- The 1 ns margin allows the seventh edge at stops whose line edge falls
+  within 1 ns of the hand-over. How the sign-off's gate simulation times
+  the flops was not checked. If it does, the aimed reads of ``counters``
+  carry the same hazard.
+- ``workload`` keeps the host's random read-back ready during its stop,
+  since holding it would change its host traffic.
+
+Pointer schedule:
+
+- PTR_EXTRA 0 in mode 4 is seen only at its slot 0, which the overlay
+  decides from PTR_EXTRA[15:1] for 0 and 1 alike. A scratch copy that takes
+  0 as 65,536 from slot 1 on passed ``errors``. Slot 1 of that schedule
+  would cost about 4 frames.
+- No NDF is sent in mode 0. Modes 0 and 7 share one term in the RTL, so
+  ``ndf_mode7`` covers both, but a fault in mode 0 alone would pass. A
+  fifth NDF slot does not fit in ``pointer``'s 75 frames.
+- One NDF value below 522 is sent (0, row 3). It catches a target armed at
+  the end of any row from 3 to 8, but not a target compare that is wrong
+  only for values 87 to 521 or at the boundary of 521.
+- Mode 2 is no longer in ``pointer``. A fault of mode 2 alone is left to
+  ``workload``, with two adjustments, and to ``profile``.
+- PTR_PERIOD 2 acts only in mode 5, PTR_PERIOD 1 only in mode 2 and
+  PTR_PERIOD 3 only in mode 2 in ``profile``. A copy that mishandles one of
+  them in modes 3 or 4 alone would pass.
+- ``alternate_modes`` fails on mode 4 before mode 5 is reached, so mode 5
+  rests on ``alternate_burst`` alone.
+- The model's self-check covers an NDF to 0 only, and no make target or CI
+  step runs the self-check.
+
+Packets and resets:
+
+- The time-out behind a waiting commit rests on sizes that the bench does
+  not see, a FIFO of 8 entries with one hold register and a packet that
+  stops after exactly 10 words. With a deeper FIFO the words would drain,
+  and the case would become an ordinary time-out behind a commit without a
+  failure. With a shallower one the check fails on the words taken. The
+  busy hold register is shown only by the broken copy and by branch
+  coverage.
+- The apply follows the expiry by 34.4 us at 12.00 ns (42.8 us at
+  12.86 ns). If the second run of ``config`` started about 2,800 words
+  later in its frame, the case would end as a bench error.
+- ``register_decode`` breaks the shadow write decode only. The GEN_CTRL,
+  COMMIT and RW1C write decodes are held by no address above 0x00FF, and a
+  write at 0x0108 (GEN_CTRL under an 8-bit decode) is not tried.
+- The start after the line reset runs on a tone at amplitude 0 and on
+  profile entries whose phase bits 5:0 are 0. A kept tone amplitude or
+  frequency with its enable reset, and kept B2, B3 or bit-error schedules,
+  are not tried on their own.
+- In Verilator, ``a_phase_depth`` would fail the first start after any line
+  reset that stopped a run whose phase bits 5:0 were not zero, as described
+  in section Packets and resets. The outputs are right there.
+
+SRAM wrapper:
+
 - The SRAM wrapper's port 0 capture enable stuck at 1 passes with either
   macro model, because the consumer takes the data in the cycle right
   after the capture.
-- PTR_PERIOD 1 and 2 are written only where no adjustment moves, so a copy
-  that took them literally would pass. PTR_PERIOD 0 and 3 act on the
-  schedule within ``errors``.
 
 The second weakness of releases 1.4 and 1.5, found in the plan's review
-of release 1.5, is closed: the ``tones`` run now uses amplitude bits 22 and
-23 (section Top bits and amplitudes), and fails a copy without bit 23 at
-both grades.
+of release 1.5, was closed in release 1.6: the ``tones`` run uses
+amplitude bits 22 and 23 (section Top bits and amplitudes), and fails a
+copy without bit 23 at both grades.
