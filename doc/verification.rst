@@ -125,6 +125,15 @@ run has a watchdog and ends in BENCH PASS.
        assertion swept over 16 cycles around a FIFO transfer (S2). The
        second seed starts from a random state
 
+Every check added since release 1.6 is held to its purpose by a broken
+copy. A script (``tests/break_NAME.py``) edits a fresh
+copy of the RTL, testbench and model, and a named run must fail it with an
+expected first FAULT line after the same run passed on the unbroken
+sources. ``make test-bench-faults`` runs all 34 copies, 24
+on the base's sources and 10 on the metal fix's, in ``make
+signoff`` and in CI. The sections below list each with its run and its
+first fault.
+
 Reads in the line domain
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
