@@ -681,7 +681,8 @@ with the expected fault after the same run passed on the unbroken sources.
      - medium
      - The deadline is 24 line cycles from the ``ctrl_clk`` edge that
        transfers the write's data word, derived in the interface
-       specification (section Start and stop).
+       specification (section Start and stop). Release 1.7 derives it
+       again, 10 line cycles (case M2).
      - ``collision`` (``stop_late``), both grades
    * - H6
      - No tone used amplitude bits 22 and 23, so a copy without bit 23 in
@@ -709,7 +710,7 @@ with the expected fault after the same run passed on the unbroken sources.
      - Listed (signoff/pending, ``testbench_counter_resolution``). A bit
        one cycle late fails only because the simulator's synchronizer
        takes the first edge.
-     - open
+     - closed in release 1.7 (case M1)
    * - J2
      - The stop may take the specification's 16 cycles to drain where the
        RTL takes 2, so a stop up to 14 cycles slower than the RTL's
@@ -717,13 +718,14 @@ with the expected fault after the same run passed on the unbroken sources.
        (49 to 53 line cycles after the write) passes.
      - low
      - Listed in the verification notes (section Open items).
-     - open
+     - closed in release 1.7 (case M2), but for a STATUS[0] alone that
+       clears up to about 20 cycles late (case N1, open)
    * - J3
      - PTR_PERIOD 1 and 2 are written only where no adjustment moves, so
        a copy that took them literally would pass.
      - low
      - Listed in the verification notes.
-     - open
+     - closed in release 1.7 (case M3)
    * - J4
      - The sequential RTL check of release 1.5 expected the testbench to
        pass its broken copy of ``tone_nco``, which ``tones`` now fails.
@@ -744,6 +746,234 @@ with the expected fault after the same run passed on the unbroken sources.
        cycle right after the capture. The review's second failing case of
        H1, the line buffer's bypass one word short, failed ``config`` and
        ``clamp`` already with the kit's model.
+     - low
+     - Listed in the verification notes.
+     - open in release 1.7 (case M4)
+
+Release 1.7 testbench
+---------------------
+
+Cases I1 to I5 came from the plan review's probe of release 1.6's
+testbench (read only, no simulation), which looked for faults that every
+run passed. M1 to M4 take up the weaknesses J1, J2, J3 and J6 that release
+1.6 listed, and N1 to N13 were found while this release's checks were
+written. Every broken copy named below is made by
+``tests/break_NAME.py`` and run by ``make test-bench-faults``, as in
+release 1.6. The testbench of release 1.6 passed the new copies of I1 to
+I5, M2 and M3 in the runs named. Of M1's copies it passed
+``metal_b1_limit_early`` in all twelve runs and failed the other three
+only in ``counters``, on an aimed read that landed late or on the
+counters that they misdated. No RTL changed, and no new check found a fault of the released
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 33 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The bench sent one NDF that acted, to pointer value 700 (the second,
+       to 800, is void), so an NDF armed a row late, which misplaces J1
+       only for values 0 to 521, passed, as did an NDF dropped in modes 0
+       and 7.
+     - high
+     - ``pointer`` ends with an NDF to 0 in mode 7, whose J1 falls at row
+       3, column 0 of the NDF frame, and the NDF to 700 moves to mode 6.
+       The expected schedule and the analyzer's counts (7 increments, 8
+       decrements, 2 NDFs) follow. The plan gives J1's place for every
+       value (section Pointer sequences).
+     - ``pointer`` (``ndf_row8``, ``ndf_mode7``)
+   * - I2
+     - The alternate option was used only in modes 2 and 3 and in mode 4
+       with N = 2, where every adjusting slot is even. Mode 5 never set it
+       and mode 6 ran increment-first only, so an alternate term qualified
+       by the wrong modes, or mode 6's second adjustment fixed in
+       direction, passed.
+     - high
+     - Mode 4 at N = 3 and mode 5 with a burst of 2 and 1 under the
+       option, and mode 6 decrement-first, with the expected table
+       recomputed and no frames added.
+     - ``pointer`` (``alternate_modes``, ``alternate_burst``,
+       ``pair_direction``)
+   * - I3
+     - Every time-out happened with the generator stopped and the hold
+       register free, so a parser that leaves for its wait state on expiry
+       without the closing header, which hangs the port with
+       ``cfg_in_ready`` low, passed.
+     - medium
+     - ``config`` times out a write packet behind a commit that waits for
+       its frame start, with the command FIFO full and the hold register
+       busy, and expects TIMEOUT within 1,000 line cycles of the apply and
+       the words taken read back. The interface specification gives the
+       case (section Responses).
+     - ``config`` (``timeout_hold``), both grades
+   * - I4
+     - Every start followed a commit of the whole shadow set, and the one
+       line reset in mid-traffic was never followed by a start, so an
+       active register set without a reset passed.
+     - medium
+     - ``resets`` runs a pointer schedule, B1 errors, a tone and a profile
+       loop before that line reset, starts without a commit after it and
+       compares 4,000 words with the model's reset values.
+     - ``resets`` (``active_reset``), both grades
+   * - I5
+     - No memory packet went past word 511 except at the three range
+       cases, and every register write above 0x00FF landed, under an 8-bit
+       decode, on ID or an unmapped address, so a range check without the
+       high address bits or an 8-bit shadow decode passed.
+     - low
+     - ``config`` writes memory word 0x0205 (BAD_RANGE, word 5 unchanged),
+       reads it (BAD_RANGE, zero data) and writes registers 0x0110 and
+       0x8010 with PTR_VALUE read back unchanged.
+     - ``config`` (``range_high``, ``register_decode``), both grades
+   * - M1
+     - J1 of release 1.6: a lone STATUS[7:4] bit one cycle early passed.
+       The bit-error counter that dates the other reads was placed only by
+       itself, and all four counters one cycle early together passed every
+       verdict.
+     - medium
+     - EVENTS[0], raised by the phase's first clamp in a chosen cycle,
+       dates STATUS reads, and the clamped-words counter, with the phase
+       held in its clamp, dates the counter reads, in two clamped runs at
+       the end of ``limits``. The interface specification gives the
+       clamp's timing and what the ports can't show (section Phase clamp).
+     - ``limits`` (``metal_b1_limit_early``, ``metal_bits_count_early``,
+       ``metal_counts_early``, both grades, ``bits_count_early`` on the
+       base), closed
+   * - M2
+     - J2 of release 1.6: the stop's deadline allowed 16 cycles of drain
+       where the output registers clear one edge after ``gen_run``, so a
+       stop up to 14 cycles slower than the RTL passed, as did a STATUS[0]
+       that cleared before the first read.
+     - low
+     - The interface specification derives the bound stage by stage from
+       the hand-over (10 line cycles, section Start and stop). The outputs
+       must be zero at the sixth line edge after the hand-over's line edge
+       (the seventh within 1 ns of it), and the first read after a stop,
+       sent at once with ready held high, samples STATUS 25 to 27 cycles
+       after that edge.
+     - ``collision`` (``stop_drain``, ``stop_status_late``, ``stop_late``,
+       ``stop_status``), both grades, closed but for N1
+   * - M3
+     - J3 of release 1.6: PTR_PERIOD 1 and 2 were written only where no
+       adjustment moves.
+     - low
+     - ``errors`` writes PTR_PERIOD 2 in a mode 5 burst of two slots and
+       PTR_PERIOD 1 in mode 2, each with its next slot four frames on, and
+       holds the bench's schedule of the restarted run to a written list.
+     - ``errors`` (``overlay_period_1``, ``overlay_period_2``), closed
+   * - M4
+     - J6 of release 1.6: the SRAM wrapper's port 0 capture enable stuck
+       at 1 passes with either macro model.
+     - low
+     - Listed in the verification notes (section Open items).
+     - open
+   * - N1
+     - STATUS[0] reads 0 from the fifth line cycle after the hand-over's
+       line edge, but the port takes a header only after the stop's status
+       word, so the first read comes about 20 cycles later. A STATUS[0]
+       alone that clears up to about 20 cycles late, with ``gen_run`` on
+       time, passed all twelve runs in a scratch copy.
+     - low
+     - Listed (signoff/pending, ``testbench_weaknesses``). No read can be
+       placed in that cycle from the host's side.
+     - ``collision``, open
+   * - N2
+     - The bench allows the seventh line edge at a stop whose edge falls
+       within 1 ns of the hand-over, for the kit's unit delay in a netlist
+       simulation. The margin is the bench's choice, and how the sign-off's
+       gate simulation times the flops was not checked.
+     - low
+     - Listed in the verification notes.
+     - ``collision``, ``tones``, open
+   * - N3
+     - Every dated register is placed only against the others and against
+       the pins. The clamped-words counter and EVENTS[0] are placed only
+       against each other and the bit-error counter, and a shift of every
+       register by the same cycle looks like the synchronizer's late edge.
+     - low
+     - Listed. The interface specification states that the ports can't
+       show such a shift (section Phase clamp).
+     - ``limits``, open
+   * - N4
+     - A limit bit's clear at a commit is not read by cycle, since the
+       register bank takes no command while a commit is pending. The
+       clears at a stop and the counters' clear at a start keep the
+       window of the model's values.
+     - low
+     - Listed (signoff/pending, ``testbench_counter_resolution``).
+     - ``limits``, open
+   * - N5
+     - ``counters`` alone can't tell a bit-error counter one cycle early
+       from B1, B2 and B3 one cycle late, and names the wrong counter.
+       EVENTS is not dated in a run that clears it while running.
+     - low
+     - ``limits`` names the bit-error counter (``bits_count_early``).
+       Listed in the verification notes.
+     - ``counters``, ``clamp``, listed
+   * - N6
+     - PTR_EXTRA 0 in mode 4 is seen only at its slot 0, which the overlay
+       decides from PTR_EXTRA[15:1] for 0 and 1 alike, so a copy that
+       takes 0 as 65,536 from slot 1 on passed ``errors``.
+     - low
+     - Listed. Slot 1 of that schedule would cost about 4 frames of
+       ``errors``.
+     - ``errors``, open
+   * - N7
+     - No NDF is sent in mode 0, which shares one term with mode 7 in the
+       RTL, and only one value below 522 is sent (0), so a target compare
+       wrong only for values 87 to 521 passes.
+     - low
+     - Listed. A fifth NDF slot does not fit in ``pointer``'s 75 frames.
+     - ``pointer``, open
+   * - N8
+     - Mode 2 left ``pointer`` and runs only in ``workload`` and
+       ``profile``. PTR_PERIOD 1, 2 and 3 each act in one mode only, so a
+       fault in modes 3 or 4 alone passes.
+     - low
+     - Listed in the verification notes.
+     - ``workload``, ``profile``, ``errors``, open
+   * - N9
+     - The time-out of I3 rests on the FIFO's 8 entries, the one hold
+       register and a packet of exactly 10 words, which the bench does not
+       see. With a deeper FIFO it becomes an ordinary time-out without a
+       failure, and if the second run of ``config`` started about 2,800
+       words later the case would end as a bench error (34.4 us of margin
+       at 12.00 ns).
+     - low
+     - Listed in the verification notes. The busy hold register shows in
+       branch coverage.
+     - ``config``, open
+   * - N10
+     - ``register_decode`` breaks the shadow write decode only. No address
+       above 0x00FF holds the GEN_CTRL, COMMIT and RW1C write decodes.
+     - low
+     - Listed in the verification notes.
+     - ``config``, open
+   * - N11
+     - The start after the line reset runs on a tone at amplitude 0 and on
+       profile phase bits 5:0 at 0. A kept tone amplitude or frequency, or
+       kept B2, B3 or bit-error schedules, are not tried on their own.
+     - low
+     - Listed in the verification notes.
+     - ``resets``, open
+   * - N12
+     - In Verilator, ``edge_placer``'s ``a_phase_depth`` carries an attempt
+       across a line reset and fails the next start's first word where the
+       phase bits 5:0 before the reset were not zero. A tone at 0x100000
+       failed ``resets`` seed 2 that way in the sign-off's bench, with the
+       outputs right.
+     - low
+     - ``resets`` keeps the phase bits 5:0 at 0 before its line reset. The
+       RTL and its assertion are unchanged.
+     - ``resets``, listed
+   * - N13
+     - The model's self-check covers an NDF to 0 only, and no make target
+       or CI step runs it.
      - low
      - Listed in the verification notes.
      - open
