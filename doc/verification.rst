@@ -19,10 +19,10 @@ word and compares ``serdes_data``, ``serdes_interp`` and ``marker`` bit for
 bit in every cycle. Its own self-check (``semeru_model_check``) covers the
 framing bytes, the scrambler's first bits, the PRBS start, parity, pointer
 moves, an NDF to 0 in mode 7 with J1 in the NDF frame itself, tone samples
-in every quadrant, profile entries, the commit rules, and the address
-rules (register writes at 128 and above ignored, memory words above 511
-refused, the active set cleared by a line reset). No make target
-runs the self-check, so it is run by hand after a change to the model.
+in every quadrant, profile entries, the commit rules, and the address rules
+(register writes at 128 and above ignored, memory words above 511 refused,
+the active set cleared by a line reset). No make target runs the
+self-check, so it is run by hand after a change to the model.
 
 The metal-fix revision's model is the base model with a patch of its own,
 applied by ``make metal-sources``. It reads INFO[7:4] as 1 and sets each
@@ -126,13 +126,12 @@ run has a watchdog and ends in BENCH PASS.
        second seed starts from a random state
 
 Every check added since release 1.6 is held to its purpose by a broken
-copy. A script (``tests/break_NAME.py``) edits a fresh
-copy of the RTL, testbench and model, and a named run must fail it with an
-expected first FAULT line after the same run passed on the unbroken
-sources. ``make test-bench-faults`` runs all 34 copies, 24
-on the base's sources and 10 on the metal fix's, in ``make
-signoff`` and in CI. The sections below list each with its run and its
-first fault.
+copy. A script (``tests/break_NAME.py``) edits a fresh copy of the RTL,
+testbench and model, and a named run must fail it with an expected first
+FAULT line after the same run passed on the unbroken sources. ``make
+test-bench-faults`` runs all 34 copies, 24 on the base's sources and 10 on
+the metal fix's, in ``make signoff`` and in CI. The sections below list
+each with its run and its first fault.
 
 Reads in the line domain
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -373,9 +372,9 @@ The twelve runs must take under 40 s of simulation together, at 12.86 ns
 on the base and at 12.00 ns on the metal fix's sources. In release 1.6 they
 took 16.5 to 17.2 s in the sign-off's bench check (runs T1 below). Release
 1.7 makes ``errors``, ``limits``, ``config`` and ``resets`` longer, and
-every run with a stop gains a few cycles, because the bench now ends the
-stop at its deadline and sends the STATUS read at once. ``workload``'s
-stimulus is unchanged, and its log differs only in the stop's new note
+the stop's new checks add 5 to 53 line cycles to every other run that
+stops, ``workload`` excepted. ``workload``'s stimulus and length are
+unchanged, and its log differs only in the stop's new note
 (``FIGURE line_mbps 2488.34`` at 12.86 ns and 2666.67 at 12.00 ns, before
 and after). The line cycles below come from our own runs by hand with the
 simulator, seed 1 and 2 for ``resets``.
@@ -475,9 +474,8 @@ Top bits and amplitudes
 Until release 1.6 no tone used amplitude bits 22 and 23, and no field's
 top bit ever acted on a schedule or on the profile (``config`` writes them
 only to read them back), so a copy that lost one of them passed the
-bench. The ``tones`` run now ends with six short starts of 2,500 valid
-words each:
-each tone alone (amplitudes 0xC5A5A5, 0xE3C3C3 and 0xFFFFFF), then all
+bench. The ``tones`` run ends with six short starts of 2,500 valid words
+each: each tone alone (amplitudes 0xC5A5A5, 0xE3C3C3 and 0xFFFFFF), then all
 three at 0xFFFFFF, on their own and on a one-entry profile loop of
 0x7FFFFF and of 0x800000. The bench's tone reference adds the profile value
 and clamps, so it follows every word.
@@ -496,7 +494,11 @@ the run. After each write they read the group's shadow registers back,
 which catches a top bit lost as the register bank stores it. To see where a
 bit lost on the active side shows, we dropped each field's top bit from the
 active registers of a scratch copy of the base RTL, one at a time, and ran
-the bench in Verilator. Every copy failed at the frame below.
+the bench in Verilator. Every copy failed at the frame below. These frames
+were measured with release 1.6's testbench. After ``errors`` changed in
+release 1.7, only the PTR_BURST[31:16] row was measured again, with the
+simulator, where the copy failed first on the decrement counter read at
+frame 14 of the restarted run.
 
 .. list-table::
    :header-rows: 1
@@ -579,12 +581,12 @@ test-bench-faults``). Each run below first passes on the unbroken sources
 and then fails on the copy with the first fault shown. Release 1.5's bench
 passed the first five in the runs named (in Verilator, by hand), and
 release 1.6's passed ``overlay_period_1`` and ``overlay_period_2`` in all
-twelve runs with the simulator at 12.86 ns.
-Its ``config`` run already failed ``ptr_period`` on a random read-back,
-though, so that copy shows the read-back rather than a new catch.
-``overlay_period`` passed the old ``config``, ``pointer`` and ``errors``
-runs. A PTR_PERIOD lost on the active side shows only at the schedule's
-second slot, four frames after the first.
+twelve runs with the simulator at 12.86 ns. Release 1.5's ``config`` run
+already failed ``ptr_period`` on a random read-back, though, so that copy
+shows the read-back rather than a new catch, and ``overlay_period`` passed
+its ``config``, ``pointer`` and ``errors`` runs. A PTR_PERIOD lost on the
+active side shows only at the schedule's second slot, four frames after
+the first.
 
 .. list-table::
    :header-rows: 1
