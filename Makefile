@@ -9,6 +9,7 @@ include flow/metal.mk
 include flow/metal_checks.mk
 include flow/compact.mk
 include flow/compact_rtl.mk
+include flow/capture.mk
 include flow/bench.mk
 include flow/bench_faults.mk
 
