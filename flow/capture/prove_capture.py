@@ -45,7 +45,7 @@ def read_copy(rtl, boundary, forward, name):
 
     # A copy with the enable tied keeps the enable's flop, its data register
     # and the macros whose data it drops, so both copies have the same pins.
-    kept = " ".join(f"w:{name}" for name in FREE_FLOPS + [f"{unit}.p0_read_q" for unit in READERS])
+    kept = " ".join(f"w:{flop}" for flop in FREE_FLOPS + [f"{unit}.p0_read_q" for unit in READERS])
     return [
         f"read_verilog -lib {MACRO_BOX}",
         f"read_slang --ignore-assertions {boxes} {parameters} --top {top} {packages} {CLOCK_GATE_MODEL} {source} --libdir {rtl}",
