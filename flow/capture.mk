@@ -10,6 +10,7 @@ capture_copy = rm -rf $(2) && mkdir -p $(2) && cp -r $(1) $(2)/rtl && \
 	python3 tests/break_capture_enable.py $(2) $(3)
 
 # $(call prove_capture,reference rtl,copy rtl,work dir,options)
+# TMPDIR is short because the prover's ABC can hang under a long one.
 prove_capture = TMPDIR=/tmp python3 flow/capture/prove_capture.py $(1) $(2) $(3) --timeout $(CAPTURE_PROOF_TIME) $(4)
 
 # $(call expect_difference,log,what) passes a proof that found a counterexample
