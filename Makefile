@@ -86,6 +86,7 @@ signoff-base:
 	$(MAKE) check-counter-timing || status=1; \
 	$(MAKE) check-power-sources test-power-sources-check || status=1; \
 	$(MAKE) test-bench-faults-base || status=1; \
+	$(MAKE) check-capture-enable test-capture-enable-check || status=1; \
 	exit $$status
 
 signoff-eco:
