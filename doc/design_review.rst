@@ -748,7 +748,7 @@ with the expected fault after the same run passed on the unbroken sources.
        ``clamp`` already with the kit's model.
      - low
      - Listed in the verification notes.
-     - open in release 1.7 (case M4)
+     - closed in release 1.7 (case M4)
 
 Release 1.7 testbench
 ---------------------
@@ -756,7 +756,7 @@ Release 1.7 testbench
 Cases I1 to I5 came from the plan review's probe of release 1.6's
 testbench (read only, no simulation), which looked for faults that every
 run passed. M1 to M4 take up the weaknesses J1, J2, J3 and J6 that release
-1.6 listed, and N1 to N13 were found while this release's checks were
+1.6 listed, and N1 to N14 were found while this release's checks were
 written. Every broken copy named below is made by
 ``tests/break_NAME.py`` and run by ``make test-bench-faults``, as in
 release 1.6. The testbench of release 1.6 passed the new copies of I1 to
@@ -870,8 +870,14 @@ RTL.
      - J6 of release 1.6: the SRAM wrapper's port 0 capture enable stuck
        at 1 passes with either macro model.
      - low
-     - Listed in the verification notes (section Open items).
-     - open
+     - Not visible at the top's ports, since every reader takes the data
+       in the cycle after the capture. A proof holds the copy with the
+       enable at 1 equal to the wrapper in the line domain, under the
+       configuration port's one-packet rule, on the base and metal-fix
+       RTL. Counterexamples show it different at the wrapper's pins and
+       with free commands.
+     - ``check-capture-enable``, ``test-capture-enable-check`` (the
+       enable at 0), closed
    * - N1
      - STATUS[0] reads 0 from the fifth line cycle after the hand-over's
        line edge, but the port takes a header only after the stop's status
@@ -977,3 +983,15 @@ RTL.
      - low
      - Listed in the verification notes.
      - open
+   * - N14
+     - The capture-enable proof of M4 assumes the configuration port's
+       one-packet rule on the register bank's own state, argued from the
+       port's states and not proved across the FIFOs. It starts the
+       wrapper's unreset flops at zero and covers the RTL only. With free
+       commands the register bank takes a header while a host read is in
+       flight, and even the unbroken wrapper then answers from the wrong
+       bank.
+     - low
+     - Listed in the verification notes. The configuration port never
+       sends such a header, so the released RTL is right at its ports.
+     - ``check-capture-enable``, open

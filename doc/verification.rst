@@ -845,6 +845,32 @@ fails the second copy with either model, since the simulator runs the
 kit's read before its write there and returns the word that the write
 replaces. No run changed, so the model adds no simulated time.
 
+The SRAM wrapper captures port 0's read data only in the cycle after a
+read. Every reader takes that data at the next edge, the register bank's
+response entry and stage 3 of the frame sequencer, so a wrapper whose
+capture enable is stuck at 1 shows nothing at the top's ports, and no
+bench run can fail it. At the wrapper's own pins it does differ, because
+after an idle or write cycle it takes the macro's undefined output. We
+therefore hold it with a proof, not a test. ``make check-capture-enable``
+proves a copy with the enable tied to 1 equal to the wrapper in the line
+domain, between the command and response FIFOs, on the base and metal-fix
+RTL, by k-induction of depth 8 with the macros and the other units cut at
+their pins. The compact derivative has the metal fix's RTL. The proof
+assumes the configuration port's one-packet rule, under which the register
+bank sees a header only once it has no host access in flight and no
+response waiting. With free commands a header right after a read's grant
+switches the register bank to another bank before the response, and the
+copy differs, so the smallest boundary at which the two are equal takes in
+the configuration port. The same check shows both differences by
+counterexample (2 cycles deep at the wrapper's pins, 7 with free
+commands). ``make test-capture-enable-check`` must fail a copy with the
+enable tied to 0. Both targets run in ``make signoff`` and in CI, and they
+use an open prover, not the equivalence checker, because the proof needs
+the packet rule as an assumption. In our own run by hand,
+``check-capture-enable`` passed in 2.6 minutes, with the two equalities
+closed by induction in 71 s on the base and 68 s on the metal fix, and
+``test-capture-enable-check`` found its counterexample 6 cycles deep.
+
 With the model, the sign-off's gate simulation passes all twelve runs on
 the base's synthesized and final netlists from each of its four starts. The
 base's mutant and coverage checks give 27 of 30 and 18 of 20 mutants
@@ -1070,6 +1096,12 @@ Own checks
      - amplitude bit 23 dropped from the high product, which both proofs
        fail (``test-compact-rtl-check``). The ``tones`` run fails it as
        well, and ``workload`` passes it
+   * - ``check-capture-enable``
+     - The SRAM wrapper with its port 0 capture enable tied to 1 equal to
+       the wrapper in the line domain under the configuration port's
+       packet rule, on the base and metal-fix RTL, and different at the
+       wrapper's pins and with free commands (section SRAM model)
+     - the enable tied to 0 (``test-capture-enable-check``)
 
 The compact derivative runs the base's checks on its own layout, views and
 patched sources (``make compact-checks``): the scan flush, reset, clock,
@@ -1100,12 +1132,14 @@ passes, as does the compact derivative, which has the metal fix's RTL.
 The bench list's ``counters`` run holds the base and ECO revisions to the
 erratum's timing, so a further change to their counters would still show.
 
-Release 1.6 left five weaknesses of the testbench listed. Release 1.7
-closes four of them. A lone limit bit one cycle early and the bit-error
-counter one cycle off fail the clamped runs of ``limits``, a stop one cycle
-slower than the derived bound fails ``collision``, and PTR_PERIOD 1 and 2
-act on adjustments that move in ``errors``. The fifth, the SRAM wrapper's
-capture enable, stays open. The weaknesses below stay open as well.
+Release 1.6 left five weaknesses of the testbench listed, and release 1.7
+closes them. A lone limit bit one cycle early and the bit-error counter one
+cycle off fail the clamped runs of ``limits``, a stop one cycle slower than
+the derived bound fails ``collision``, and PTR_PERIOD 1 and 2 act on
+adjustments that move in ``errors``. The SRAM wrapper's capture enable
+stuck at 1 can't be seen at the ports, and ``check-capture-enable`` proves
+it equal there (section SRAM model). The weaknesses below stay open, most
+of them found while this release's checks were written.
 
 Dated reads:
 
@@ -1193,9 +1227,16 @@ Packets and resets:
 
 SRAM wrapper:
 
-- The SRAM wrapper's port 0 capture enable stuck at 1 passes with either
-  macro model, because the consumer takes the data in the cycle right
-  after the capture.
+- The capture-enable proof assumes the configuration port's one-packet
+  rule on the register bank's own state. The rule is argued from the
+  port's states, not proved across the two FIFOs.
+- In that proof, the wrapper's flops without a reset start at zero in both
+  copies, not at any common value, and the proof covers the RTL, not the
+  netlists.
+- The register bank takes a header while a host read is still in flight.
+  With free commands even the unbroken wrapper then answers from the wrong
+  bank. The configuration port never sends such a header, so the released
+  RTL is right at its ports.
 
 The second weakness of releases 1.4 and 1.5, found in the plan's review
 of release 1.5, was closed in release 1.6: the ``tones`` run uses
