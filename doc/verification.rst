@@ -74,7 +74,8 @@ run has a watchdog and ends in BENCH PASS.
      - B1, B2, B3 and bit errors at programmed intervals and limits, counted
        by the analyzer and in the counters, with a restart mid-schedule;
        every pointer and error field at its top bit, the values that act as
-       others (PTR_PERIOD 1 and 2 on adjustments that move), and the shadow
+       others (PTR_PERIOD 1 and 2 on adjustments that move, mode 4 with
+       PTR_EXTRA 0 over two slots), an NDF to 400 in mode 0, and the shadow
        registers read back after each write
    * - ``limits``
      - STATUS[7:4] over two runs: each group's bit set by its own limit and
@@ -129,7 +130,7 @@ Every check added since release 1.6 is held to its purpose by a broken
 copy. A script (``tests/break_NAME.py``) edits a fresh copy of the RTL,
 testbench and model, and a named run must fail it with an expected first
 FAULT line after the same run passed on the unbroken sources. ``make
-test-bench-faults`` runs all 34 copies, 24 on the base's sources and 10 on
+test-bench-faults`` runs all 37 copies, 27 on the base's sources and 10 on
 the metal fix's, in ``make signoff`` and in CI. The sections below list
 each with its run and its first fault.
 
@@ -405,9 +406,9 @@ simulator, seed 1 and 2 for ``resets``.
      - 735,768
    * - ``errors``
      - 236,069
-     - 299,146
+     - 376,930
      - 236,137
-     - 299,213
+     - 376,994
    * - ``limits``
      - 184,303
      - 262,779
@@ -450,9 +451,9 @@ simulator, seed 1 and 2 for ``resets``.
      - 82,925
    * - Total
      - 1,821,525
-     - 1,986,091
+     - 2,063,875
      - 1,829,496
-     - 1,994,402
+     - 2,072,183
 
 The seconds move with the load on the shared machine. Run one thread each
 and three at a time, each run's wall time including its compile, the
@@ -568,20 +569,31 @@ Until release 1.7, PTR_PERIOD 1 and 2 were written only where no
 adjustment moved, so a copy that took them at face value passed. In the
 restarted run of ``errors``, a mode 5 burst of two slots with PTR_PERIOD 2
 now makes decrements in frames 6 and 10, and mode 2 with PTR_PERIOD 1
-makes increments in frames 16 and 20. After the stop, the bench's own
-schedule of that run is held to a written list (increments in frames 0,
-16 and 20, decrements in frames 6 and 10, none elsewhere), as in
-``pointer``. A copy that takes either value as written adjusts again one
-or two frames after the first slot and fails there. The change made
-``errors`` 63,063 line cycles longer at 12.86 ns and moved the stop to
-word 5,000 of frame 20.
+makes increments in frames 24 and 28. A copy that takes either value as
+written adjusts again one or two frames after the first slot and fails
+there.
 
-Seven broken copies hold these checks to their purpose (``make
+PTR_EXTRA 0 acts as 1, so in mode 4 every slot is left out. Slot 0 takes
+its Nth from PTR_EXTRA[15:1], which is 0 for 0 and 1 alike, so only a
+later slot shows how the overlay counts to the Nth. The restarted run
+therefore keeps that schedule for slots 0 and 1 (frames 15 and 19) before
+it changes. It then sends an NDF to 400 in mode 0 in frame 20, which puts
+J1 at row 7, column 52 of that frame. Modes 0 and 7 share one term in the
+overlay and ``pointer`` sends its NDF below 522 in mode 7, so mode 0 needs
+one of its own, and the value 400 takes J1 below row 3, which the NDF to 0
+does not. After the stop at word 5,000 of frame 28, the bench's own
+schedule of the restarted run is held to a written list (increments in
+frames 0, 24 and 28, decrements in frames 6 and 10, the NDF in frame 20,
+none elsewhere), as in ``pointer``. The pointer counters must read 3
+increments, 2 decrements and 1 NDF, and POINTER 401. These additions made
+``errors`` 140,861 line cycles longer at 12.86 ns, 16 frames in all.
+
+Ten broken copies hold these checks to their purpose (``make
 test-bench-faults``). Each run below first passes on the unbroken sources
 and then fails on the copy with the first fault shown. Release 1.5's bench
 passed the first five in the runs named (in Verilator, by hand), and
-release 1.6's passed ``overlay_period_1`` and ``overlay_period_2`` in all
-twelve runs with the simulator at 12.86 ns. Release 1.5's ``config`` run
+release 1.6's passed the last five in all twelve runs with the simulator
+at 12.86 ns. Release 1.5's ``config`` run
 already failed ``ptr_period`` on a random read-back, though, so that copy
 shows the read-back rather than a new catch, and ``overlay_period`` passed
 its ``config``, ``pointer`` and ``errors`` runs. A PTR_PERIOD lost on the
@@ -626,12 +638,27 @@ the first.
      - PTR_PERIOD 1 taken as written where the overlay reads it
      - base
      - ``errors``, 12.86 ns
-     - frame 17 of the restarted run, an increment one frame after slot 0
+     - frame 25 of the restarted run, an increment one frame after slot 0
    * - ``overlay_period_2``
      - the same for PTR_PERIOD 2
      - base
      - ``errors``, 12.86 ns
      - frame 8 of the restarted run, a decrement two frames after slot 0
+   * - ``extra_zero``
+     - PTR_EXTRA 0 counted as 65,536 slots to the Nth, slot 0 kept
+     - base
+     - ``errors``, 12.86 ns
+     - frame 19 of the restarted run, an increment at mode 4's slot 1
+   * - ``ndf_mode0``
+     - an NDF request dropped in mode 0
+     - base
+     - ``errors``, 12.86 ns
+     - frame 20 of the restarted run, the NDF marker missing at H1
+   * - ``ndf_row_early``
+     - the NDF target compared one row early for values 87 to 521
+     - base
+     - ``errors``, 12.86 ns
+     - frame 20 of the restarted run, J1 at row 6 for row 7
 
 Pointer actions
 ~~~~~~~~~~~~~~~
@@ -681,8 +708,10 @@ and 1 before) and check J1 in 73 frames.
      - 7, NDF to 0
      - 74 NDF, J1 at row 3, column 0 of frame 74
 
-Mode 2 left ``pointer``, because the 21 slots that these cases need do not
-fit in 75 frames with mode 2's added. Mode 2 with the alternate option
+The NDF in mode 0, to 400 with J1 at row 7, is sent in ``errors``
+(section Top bits and amplitudes), since a fifth NDF slot does not fit in
+``pointer``'s 75 frames. Mode 2 left ``pointer``, because the 21 slots
+that these cases need do not fit in 75 frames with mode 2's added. Mode 2 with the alternate option
 runs in ``workload`` (an increment in frame 0 and a decrement in frame 4)
 and in ``profile``. POINTER is now checked by value in frame 22 (779) and
 after the stop (0).
@@ -1182,16 +1211,19 @@ Stop:
 
 Pointer schedule:
 
-- PTR_EXTRA 0 in mode 4 is seen only at its slot 0, which the overlay
-  decides from PTR_EXTRA[15:1] for 0 and 1 alike. A scratch copy that takes
-  0 as 65,536 from slot 1 on passed ``errors``. Slot 1 of that schedule
-  would cost about 4 frames.
-- No NDF is sent in mode 0. Modes 0 and 7 share one term in the RTL, so
-  ``ndf_mode7`` covers both, but a fault in mode 0 alone would pass. A
-  fifth NDF slot does not fit in ``pointer``'s 75 frames.
-- One NDF value below 522 is sent (0, row 3). It catches a target armed at
-  the end of any row from 3 to 8, but not a target compare that is wrong
-  only for values 87 to 521 or at the boundary of 521.
+- The NDF values sent are 0, 400 and 700, with J1 in rows 3 and 7 of the
+  NDF frame and row 2 of the next. A target compare that is wrong for one
+  other row alone, or only at the boundary of 521, passes.
+- The interface specification does not give the cycle in which the
+  pointer counters count. The RTL counts an adjustment or an NDF at the
+  action frame's start and the model at its marker word, so a read between
+  the two would fail. No read of the bench list falls there, which is why
+  ``errors`` places its NDF in frame 20, and no check dates these counters.
+- The pointer and period copies are registered on the base at 12.86 ns
+  only. The five of ``pointer`` and the three of ``errors`` for PTR_EXTRA 0
+  and the NDFs failed the same way on the metal fix's sources at 12.00 ns
+  by hand, but nothing holds that, and ``overlay_period_1`` and
+  ``overlay_period_2`` were not run at 12.00 ns.
 - Mode 2 is no longer in ``pointer``. A fault of mode 2 alone is left to
   ``workload``, with two adjustments, and to ``profile``.
 - PTR_PERIOD 2 acts only in mode 5, PTR_PERIOD 1 only in mode 2 and
