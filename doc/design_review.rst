@@ -756,7 +756,7 @@ Release 1.7 testbench
 Cases I1 to I5 came from the plan review's probe of release 1.6's
 testbench (read only, no simulation), which looked for faults that every
 run passed. M1 to M4 take up the weaknesses J1, J2, J3 and J6 that release
-1.6 listed, and N1 to N14 were found while this release's checks were
+1.6 listed, and N1 to N16 were found while this release's checks were
 written. Every broken copy named below is made by
 ``tests/break_NAME.py`` and run by ``make test-bench-faults``, as in
 release 1.6. The testbench of release 1.6 passed the new copies of I1 to
@@ -922,20 +922,25 @@ RTL.
        Listed in the verification notes.
      - ``counters``, ``clamp``, listed
    * - N6
-     - PTR_EXTRA 0 in mode 4 is seen only at its slot 0, which the overlay
-       decides from PTR_EXTRA[15:1] for 0 and 1 alike, so a copy that
-       takes 0 as 65,536 from slot 1 on passed ``errors``.
-     - low
-     - Listed. Slot 1 of that schedule would cost about 4 frames of
-       ``errors``.
-     - ``errors``, open
+     - PTR_EXTRA 0 in mode 4 was seen only at its slot 0, which the
+       overlay decides from PTR_EXTRA[15:1] for 0 and 1 alike, so a copy
+       that takes 0 as 65,536 from slot 1 on passed every run.
+     - medium
+     - The restarted run of ``errors`` keeps that schedule for slots 0
+       and 1 (frames 15 and 19), both without an adjustment, before the
+       next commit.
+     - ``errors`` (``extra_zero``), closed
    * - N7
-     - No NDF is sent in mode 0, which shares one term with mode 7 in the
-       RTL, and only one value below 522 is sent (0), so a target compare
-       wrong only for values 87 to 521 passes.
-     - low
-     - Listed. A fifth NDF slot does not fit in ``pointer``'s 75 frames.
-     - ``pointer``, open
+     - No NDF was sent in mode 0, which shares one term with mode 7 in the
+       RTL, and the only value below 522 was 0, so an NDF dropped in mode 0
+       alone, or a target compare off for values 87 to 521, passed.
+     - medium
+     - ``errors`` sends an NDF to 400 in mode 0 in frame 20, with J1 at
+       row 7, column 52 of that frame. Values other than 0, 400 and 700
+       are not sent, so a compare wrong for one other row alone still
+       passes (listed).
+     - ``errors`` (``ndf_mode0``, ``ndf_row_early``), closed but for
+       other rows
    * - N8
      - Mode 2 left ``pointer`` and runs only in ``workload`` and
        ``profile``. PTR_PERIOD 1, 2 and 3 each act in one mode only, so a
@@ -995,3 +1000,21 @@ RTL.
      - Listed in the verification notes. The configuration port never
        sends such a header, so the released RTL is right at its ports.
      - ``check-capture-enable``, open
+   * - N15
+     - The interface specification does not give the cycle in which the
+       pointer counters count. The RTL counts at the action frame's start
+       and the model at the marker word, so a read between them fails,
+       and no check dates these counters. An NDF first placed in frame 14
+       of ``errors`` failed on such a read.
+     - low
+     - Listed. ``errors`` places its NDF in frame 20, where no read falls
+       in that gap.
+     - ``errors``, open
+   * - N16
+     - The pointer and period copies are registered on the base at
+       12.86 ns only. The pointer and NDF copies failed the same way on
+       the metal fix's sources at 12.00 ns by hand, and the two PTR_PERIOD
+       copies were not run there.
+     - low
+     - Listed in the verification notes.
+     - ``pointer``, ``errors``, open
