@@ -785,8 +785,10 @@ RTL.
        3, column 0 of the NDF frame, and the NDF to 700 moves to mode 6.
        The expected schedule and the analyzer's counts (7 increments, 8
        decrements, 2 NDFs) follow. The plan gives J1's place for every
-       value (section Pointer sequences).
-     - ``pointer`` (``ndf_row8``, ``ndf_mode7``)
+       value (section Pointer sequences). The NDF in mode 0 went to
+       ``errors`` (case N7).
+     - ``pointer`` (``ndf_row8``, ``ndf_mode7``), ``errors``
+       (``ndf_mode0``)
    * - I2
      - The alternate option was used only in modes 2 and 3 and in mode 4
        with N = 2, where every adjusting slot is even. Mode 5 never set it
