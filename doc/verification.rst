@@ -132,7 +132,9 @@ testbench and model, and a named run must fail it with an expected first
 FAULT line after the same run passed on the unbroken sources. ``make
 test-bench-faults`` runs all 37 copies, 27 on the base's sources and 10 on
 the metal fix's, in ``make signoff`` and in CI. The sections below list
-each with its run and its first fault.
+each with its run and its first fault. In our own run by hand of ``make
+THREADS=2 test-bench-faults`` on the merged sources, the bench failed all
+37 with their expected first FAULT lines, in 3.2 minutes.
 
 Reads in the line domain
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -455,12 +457,15 @@ simulator, seed 1 and 2 for ``resets``.
      - 1,829,496
      - 2,072,183
 
-The seconds move with the load on the shared machine. Run one thread each
-and three at a time, each run's wall time including its compile, the
-twelve summed to 21.9 s on the base at 12.86 ns and 28.7 s on the metal
-fix at 12.00 ns, against 21.7 s and 18.5 s for release 1.6's testbench in
-the same session. ``pointer`` is the longest run, at 6.6 to 9.1 s. The
-sign-off's bench check was not run on this testbench.
+The seconds move with the load on the shared machine. Run with the
+simulator one thread each and three at a time, at a load of about 5, each
+run's wall time including its compile, the twelve summed to 22.3 s on the
+base at 12.86 ns and 23.8 s on the metal fix at 12.00 ns, against 19.9 s
+and 23.4 s for release 1.6's testbench run just after. ``pointer`` is the
+longest run, at 6.8 and 7.0 s. At a load of about 35 the base's sum
+reached 60.4 s, against 45.6 s for release 1.6, so the budget needs a
+machine that is not overloaded. The sign-off's bench check was not run on
+this testbench.
 
 On the metal-fix revision, all twelve runs pass on the patched copy with the
 simulator and in Verilator. The patched testbench fails on the base RTL,
