@@ -672,8 +672,8 @@ Until release 1.7, ``pointer`` sent one NDF that acted, to 700, whose J1
 lands in rows 0 to 2 of the next frame. A target armed late moves J1 only
 for values 0 to 521, so it passed, as did an NDF dropped in mode 0 or 7.
 The alternate option was set only where every adjusting slot is even, and
-mode 6 ran increment-first only. The run keeps its 75 frames and its
-length, and now covers the cases below. The plan gives the rules (section
+mode 6 ran increment-first only. The run keeps its 75 frames and now
+covers the cases below. The plan gives the rules (section
 Pointer sequences). The bench's schedule is checked for frames 0 to 75,
 and the analyzer must count 7 increments, 8 decrements and 2 NDFs (6, 9
 and 1 before) and check J1 in 73 frames.
@@ -713,16 +713,16 @@ and 1 before) and check J1 in 73 frames.
      - 7, NDF to 0
      - 74 NDF, J1 at row 3, column 0 of frame 74
 
-The NDF in mode 0, to 400 with J1 at row 7, is sent in ``errors``
-(section Top bits and amplitudes), since a fifth NDF slot does not fit in
-``pointer``'s 75 frames. Mode 2 left ``pointer``, because the 21 slots
-that these cases need do not fit in 75 frames with mode 2's added. Mode 2 with the alternate option
-runs in ``workload`` (an increment in frame 0 and a decrement in frame 4)
-and in ``profile``. POINTER is now checked by value in frame 22 (779) and
-after the stop (0).
+The NDF in mode 0, to 400 with J1 at row 7, is sent in ``errors`` (section
+Top bits and amplitudes), since a fifth NDF slot does not fit in
+``pointer``'s 75 frames. Mode 2 left ``pointer``, because the 21 slots that
+these cases need do not fit in 75 frames with mode 2's added. Mode 2 with
+the alternate option runs in ``workload`` (an increment in frame 0 and a
+decrement in frame 4) and in ``profile``. POINTER is now checked by value
+in frame 22 (779) and after the stop (0).
 
 Five broken copies of the base hold these checks, each in ``pointer`` at
-12.86 ns. Release 1.6's ``pointer`` run passed all five. Line data leaves
+12.86 ns. Release 1.6's ``pointer`` run passed all five. Line data reaches
 the pins 512 output words after its sequencer word at zero phase, so J1 of
 the NDF to 0 (line word 3,276) shows at output word 3,788. The other copies
 show first on ``marker`` at the event word.
@@ -762,20 +762,19 @@ Until release 1.7 every time-out fell with the generator stopped and the
 port's hold register free, every start followed a commit of the whole
 shadow set, and no address above 0x00FF reached a register or a memory
 word. ``config`` now ends with a second short run. Right after the start, a
-register write packet at 0x009 with a count of 16 carries a COMMIT and
-nine more words (six unmapped words, PTR_VALUE, PTR_CTRL and PTR_PERIOD)
-and then stops. The commit waits for the next frame start, the command
-FIFO's 8 entries and the hold register take the nine words, and the
-4,096-cycle timer expires with the hold register still busy (interface
-specification, section Responses). The bench requires all 10 data words
-taken, the apply at least 20 control cycles after the expiry (otherwise
-the case did not happen and it is a bench error), TIMEOUT within 1,000
-line cycles of the apply, and the words read back. In our own runs of the
-merged testbench by hand, the commit applied 42.8 us after the expiry at
-12.86 ns and 34.4 us at 12.00 ns, and TIMEOUT came 13.9 and 12.6 line
-cycles after the apply. The stop then waits
-for word 4,500 of frame 1, so that the erratum's B1 and B2 counts equal
-the model's.
+register write packet at 0x009 with a count of 16 carries a COMMIT and nine
+more words (six unmapped words, PTR_VALUE, PTR_CTRL and PTR_PERIOD) and
+then stops. The commit waits for the next frame start, the command FIFO's 8
+entries and the hold register take the nine words, and the 4,096-cycle
+timer expires with the hold register still busy (interface specification,
+section Responses). The bench requires all 10 data words taken, the apply
+at least 20 control cycles after the expiry (otherwise the case did not
+happen and it is a bench error), TIMEOUT within 1,000 line cycles of the
+apply, and the words read back. In our own runs of the merged testbench by
+hand, the commit applied 42.8 us after the expiry at 12.86 ns and 34.4 us
+at 12.00 ns, and TIMEOUT came 13.9 and 12.6 line cycles after the apply.
+The stop then waits for word 4,500 of frame 1, so that the erratum's B1 and
+B2 counts equal the model's.
 
 ``config`` also writes one memory word at 0x0205 and expects BAD_RANGE
 with word 5 unchanged, reads 0x0205 and expects BAD_RANGE with zero data,
@@ -791,11 +790,11 @@ at interval 1, tone 0 and a two-entry profile loop. After the reset and the
 register-map read it starts the generator without a commit and compares
 4,000 words with the model, which runs on the reset values (interface
 specification, section Resets). Scratch copies that keep one group each
-through the reset failed the start on their own, the tone and the profile
-in word 0 (``marker[10]`` and ``marker[13]``), the pointer schedule in word
-3,276 (``marker[2]``) and the B1 schedule in word 1,080 (``marker[5]``).
-The tone's amplitude is 0 and the profile's steps leave phase bits 5:0 at
-0. Verilator carries ``edge_placer``'s ``a_phase_depth`` attempt that began
+through the reset each failed the start. A kept tone or profile fails in
+word 0 (``marker[10]`` or ``marker[13]``), a kept pointer schedule in word
+3,276 (``marker[2]``) and a kept B1 schedule in word 1,080 (``marker[5]``).
+The tone plays at amplitude 0 and the profile's steps leave phase bits 5:0
+at 0, to avoid a false failure in Verilator. Verilator carries ``edge_placer``'s ``a_phase_depth`` attempt that began
 before the line reset across it, and compares the new run's first word
 with the phase from before the reset. With a tone at 0x100000 the
 sign-off's Verilator bench failed ``resets`` seed 2 on that assertion,
@@ -1183,8 +1182,8 @@ Dated reads:
   (section Phase clamp). The clamped-words counter and EVENTS[0], which
   date the others, are themselves placed only against each other and the
   bit-error counter, and no broken copy shifts them.
-- The clears are not read by cycle. The register bank takes no command
-  while a commit is pending, so no read can sample the cycles just before
+- A limit bit's clear at a commit is not read by cycle. The register bank
+  takes no command while a commit is pending, so no read can sample the cycles just before
   the copy, and reads held behind the commit are not judged. Reads while
   the generator stops, and reads that need a value from before word 0 of
   the run, such as the counters' clear at a start, keep the window of the
@@ -1222,8 +1221,8 @@ Pointer schedule:
 - The interface specification does not give the cycle in which the
   pointer counters count. The RTL counts an adjustment or an NDF at the
   action frame's start and the model at its marker word, so a read between
-  the two would fail. No read of the bench list falls there, which is why
-  ``errors`` places its NDF in frame 20, and no check dates these counters.
+  the two would fail. ``errors`` places its NDF in frame 20 so that no
+  read falls there, and no check dates these counters.
 - The pointer and period copies are registered on the base at 12.86 ns
   only. The five of ``pointer`` and the three of ``errors`` for PTR_EXTRA 0
   and the NDFs failed the same way on the metal fix's sources at 12.00 ns
