@@ -756,7 +756,7 @@ Release 1.7 testbench
 Cases I1 to I5 came from the plan review's probe of release 1.6's
 testbench (read only, no simulation), which looked for faults that every
 run passed. M1 to M4 take up the weaknesses J1, J2, J3 and J6 that release
-1.6 listed, and N1 to N16 were found while this release's checks were
+1.6 listed, and N1 to N16 were found while release 1.7's checks were
 written. Every broken copy named below is made by
 ``tests/break_NAME.py`` and run by ``make test-bench-faults``, as in
 release 1.6. The testbench of release 1.6 passed the new copies of I1 to

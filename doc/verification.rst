@@ -1172,7 +1172,7 @@ the derived bound fails ``collision``, and PTR_PERIOD 1 and 2 act on
 adjustments that move in ``errors``. The SRAM wrapper's capture enable
 stuck at 1 can't be seen at the ports, and ``check-capture-enable`` proves
 it equal there (section SRAM model). The weaknesses below stay open, most
-of them found while this release's checks were written.
+of them found while release 1.7's checks were written.
 
 Dated reads:
 
