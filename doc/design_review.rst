@@ -755,16 +755,16 @@ Release 1.7 testbench
 
 Cases I1 to I5 came from the plan review's probe of release 1.6's
 testbench (read only, no simulation), which looked for faults that every
-run passed. M1 to M4 take up the weaknesses J1, J2, J3 and J6 that release
-1.6 listed, and N1 to N16 were found while release 1.7's checks were
-written. Every broken copy named below is made by
+run passed. M1 to M4 take up the weaknesses J1, J2, J3 and J6 that
+release 1.6 listed, and N1 to N16 were found while release 1.7's checks
+were written. Every broken copy named below is made by
 ``tests/break_NAME.py`` and run by ``make test-bench-faults``, as in
 release 1.6. The testbench of release 1.6 passed the new copies of I1 to
 I5, M2 and M3 in the runs named. Of M1's copies it passed
 ``metal_b1_limit_early`` in all twelve runs and failed the other three
 only in ``counters``, on an aimed read that landed late or on the
-counters that they misdated. No RTL changed, and no new check found a fault of the released
-RTL.
+counters that they misdated. No RTL changed, and no new check found a
+fault of the released RTL.
 
 .. list-table::
    :header-rows: 1
