@@ -878,6 +878,14 @@ fails the second copy with either model, since the simulator runs the
 kit's read before its write there and returns the word that the write
 replaces. No run changed, so the model adds no simulated time.
 
+With the model, the sign-off's gate simulation passes all twelve runs on
+the base's synthesized and final netlists from each of its four starts. The
+base's mutant and coverage checks give 27 of 30 and 18 of 20 mutants
+caught, 1,417 of 1,419 lines and 592 of 604 branches, the figures of the
+same bench with the kit's model. The sign-off's power check on the base's
+layout gives 110.3 mW on the ``workload`` run (logic 38.0 mW), as in run
+R6.
+
 The SRAM wrapper captures port 0's read data only in the cycle after a
 read. Every reader takes that data at the next edge, the register bank's
 response entry and stage 3 of the frame sequencer, so a wrapper whose
@@ -903,14 +911,6 @@ the packet rule as an assumption. In our own run by hand,
 ``check-capture-enable`` passed in 2.6 minutes, with the two equalities
 closed by induction in 71 s on the base and 68 s on the metal fix, and
 ``test-capture-enable-check`` found its counterexample 6 cycles deep.
-
-With the model, the sign-off's gate simulation passes all twelve runs on
-the base's synthesized and final netlists from each of its four starts. The
-base's mutant and coverage checks give 27 of 30 and 18 of 20 mutants
-caught, 1,417 of 1,419 lines and 592 of 604 branches, the figures of the
-same bench with the kit's model. The sign-off's power check on the base's
-layout gives 110.3 mW on the ``workload`` run (logic 38.0 mW), as in run
-R6.
 
 Runs outside the bench list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
