@@ -423,3 +423,14 @@ and area is the standard-cell area in um2 without the macros.
      - 0
      - 438,801 (compact 451,030)
      - signoff_r7.rst
+   * - T2
+     - the testbench of release 1.7 on the sources: bench at 12.86 and
+       12.00 ns, coverage, mutants at two seeds on the base and the metal
+       fix, 37 broken copies, capture-enable proofs; no layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench_t2.rst
