@@ -373,14 +373,15 @@ depth of the phase path on every run.
 
 The twelve runs must take under 40 s of simulation together, at 12.86 ns
 on the base and at 12.00 ns on the metal fix's sources. In release 1.6 they
-took 16.5 to 17.2 s in the sign-off's bench check (runs T1 below). Release
+took 16.5 to 17.2 s in the sign-off's bench check (runs T1). Release
 1.7 makes ``errors``, ``limits``, ``config`` and ``resets`` longer, and
 the stop's new checks add 5 to 53 line cycles to every other run that
 stops, ``workload`` excepted. ``workload``'s stimulus and length are
 unchanged, and its log differs only in the stop's new note
 (``FIGURE line_mbps 2488.34`` at 12.86 ns and 2666.67 at 12.00 ns, before
 and after). The line cycles below come from our own runs by hand with the
-simulator, seed 1 and 2 for ``resets``.
+simulator, seed 1 and 2 for ``resets``, and the base's agree with runs
+T2.
 
 .. list-table::
    :header-rows: 1
@@ -464,8 +465,9 @@ base at 12.86 ns and 23.8 s on the metal fix at 12.00 ns, against 19.9 s
 and 23.4 s for release 1.6's testbench run just after. ``pointer`` is the
 longest run, at 6.8 and 7.0 s. At a load of about 35 the base's sum
 reached 60.4 s, against 45.6 s for release 1.6, so the budget needs a
-machine that is not overloaded. The sign-off's bench check was not run on
-this testbench.
+machine that is not overloaded. The sign-off's bench check, which runs the
+bench in Verilator, gave 12.31 s on the base, 12.66 s on the metal fix and
+12.27 s at the FEC grade (runs T2).
 
 On the metal-fix revision, all twelve runs pass on the patched copy with the
 simulator and in Verilator. The patched testbench fails on the base RTL,
