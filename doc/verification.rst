@@ -134,7 +134,7 @@ test-bench-faults`` runs all 37 copies, 27 on the base's sources and 10 on
 the metal fix's, in ``make signoff`` and in CI. The sections below list
 each with its run and its first fault. In our own run by hand of ``make
 THREADS=2 test-bench-faults`` on the merged sources, the bench failed all
-37 with their expected first FAULT lines, in 3.2 minutes.
+37 with their expected first FAULT lines, in 3.2 minutes, as in runs T2.
 
 Reads in the line domain
 ~~~~~~~~~~~~~~~~~~~~~~~~
