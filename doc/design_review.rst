@@ -893,8 +893,9 @@ fault of the released RTL.
    * - N2
      - The bench allows the seventh line edge at a stop whose edge falls
        within 1 ns of the hand-over, for the kit's unit delay in a netlist
-       simulation. The margin is the bench's choice, and how the sign-off's
-       gate simulation times the flops was not checked.
+       simulation. The margin is the bench's choice. The sign-off's gate
+       simulation runs with zero unit delay (run R8), so only our own
+       netlist runs need it.
      - low
      - Listed in the verification notes.
      - ``collision``, ``tones``, open

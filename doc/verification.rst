@@ -1209,9 +1209,11 @@ Stop:
   built that way did. A clear one cycle late that comes from ``gen_run``
   fails on the outputs' deadline.
 - The 1 ns margin allows the seventh edge at stops whose line edge falls
-  within 1 ns of the hand-over. How the sign-off's gate simulation times
-  the flops was not checked. If it does, the aimed reads of ``counters``
-  carry the same hazard.
+  within 1 ns of the hand-over, so a stop one cycle slower than the
+  design's passes at those stops. The margin is the bench's choice. The
+  sign-off's gate simulation runs the netlists with zero unit delay (its
+  command line in run R8), so the margin matters only for our own netlist
+  runs with the kit's unit delay.
 - ``workload`` keeps the host's random read-back ready during its stop,
   since holding it would change its host traffic.
 
