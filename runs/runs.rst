@@ -434,3 +434,16 @@ and area is the standard-cell area in um2 without the macros.
      - -
      - -
      - bench_t2.rst
+   * - R8
+     - make signoff from a clean checkout of 2593118: five levels SIGNOFF
+       PASS, every own check passing but the erratum's listed miss, the
+       37 broken copies and the capture-enable proofs included; one make
+       release of all five bars on the same build; layouts byte-equal to
+       R7's
+     - +0.947 (compact +1.000 at 12.00 ns, +1.860 at 12.86 ns)
+     - 0
+     - +0.064 (compact +0.116)
+     - 40 (compact 2)
+     - 0
+     - 438,801 (compact 451,030)
+     - signoff_r8.rst
