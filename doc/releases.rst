@@ -1,0 +1,104 @@
+Releases
+========
+
+Each release of Semeru-JTG is one commit. From a clean checkout of that
+commit with an empty build folder, ``make signoff`` built every level that
+the release delivers and ran the sign-off command and our own checks on
+each, and ``make release`` then ran the release bars on the same build.
+The run records are under runs/ (their table is runs/runs.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 11 8 72
+
+   * - Release
+     - Commit
+     - Run
+     - Levels and what changed
+   * - 1.0
+     - 13a1f4a
+     - R1
+     - Base and ECO revisions, the first sign-off of the 5:1 strip with its
+       seven SRAMs, scan chains and clock tree. Setup +0.587 ns, hold
+       +0.095 ns, 13 tracks of global-route overflow
+   * - 1.1
+     - f9c7e0e
+     - R2
+     - Clock gating of both clocks, with leaf copies on the control clock
+       and ``scan_en`` as the gates' test enable. Logic power on the
+       workload went from 50.74 mW to 37.50 mW (runs L0 to L2). Overflow
+       27 tracks
+   * - 1.2
+     - 142c25b
+     - R3
+     - Spare cells in the base (720 spares and 40 ties) and the metal-fix
+       revision, which corrects the B1 and B2 counters on the spares. Base
+       and ECO signed off; the metal fix's release bar failed on
+       electrical at ss on 17 spare pins (run M1)
+   * - 1.3
+     - 4e22543
+     - R4
+     - The spare mix corrected from a dry run (828 spares), spare outputs
+       held, the metal fix with pin moves and spare buffers from a
+       committed ECO script. Three revisions signed off
+   * - 1.4
+     - e3daa31
+     - R5
+     - The compact derivative, a squarer outline of 4,406,893 um2 on the
+       metal fix's RTL, with its own floorplan, pins and feed points. Four
+       levels signed off
+   * - 1.5
+     - e28f0c7
+     - R6
+     - The derivative's FEC-rate grade: one layout, laid out again at
+       12.00 ns, signed off as ``semeru_jtg-compact-fec`` and as
+       ``semeru_jtg-compact`` at 77.76 MHz. Five levels signed off
+   * - 1.6
+     - ad6c94d
+     - R7
+     - Testbench only: reads dated in the line domain, the stop's
+       deadline, amplitude bits 22 and 23, fields at their top bits, the
+       testbench's own SRAM model and 17 broken copies. Layouts
+       byte-equal to run R6's
+   * - 1.7
+     - 2593118
+     - R8
+     - Testbench only: the last listed weaknesses of release 1.6 and the
+       review's cases I1 to I5, with their broken copies. Layouts
+       byte-equal to run R7's
+
+How the older releases build
+----------------------------
+
+Every release builds from its own checkout with ``make signoff``, on the
+tools of tools/README.rst. What each rebuild showed:
+
+- Run R2 rebuilt release 1.0's layouts from 13a1f4a and found the base's
+  and the ECO's final DEF and the synthesized netlist byte-equal to run
+  R1's (runs/signoff_r2.rst). Release 1.2 showed the same for f9c7e0e
+  against run R2, and release 1.3 showed two clean builds of 142c25b
+  byte-equal to each other.
+- Run R5 found release 1.3's base, ECO and metal fix byte-equal to run
+  R4's. Run R6 rebuilt release 1.4's base, ECO and metal fix byte-equal to
+  run R5's, and a clean checkout of e3daa31 built its derivative
+  byte-equal to run R5's.
+- Release 1.5's layouts build from e28f0c7, but the metal fix's slack test
+  fails there, because its broken-copy generator missed an indented line.
+  It passes from 53602ee on, whose layouts and sources are the same.
+- Runs R7 and R8 left every level's final DEF and synthesized netlist
+  byte-equal to the run before (runs/signoff_r7.rst and
+  runs/signoff_r8.rst).
+
+Release 1.2's metal fix was not signed off as released. Its layout builds,
+but the release bar fails on electrical, which release 1.3 closed.
+
+What each release kept
+----------------------
+
+The interface, the register map and the ports are those of release 1.0 in
+every revision. The ECO revision moves the marker bus to the south edge,
+and the metal fix adds STATUS[7:4] and INFO[7:4] and corrects the counting
+cycle of the B1 and B2 counters (interface specification, section
+Revisions). The base and ECO revisions keep that counter erratum, which
+their frozen RTL can't lose, as a listed miss of ``make
+check-counter-timing``.
