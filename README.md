@@ -16,8 +16,8 @@ the compact derivative at 77.76 MHz and at its FEC grade (one layout).
 Release 1.7 is commit 2593118, the state of run R8
 (runs/signoff_r8.rst). It changes the testbench, the model's self-check,
 the interface specification, the broken copies and our own checks, and no
-RTL, constraint, setting or layout: every level's final DEF and synthesized netlist are
-byte-equal to run R7's. The commits after it change documents and records
+RTL, constraint, setting or layout: every level's final DEF and
+synthesized netlist are byte-equal to run R7's. The commits after it change documents and records
 only: the verification notes, the design review's and the pending list's
 rows for this release, the release history and runs T2 and R8. The
 releases before it, their commits, runs and how they build are in
@@ -58,6 +58,7 @@ layouts are release 1.5's (run R6), unchanged since.
 | Verification | coverage, mutants (85% and 70%) | 99.86% of lines, 98.34% of branches; mutants 90% and 90% | the same | 99.86% and 98.35%; 90% and 90% | 99.86% and 98.35%; 90% and 90% | the same | sign-off, coverage and mutants |
 | Broken copies of the design | each fails its named bench run | 27 of 27 fail | (the base's RTL) | 10 of 10 fail at 12.86 ns | (the metal fix's RTL) | 9 of the 10 run at 12.00 ns too, and fail | own check (`test-bench-faults`) |
 | SRAM capture enable tied to 1 | equal to the wrapper where the design reads it | proved in the line domain | (the base's RTL) | proved | (the metal fix's RTL) | (the same RTL) | own check (`check-capture-enable`) |
+
 The base and ECO revisions count B1 and B2 errors at the error frame's
 start, an erratum of their frozen RTL (interface specification, section
 Errata). The metal fix and the derivative count on the marker words and
