@@ -156,4 +156,6 @@ CI
 0 failed, in 909 seconds. The capture-enable proof and its failing copy
 are steps of their own now. On a clean checkout of 0da3282, whose commits
 after 2593118 change documents and records only, beside the release bars:
-10 passed, 0 failed, in 702 seconds.
+10 passed, 0 failed, in 702 seconds. Again on a clean checkout of 0850b0f,
+with the README and the records of this run, on an otherwise idle machine:
+10 passed, 0 failed, in 795 seconds.
