@@ -77,11 +77,12 @@ Ports
    * - ``scan_en``
      - in
      - both
-     - Scan shift enable (0 in functional mode)
+     - Scan shift enable, which also opens every clock gate (0 in
+       functional operation)
    * - ``test_mode``
      - in
      - both
-     - Test mode: bypasses the reset synchronizers, opens the clock gates
+     - Test mode: bypasses the reset synchronizers
    * - ``scan_in[15:0]``
      - in
      - both
@@ -94,6 +95,9 @@ Ports
 Both streams use the usual valid/ready rule. A word is transferred on a
 rising edge of ``ctrl_clk`` at which valid and ready are both high. A sender
 that raises valid keeps the word and valid unchanged until the transfer.
+A line reset is the exception: it lowers ``cfg_out_valid`` until the flush
+is answered, also under a word not yet transferred, which is then offered
+again unchanged. A control reset drops the word.
 Ready may change at any time and never depends combinationally on valid.
 ``scan_en`` and ``test_mode`` must be 0 in functional operation. The shift
 mode is described in the plan.
@@ -173,14 +177,16 @@ status code in bits 27:24, in place of the target.
        before the time-out have been written
    * - 5
      - ABORTED
-     - The line domain was reset during the packet. See Resets below
+     - The line domain was reset during the packet. See Resets below.
+       A line reset after the line domain has finished the packet may end
+       it OK or ABORTED
 
-Where several codes apply, ABORTED wins over TIMEOUT, and TIMEOUT over
-BAD_TARGET and BAD_RANGE. Registers at unmapped addresses read as zero and
-ignore writes, with status OK. A write to a read-only register is ignored.
-The status of a write packet is sent once its last word has been carried out
-in the line domain, so OK after a COMMIT write means that the commit has
-applied.
+Where several codes apply, ABORTED wins over TIMEOUT, TIMEOUT over
+BAD_TARGET, and BAD_TARGET over BAD_RANGE. Registers at unmapped addresses
+read as zero and ignore writes, with status OK. A write to a read-only
+register is ignored. The status of a write packet is sent once its last
+word has been carried out in the line domain, so OK after a COMMIT write
+means that the commit has applied.
 
 A time-out can also fall while the command path is full. After a COMMIT
 write that waits for its frame start (section Commits), the command FIFO's
@@ -225,7 +231,7 @@ Reset values are zero unless the table gives another.
      - RESET_FLAGS
      - RW1C
      - [0] the line domain was reset (1 after every line reset); [1] the
-       control domain was reset
+       control domain was reset while the line domain was not
    * - 0x003
      - STATUS
      - RO
@@ -275,8 +281,8 @@ Reset values are zero unless the table gives another.
      - PTR_BURST
      - shadow
      - [15:0] periods with adjustment and [31:16] periods without, each
-       0 to 65,535. With [15:0] at 0 no period has an adjustment, and with
-       [31:16] at 0 every period has one
+       0 to 65,535. With [15:0] at 0 no period has an adjustment, whatever
+       [31:16] holds, and with only [31:16] at 0 every period has one
    * - 0x014
      - PTR_EXTRA
      - shadow
@@ -380,8 +386,11 @@ A write to COMMIT copies every shadow register into the active set that the
 generator uses. While the generator runs, the copy is made at the next frame
 start, so that the frame sequencer and the phase path change on the same
 word, and ``marker[1]`` flags that word. While it is stopped, the copy is made
-at once. A commit that reaches the register bank in the last few cycles before a
-frame start may wait for the following one. From the commit until the copy,
+at once. A commit that the register bank carries out in the cycle in which
+word 9,719 enters the frame sequencer waits for the following frame start.
+A commit that follows a write of 1 to GEN_CTRL waits as while the generator
+runs, and frame 0's start does not take it, so the run begins on the active
+set that the start found. From the commit until the copy,
 STATUS[1] is 1 and the register bank
 takes no further command, so a write that follows a commit in the stream
 always belongs to the next commit. The command FIFO then fills, and
@@ -399,6 +408,7 @@ Start and stop
 
 A write of 1 to GEN_CTRL[0] starts the generator and a write of 0 stops it,
 as the plan describes (section Start and stop). Neither waits for a commit.
+A write of 1 while the generator runs has no effect.
 A stop is timed from the rising edge E of ``ctrl_clk`` that transfers the
 data word of the GEN_CTRL write on the configuration stream. The port hands
 the word to the command FIFO at the next ``ctrl_clk`` edge, the hand-over,
@@ -453,6 +463,10 @@ the sixth ``line_clk`` edge after Lh, or the seventh, and in every case from
 at most 10 line cycles after E (128.6 ns at 12.86 ns, 120.0 ns at
 12.00 ns). They stay zero until the next start.
 
+Word 0 of frame 0 enters the frame sequencer in the cycle that begins 7 line
+edges after Lh, or 8 when the synchronizer misses Lh, with Lh taken for the
+GEN_CTRL write as for a stop.
+
 STATUS[0] reads 1 up to the line cycle that begins 5 edges after Lh, and 0
 from that cycle on, or from the cycle after it when the synchronizer misses
 Lh. In that first cycle the run's last word is on the pins. A read can't be
@@ -504,7 +518,9 @@ be placed more closely from the host's side. At 77.76 MHz and 50 MHz it
 comes 91 to 117 ns after E. The timing holds because the register bank is
 idle when the header arrives. The port takes a header only after the
 previous response, and the status of a COMMIT write is sent once the commit
-has applied, so no commit is pending either. The response path holds an
+has applied, so no commit is pending either. A read that reaches the
+register bank while a commit waits, which only a control reset allows, is
+sampled after the copy, in address order. The response path holds an
 output register and 8 FIFO entries, so a packet of up to 9 registers is
 sampled in consecutive cycles whatever the host does on ``cfg_out``. The
 registers after the ninth wait for room in the response path, which depends
@@ -517,7 +533,8 @@ word and reads n in the cycle in which word n + 1 of the run enters the
 frame sequencer (section Errata). A read of 0x030 to 0x033 that returns n
 as its bit-error count sampled the B1 counter in the cycle of word n - 2.
 The clamped-words counter and EVENTS[0] date a read in the same way
-(section Phase clamp).
+(section Phase clamp). STATUS[3:2] and PRF_POSITION read the state of the
+word that entered the frame sequencer 5 cycles before the sample.
 
 Limit reached
 -------------
@@ -708,6 +725,8 @@ and handles the packet in progress as follows:
 
 A control reset alone clears the packet parser and the read-back stream, so
 both streams restart at a packet boundary, and the host must restart them too.
+Neither stream transfers a word from the third ``ctrl_clk`` edge after
+``ctrl_rst_n`` falls.
 The line domain is not reset. Its access engine stops at a word boundary
 once it sees the flush, a few line cycles after the reset asserts. Words that
 had already reached the command FIFO may be carried out in those cycles, with
@@ -721,7 +740,10 @@ With both resets together, both domains start afresh and RESET_FLAGS reads
 ``cfg_in_ready`` and ``cfg_out_valid`` stay low until both domains are out of
 reset and both have acknowledged the flush, so no port accepts a transfer
 while the logic behind it is in reset. A header offered in the first cycle
-after a reset ends is taken as soon as ready rises.
+after a reset ends is taken as soon as ready rises. ``cfg_in_ready`` rises
+within 16 cycles of ``ctrl_clk`` after both resets have ended, unless a line
+reset has left the port with response words to send, in which case it rises
+once the host has taken the status word.
 
 Revisions
 ---------
@@ -819,7 +841,11 @@ cycles after it enters.
    * - Bit errors
      - 2 cycles after the word that carries the inverted bit enters
      - As in the base revision
+   * - Increments, decrements, NDF events
+     - Word 2 of the action frame
+     - As in the base revision
 
+A stop before the frame's event word therefore leaves the action counted.
 Every counter clears when the generator starts and keeps its count while the
 generator is stopped. A commit clears no counter, not even one whose group it
 restarts.
