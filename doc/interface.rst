@@ -775,24 +775,33 @@ so the word for a given tone frequency is smaller by 238/255 than at
 Errata
 ------
 
-The base and ECO revisions have the same RTL and one erratum, which the
-metal-fix revision and the compact derivative correct. The plan (section
-Error insertion) has every
-error counter count on the word that raises its marker bit.
+The base and ECO revisions have the same RTL and the errata below, which
+the metal-fix revision and the compact derivative correct. The plan (section Error insertion) has every error
+counter count on the word that raises its marker bit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 58 20
+   :widths: 20 50 14 16
 
    * - Erratum
-     - Base and ECO revisions
+     - Behaviour
+     - Affects
      - Corrected in
    * - B1 and B2 counted at the frame start
      - The B1 and B2 counters count an error frame as it starts, more than
        1,000 and 4,000 words before its errored B1 and B2 words. A read in
        between finds the frame counted, and a stop in between leaves it
        counted although its errored bytes were never sent
+     - Base and ECO revisions
      - Metal-fix revision and compact derivative (INFO[7:4] reads 1)
+   * - No ABORTED for a packet that the port answers itself
+     - A line reset during a packet that ends BAD_TARGET or BAD_RANGE
+       leaves that code in the status word, where section Status codes
+       wants ABORTED (code 5). A read packet still returns its full length
+       of zero words, and a write packet's data words are still taken and
+       discarded
+     - Base and ECO revisions
+     - Metal-fix revision and compact derivative
 
 Each counter reads its new count from the cycle given below. As in the
 section Limit reached, a cycle is named by the word that enters the frame

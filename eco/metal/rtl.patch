@@ -1,3 +1,21 @@
+--- a/rtl/cfg_port.sv
++++ b/rtl/cfg_port.sv
+@@ -196,13 +196,13 @@
+     end
+   end
+ 
+-  // Line reset seen during a forwarded packet
++  // Line reset seen during a packet, forwarded or answered here
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       aborted_q <= 1'b0;
+     end else if (state_q == S_HEADER) begin
+       aborted_q <= 1'b0;
+-    end else if (!link_ok && forward_q && (state_q != S_STATUS)) begin
++    end else if (!link_ok && (state_q != S_STATUS)) begin
+       aborted_q <= 1'b1;
+     end
+   end
 --- a/rtl/error_schedule.sv
 +++ b/rtl/error_schedule.sv
 @@ -7,7 +7,8 @@
