@@ -794,6 +794,14 @@ counter count on the word that raises its marker bit.
        counted although its errored bytes were never sent
      - Base and ECO revisions
      - Metal-fix revision and compact derivative (INFO[7:4] reads 1)
+   * - FRAME_COUNT one word late
+     - FRAME_COUNT takes each frame's count in the cycle in which the
+       frame's word 0 enters the frame sequencer, so it reads j from word 0
+       of frame j and j + 1 from word 1 on, where the plan (section Start and
+       stop) has j + 1 from word 0. POINTER in the same packet changes at
+       word 0, as specified
+     - Base and ECO revisions
+     - Metal-fix revision and compact derivative
    * - No ABORTED for a packet that the port answers itself
      - A line reset during a packet that ends BAD_TARGET or BAD_RANGE
        leaves that code in the status word, where section Status codes
