@@ -775,8 +775,9 @@ so the word for a given tone frequency is smaller by 238/255 than at
 Errata
 ------
 
-The base and ECO revisions have the same RTL and the errata below, which
-the metal-fix revision and the compact derivative correct. The plan (section Error insertion) has every error
+The base and ECO revisions have the same RTL and the errata below. The
+metal-fix revision corrects all but the last, and the compact derivative
+corrects all four. The plan (section Error insertion) has every error
 counter count on the word that raises its marker bit.
 
 .. list-table::
@@ -810,6 +811,16 @@ counter count on the word that raises its marker bit.
        discarded
      - Base and ECO revisions
      - Metal-fix revision and compact derivative
+   * - Profile entries read long before they play
+     - The profile player reads an entry when the entry three places before
+       it begins, and after a restart reads PRF_FIRST and the next three
+       entries at once. A host write of a PRF word made after that read is
+       ignored for that pass, up to three entries' time ahead, where the
+       plan (section Profile player) has each entry read at most 9 cycles
+       before its first word is used. With a hold unit of 1,500 and h = 0,
+       a write of entry 1 made 1,000 words before it begins does not play
+     - Base, ECO and metal-fix revisions
+     - Compact derivative
 
 Each counter reads its new count from the cycle given below. As in the
 section Limit reached, a cycle is named by the word that enters the frame

@@ -377,10 +377,15 @@ PRF_FIRST, even with play off. When playback is done, PRF_POSITION stays at
 PRF_LAST with its done bit set. Wander steps are step entries, MTIE-shaped
 profiles are series of ramps.
 
-Entries are read from port 1 of the PRF macro a few cycles ahead of use, one
-per cycle at most. The host writes PRF through port 0. When both address the
-same word in one cycle, the wrapper forwards the host's write data to the
-playback read, so the playback gets the new data.
+Entries are read from port 1 of the PRF macro one per cycle at most, and each
+at most 9 cycles before the player uses its first word. The player uses the
+entry of output word ``n`` in the cycle in which word ``n + 4`` enters the
+frame sequencer, so an entry that begins at word ``n`` is read in the cycle of
+word ``n - 5`` or later, and a host write that reaches the memory in that
+cycle or before plays. A series of one-word entries is read one per cycle. The
+host writes PRF through port 0. When both address the same word in one cycle,
+the wrapper forwards the host's write data to the playback read, so the
+playback gets the new data.
 
 Pointer steps
 ~~~~~~~~~~~~~
