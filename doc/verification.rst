@@ -1127,7 +1127,11 @@ Own checks
      - Two sequential proofs from reset that the derivative's ``tone_nco``
        and every unit that its own patch changes equal release 1.4's RTL:
        the synthesized unit by the equivalence check with registers free,
-       and the two RTL copies by an open prover, closed by induction
+       and the two RTL copies by an open prover, closed by induction.
+       ``profile_player``, which the derivative changes on purpose (the
+       interface specification, section Errata), is listed in the makefile
+       as an exception with its reason and left out, and the check fails if
+       a listed unit's file no longer differs
      - amplitude bit 23 dropped from the high product, which both proofs
        fail (``test-compact-rtl-check``). The ``tones`` run fails it as
        well, and ``workload`` passes it

@@ -4,8 +4,13 @@ COMPACT_RTL_BUILD = build/$(DESIGN)/compact_rtl
 COMPACT_RTL_UNITS = tone_nco
 COMPACT_RTL_PROOF_TIME ?= 1200
 
+# Units that differ on purpose, each with its reason
+# profile_player: reads each entry at most 9 cycles before use (interface specification, section Errata)
+COMPACT_RTL_CHANGED = profile_player
+
 # Each unit whose file the derivative's patch changes, and tone_nco always,
-# is proved equal to release 1.4's twice. The equivalence check takes the
+# is proved equal to release 1.4's twice, but for the units listed above as
+# changed on purpose, whose files must differ. The equivalence check takes the
 # derivative's unit after synthesis and can match registers that moved. It
 # refuses RTL as the candidate, so a miter of the two RTL copies is proved
 # as well. Both proofs assume reset asserted in the first cycle and nothing
@@ -14,7 +19,8 @@ COMPACT_RTL_PROOF_TIME ?= 1200
 # flops behind them. An undecided proof or a time-out fails.
 # $(call prove_units,release rtl,derivative rtl,work dir)
 prove_units = python3 flow/compact_rtl/prove_units.py $(1) $(2) $(3) \
-	$(foreach unit,$(COMPACT_RTL_UNITS),--always $(unit)) --timeout $(COMPACT_RTL_PROOF_TIME) \
+	$(foreach unit,$(COMPACT_RTL_UNITS),--always $(unit)) $(foreach unit,$(COMPACT_RTL_CHANGED),--changed $(unit)) \
+	--timeout $(COMPACT_RTL_PROOF_TIME) \
 	--equivalence "$(call check_unit_equivalence,$(SLOW_LIB),$(TECH_LEF))"
 
 .PHONY: check-compact-rtl test-compact-rtl-check

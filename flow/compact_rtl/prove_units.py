@@ -321,6 +321,7 @@ def main():
     parser.add_argument("derivative", type=Path, help="the derivative's RTL folder")
     parser.add_argument("work", type=Path)
     parser.add_argument("--always", action="append", default=[], help="a unit proved even if unchanged")
+    parser.add_argument("--changed", action="append", default=[], help="a unit that differs on purpose, not proved")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--reset", default="rst_n")
     parser.add_argument("--depth", type=int, default=40, help="cycles searched for the shortest counterexample")
@@ -340,6 +341,16 @@ def main():
 
     release, derivative = args.release.resolve(), args.derivative.resolve()
     units, faults = units_to_prove(release, derivative, args.always)
+
+    # A unit listed as changed must differ, so that the list can't outlive
+    # the change, and it leaves the proofs
+    for module in args.changed:
+        if (module, f"{module}.sv") in units:
+            units.remove((module, f"{module}.sv"))
+            print(f"Check: {module} differs from release 1.4's on purpose and is not proved")
+        else:
+            faults.append(f"{module} is listed as changed on purpose, but its file equals release 1.4's "
+                          "or declares other modules")
     passed = not faults
     for fault in faults:
         print(f"Check: FAIL {fault}")
