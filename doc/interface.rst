@@ -806,7 +806,7 @@ counter count on the word that raises its marker bit.
    * - No ABORTED for a packet that the port answers itself
      - A line reset during a packet that ends BAD_TARGET or BAD_RANGE
        leaves that code in the status word, where section Status codes
-       wants ABORTED (code 5). A read packet still returns its full length
+       asks for ABORTED (code 5). A read packet still returns its full length
        of zero words, and a write packet's data words are still taken and
        discarded
      - Base and ECO revisions
