@@ -736,7 +736,8 @@ is set. The generator runs on with its registers unchanged, and a pending
 commit still applies.
 
 With both resets together, both domains start afresh and RESET_FLAGS reads
-1. In every case,
+1. After resets of the two domains that overlap, RESET_FLAGS reads 1 or 3.
+In every case,
 ``cfg_in_ready`` and ``cfg_out_valid`` stay low until both domains are out of
 reset and both have acknowledged the flush, so no port accepts a transfer
 while the logic behind it is in reset. A header offered in the first cycle
