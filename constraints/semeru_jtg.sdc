@@ -2,13 +2,34 @@
 
 # Line clock
 create_clock -name line_clk -period $line_period [get_ports line_clk]
-set_clock_uncertainty -setup 0.39 [get_clocks line_clk]
-set_clock_uncertainty -hold 0.05 [get_clocks line_clk]
+set line_setup_uncertainty 0.39
+set line_hold_uncertainty 0.05
+set_clock_uncertainty -setup $line_setup_uncertainty [get_clocks line_clk]
+set_clock_uncertainty -hold $line_hold_uncertainty [get_clocks line_clk]
 
 # Control clock
 create_clock -name ctrl_clk -period $ctrl_period [get_ports ctrl_clk]
 set_clock_uncertainty -setup 0.6 [get_clocks ctrl_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ctrl_clk]
+
+# SRAM inputs
+# The macro's view stops at 0.04 ns of input slew and gives flat setup and
+# hold figures that leave out the macro's own clock buffer. A circuit
+# simulation of its input flops behind that buffer, for input slews up to
+# the 1.5 ns limit below and clock slews up to 0.3 ns, needs up to 0.27 ns
+# more setup than the view's rise at 0.04 ns and up to 0.50 ns more hold
+# than the view (integration notes, section SRAM input timing). The macros'
+# clock pins carry those margins as uncertainty, which replaces the clock's
+# there, so it includes the clock's. Synthesis would read a pin's
+# uncertainty as the whole clock's, so it skips these lines; the SRAM paths
+# have several ns to spare there.
+set sram_setup_margin 0.27
+set sram_hold_margin 0.50
+if {![info exists ::env(SYNTH_TOP)]} {
+    set sram_clock_pins [get_pins *u_macro/clk*]
+    set_clock_uncertainty -setup [expr {$line_setup_uncertainty + $sram_setup_margin}] $sram_clock_pins
+    set_clock_uncertainty -hold [expr {$line_hold_uncertainty + $sram_hold_margin}] $sram_clock_pins
+}
 
 # Drivers, loads and slew
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
