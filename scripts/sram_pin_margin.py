@@ -40,7 +40,6 @@ UNSAFE_SETUP = -1.5
 UNSAFE_HOLD = -2.5
 FIRST_STEP = 0.01
 RESOLUTION = 0.001
-PUSH_OUT = 1.10
 
 # A 20 ps print step moved results by 2 ps at most against 5 ps, at half the run time
 TIME_STEP = "20p"
@@ -230,10 +229,11 @@ def measured(output, name):
 class Flop:
     """One simulator session for a port, corner and starting Q level."""
 
-    def __init__(self, session, vdd, rising_q):
+    def __init__(self, session, vdd, rising_q, push_out):
         self.session = session
         self.vdd = vdd
         self.rising_q = rising_q
+        self.push_out = push_out
 
     def trial(self, kind, d_slew, clk_slew, offset, deadline=None):
         vdd = self.vdd
@@ -273,7 +273,7 @@ class Flop:
         if not passed:
             raise MarginError(f"the flop never captures: {kind}, D slew {d_slew} ns, CLK slew {clk_slew} ns, "
                               f"D steady from {SAFE_OFFSET} ns around the edge")
-        deadline = PUSH_OUT * reference
+        deadline = self.push_out * reference if self.push_out else None
         unsafe = UNSAFE_SETUP if kind == "setup" else UNSAFE_HOLD
 
         def passes(offset):
@@ -334,12 +334,12 @@ def next_guess(found, d_slew, first):
 
 
 def characterize(task):
-    deck, log_path, corner, port, rising_q, d_slews, clk_slews = task
+    deck, log_path, corner, port, rising_q, d_slews, clk_slews, push_out = task
     vdd = CORNERS[corner][2]
     session = Session(deck, log_path)
     rows = []
     try:
-        flop = Flop(session, vdd, rising_q)
+        flop = Flop(session, vdd, rising_q, push_out)
         for kind in ("setup", "hold"):
             edge = ("rise" if rising_q else "fall") if kind == "setup" else ("fall" if rising_q else "rise")
             first = None
@@ -488,6 +488,8 @@ def main():
     parser.add_argument("--out", default="build/sram_margin")
     parser.add_argument("--tables-only", action="store_true", help="write the summary from an earlier run's CSV")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--push-out", type=float, default=1.10,
+                        help="clock to Q limit as a multiple of its value with D steady, 0 for a correct Q alone")
     parser.add_argument("--corners", default=",".join(CORNERS))
     parser.add_argument("--ports", default="0,1")
     parser.add_argument("--d-slews", default=",".join(map(str, D_SLEWS)))
@@ -534,7 +536,8 @@ def main():
                 name = f"port{port}_{corner}_{'q_rise' if rising_q else 'q_fall'}"
                 deck = out / "decks" / f"{name}.sp"
                 deck.write_text(deck_text(cells_path, corner, trees[port], rising_q))
-                tasks.append((deck, out / "decks" / f"{name}.log", corner, port, rising_q, d_slews, clk_slews))
+                tasks.append((deck, out / "decks" / f"{name}.log", corner, port, rising_q, d_slews, clk_slews,
+                              arguments.push_out))
 
     rows, failures = [], []
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
