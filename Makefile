@@ -12,6 +12,7 @@ include flow/compact_rtl.mk
 include flow/capture.mk
 include flow/bench.mk
 include flow/bench_faults.mk
+include flow/sram_margin.mk
 
 # Continuous integration: sign-off of the sources, the flow through
 # placement with its checks, equivalence, and the early sign-off
@@ -87,6 +88,7 @@ signoff-base:
 	$(MAKE) check-power-sources test-power-sources-check || status=1; \
 	$(MAKE) test-bench-faults-base || status=1; \
 	$(MAKE) check-capture-enable test-capture-enable-check || status=1; \
+	$(MAKE) test-sram-margin || status=1; \
 	exit $$status
 
 signoff-eco:

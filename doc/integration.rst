@@ -131,6 +131,156 @@ kit's model returns either word by the simulator's order. The block never
 makes such a read, and a top-level simulation with this model shows it if
 a change ever does.
 
+SRAM input timing
+~~~~~~~~~~~~~~~~~
+
+Every input of the SRAM macro is captured by the same flip-flop
+(``sky130_fd_bd_sram__openram_dff``) on the rising clock edge. The pins go
+straight to the flip-flop's D with no gate between them: ``addr0[8:2]`` and
+``addr1[8:2]`` into the row address registers, ``addr0[1:0]`` and
+``addr1[1:0]`` into the column address registers, ``din0`` and ``wmask0``
+into their own registers, and ``csb0``, ``web0`` and ``csb1`` into the
+control logic's registers (the same flip-flop followed by two inverters).
+The clock pins do not reach the flip-flops directly. Each drives a chain of
+six inverters in the control logic, whose output (``clk_buf0``,
+``clk_buf1``) clocks the port's registers: 47 flip-flops on port 0 and 10 on
+port 1, plus two gates of the control logic. The netlist holds no wiring,
+so the chain is the whole clock path that we can see.
+
+The Liberty view is typical only and gives flat tables: setup 0.103 ns and
+hold -0.056 ns at every slew, with a slew index that ends at 0.04 ns. Our
+layouts drive these pins with slews up to 1.35 ns at ss_100C_1v60, and the
+constraints allow 1.5 ns. We therefore simulated the flip-flop from the
+kit's transistor netlist, together with the port's clock chain and its full
+clock load, and measured setup and hold at the macro's pins.
+
+Setup and hold were found by bisection to 1 ps, for D rising and falling,
+with D slews from 0.04 to 1.5 ns and clock-pin slews from 0.04 to 0.3 ns
+(10% to 90%, the view's thresholds). Times run from the 50% point of D to
+the 50% point of the clock pin, and a point passes when Q settles to the
+new value with at most 10% more clock to Q delay than with D held steady.
+``make sram-margin`` runs the simulations and writes the whole table,
+including each arc, port and delta, to ``build/sram_margin/pin_margin.csv``.
+
+.. list-table:: Setup and hold at the SRAM input pins, worst of both edges and ports, in ns (source: ``make sram-margin``)
+   :header-rows: 1
+   :widths: 18 10 12 12 12 12 12 12
+
+   * - Corner
+     - D slew
+     - Setup, CLK 0.04
+     - Setup, CLK 0.15
+     - Setup, CLK 0.3
+     - Hold, CLK 0.04
+     - Hold, CLK 0.15
+     - Hold, CLK 0.3
+   * - ss_100C_1v60
+     - 0.04
+     - -0.244
+     - -0.285
+     - -0.332
+     - 0.356
+     - 0.393
+     - 0.438
+   * - ss_100C_1v60
+     - 1.5
+     - 0.016
+     - -0.025
+     - -0.071
+     - 0.123
+     - 0.160
+     - 0.204
+   * - tt_025C_1v80
+     - 0.04
+     - -0.167
+     - -0.190
+     - -0.206
+     - 0.258
+     - 0.279
+     - 0.294
+   * - tt_025C_1v80
+     - 1.5
+     - 0.003
+     - -0.019
+     - -0.035
+     - 0.114
+     - 0.134
+     - 0.149
+   * - ff_n40C_1v95
+     - 0.04
+     - -0.128
+     - -0.138
+     - -0.139
+     - 0.203
+     - 0.213
+     - 0.213
+   * - ff_n40C_1v95
+     - 1.5
+     - 0.028
+     - 0.020
+     - 0.021
+     - 0.145
+     - 0.154
+     - 0.152
+
+.. list-table:: Largest rise of setup and hold against the 0.04 ns point, in ps (source: ``make sram-margin``)
+   :header-rows: 1
+   :widths: 20 12 28 12 28
+
+   * - Corner
+     - Setup
+     - at D slew, clock slew (ns)
+     - Hold
+     - at D slew, clock slew (ns)
+   * - ss_100C_1v60
+     - 261
+     - 1.5, 0.04
+     - 81
+     - 0.04, 0.3
+   * - tt_025C_1v80
+     - 170
+     - 1.5, 0.04
+     - 38
+     - 0.04, 0.3
+   * - ff_n40C_1v95
+     - 159
+     - 1.5, 0.04
+     - 12
+     - 0.04, 0.3
+
+Setup grows with D slew and shrinks with clock slew, because a slower clock
+pin delays the internal clock. Hold does the opposite. Against the point at
+0.04 ns for both slews, of the same port, arc and corner, setup rises by at
+most 261 ps (port 0, D rising, ss_100C_1v60, D slew 1.5 ns, clock slew
+0.04 ns). Hold rises by at most 81 ps (ss_100C_1v60, clock slew 0.3 ns,
+D slew 0.04 ns). Rounded up to 10 ps, this gives a slew margin of 0.27 ns
+for setup and 0.09 ns for hold, over the view's figures.
+
+The view's flat figures do not match the pins at zero slew, which matters
+more than the slew margin for hold. Setup at the pins is below the view's
+0.103 ns at every point (largest 0.028 ns), so the view covers setup
+everywhere by 75 ps or more. Hold at the pins reaches 0.438 ns, which is
+0.494 ns more than the view's -0.056 ns, so a hold margin of 0.50 ns over
+the view is needed to cover every point. The view's figures look like the
+flip-flop's own, timed at its clock input rather than at the clock pin. At
+ss_100C_1v60 the clock chain delays port 0's clock by about 0.41 ns, and
+0.356 - 0.41 = -0.054 ns is close to the view's hold.
+
+The constraints therefore give the macros' clock pins 0.27 ns more setup
+uncertainty and 0.50 ns more hold uncertainty than the line clock's, 0.66
+and 0.55 ns in all, at every corner and in both modes. The setup margin
+covers the rise with slew, though the view's setup already covers every
+simulated point; the hold margin covers every point over the view. The
+design-wide 1.5 ns slew limit stays the limit at these pins, and sign-off
+lists them because the view's own 0.04 ns limit is met by no cell.
+
+Timing at the SRAM pins is an estimate. It rests on the typical-only view
+and on this simulation, which has one flip-flop, no wiring inside the
+macro, the kit's ss, tt and ff models only and no mismatch. The clock
+chain inside the macro would delay the clock a little more with wiring,
+which raises hold; the 0.50 ns margin is the figure that the chip's own
+SRAM characterization, if it has one, should replace.
+
 Pins
 ----
 

@@ -14,7 +14,7 @@ model = ["tb/sram_macro.v"]
 # SRAM input pins carry a 0.04 ns slew limit in the macro's view
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*", "*u_macro/din0*", "*u_macro/csb0", "*u_macro/csb1", "*u_macro/web0"]
-reason = "the macro view limits input slew to 0.04 ns, which no kit cell meets; the constraints hold these pins to 1.5 ns"
+reason = "the macro view limits input slew to 0.04 ns, which no kit cell meets; the constraints hold these pins to the design-wide 1.5 ns and give the macro clock pins 0.27 ns of setup and 0.50 ns of hold margin, which a circuit simulation of the macro input flops finds enough for slews up to 1.5 ns (integration notes, section SRAM input timing)"
 
 # Crossings
 # Each reset is sampled by its own clock for assertion and release.
