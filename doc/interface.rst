@@ -775,13 +775,15 @@ and in the line clock.
    * - Metal fix
      - ``semeru_jtg-metal``
      - 1
-     - the ECO revision in metal and vias only: STATUS[7:4] and the
-       counters below
+     - the ECO revision in metal and vias only: STATUS[7:4], the counters,
+       FRAME_COUNT and ABORTED as in section Errata
    * - Compact derivative
      - ``semeru_jtg-compact``
      - 1
-     - the metal fix's function and the ECO revision's pins and budgets,
-       laid out anew in a 2:1 outline for a shorter and deeper slot
+     - the metal fix's function with the profile player's reads mended (section
+       Errata), and the ECO revision's pins and budgets, laid out anew in a
+       2:1 outline for a shorter and deeper slot. INFO[7:4] does not tell
+       it from the metal fix
    * - Compact derivative, FEC-rate grade
      - ``semeru_jtg-compact-fec``
      - 1
