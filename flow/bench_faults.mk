@@ -1,8 +1,9 @@
 # Broken copies of the design, each of which a named testbench run must fail
 #
 # A broken copy is made by tests/break_NAME.py on a fresh copy of the
-# sources (rtl/, tb/ and model/ of the repository, or the metal fix's
-# patched copies, which the compact derivative shares). The copy passes only
+# sources (rtl/, tb/ and model/ of the repository, the metal fix's patched
+# copies, or the compact derivative's RTL with the metal fix's testbench and
+# model, which it shares). The copy passes only
 # when the run ends in BENCH FAIL with a first FAULT line that matches the
 # expected pattern. A compile error, crash, time-out, watchdog or a passing
 # run fails it, and so does a run of the unbroken sources that does not pass.
@@ -12,15 +13,21 @@ FAULT_MACRO_MODEL = $(SRAM_MODEL)
 BENCH_FAULTS :=
 BENCH_FAULTS_base :=
 BENCH_FAULTS_metal :=
+BENCH_FAULTS_compact :=
 
-# Sources of each kind: folder holding rtl/, tb/ and model/
-fault_root_base = .
-fault_root_metal = $(METAL_SOURCES)
+# Sources of each kind: the folder holding rtl/, and the one holding tb/ and model/
+fault_rtl_base = .
+fault_bench_base = .
+fault_rtl_metal = $(METAL_SOURCES)
+fault_bench_metal = $(METAL_SOURCES)
+fault_rtl_compact = $(COMPACT_SOURCES)
+fault_bench_compact = $(METAL_SOURCES)
 fault_needs_base =
 fault_needs_metal = metal-sources
+fault_needs_compact = compact-sources
 
-# $(call fault_files,source root) lists the design and bench in compile order
-fault_files = $(call sim_files,$(FAULT_MACRO_MODEL) $(patsubst rtl/%,$(1)/rtl/%,$(RTL_SOURCES)),$(patsubst %,$(1)/%,$(BENCH_SOURCES)))
+# $(call fault_files,rtl root,bench root) lists the design and bench in compile order
+fault_files = $(call sim_files,$(FAULT_MACRO_MODEL) $(patsubst rtl/%,$(1)/rtl/%,$(RTL_SOURCES)),$(patsubst %,$(2)/%,$(BENCH_SOURCES)))
 
 # $(call fault_verdict,log,expected,what) judges a broken copy's run
 fault_verdict = first=$$(grep -m 1 ' FAULT ' $(1) | sed 's/^.*\] FAULT //'); \
@@ -42,11 +49,11 @@ BENCH_FAULTS_$(2) += $(1)
 test-bench-fault-$(1): tests/break_$(1).py $(FAULT_MACRO_MODEL) $(fault_needs_$(2))
 	rm -rf $(FAULTS_BUILD)/$(1)
 	mkdir -p $(FAULTS_BUILD)/$(1)/src
-	cp -r $(fault_root_$(2))/rtl $(fault_root_$(2))/tb $(fault_root_$(2))/model $(FAULTS_BUILD)/$(1)/src/
+	cp -r $(fault_rtl_$(2))/rtl $(fault_bench_$(2))/tb $(fault_bench_$(2))/model $(FAULTS_BUILD)/$(1)/src/
 	python3 tests/break_$(1).py $(FAULTS_BUILD)/$(1)/src > $(FAULTS_BUILD)/$(1)/break.log
 	cat $(FAULTS_BUILD)/$(1)/break.log
-	$$(call fault_files,$(fault_root_$(2))) > $(FAULTS_BUILD)/$(1)/clean.f
-	$$(call fault_files,$(FAULTS_BUILD)/$(1)/src) > $(FAULTS_BUILD)/$(1)/files.f
+	$$(call fault_files,$(fault_rtl_$(2)),$(fault_bench_$(2))) > $(FAULTS_BUILD)/$(1)/clean.f
+	$$(call fault_files,$(FAULTS_BUILD)/$(1)/src,$(FAULTS_BUILD)/$(1)/src) > $(FAULTS_BUILD)/$(1)/files.f
 	for period in $(4); do \
 		clean=$(FAULTS_BUILD)/$(1)/clean_$$$$period.log; \
 		log=$(FAULTS_BUILD)/$(1)/run_$$$$period.log; \
@@ -63,7 +70,7 @@ endef
 # Registered copies, one file for each function
 include $(sort $(wildcard flow/faults/*.mk))
 
-.PHONY: test-bench-faults test-bench-faults-base test-bench-faults-metal
+.PHONY: test-bench-faults test-bench-faults-base test-bench-faults-metal test-bench-faults-compact
 run_faults = if [ -z "$(strip $(1))" ]; then echo "Check: FAIL no broken copies registered"; exit 1; fi; \
 	status=0; \
 	for name in $(1); do $(MAKE) --no-print-directory test-bench-fault-$$name || status=1; done; \
@@ -78,3 +85,6 @@ test-bench-faults-base:
 
 test-bench-faults-metal:
 	$(call run_faults,$(BENCH_FAULTS_metal))
+
+test-bench-faults-compact:
+	$(call run_faults,$(BENCH_FAULTS_compact))

@@ -71,7 +71,8 @@ ci-compact: compact-sources
 
 # Our own checks of the derivative: those of the base revision on its
 # layout, views and patched sources, its feed points, its outline and
-# pins, and its RTL against release 1.4's. The error counters count on the marker words here, so
+# pins, its RTL against release 1.4's, and the broken copy of its own
+# mend. The error counters count on the marker words here, so
 # check-counter-timing passes. The patched testbench also reads
 # STATUS[7:4], so a limit of 1,025 fails first on the limit bit, which it
 # expects at the 1,024th error frame. The checks that read the line period
@@ -94,6 +95,7 @@ compact-checks: compact-views
 	$(COMPACT_MAKE) check-spare-access test-spare-access-check || status=1; \
 	$(MAKE) check-fixed-pins test-fixed-pins-check || status=1; \
 	$(MAKE) check-compact-rtl test-compact-rtl-check || status=1; \
+	$(MAKE) test-bench-faults-compact || status=1; \
 	for period in 12.86 12.0; do \
 		$(COMPACT_SOURCES_MAKE) BENCH_LINE_PERIOD=$$period BENCH_CHECK_BUILD=build/checks/compact/bench_$$period \
 			check-b3-limit test-b3-limit-check || status=1; \
