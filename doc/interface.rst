@@ -775,24 +775,52 @@ so the word for a given tone frequency is smaller by 238/255 than at
 Errata
 ------
 
-The base and ECO revisions have the same RTL and one erratum, which the
-metal-fix revision and the compact derivative correct. The plan (section
-Error insertion) has every
-error counter count on the word that raises its marker bit.
+The base and ECO revisions have the same RTL and the errata below. The
+metal-fix revision corrects all but the last, and the compact derivative
+corrects all four. The plan (section Error insertion) has every error
+counter count on the word that raises its marker bit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 58 20
+   :widths: 20 50 14 16
 
    * - Erratum
-     - Base and ECO revisions
+     - Behaviour
+     - Affects
      - Corrected in
    * - B1 and B2 counted at the frame start
      - The B1 and B2 counters count an error frame as it starts, more than
        1,000 and 4,000 words before its errored B1 and B2 words. A read in
        between finds the frame counted, and a stop in between leaves it
        counted although its errored bytes were never sent
+     - Base and ECO revisions
      - Metal-fix revision and compact derivative (INFO[7:4] reads 1)
+   * - FRAME_COUNT one word late
+     - FRAME_COUNT takes each frame's count in the cycle in which the
+       frame's word 0 enters the frame sequencer, so it reads j from word 0
+       of frame j and j + 1 from word 1 on, where the plan (section Start and
+       stop) has j + 1 from word 0. POINTER in the same packet changes at
+       word 0, as specified
+     - Base and ECO revisions
+     - Metal-fix revision and compact derivative
+   * - No ABORTED for a packet that the port answers itself
+     - A line reset during a packet that ends BAD_TARGET or BAD_RANGE
+       leaves that code in the status word, where section Status codes
+       wants ABORTED (code 5). A read packet still returns its full length
+       of zero words, and a write packet's data words are still taken and
+       discarded
+     - Base and ECO revisions
+     - Metal-fix revision and compact derivative
+   * - Profile entries read long before they play
+     - The profile player reads an entry when the entry three places before
+       it begins, and after a restart reads PRF_FIRST and the next three
+       entries at once. A host write of a PRF word made after that read is
+       ignored for that pass, up to three entries' time ahead, where the
+       plan (section Profile player) has each entry read at most 9 cycles
+       before its first word is used. With a hold unit of 1,500 and h = 0,
+       a write of entry 1 made 1,000 words before it begins does not play
+     - Base, ECO and metal-fix revisions
+     - Compact derivative
 
 Each counter reads its new count from the cycle given below. As in the
 section Limit reached, a cycle is named by the word that enters the frame
