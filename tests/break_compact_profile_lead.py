@@ -7,5 +7,5 @@ from mend_hunks import undo
 if len(sys.argv) != 2:
     sys.exit("usage: break_compact_profile_lead.py SOURCES")
 
-path, count = undo("break_compact_profile_lead.py", "eco/compact/rtl.patch", sys.argv[1], "profile_player.sv")
-print(f"Broken copy: {path} with the derivative's mend undone ({count} of the hunks of eco/compact/rtl.patch reversed), so the player reads up to four entries ahead of use")
+path, _ = undo("break_compact_profile_lead.py", "eco/compact/rtl.patch", sys.argv[1], "profile_player.sv")
+print(f"Broken copy: {path} is release 1.7's player again (its hunks of eco/compact/rtl.patch reversed), so it reads up to four entries ahead of use")

@@ -7,5 +7,6 @@ from mend_hunks import undo
 if len(sys.argv) != 2:
     sys.exit("usage: break_metal_frame_count.py SOURCES")
 
-path, count = undo("break_metal_frame_count.py", "eco/metal/rtl.patch", sys.argv[1], "frame_seq.sv")
-print(f"Broken copy: {path} with the metal fix's mend undone ({count} of the hunks of eco/metal/rtl.patch reversed), so FRAME_COUNT counts a frame from its word 1")
+# The mend's new port stays, unused, since the register bank and the top drive it
+path, _ = undo("break_metal_frame_count.py", "eco/metal/rtl.patch", sys.argv[1], "frame_seq.sv", "frame_count <=")
+print(f"Broken copy: {path} counts frames as release 1.7 did (its hunk of eco/metal/rtl.patch on the count reversed), so FRAME_COUNT counts a frame from its word 1")

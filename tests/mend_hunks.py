@@ -30,13 +30,14 @@ def hunks(patch, name):
     return [("".join(o), "".join(n)) for o, n in found]
 
 
-def undo(script, patch, root, name):
-    """Puts back the text that the patch replaced in ROOT/rtl/NAME"""
+def undo(script, patch, root, name, containing=""):
+    """Puts back the text that the patch replaced in ROOT/rtl/NAME, in every
+    hunk whose new text holds `containing`"""
     path = f"{root}/rtl/{name}"
     text = open(path).read()
-    edits = hunks(patch, name)
+    edits = [(old, new) for old, new in hunks(patch, name) if containing in new]
     if not edits:
-        sys.exit(f"{script}: {patch} has no hunk on rtl/{name}")
+        sys.exit(f"{script}: {patch} has no hunk on rtl/{name} that holds {containing!r}")
     for old, new in edits:
         count = text.count(new)
         if count != 1:
