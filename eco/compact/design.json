@@ -68,8 +68,7 @@
       "+test=tones",
       "+test=profile",
       "+test=clamp",
-      "+test=collision",
-      "+test=rewrite",
+      "+test=collision +rewrite",
       "+test=resets +seed=1",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
     ],

@@ -5,4 +5,4 @@
 # take it as a dot.
 $(eval $(call bench_fault,metal_frame_count,metal,+test=limits,12.86 12.00,^frame count from word 0 of frame 1: FRAME_COUNT 1 in sequencer word 0 of frame 1. dated by EVENTS\[0\]. expected FRAME_COUNT 2$$))
 $(eval $(call bench_fault,metal_refused_abort,metal,+test=resets,12.86 12.00,^memory read from target 13 cut by a line reset: status 42c70000. expected 45c70000$$))
-$(eval $(call bench_fault,compact_profile_lead,compact,+test=rewrite,12.86 12.00,^word 1500 \(frame 0 word 1500\) pins data [0-9a-f]+ interp 20 marker [0-9a-f]+. model data [0-9a-f]+ interp 23 ))
+$(eval $(call bench_fault,compact_profile_lead,compact,+test=collision +rewrite,12.86 12.00,^word 1500 \(frame 0 word 1500\) pins data [0-9a-f]+ interp 20 marker [0-9a-f]+. model data [0-9a-f]+ interp 23 ))
