@@ -18,8 +18,9 @@ the registers as the host sees them. The testbench calls it once per output
 word and compares ``serdes_data``, ``serdes_interp`` and ``marker`` bit for
 bit in every cycle. Its own self-check (``semeru_model_check``) covers the
 framing bytes, the scrambler's first bits, the PRBS start, parity, pointer
-moves, an NDF to 0 in mode 7 with J1 in the NDF frame itself, tone samples
-in every quadrant, profile entries, the commit rules, and the address rules
+moves, FRAME_COUNT from word 0 of frame 1, an NDF to 0 in mode 7 with J1 in
+the NDF frame itself, tone samples in every quadrant, profile entries, the
+commit rules, and the address rules
 (register writes at 128 and above ignored, memory words above 511 refused,
 the active set cleared by a line reset). No make target runs the
 self-check, so it is run by hand after a change to the model.
@@ -89,7 +90,8 @@ run has a watchdog and ends in BENCH PASS.
        to one cycle by EVENTS[0] and read the four bits in the word before
        they rise and in their word. The first also reads each error counter
        in the cycle before its word and in its word, dated by the
-       clamped-words counter
+       clamped-words counter. A third reads FRAME_COUNT and POINTER in word
+       0 of frame 1, dated by EVENTS[0]
    * - ``counters``
      - With one bit error in every word up to frame 4, the B1, B2 and B3
        counters read in the cycle from which they count and in the one
@@ -116,23 +118,27 @@ run has a watchdog and ends in BENCH PASS.
    * - ``collision``
      - Host writes of a PRF word that a one-entry loop reads every cycle
        (R3), and the stop's deadline and STATUS after it (the stop's broken
-       copies)
+       copies). With ``+rewrite``, which only the compact derivative's
+       design files give, three more starts with PRF entries rewritten 700
+       to 1,500 words before they play, and one-word entries back to back
+       beside longer ones and a ramp
    * - ``resets``, two seeds
      - Each reset alone in mid-load and mid-read-back, both together, at the
        minimum length, a start without a commit after the line reset in
        mid-traffic (4,000 words against the reset values), a header in the
        first cycle after each reset, a 400-word load cut by a line reset
-       (S1), memory words outside the interrupted access (S5), and the
-       assertion swept over 16 cycles around a FIFO transfer (S2). The
-       second seed starts from a random state
+       (S1), memory words outside the interrupted access (S5), five
+       packets refused with BAD_TARGET or BAD_RANGE and cut by a line
+       reset, and the assertion swept over 16 cycles around a FIFO
+       transfer (S2). The second seed starts from a random state
 
 Every check added since release 1.6 is held to its purpose by a broken
 copy. A script (``tests/break_NAME.py``) edits a fresh copy of the RTL,
 testbench and model, and a named run must fail it with an expected first
 FAULT line after the same run passed on the unbroken sources. ``make
-test-bench-faults`` runs all 37 copies, 27 on the base's sources and 10 on
-the metal fix's, in ``make signoff`` and in CI. The sections below list
-each with its run and its first fault. In our own run by hand of ``make
+test-bench-faults`` runs all 40 copies, 27 on the base's sources, 12 on
+the metal fix's and one on the compact derivative's, in ``make signoff``
+and in CI. The sections below list each with its run and its first fault. In our own run by hand of ``make
 THREADS=2 test-bench-faults`` on the merged sources, the bench failed all
 37 with their expected first FAULT lines, in 3.2 minutes, as in runs T2.
 
@@ -152,11 +158,16 @@ and a limit bit cleared in a commit's own word. The clamped-words counter
 and EVENTS[0] are kept in the same way, 6 and 7 cycles after the clamped
 output word (interface specification, section Phase clamp). EVENTS counts
 as dated only while no host write has cleared it during the run, because
-the model takes such a write when it is submitted. Every read of up to 9
-registers that includes STATUS, an error counter or the clamped-words
-counter and that the generator answers while running is judged this way,
-in every run. All of its dated registers must match in one of the two
-cycles.
+the model takes such a write when it is submitted. FRAME_COUNT reads j + 1
+from the cycle in which word 0 of frame j enters the frame sequencer in
+the metal fix and the compact derivative, and from the cycle after it in
+the base and ECO revisions, which the interface specification lists as an
+erratum. POINTER takes its new value in the cycle of word 0 of the frame
+after an action, in every revision. Every read of up to 9 registers that
+includes STATUS, FRAME_COUNT, POINTER, an error counter or the
+clamped-words counter and that the generator answers while running is
+judged this way, in every run. All of its dated registers must match in
+one of the two cycles.
 
 The two cycles are one apart, so a read alone places a change only within
 two cycles. When the packet holds a register that changes in every word,
@@ -363,7 +374,9 @@ one testbench, and its package constant ``METAL_REVISION`` names the
 revision under test. It is 0 for the base and ECO revisions, and the
 metal-fix revision's testbench patch sets it to 1. Every run's power-on then
 expects INFO[7:4] to read 1, and ``limits`` expects the STATUS[7:4] values of
-the specification instead of zeros. The metal-fix revision's design file
+the specification instead of zeros. The same constant dates FRAME_COUNT to
+the frame's word 0, not the word after it, and makes ``resets`` expect
+ABORTED for the refused packets that it cuts. The metal-fix revision's design file
 lists the same runs on the patched copy of the RTL, testbench and model.
 The ``workload`` run is unchanged, since power is compared across releases
 on it.
@@ -468,6 +481,13 @@ reached 60.4 s, against 45.6 s for release 1.6, so the budget needs a
 machine that is not overloaded. The sign-off's bench check, which runs the
 bench in Verilator, gave 12.31 s on the base, 12.66 s on the metal fix and
 12.27 s at the FEC grade (runs T2).
+
+The checks of section Frame count, refused packets and profile reads add
+10,170 line cycles to ``limits`` and 1,560 and 1,509 to the two seeds of
+``resets`` on the base at 12.86 ns (10,187, 1,501 and 1,482 on the metal
+fix at 12.00 ns), so the twelve runs now take 2,077,114 and 2,085,353
+line cycles. The compact derivative's ``+rewrite`` brings its list to
+2,091,879 at 12.00 ns.
 
 On the metal-fix revision, all twelve runs pass on the patched copy with the
 simulator and in Verilator. The patched testbench fails on the base RTL,
@@ -833,6 +853,92 @@ Four broken copies of the base hold these checks, each at 12.86 and
        reset
      - ``resets``
      - word 0 of the run after the line reset, ``marker`` 2401 for 0001
+
+Frame count, refused packets and profile reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three checks hold what the metal fix and the compact derivative mend. The
+base and ECO revisions keep the old behaviour, which the interface
+specification lists under Errata, and their bench is held to it.
+
+FRAME_COUNT counts a frame from the cycle in which its word 0 enters the
+frame sequencer. No read can sample the run's word 0, because the port
+takes the next header only after the start's status word, so the check
+reads word 0 of frame 1. The third clamped run of ``limits`` commits an
+increment in frame 0 and places the phase's first clamp so that EVENTS[0]
+rises in that cycle. An aimed packet then reads EVENTS, FRAME_COUNT and
+POINTER, with STATUS and RESET_FLAGS ahead of them where the aim starts
+it lower. Where EVENTS[0] reads 0, FRAME_COUNT must read 2 and POINTER
+must read PTR_VALUE + 1. The base and ECO revisions read 1 there. The run
+adds 10,170 line cycles to ``limits`` at 12.86 ns.
+
+``resets`` cuts five packets that the port refuses, and so answers
+itself, with a line reset of the minimum length:
+
+- a memory read of 200 words from target 13 (header 0x4DC70000), after
+  its third response word,
+- a memory write of 8 words to target 5 or 15 (by seed) and one at word
+  508, after their second data word,
+- a memory read of 8 words at word 508, after its third response word,
+- a register write of 4 words with target 3, after its second data word.
+
+The host takes the response words at 20% until the cut. A writing host
+pauses for 100 control cycles after the cut and sends the rest once ready
+returns, because the port would otherwise take the last words before it
+sees the reset. The metal fix must end each packet ABORTED, with every
+read word zero, and the base and ECO revisions keep BAD_TARGET or
+BAD_RANGE. The cases add about 1,500 line cycles to each seed.
+
+The plan has each profile entry read from the PRF macro a fixed number
+of cycles before its first word (section Profile player), and the model
+reads it in that word. With ``+rewrite``, ``collision`` ends with three
+more starts that rewrite entries long before they play, and every word is
+compared with the model. The first plays eight 1,500-word entries and
+rewrites entry 1 as soon as the start's status is back. The second plays
+eight 300-word entries, rewrites entry 5 while entry 2 plays and entry 0
+for the loop's second pass while entry 5 plays. Each rewrite leads its
+entry by 700 words or more. The third loops over one-word entries beside
+a 4-word, a 41-word and a ramp entry at PRF_HOLD_UNIT 1, which needs a
+read in every cycle. They add 6,526 line cycles at 12.00 ns and 6,474 at
+12.86 ns. The base, ECO and metal-fix revisions keep release 1.7's
+player, which reads up to four entries ahead of use, and fail at word
+1,500 of the first start, so only the compact derivative's design files
+give ``+rewrite``. The sign-off's bench check takes at most twelve runs,
+which is why the starts hang on ``collision`` rather than forming a run of
+their own. In scratch copies of the bench, release 1.7's player failed
+the second start at word 1,500 with the first rewrite left out, and at
+word 2,400 with the first two left out.
+
+Each broken copy reverses the hunks of its revision's patch on one file
+(``tests/mend_hunks.py``), which gives back release 1.7's unit. The
+FRAME_COUNT copy reverses only the hunk on the count and keeps the new
+``gen_run_next`` input unused, since the register bank and the top drive
+it. Release 1.7's metal-fix RTL failed all five cut packets with
+``+keep_going``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 18 40
+
+   * - Copy
+     - Sources
+     - Run, period
+     - First FAULT
+   * - ``metal_frame_count``
+     - metal fix, ``frame_seq.sv``
+     - ``limits``, 12.86 and 12.00 ns
+     - FRAME_COUNT 1 in sequencer word 0 of frame 1, dated by EVENTS[0],
+       expected FRAME_COUNT 2
+   * - ``metal_refused_abort``
+     - metal fix, ``cfg_port.sv``
+     - ``resets``, 12.86 and 12.00 ns
+     - memory read from target 13 cut by a line reset, status 42c70000,
+       expected 45c70000
+   * - ``compact_profile_lead``
+     - compact derivative, ``profile_player.sv``
+     - ``collision +rewrite``, 12.86 and 12.00 ns
+     - word 1,500 of the first rewrite start, ``serdes_interp`` 20 for the
+       model's 23
 
 SRAM model
 ~~~~~~~~~~
@@ -1277,6 +1383,23 @@ SRAM wrapper:
   With free commands even the unbroken wrapper then answers from the wrong
   bank. The configuration port never sends such a header, so the released
   RTL is right at its ports.
+
+Frame count, refused packets and profile reads:
+
+- No read can sample the run's word 0, so FRAME_COUNT's 1 there, where
+  release 1.7 showed the previous run's count, is not checked.
+- FRAME_COUNT is placed to one cycle only in word 0 of frame 1, once per
+  start of the third clamped run. Other frame starts are seen only by
+  reads whose two cycles happen to hold one, and POINTER's change is
+  never placed to one cycle.
+- Each PRF rewrite leads its entry by 700 words or more, so a player that
+  reads between 10 and several hundred cycles ahead passes the bench. The
+  plan's bound of 9 cycles is held by the RTL's assertion
+  ``a_read_lead``, not at the ports.
+- A writing host pauses after the cut. Without the pause, the port can
+  take a short packet's last words before it sees the reset, and whether
+  such a packet was cut "during the packet" is not settled by the
+  interface specification (section Status codes).
 
 The second weakness of releases 1.4 and 1.5, found in the plan's review
 of release 1.5, was closed in release 1.6: the ``tones`` run uses
