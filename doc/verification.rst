@@ -119,7 +119,7 @@ run has a watchdog and ends in BENCH PASS.
      - Host writes of a PRF word that a one-entry loop reads every cycle
        (R3), and the stop's deadline and STATUS after it (the stop's broken
        copies). With ``+rewrite``, which only the compact derivative's
-       design files give, three more starts with PRF entries rewritten 700
+       design files give, three more starts with PRF entries rewritten 40
        to 1,500 words before they play, and one-word entries back to back
        beside longer ones and a ramp
    * - ``resets``, two seeds
@@ -896,8 +896,11 @@ more starts that rewrite entries long before they play, and every word is
 compared with the model. The first plays eight 1,500-word entries and
 rewrites entry 1 as soon as the start's status is back. The second plays
 eight 300-word entries, rewrites entry 5 while entry 2 plays and entry 0
-for the loop's second pass while entry 5 plays. Each rewrite leads its
-entry by 700 words or more. The third loops over one-word entries beside
+for the loop's second pass while entry 5 plays, each 700 words or more
+ahead, and entry 7 when the pins show its word 2,060, 40 words ahead. The
+host's write reaches the memory about 20 words after the bench sends it
+(in our runs a lead of 30 words played the new value and 20 did not), so
+40 leaves some margin over the plan's bound of 9 cycles. The third loops over one-word entries beside
 a 4-word, a 41-word and a ramp entry at PRF_HOLD_UNIT 1, which needs a
 read in every cycle. They add 6,526 line cycles at 12.00 ns and 6,474 at
 12.86 ns. The base, ECO and metal-fix revisions keep release 1.7's
@@ -906,8 +909,9 @@ player, which reads up to four entries ahead of use, and fail at word
 give ``+rewrite``. The sign-off's bench check takes at most twelve runs,
 which is why the starts hang on ``collision`` rather than forming a run of
 their own. In scratch copies of the bench, release 1.7's player failed
-the second start at word 1,500 with the first rewrite left out, and at
-word 2,400 with the first two left out.
+the second start at word 1,500 with the first rewrite left out, at word
+2,400 with the first two left out, and at word 2,100 with only the last
+one kept.
 
 Each broken copy reverses the hunks of its revision's patch on one file
 (``tests/mend_hunks.py``), which gives back release 1.7's unit. The
@@ -1396,10 +1400,12 @@ Frame count, refused packets and profile reads:
   start of the third clamped run. Other frame starts are seen only by
   reads whose two cycles happen to hold one, and POINTER's change is
   never placed to one cycle.
-- Each PRF rewrite leads its entry by 700 words or more, so a player that
-  reads between 10 and several hundred cycles ahead passes the bench. The
-  plan's bound of 9 cycles is held by the RTL's assertion
-  ``a_read_lead``, not at the ports.
+- The closest PRF rewrite leads its entry by 40 words, so a player that
+  reads an entry up to roughly 25 cycles before its first word is used,
+  against the plan's 9, passes the bench. The bound itself is held by the RTL's assertion
+  ``a_read_lead``, not at the ports. The lead rests on the host write's
+  latency seen in our runs, which the interface specification does not
+  give, so a slower write path would fail the case.
 - A writing host pauses after the cut. Without the pause, the port can
   take a short packet's last words before it sees the reset, and whether
   such a packet was cut "during the packet" is not settled by the
