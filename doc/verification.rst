@@ -138,9 +138,11 @@ testbench and model, and a named run must fail it with an expected first
 FAULT line after the same run passed on the unbroken sources. ``make
 test-bench-faults`` runs all 40 copies, 27 on the base's sources, 12 on
 the metal fix's and one on the compact derivative's, in ``make signoff``
-and in CI. The sections below list each with its run and its first fault. In our own run by hand of ``make
-THREADS=2 test-bench-faults`` on the merged sources, the bench failed all
-37 with their expected first FAULT lines, in 3.2 minutes, as in runs T2.
+and in CI. The sections below list each with its run and its first
+fault. In our own run by hand of ``make THREADS=2 test-bench-faults`` on
+the sources with the three mends, the bench failed all 40 with their
+expected first FAULT lines, in 8.5 minutes on the shared machine at a
+load of about 45.
 
 Reads in the line domain
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -487,7 +489,13 @@ The checks of section Frame count, refused packets and profile reads add
 ``resets`` on the base at 12.86 ns (10,187, 1,501 and 1,482 on the metal
 fix at 12.00 ns), so the twelve runs now take 2,077,114 and 2,085,353
 line cycles. The compact derivative's ``+rewrite`` brings its list to
-2,091,879 at 12.00 ns.
+2,091,879 at 12.00 ns. The sign-off's bench check passes on all four
+levels' sources with these checks, and took 26.3 s on the base, 24.8 s on
+the metal fix, 26.3 s on the compact derivative and 23.9 s at its FEC
+grade, with the shared machine at a load of 25 to 50. Side by side on the
+base at a load of about 45, this testbench took 31.9 and 23.4 s where
+release 1.7's took 24.7 and 25.2 s, so at that load the machine, not the
+added cycles, sets the figure.
 
 On the metal-fix revision, all twelve runs pass on the patched copy with the
 simulator and in Verilator. The patched testbench fails on the base RTL,
