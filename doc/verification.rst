@@ -375,13 +375,13 @@ Release 1.2 opened them for the metal-fix revision. The three revisions share
 one testbench, and its package constant ``METAL_REVISION`` names the
 revision under test. It is 0 for the base and ECO revisions, and the
 metal-fix revision's testbench patch sets it to 1. Every run's power-on then
-expects INFO[7:4] to read 1, and ``limits`` expects the STATUS[7:4] values of
-the specification instead of zeros. The same constant dates FRAME_COUNT to
-the frame's word 0, not the word after it, and makes ``resets`` expect
-ABORTED for the refused packets that it cuts. The metal-fix revision's design file
-lists the same runs on the patched copy of the RTL, testbench and model.
-The ``workload`` run is unchanged, since power is compared across releases
-on it.
+expects INFO[7:4] to read 1, and ``limits`` expects the STATUS[7:4] values
+of the specification instead of zeros. The same constant dates FRAME_COUNT
+to the frame's word 0, not the word after it, and makes ``resets`` expect
+ABORTED for the refused packets that it cuts. The metal-fix revision's
+design file lists the same runs on the patched copy of the RTL, testbench
+and model. The ``workload`` run is unchanged, since power is compared across
+releases on it.
 
 The RTL holds an assertion in ``edge_placer`` that checks the 12-cycle
 depth of the phase path on every run.
@@ -897,29 +897,28 @@ sees the reset. The metal fix must end each packet ABORTED, with every
 read word zero, and the base and ECO revisions keep BAD_TARGET or
 BAD_RANGE. The cases add about 1,500 line cycles to each seed.
 
-The plan has each profile entry read from the PRF macro a fixed number
-of cycles before its first word (section Profile player), and the model
-reads it in that word. With ``+rewrite``, ``collision`` ends with three
-more starts that rewrite entries long before they play, and every word is
+The plan has each profile entry read from the PRF macro a fixed number of
+cycles before its first word (section Profile player), and the model reads
+it in that word. With ``+rewrite``, ``collision`` ends with three more
+starts that rewrite entries long before they play, and every word is
 compared with the model. The first plays eight 1,500-word entries and
 rewrites entry 1 as soon as the start's status is back. The second plays
-eight 300-word entries, rewrites entry 5 while entry 2 plays and entry 0
-for the loop's second pass while entry 5 plays, each 700 words or more
-ahead, and entry 7 when the pins show its word 2,060, 40 words ahead. The
-host's write reaches the memory about 20 words after the bench sends it
-(in our runs a lead of 30 words played the new value and 20 did not), so
-40 leaves some margin over the plan's bound of 9 cycles. The third loops over one-word entries beside
-a 4-word, a 41-word and a ramp entry at PRF_HOLD_UNIT 1, which needs a
-read in every cycle. They add 6,526 line cycles at 12.00 ns and 6,474 at
-12.86 ns. The base, ECO and metal-fix revisions keep release 1.7's
-player, which reads up to four entries ahead of use, and fail at word
-1,500 of the first start, so only the compact derivative's design files
-give ``+rewrite``. The sign-off's bench check takes at most twelve runs,
-which is why the starts hang on ``collision`` rather than forming a run of
-their own. In scratch copies of the bench, release 1.7's player failed
-the second start at word 1,500 with the first rewrite left out, at word
-2,400 with the first two left out, and at word 2,100 with only the last
-one kept.
+eight 300-word entries, rewrites entry 5 while entry 2 plays and entry 0 for
+the loop's second pass while entry 5 plays, each 700 words or more ahead,
+and entry 7 when the pins show its word 2,060, 40 words ahead. The host's
+write reaches the memory about 20 words after the bench sends it (in our
+runs a lead of 30 words played the new value and 20 did not), so 40 leaves
+some margin for a player that keeps the plan's bound of 9 cycles. The third loops over one-word
+entries beside a 4-word, a 41-word and a ramp entry at PRF_HOLD_UNIT 1,
+which needs a read in every cycle. They add 6,526 line cycles at 12.00 ns
+and 6,474 at 12.86 ns. The base, ECO and metal-fix revisions keep release
+1.7's player, which reads up to four entries ahead of use, and fail at word
+1,500 of the first start, so only the compact derivative's design files give
+``+rewrite``. The sign-off's bench check takes at most twelve runs, which is
+why the starts hang on ``collision`` rather than forming a run of their own.
+In scratch copies of the bench, release 1.7's player failed the second start
+at word 1,500 with the first rewrite left out, at word 2,400 with the first
+two left out, and at word 2,100 with only the last one kept.
 
 Each broken copy reverses the hunks of its revision's patch on one file
 (``tests/mend_hunks.py``), which gives back release 1.7's unit. The
@@ -1404,16 +1403,17 @@ Frame count, refused packets and profile reads:
 
 - No read can sample the run's word 0, so FRAME_COUNT's 1 there, where
   release 1.7 showed the previous run's count, is not checked.
-- FRAME_COUNT is placed to one cycle only in word 0 of frame 1, once per
-  start of the third clamped run. Other frame starts are seen only by
+- FRAME_COUNT is placed to one cycle only in word 0 of frame 1, by the
+  one read of the third clamped run. Other frame starts are seen only by
   reads whose two cycles happen to hold one, and POINTER's change is
   never placed to one cycle.
 - The closest PRF rewrite leads its entry by 40 words, so a player that
   reads an entry up to roughly 25 cycles before its first word is used,
-  against the plan's 9, passes the bench. The bound itself is held by the RTL's assertion
-  ``a_read_lead``, not at the ports. The lead rests on the host write's
-  latency seen in our runs, which the interface specification does not
-  give, so a slower write path would fail the case.
+  against the plan's 9, passes the bench. The bound itself is held by
+  the RTL's assertion ``a_read_lead``, not at the ports. The lead rests
+  on the host write's latency seen in our runs, which the interface
+  specification does not give, so a slower write path would fail the
+  case.
 - A writing host pauses after the cut. Without the pause, the port can
   take a short packet's last words before it sees the reset, and whether
   such a packet was cut "during the packet" is not settled by the
