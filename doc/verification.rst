@@ -905,10 +905,10 @@ compared with the model. The first plays eight 1,500-word entries and
 rewrites entry 1 as soon as the start's status is back. The second plays
 eight 300-word entries, rewrites entry 5 while entry 2 plays and entry 0 for
 the loop's second pass while entry 5 plays, each 700 words or more ahead,
-and entry 7 when the pins show its word 2,060, 40 words ahead. The host's
-write reaches the memory about 20 words after the bench sends it (in our
-runs a lead of 30 words played the new value and 20 did not), so 40 leaves
-some margin for a player that keeps the plan's bound of 9 cycles. The third loops over one-word
+and entry 7 when the pins show its word 2,060, 40 words ahead. In our runs
+a rewrite sent 30 words ahead of its entry at the pins played and one sent
+20 words ahead did not, so 40 leaves some margin for a player that keeps the
+plan's bound of 9 cycles. The third loops over one-word
 entries beside a 4-word, a 41-word and a ramp entry at PRF_HOLD_UNIT 1,
 which needs a read in every cycle. They add 6,526 line cycles at 12.00 ns
 and 6,474 at 12.86 ns. The base, ECO and metal-fix revisions keep release
