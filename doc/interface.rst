@@ -775,15 +775,15 @@ and in the line clock.
    * - Metal fix
      - ``semeru_jtg-metal``
      - 1
-     - the ECO revision in metal and vias only: STATUS[7:4], the counters,
-       FRAME_COUNT and ABORTED as in section Errata
+     - the ECO revision in metal and vias only: STATUS[7:4], the counters
+       and ABORTED as in section Errata
    * - Compact derivative
      - ``semeru_jtg-compact``
      - 1
-     - the metal fix's function with the profile player's reads mended (section
-       Errata), and the ECO revision's pins and budgets, laid out anew in a
-       2:1 outline for a shorter and deeper slot. INFO[7:4] does not tell
-       it from the metal fix
+     - the metal fix's function with FRAME_COUNT and the profile player's
+       reads mended (section Errata), and the ECO revision's pins and
+       budgets, laid out anew in a 2:1 outline for a shorter and deeper
+       slot. INFO[7:4] does not tell it from the metal fix
    * - Compact derivative, FEC-rate grade
      - ``semeru_jtg-compact-fec``
      - 1
@@ -801,8 +801,8 @@ Errata
 ------
 
 The base and ECO revisions have the same RTL and the errata below. The
-metal-fix revision corrects all but the last, and the compact derivative
-corrects all four. The plan (section Error insertion) has every error
+metal-fix revision corrects the first and the third, and the compact
+derivative all four. The plan (section Error insertion) has every error
 counter count on the word that raises its marker bit.
 
 .. list-table::
@@ -826,8 +826,8 @@ counter count on the word that raises its marker bit.
        of frame j and j + 1 from word 1 on, where the plan (section Start and
        stop) has j + 1 from word 0. POINTER in the same packet changes at
        word 0, as specified
-     - Base and ECO revisions
-     - Metal-fix revision and compact derivative
+     - Base, ECO and metal-fix revisions
+     - Compact derivative
    * - No ABORTED for a packet that the port answers itself
      - A line reset during a packet that ends BAD_TARGET or BAD_RANGE
        leaves that code in the status word, where section Status codes

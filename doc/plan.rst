@@ -1327,8 +1327,9 @@ an all-layer derivative of its own level, ``semeru_jtg-compact`` (revision
 with the metal fix's RTL, testbench and model patches applied to a copy,
 synthesized from that copy into the derivative's own build folder, so
 INFO[7:4] reads 1 and the counters count on their marker words. Its own
-patch adds the profile player's mend of section Profile player, which the
-metal fix lacks. Its
+patch adds two mends that the metal fix lacks: FRAME_COUNT from a frame's
+word 0 (section Start and stop) and the profile player's reads (section
+Profile player). Its
 interface is the ECO revision's: SerDes outputs at 50% of the line period
 against the clock pin, the marker bus at 35% on the south edge's east
 400 um, the configuration streams at 45%. Every other target is the
@@ -1608,8 +1609,8 @@ same layout, where every timing check is looser or equal and power and IR
 drop are lower.
 
 Each grade has a design file on the derivative's own sources (the metal
-fix's patched copy with the derivative's own patch on top, which mends the
-profile player's reads),
+fix's patched copy with the derivative's own patch on top, which mends
+FRAME_COUNT and the profile player's reads),
 with ``line_clk`` at 12.86 or 12.00 ns. The sign-off runs the testbench and
 the power workload at that period and proves the netlist against the RTL
 that the file names. Synthesis and layout run at the FEC grade, from

@@ -118,7 +118,7 @@ run has a watchdog and ends in BENCH PASS.
    * - ``collision``
      - Host writes of a PRF word that a one-entry loop reads every cycle
        (R3), and the stop's deadline and STATUS after it (the stop's broken
-       copies). With ``+rewrite``, which only the compact derivative's
+       copies). With ``+derivative``, which only the compact derivative's
        design files give, three more starts with PRF entries rewritten 40
        to 1,500 words before they play, and one-word entries back to back
        beside longer ones and a ramp
@@ -488,7 +488,7 @@ The checks of section Frame count, refused packets and profile reads add
 10,170 line cycles to ``limits`` and 1,560 and 1,509 to the two seeds of
 ``resets`` on the base at 12.86 ns (10,187, 1,501 and 1,482 on the metal
 fix at 12.00 ns), so the twelve runs now take 2,077,114 and 2,085,353
-line cycles. The compact derivative's ``+rewrite`` brings its list to
+line cycles. The compact derivative's ``+derivative`` brings its list to
 2,091,879 at 12.00 ns. The sign-off's bench check passes on all four
 levels' sources with these checks, and took 26.3 s on the base, 24.8 s on
 the metal fix, 26.3 s on the compact derivative and 23.9 s at its FEC
@@ -865,9 +865,13 @@ Four broken copies of the base hold these checks, each at 12.86 and
 Frame count, refused packets and profile reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three checks hold what the metal fix and the compact derivative mend. The
-base and ECO revisions keep the old behaviour, which the interface
-specification lists under Errata, and their bench is held to it.
+Three checks hold what the metal fix and the compact derivative mend: the
+metal fix mends the refused packets, and the compact derivative all three.
+Each revision that keeps an old behaviour, which the interface
+specification lists under Errata, has its bench held to it. The compact
+derivative's design files and checks give the bench ``+derivative``,
+which takes FRAME_COUNT from a frame's word 0 and adds the profile
+rewrites to ``collision``.
 
 FRAME_COUNT counts a frame from the cycle in which its word 0 enters the
 frame sequencer. No read can sample the run's word 0, because the port
@@ -877,7 +881,8 @@ increment in frame 0 and places the phase's first clamp so that EVENTS[0]
 rises in that cycle. An aimed packet then reads EVENTS, FRAME_COUNT and
 POINTER, with STATUS and RESET_FLAGS ahead of them where the aim starts
 it lower. Where EVENTS[0] reads 0, FRAME_COUNT must read 2 and POINTER
-must read PTR_VALUE + 1. The base and ECO revisions read 1 there. The run
+must read PTR_VALUE + 1. The base, ECO and metal-fix revisions read 1
+there. The run
 adds 10,170 line cycles to ``limits`` at 12.86 ns.
 
 ``resets`` cuts five packets that the port refuses, and so answers
@@ -899,7 +904,7 @@ BAD_RANGE. The cases add about 1,500 line cycles to each seed.
 
 The plan has each profile entry read from the PRF macro a fixed number of
 cycles before its first word (section Profile player), and the model reads
-it in that word. With ``+rewrite``, ``collision`` ends with three more
+it in that word. With ``+derivative``, ``collision`` ends with three more
 starts that rewrite entries long before they play, and every word is
 compared with the model. The first plays eight 1,500-word entries and
 rewrites entry 1 as soon as the start's status is back. The second plays
@@ -914,7 +919,7 @@ which needs a read in every cycle. They add 6,526 line cycles at 12.00 ns
 and 6,474 at 12.86 ns. The base, ECO and metal-fix revisions keep release
 1.7's player, which reads up to four entries ahead of use, and fail at word
 1,500 of the first start, so only the compact derivative's design files give
-``+rewrite``. The sign-off's bench check takes at most twelve runs, which is
+``+derivative``. The sign-off's bench check takes at most twelve runs, which is
 why the starts hang on ``collision`` rather than forming a run of their own.
 In scratch copies of the bench, release 1.7's player failed the second start
 at word 1,500 with the first rewrite left out, at word 2,400 with the first
@@ -924,7 +929,8 @@ Each broken copy reverses the hunks of its revision's patch on one file
 (``tests/mend_hunks.py``), which gives back release 1.7's unit. The
 FRAME_COUNT copy reverses only the hunk on the count and keeps the new
 ``gen_run_next`` input unused, since the register bank and the top drive
-it. Release 1.7's metal-fix RTL failed all five cut packets with
+it. The FRAME_COUNT run takes ``+derivative`` with the copy, since it
+holds the compact derivative's timing. Release 1.7's metal-fix RTL failed all five cut packets with
 ``+keep_going``.
 
 .. list-table::
@@ -935,8 +941,8 @@ it. Release 1.7's metal-fix RTL failed all five cut packets with
      - Sources
      - Run, period
      - First FAULT
-   * - ``metal_frame_count``
-     - metal fix, ``frame_seq.sv``
+   * - ``compact_frame_count``
+     - compact derivative, ``frame_seq.sv``
      - ``limits``, 12.86 and 12.00 ns
      - FRAME_COUNT 1 in sequencer word 0 of frame 1, dated by EVENTS[0],
        expected FRAME_COUNT 2
@@ -947,7 +953,7 @@ it. Release 1.7's metal-fix RTL failed all five cut packets with
        expected 45c70000
    * - ``compact_profile_lead``
      - compact derivative, ``profile_player.sv``
-     - ``collision +rewrite``, 12.86 and 12.00 ns
+     - ``collision +derivative``, 12.86 and 12.00 ns
      - word 1,500 of the first rewrite start, ``serdes_interp`` 20 for the
        model's 23
 

@@ -13,8 +13,10 @@ $(BENCH_FILES): $(SRAM_MODEL) $(RTL_SOURCES) $(BENCH_SOURCES)
 	$(call sim_files,$< $(RTL_SOURCES),$(BENCH_SOURCES)) > $@
 
 # $(call bench_run,plusargs,log)
+# BENCH_REVISION_ARGS names the compact derivative's mends to the bench.
+BENCH_REVISION_ARGS ?=
 bench_run = timeout $(CHECK_TIME_LIMIT) $(call simulate,$(BENCH_FILES),semeru_tb,1) \
-	$(1) +period_ns=$(BENCH_LINE_PERIOD) > $(2) 2>&1
+	$(1) $(BENCH_REVISION_ARGS) +period_ns=$(BENCH_LINE_PERIOD) > $(2) 2>&1
 
 # B3 limit of 1,024 error frames
 # About 10 million line cycles. A limit of exactly 1,024 is the only one that

@@ -80,7 +80,7 @@ ci-compact: compact-sources
 # at both grades.
 COMPACT_B3_LIMIT_FAULT = FAULT last B3 error frame: STATUS.7:4. reads 0000 between words [0-9]* and [0-9]*, expected 0100
 COMPACT_SOURCES_MAKE = $(COMPACT_MAKE) RTL_SOURCES="$(COMPACT_RTL)" BENCH_SOURCES="$(METAL_BENCH_SOURCES)" \
-	B3_LIMIT_FAULT="$(COMPACT_B3_LIMIT_FAULT)"
+	B3_LIMIT_FAULT="$(COMPACT_B3_LIMIT_FAULT)" BENCH_REVISION_ARGS=+derivative
 
 .PHONY: compact-checks
 compact-checks: compact-views

@@ -59,18 +59,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=config",
-      "+test=pointer",
-      "+test=errors",
-      "+test=limits",
-      "+test=counters",
-      "+test=tones",
-      "+test=profile",
-      "+test=clamp",
-      "+test=collision +rewrite",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
+      "+test=workload +derivative",
+      "+test=config +derivative",
+      "+test=pointer +derivative",
+      "+test=errors +derivative",
+      "+test=limits +derivative",
+      "+test=counters +derivative",
+      "+test=tones +derivative",
+      "+test=profile +derivative",
+      "+test=clamp +derivative",
+      "+test=collision +derivative",
+      "+test=resets +seed=1 +derivative",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2 +derivative"
     ],
     "timescale": "1ns/1ps"
   },
