@@ -27,8 +27,8 @@ set functional_reference pin
 # Functional operation holds scan shift off, so every scan flop loads its
 # functional input.
 set_case_analysis 0 [get_ports scan_en]
-# Functional operation holds test mode off, so the reset synchronizers and the
-# clock gates' enables are in use.
+# Functional operation holds test mode off, so the reset synchronizers are in
+# use.
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] semeru_jtg.sdc]

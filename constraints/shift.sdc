@@ -14,10 +14,10 @@ set scan_port_pct 20.0
 set functional_reference mean
 
 # Test controls
-# Shift holds scan_en high, so every flop loads its scan input.
+# Shift holds scan_en high, so every flop loads its scan input and every
+# clock gate, whose test enable it is, passes the clock.
 set_case_analysis 1 [get_ports scan_en]
-# Shift holds test_mode high, which opens the clock gates and bypasses the
-# reset synchronizers.
+# test_mode only bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] semeru_jtg.sdc]
