@@ -13,9 +13,10 @@ layout_session = laypnr -exit -no_init -no_splash -threads $(or $(3),$(THREADS))
 # Simulation: $(call simulate,file list,top,seed)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS)
 
-# Equivalence of the synthesized netlist with the RTL:
-# $(call check_equivalence,top,sources,netlist,hints dir,libraries,work dir)
-check_equivalence = tools/equivalence.sh $(1) "$(2)" $(3) $(4) "$(5)" $(6) $(THREADS)
+# Equivalence of a netlist with the RTL, with the scan enable held off and
+# the scan output left out where the chains are stitched:
+# $(call check_equivalence,top,sources,netlist,hints dir,libraries,work dir[,scan enable,scan output])
+check_equivalence = tools/equivalence.sh $(1) "$(2)" $(3) $(4) "$(5)" $(6) $(THREADS) $(7) $(8)
 
 # Sequential equivalence of one RTL unit from reset, the candidate copy
 # synthesized first: $(call check_unit_equivalence,liberty,tech lef), to
