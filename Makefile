@@ -101,6 +101,7 @@ signoff-metal:
 	$(MAKE) metal-sources || status=1; \
 	signoff run $(SIGNOFF_METAL_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_METAL_OUT) || status=1; \
 	$(MAKE) metal-checks || status=1; \
+	$(MAKE) test-eco-budget-check || status=1; \
 	$(MAKE) check-counter-timing-metal || status=1; \
 	$(MAKE) test-bench-faults-metal || status=1; \
 	exit $$status

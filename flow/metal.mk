@@ -281,3 +281,21 @@ metal-checks: metal-views
 	$(METAL_MAKE) check-views || status=1; \
 	$(METAL_MAKE) ci-checks || status=1; \
 	exit $$status
+
+# The ECO revision's SerDes budget
+# An early sign-off of the fix's synthesized netlist must fail a copy of the
+# constraints with the ECO revision's SerDes budget at the base's 40%.
+.PHONY: test-eco-budget-check
+ECO_BUDGET_TEST = build/checks/metal/eco_budget
+test-eco-budget-check: $(METAL_NETLIST)
+	rm -rf $(ECO_BUDGET_TEST)
+	mkdir -p $(ECO_BUDGET_TEST)
+	cp -r constraints $(ECO_BUDGET_TEST)/
+	sed -i 's/^set serdes_output_pct 50\.0$$/set serdes_output_pct 40.0/' $(ECO_BUDGET_TEST)/constraints/eco/func.sdc
+	! cmp -s constraints/eco/func.sdc $(ECO_BUDGET_TEST)/constraints/eco/func.sdc
+	if signoff run signoff/metal.toml -D constraints=$(ECO_BUDGET_TEST)/constraints -j $(THREADS) \
+		--early $(METAL_NETLIST) --out $(ECO_BUDGET_TEST)/signoff > $(ECO_BUDGET_TEST)/early.log 2>&1; then \
+		echo "Check: FAIL the early sign-off passed the SerDes budget at 40%"; exit 1; fi
+	grep -h '^FAIL\|fail output_delay\|^SIGNOFF' $(ECO_BUDGET_TEST)/early.log
+	grep -q '^ *fail output_delay/func: serdes_.*max at least 6.43' $(ECO_BUDGET_TEST)/early.log
+	echo "Check: the early sign-off fails the SerDes budget at 40%"

@@ -1,8 +1,9 @@
 # Semeru-JTG sign-off, compact derivative at 77.76 MHz: the metal fix's
 # function laid out anew in a 2:1 outline, with the ECO revision's interface.
 # The same layout is signed off at the FEC-rate grade by compact_fec.toml.
-include = ["signoff/semeru_jtg.limits.toml", "signoff/semeru_jtg-compact.limits.toml", "signoff/common.toml",
-    "signoff/compact_power.toml"]
+# The ECO revision's locked SerDes limit binds only ahead of the base's.
+include = ["signoff/semeru_jtg-eco.limits.toml", "signoff/semeru_jtg.limits.toml", "signoff/semeru_jtg-compact.limits.toml",
+    "signoff/common.toml", "signoff/compact_power.toml"]
 name = "semeru_jtg-compact"
 design = "eco/compact/design.json"
 

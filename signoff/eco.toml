@@ -1,13 +1,16 @@
 # ECO revision: the base revision's routed layout with the SerDes outputs
 # budgeted at 50% of the line period and the marker pins on the south edge
+include = "signoff/semeru_jtg-eco.limits.toml"
+
 [files]
 synth = "build/semeru_jtg/base/synth/semeru_jtg.v"
 def = "build/semeru_jtg/eco/final.def"
 gds = "build/semeru_jtg/eco/final.gds"
 
 # The functional mode reads constraints/eco/func.sdc, which budgets the
-# SerDes outputs at 50% of the line period against the clock pin; every
-# other budget, and the specification's limits, are the base revision's.
+# SerDes outputs at 50% of the line period against the clock pin, the limit
+# of semeru_jtg-eco.limits.toml. Every other budget and limit is the base
+# revision's.
 
 # Frozen since the base revision's final layout
 [frozen]

@@ -1,20 +1,23 @@
 # Semeru-JTG sign-off, metal-fix revision: the ECO revision's final layout
 # changed in metal and via layers only, to the patched RTL
-include = ["signoff/semeru_jtg.limits.toml", "signoff/common.toml", "signoff/strip_power.toml"]
+# The ECO revision's locked SerDes limit binds only ahead of the base's.
+include = ["signoff/semeru_jtg-eco.limits.toml", "signoff/semeru_jtg.limits.toml", "signoff/common.toml",
+    "signoff/strip_power.toml"]
 name = "semeru_jtg-metal"
 design = "eco/metal/design.json"
 
 [vars]
 variant = "metal"
+constraints = "constraints"
 
 # Modes, under the ECO revision's constraints
 [[mode]]
 name = "func"
-sdc = ["constraints/eco/func.sdc"]
+sdc = ["$constraints/eco/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/eco/shift.sdc"]
+sdc = ["$constraints/eco/shift.sdc"]
 
 [files]
 synth = "build/semeru_jtg/metal/synth/semeru_jtg.v"
