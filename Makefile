@@ -14,7 +14,8 @@ include flow/bench.mk
 include flow/bench_faults.mk
 
 # Continuous integration: sign-off of the sources, the flow through
-# placement with its checks, equivalence, and the early sign-off
+# placement with its checks, equivalence of the placed netlist, and the
+# early sign-off of every level
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 CI_OUT = build/signoff_ci
 CI_GROUPS ?= lock,design,bench,mutants,coverage

@@ -22,6 +22,28 @@ $(CHECK_BUILD)/%.v: $(BUILD)/%.odb flow/checks/write_netlist.tcl
 	mkdir -p $(@D)
 	timeout $(CHECK_TIME_LIMIT) env STAGE=$* NETLIST=$@ $(call layout_session,flow/checks/write_netlist.tcl,$(CHECK_BUILD)/$*.netlist.log)
 
+# Equivalence of the placed netlist with the RTL
+# The placed netlist is the last of CI's flow, after scan stitching, port
+# buffering and repair. Its scan chains end on scan_out, which the RTL ties
+# to 0, so that port is left out and scan_en is held off.
+EQUIVALENCE_STAGE ?= 3_place
+equivalence: $(CHECK_BUILD)/$(EQUIVALENCE_STAGE).v
+	$(call check_equivalence,$(DESIGN),$(SYNTH_SOURCES),$<,$(BUILD)/synth/hints,$(SLOW_LIB) $(SRAM_LIB),$(BUILD)/equivalence,scan_en,scan_out)
+
+# It must find a difference at marker[3] in a copy without that flop's
+# reset. No answer is no catch.
+.PHONY: test-equivalence-check
+test-equivalence-check: $(CHECK_BUILD)/$(EQUIVALENCE_STAGE).v tests/break_netlist.py
+	mkdir -p $(CHECK_BUILD)/tests
+	python3 tests/break_netlist.py reset $< $(CHECK_BUILD)/tests/equivalence_reset.v
+	status=0; \
+	$(call check_equivalence,$(DESIGN),$(SYNTH_SOURCES),$(CHECK_BUILD)/tests/equivalence_reset.v,$(BUILD)/synth/hints,$(SLOW_LIB) $(SRAM_LIB),$(CHECK_BUILD)/tests/equivalence,scan_en,scan_out) \
+		> $(CHECK_BUILD)/tests/equivalence.log 2>&1 || status=$$?; \
+	grep -h '^Equivalence:' $(CHECK_BUILD)/tests/equivalence.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^Equivalence: exit 1, .*differ: .*marker\[3\]' $(CHECK_BUILD)/tests/equivalence.log; then \
+		echo "Check: FAIL the equivalence check found no difference at marker[3] in the copy without its reset (exit $$status)"; exit 1; fi
+	echo "Check: the equivalence check fails the copy without a marker reset"
+
 # Simulation sources
 # Flop and latch outputs change 1 ns after the clock edge, so that no
 # register sees its neighbour's new value through clock buffers that take

@@ -56,10 +56,15 @@ $(VIEWS)/$(FEC_VIEW_NAME).shift.sdc: $(BUILD)/6_final.odb flow/semeru_jtg/handof
 	env MODE=shift SDC=constraints/fec/shift.sdc VIEW_NAME=$(FEC_VIEW_NAME) \
 		$(call layout_session,flow/semeru_jtg/handoff.tcl,$(LOGS)/handoff_fec_shift.log)
 
-# Early sign-off of constraints and taps on the placed layout, at the
-# FEC-rate grade that the layout is built for
+# Early sign-off of constraints and taps on the placed layout, at both
+# speed grades
 compact-early: compact-place
-	signoff run signoff/compact_fec.toml -j $(THREADS) --early $(COMPACT_BUILD)/3_place.def --out build/signoff_early_compact
+	status=0; \
+	signoff run signoff/compact_fec.toml -j $(THREADS) --early $(COMPACT_BUILD)/3_place.def \
+		--out build/signoff_early_compact_fec || status=1; \
+	signoff run signoff/compact.toml -j $(THREADS) --early $(COMPACT_BUILD)/3_place.def \
+		--out build/signoff_early_compact || status=1; \
+	exit $$status
 
 # Continuous integration: the derivative's flow through placement with the
 # base's placement checks on its own settings, its outline and pins, and

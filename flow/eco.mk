@@ -181,3 +181,9 @@ test-eco-floorplan-check: $(BASE_BUILD)/6_final.odb $(BUILD)/6_final.odb flow/ch
 	grep -q 'net .* is routed above met4' $(ECO_CHECKS)/tests/floorplan_broken_pins.log
 	echo "Check: the floorplan check fails the base's marker pins and the broken copy"
 endif
+
+# Early sign-off of the ECO revision's constraints on the base's synthesized
+# netlist, since CI lays out no ECO
+.PHONY: eco-early
+eco-early: $(NETLIST)
+	signoff run signoff/$(DESIGN).toml -D variant=eco -j $(THREADS) --early $(NETLIST) --out build/signoff_early_eco

@@ -215,10 +215,6 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/lib/picture.tcl flow/lib/shrink_
 groute: $(BUILD)/3_place.odb flow/semeru_jtg/groute.tcl
 	$(call layout_session,flow/semeru_jtg/groute.tcl,$(LOGS)/3_groute.log)
 
-# Equivalence of the netlist with the RTL
-equivalence: $(NETLIST)
-	$(call check_equivalence,$(DESIGN),$(SYNTH_SOURCES),$(NETLIST),$(BUILD)/synth/hints,$(SLOW_LIB) $(SRAM_LIB),$(BUILD)/equivalence)
-
 # Checks
 check-timing: $(BUILD)/3_place.odb flow/check_timing.tcl
 	for mode in func shift; do \

@@ -282,6 +282,12 @@ metal-checks: metal-views
 	$(METAL_MAKE) ci-checks || status=1; \
 	exit $$status
 
+# Early sign-off of the fix's constraints on its synthesized netlist, since
+# CI lays out no metal fix
+.PHONY: metal-early
+metal-early: $(METAL_NETLIST)
+	signoff run signoff/metal.toml -j $(THREADS) --early $(METAL_NETLIST) --out build/signoff_early_metal
+
 # The ECO revision's SerDes budget
 # An early sign-off of the fix's synthesized netlist must fail a copy of the
 # constraints with the ECO revision's SerDes budget at the base's 40%.
