@@ -52,13 +52,14 @@ close $netlist
 set utilization [expr {100 * ($synth_area + $macro_area) / ($core_width * $core_height)}]
 set target [expr {100 * $floorplan_utilization}]
 set macro_count [expr {[llength [concat {*}[dict values $macro_rows]]] / 2}]
+set band_total [tcl::mathop::+ {*}[dict values $band_heights]]
 if {$revision eq "compact"} {
     set row_width [expr {4 * $macro_width + 3 * 12.0 + 2 * $least_channel + 1.0}]
-    set stack_height [expr {[tcl::mathop::+ {*}[dict values $band_heights]] + 2 * $macro_height}]
+    set stack_height [expr {$band_total + 2 * $macro_height}]
     set hard_wanted 3
 } else {
     set row_width [expr {7 * $macro_width + 4 * 12.0 + 4 * $least_channel + 1.0}]
-    set stack_height 976.0
+    set stack_height [expr {$band_total + $macro_height}]
     set hard_wanted 4
 }
 set row_limited [expr {$core_width <= $row_width}]
@@ -69,10 +70,24 @@ if {$row_limited} {
 } elseif {abs($utilization - $target) > 0.5} {
     fail [format "utilization %.1f%%, not %.0f%%" $utilization $target]
 }
-if {abs($core_width / $core_height - $floorplan_aspect) > 0.01 * $floorplan_aspect && $core_height < $stack_height} {
-    fail [format "core %.1f x %.1f um is not %.0f:1" $core_width $core_height $floorplan_aspect]
+
+# Outline aspect, 5:1 or the derivative's 2:1
+# The target is written here, not read from the flow's settings, so that a
+# wrong setting fails. The core leaves it only where the stack of bands and
+# macros is taller than the core at the target, and is then as tall as the
+# stack, within 1%.
+set aspect_target [expr {$revision eq "compact" ? 2.0 : 5.0}]
+set aspect [expr {$core_width / $core_height}]
+if {$core_width / $aspect_target >= $stack_height} {
+    if {abs($aspect - $aspect_target) > 0.01 * $aspect_target} {
+        fail [format "core %.2f x %.2f um is %.3f:1, not %.0f:1" $core_width $core_height $aspect $aspect_target]
+    }
+} elseif {abs($core_height - $stack_height) > 0.01 * $stack_height} {
+    fail [format "core %.2f x %.2f um is %.3f:1, and not as tall as the stack of %.2f um" \
+        $core_width $core_height $aspect $stack_height]
 }
-puts [format "Check: utilization %.1f%% at the start, core %.2f x %.2f um" $utilization $core_width $core_height]
+puts [format "Check: utilization %.1f%% at the start, core %.2f x %.2f um (%.3f:1)" \
+    $utilization $core_width $core_height $aspect]
 
 # Macro rows: order, orientation, grid, overlaps
 if {[llength $macros] != $macro_count} {

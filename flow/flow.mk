@@ -230,17 +230,22 @@ check-floorplan: $(BUILD)/3_place.odb flow/check_floorplan.tcl
 		{ grep -h '^Check:' $(LOGS)/check_floorplan.log; exit 1; }
 	grep -h '^Check:' $(LOGS)/check_floorplan.log
 
-# The floorplan check must fail a copy with a macro unflipped and a pin moved
+# The floorplan check must fail a copy with a macro unflipped and a pin
+# moved, and one whose core is taller than its aspect.
 test-floorplan-check: $(BUILD)/3_place.odb flow/check_floorplan.tcl tests/break_floorplan.py
 	mkdir -p $(BUILD)/tests
-	python3 tests/break_floorplan.py $(BUILD)/3_place.def $(BUILD)/tests/broken.def
-	if env CHECK_DEF=$(BUILD)/tests/broken.def \
-		$(call layout_session,flow/check_floorplan.tcl,$(LOGS)/check_floorplan_broken.log); then \
-		echo "Check: FAIL the floorplan check passed a broken copy"; exit 1; fi
-	grep -h '^Check: FAIL' $(LOGS)/check_floorplan_broken.log
+	python3 tests/break_floorplan.py pins $(BUILD)/3_place.def $(BUILD)/tests/broken.def
+	python3 tests/break_floorplan.py aspect $(BUILD)/3_place.def $(BUILD)/tests/broken_aspect.def
+	for copy in broken broken_aspect; do \
+		if env CHECK_DEF=$(BUILD)/tests/$$copy.def \
+			$(call layout_session,flow/check_floorplan.tcl,$(LOGS)/check_floorplan_$$copy.log); then \
+			echo "Check: FAIL the floorplan check passed the copy $$copy.def"; exit 1; fi; \
+		grep -h '^Check: FAIL' $(LOGS)/check_floorplan_$$copy.log; \
+	done
 	grep -q 'u_tb1.u_macro is R0, not $(if $(filter compact,$(VARIANT)),MX,MY)' $(LOGS)/check_floorplan_broken.log
 	grep -q 'pin marker\[0\] is on the north side, not $(if $(filter compact,$(VARIANT)),south,east)' $(LOGS)/check_floorplan_broken.log
-	echo "Check: the floorplan check fails the broken copy"
+	grep -q 'core .* um is [0-9.]*:1, not $(if $(filter compact,$(VARIANT)),2,5):1' $(LOGS)/check_floorplan_broken_aspect.log
+	echo "Check: the floorplan check fails both broken copies"
 
 check-scan: $(BUILD)/3_place.odb flow/check_scan.tcl
 	env CHECK_DEF=$(BUILD)/3_place.def \
