@@ -1096,8 +1096,22 @@ Own checks
      - the slowest delay pad of the tree removed
    * - ``check-floorplan``
      - Starting utilization, keep-outs, pin sides, macro orientation,
-       routing layers and scan chains of the placed design
-     - a macro unflipped and a pin moved; a chain broken
+       routing layers and scan chains of the placed design, and the core's
+       aspect: 5:1 for the strip and 2:1 for the compact derivative, within
+       1%, unless the stack of bands and macros is taller than such a core,
+       in which case the core is as tall as the stack
+     - a macro unflipped and a pin moved; the core and die 5% taller; a
+       chain broken
+   * - ``equivalence``
+     - The placed netlist of CI's flow, after scan stitching, port
+       buffering and repair, proved equal to the RTL with ``scan_en`` held
+       at 0 and ``scan_out`` left out of both
+     - ``marker[3]``'s flop without its reset, which must differ at
+       ``marker[3]`` (``test-equivalence-check``)
+   * - ``test-eco-budget-check``
+     - The early sign-off of the metal fix's synthesized netlist holds the
+       ECO revision's SerDes outputs to 6.43 ns, 50% of the line period
+     - the ECO constraints' SerDes budget at the base's 40%
    * - ``check-b3-limit``
      - The ``b3_limit`` run on the RTL: 1,024 B3 error frames for a LIMIT of
        1,024, none after

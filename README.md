@@ -108,8 +108,12 @@ The test command, which CI runs, is `bash .ci/run`. It checks the tools,
 runs the sign-off command on the sources (`lock`, `design`, `bench`,
 `mutants`, `coverage`) and the metal fix's bench, the broken copies that
 the bench must fail (`make test-bench-faults`) and the capture-enable
-proofs, and the flow through placement with its checks, equivalence and
-the early sign-off, for the strip and the derivative.
+proofs, and the flow through placement with its checks, for the strip and
+the derivative. The placed netlist of the strip is proved equal to the RTL.
+The early sign-off runs on every level: on the placed layouts of the strip
+and of both speed grades of the derivative, and on the synthesized
+netlists of the ECO revision and the metal fix, whose SerDes budget must
+also fail at the base's 40% (`make test-eco-budget-check`).
 
 `make signoff` rebuilds every level from the RTL: the base layout with its
 spares, the ECO revision on its final database, the metal fix from the
