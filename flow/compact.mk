@@ -57,13 +57,15 @@ $(VIEWS)/$(FEC_VIEW_NAME).shift.sdc: $(BUILD)/6_final.odb flow/semeru_jtg/handof
 		$(call layout_session,flow/semeru_jtg/handoff.tcl,$(LOGS)/handoff_fec_shift.log)
 
 # Early sign-off of constraints and taps on the placed layout, at both
-# speed grades
+# speed grades side by side, since the tap check of each takes minutes
 compact-early: compact-place
 	status=0; \
 	signoff run signoff/compact_fec.toml -j $(THREADS) --early $(COMPACT_BUILD)/3_place.def \
-		--out build/signoff_early_compact_fec || status=1; \
+		--out build/signoff_early_compact_fec > build/signoff_early_compact_fec.log 2>&1 & fec=$$!; \
 	signoff run signoff/compact.toml -j $(THREADS) --early $(COMPACT_BUILD)/3_place.def \
-		--out build/signoff_early_compact || status=1; \
+		--out build/signoff_early_compact > build/signoff_early_compact.log 2>&1 || status=1; \
+	wait $$fec || status=1; \
+	cat build/signoff_early_compact_fec.log build/signoff_early_compact.log; \
 	exit $$status
 
 # Continuous integration: the derivative's flow through placement with the
