@@ -15,7 +15,8 @@ include flow/bench_faults.mk
 include flow/sram_margin.mk
 
 # Continuous integration: sign-off of the sources, the flow through
-# placement with its checks, equivalence, and the early sign-off
+# placement with its checks, equivalence of the placed netlist, and the
+# early sign-off of every level
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 CI_OUT = build/signoff_ci
 CI_GROUPS ?= lock,design,bench,mutants,coverage
@@ -103,6 +104,7 @@ signoff-metal:
 	$(MAKE) metal-sources || status=1; \
 	signoff run $(SIGNOFF_METAL_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_METAL_OUT) || status=1; \
 	$(MAKE) metal-checks || status=1; \
+	$(MAKE) test-eco-budget-check || status=1; \
 	$(MAKE) check-counter-timing-metal || status=1; \
 	$(MAKE) test-bench-faults-metal || status=1; \
 	exit $$status
