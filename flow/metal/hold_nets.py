@@ -224,7 +224,10 @@ def splice(args):
             new_wiring[name] = statement
             net_rects, net_vias = geometry(statement, widths)
             rects.extend(net_rects)
-            if not net_rects and not net_vias:
+            # A net that the fix leaves with its driver alone, such as an old
+            # register input moved to new logic, has nothing to route
+            pins = re.findall(r"\(\s*\S+\s+\S+\s*\)", " ".join(statement).split("+")[0])
+            if not net_rects and not net_vias and len(pins) > 1:
                 print(f"Splice: FAIL net {name} has no wiring after the route")
                 sys.exit(1)
     missing = changed - set(new_wiring)
