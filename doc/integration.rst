@@ -17,6 +17,11 @@ that it comes from. Two sources are used:
 - **ECO**: the ECO layout of the same run, made on that base layout by
   ``make eco-layout`` and checked the same way.
 
+Release 1.8 laid every level out again (run R9, runs/signoff_r9.rst). The
+tables keep the figures of the runs that they name; the current layouts'
+figures are in that record and in each build's ``reports/views.rpt`` and
+clock check, and the README's targets table.
+
 Hand-off views
 --------------
 

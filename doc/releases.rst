@@ -66,6 +66,16 @@ The run records are under runs/ (their table is runs/runs.rst).
      - Testbench only: the last listed weaknesses of release 1.6 and the
        review's cases I1 to I5, with their broken copies. Layouts
        byte-equal to run R7's
+   * - 1.8
+     - 5922528
+     - R9
+     - ABORTED on a line reset in a refused packet (metal fix and
+       derivative); FRAME_COUNT from a frame's word 0 and profile entries
+       read at most 9 cycles ahead (derivative); setup and hold margins
+       at the SRAM pins; the ECO revision's locked SerDes limit; early
+       sign-off of every level and the placed netlist's proof in CI; the
+       floorplan's aspect test. Every level laid out again; metal fix
+       from a new ECO script
 
 How the older releases build
 ----------------------------
@@ -88,6 +98,10 @@ tools of tools/README.rst. What each rebuild showed:
 - Runs R7 and R8 left every level's final DEF and synthesized netlist
   byte-equal to the run before (runs/signoff_r7.rst and
   runs/signoff_r8.rst).
+- Run R9 laid every level out again; runs/layout_r9.sha256 holds its
+  final DEFs' and netlists' digests. Release 1.7's metal-fix script is
+  kept as ``eco/metal/patch_release_1_7.tcl``; it applies to release
+  1.7's ECO revision, built at commit 2593118.
 
 Release 1.2's metal fix was not signed off as released. Its layout builds,
 but the release bar fails on electrical, which release 1.3 closed.
@@ -99,6 +113,8 @@ The interface, the register map and the ports are those of release 1.0 in
 every revision. The ECO revision moves the marker bus to the south edge,
 and the metal fix adds STATUS[7:4] and INFO[7:4] and corrects the counting
 cycle of the B1 and B2 counters (interface specification, section
-Revisions). The base and ECO revisions keep that counter erratum, which
+Revisions). From release 1.8 the metal fix also ends a refused packet
+ABORTED on a line reset, and the derivative in addition counts FRAME_COUNT
+from a frame's word 0 and reads profile entries at most 9 cycles ahead. The base and ECO revisions keep that counter erratum, which
 their frozen RTL can't lose, as a listed miss of ``make
 check-counter-timing``.

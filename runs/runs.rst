@@ -447,3 +447,16 @@ and area is the standard-cell area in um2 without the macros.
      - 0
      - 438,801 (compact 451,030)
      - signoff_r8.rst
+   * - R9
+     - make signoff from a clean checkout of 5922528 (release 1.8), its
+       ECO and metal-fix targets side by side once the base's sign-off had
+       ended: five levels SIGNOFF PASS, every own check passing but the
+       erratum's listed miss; every level laid out again under the SRAM
+       pin margins, the metal fix from a new ECO script; no release bars
+     - +1.239 (compact +0.927 at 12.00 ns, +1.787 at 12.86 ns)
+     - 0
+     - +0.107 (compact +0.067)
+     - 17 (compact 4)
+     - 0
+     - 439,197 (compact 453,854)
+     - signoff_r9.rst
