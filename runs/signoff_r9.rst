@@ -140,3 +140,6 @@ CI
 04:42 UTC beside this run: 15 passed, 0 failed, in 1,175 seconds. An
 earlier clean checkout of the same sources less the metal fix's new script
 took 963 seconds, also beside other work.
+Again on a clean checkout of 025934a, whose commits after 5922528 change
+documents and records only, on an otherwise idle machine, from 06:14 UTC:
+15 passed, 0 failed, in 869 seconds.
