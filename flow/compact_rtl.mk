@@ -6,9 +6,9 @@ COMPACT_RTL_PROOF_TIME ?= 1200
 
 # Units that differ on purpose, each with its reason
 # profile_player: reads each entry at most 9 cycles before use (interface specification, section Errata)
-# frame_seq, reg_bank, semeru_jtg: FRAME_COUNT counts in the cycle before a frame's word 0, from a
-# run-start signal that the register bank gives the frame sequencer (the same section)
-COMPACT_RTL_CHANGED = profile_player frame_seq reg_bank semeru_jtg
+# frame_seq: FRAME_COUNT counts in the cycle before a frame's word 0, when that word follows (the same
+# section)
+COMPACT_RTL_CHANGED = profile_player frame_seq
 
 # Each unit whose file the derivative's patch changes, and tone_nco always,
 # is proved equal to release 1.4's twice, but for the units listed above as

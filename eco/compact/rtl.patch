@@ -1,25 +1,26 @@
 --- a/rtl/frame_seq.sv
 +++ b/rtl/frame_seq.sv
-@@ -9,6 +9,7 @@
-   input logic rst_n,
-   input logic scan_en,
-   input logic gen_run,
-+  input logic gen_run_next,
-   input semeru_pkg::pointer_cfg_t pointer_cfg,
-   output logic frame_start,
-   input semeru_pkg::action_t frame_action,
-@@ -320,9 +321,12 @@
-       end else if (gen_run && frame_end) begin
+@@ -316,16 +316,19 @@
+       pointer <= '0;
+       frame_count <= '0;
+     end else begin
+-      // The next frame's pointer loads only when its word 0 follows, since a
+-      // stop on a frame's last word must leave the last started frame's.
++      // Both load in the cycle before the next frame's word 0, and only when
++      // that word follows, since a stop on a frame's last word must leave the
++      // last started frame's. So FRAME_COUNT reads j + 1 from word 0 of frame
++      // j. The run's frame 0 counts in the warm-up cycle before gen_run
++      // rises, when the gated clock runs.
+       if (starting) begin
+         pointer <= pointer_cfg.value;
+       end else if (gen_run_next && frame_end) begin
          pointer <= next_pointer;
        end
 -      if (starting) begin
-+      // Counted in the cycle before the frame's word 0, so that the count
-+      // reads j + 1 from word 0 of frame j. The run's frame 0 counts in the
-+      // warm-up cycle before gen_run rises, when the gated clock runs.
 +      if (gen_run_next && !gen_run) begin
          frame_count <= 32'd1;
 -      end else if (frame_start) begin
-+      end else if (gen_run && frame_end) begin
++      end else if (gen_run_next && frame_end) begin
          frame_count <= frame_count + 32'd1;
        end
      end
@@ -247,56 +248,3 @@
 +      ($past(prf_en, 9) && $past(prf_addr, 9) == head.address));
  
  endmodule
---- a/rtl/reg_bank.sv
-+++ b/rtl/reg_bank.sv
-@@ -20,6 +20,7 @@
-   input  logic                        rsp_ready,
-   input  logic                        rsp_linked,
-   output logic                        gen_run,
-+  output logic                        gen_run_next,
-   output logic                        gen_clock_enable,
-   output logic                        cfg_apply,
-   output restart_t                    restart,
-@@ -578,7 +579,7 @@
-       end
-       clock_enable_q <= run_q || gen_run_q || (stop_count_q > 5'd1);
-       warm_q <= run_q && clock_enable_q;
--      gen_run_q <= run_q && warm_q;
-+      gen_run_q <= gen_run_next;
-       if (gen_run_q && !run_q) begin
-         stop_count_q <= STOP_CYCLES;
-       end else if (stop_count_q != '0) begin
-@@ -587,6 +588,7 @@
-     end
-   end
- 
-+  assign gen_run_next = run_q && warm_q;
-   assign gen_run = gen_run_q;
-   assign gen_clock_enable = clock_enable_q;
- 
---- a/rtl/semeru_jtg.sv
-+++ b/rtl/semeru_jtg.sv
-@@ -49,6 +49,7 @@
- 
-   // Active configuration
-   logic                  gen_run;
-+  logic                  gen_run_next;
-   logic                  cfg_apply;
-   restart_t              restart;
-   pointer_cfg_t          pointer_cfg;
-@@ -223,6 +224,7 @@
-     .rsp_ready(rsp_wr_ready),
-     .rsp_linked(rsp_wr_linked),
-     .gen_run(gen_run),
-+    .gen_run_next(gen_run_next),
-     .gen_clock_enable(gen_clock_enable),
-     .cfg_apply(cfg_apply),
-     .restart(restart),
-@@ -261,6 +263,7 @@
-     .rst_n(line_rst_sync_n),
-     .scan_en(scan_en),
-     .gen_run(gen_run),
-+    .gen_run_next(gen_run_next),
-     .pointer_cfg(pointer_cfg),
-     .frame_start(frame_start),
-     .frame_action(frame_action),

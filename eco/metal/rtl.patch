@@ -37,6 +37,29 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        wait_frames <= '0;
+--- a/rtl/frame_seq.sv
++++ b/rtl/frame_seq.sv
+@@ -9,6 +9,7 @@
+   input logic rst_n,
+   input logic scan_en,
+   input logic gen_run,
++  input logic gen_run_next,
+   input semeru_pkg::pointer_cfg_t pointer_cfg,
+   output logic frame_start,
+   input semeru_pkg::action_t frame_action,
+@@ -315,9 +316,11 @@
+       pointer <= '0;
+       frame_count <= '0;
+     end else begin
++      // The next frame's pointer loads only when its word 0 follows, since a
++      // stop on a frame's last word must leave the last started frame's.
+       if (starting) begin
+         pointer <= pointer_cfg.value;
+-      end else if (gen_run && frame_end) begin
++      end else if (gen_run_next && frame_end) begin
+         pointer <= next_pointer;
+       end
+       if (starting) begin
 --- a/rtl/overlay.sv
 +++ b/rtl/overlay.sv
 @@ -24,7 +24,10 @@
@@ -107,7 +130,15 @@
    assign increment_event = count_frame & (frame_action == ACTION_INC);
 --- a/rtl/reg_bank.sv
 +++ b/rtl/reg_bank.sv
-@@ -28,6 +28,7 @@
+@@ -20,6 +20,7 @@
+   input  logic                        rsp_ready,
+   input  logic                        rsp_linked,
+   output logic                        gen_run,
++  output logic                        gen_run_next,
+   output logic                        gen_clock_enable,
+   output logic                        cfg_apply,
+   output restart_t                    restart,
+@@ -28,6 +29,7 @@
    output tone_cfg_t [TONES-1:0]       tone_cfg,
    output profile_cfg_t                profile_cfg,
    input  overlay_counts_t             counts,
@@ -115,7 +146,7 @@
    input  logic [31:0]                 clamp_count,
    input  logic                        clamp_event,
    input  logic [31:0]                 frame_count,
-@@ -162,6 +163,7 @@
+@@ -162,6 +164,7 @@
    logic        granted;
    logic [31:0] host_rdata;
    logic [31:0] read_word;
@@ -123,7 +154,7 @@
    logic        commit_write;
    logic        apply_now;
    logic        apply_frame;
-@@ -331,7 +333,7 @@
+@@ -331,7 +334,7 @@
        rsp_data_q <= {1'b0, host_rdata};
      end else if (reg_read_step) begin
        rsp_valid_q <= 1'b1;
@@ -132,7 +163,7 @@
      end else if (token_push) begin
        rsp_valid_q <= 1'b1;
        rsp_data_q <= {1'b1, 32'h0};
-@@ -340,6 +342,20 @@
+@@ -340,6 +343,20 @@
      end
    end
  
@@ -153,9 +184,34 @@
    // Register read
    always_comb begin
      case (address_q)
+@@ -562,7 +579,7 @@
+       end
+       clock_enable_q <= run_q || gen_run_q || (stop_count_q > 5'd1);
+       warm_q <= run_q && clock_enable_q;
+-      gen_run_q <= run_q && warm_q;
++      gen_run_q <= gen_run_next;
+       if (gen_run_q && !run_q) begin
+         stop_count_q <= STOP_CYCLES;
+       end else if (stop_count_q != '0) begin
+@@ -571,6 +588,7 @@
+     end
+   end
+ 
++  assign gen_run_next = run_q && warm_q;
+   assign gen_run = gen_run_q;
+   assign gen_clock_enable = clock_enable_q;
+ 
 --- a/rtl/semeru_jtg.sv
 +++ b/rtl/semeru_jtg.sv
-@@ -58,6 +58,7 @@
+@@ -49,6 +49,7 @@
+ 
+   // Active configuration
+   logic                  gen_run;
++  logic                  gen_run_next;
+   logic                  cfg_apply;
+   restart_t              restart;
+   pointer_cfg_t          pointer_cfg;
+@@ -58,6 +59,7 @@
  
    // Status to the register bank
    overlay_counts_t counts;
@@ -163,7 +219,15 @@
    logic [31:0]     clamp_count;
    logic            clamp_event;
    logic [31:0]     frame_count;
-@@ -230,6 +231,7 @@
+@@ -222,6 +224,7 @@
+     .rsp_ready(rsp_wr_ready),
+     .rsp_linked(rsp_wr_linked),
+     .gen_run(gen_run),
++    .gen_run_next(gen_run_next),
+     .gen_clock_enable(gen_clock_enable),
+     .cfg_apply(cfg_apply),
+     .restart(restart),
+@@ -230,6 +233,7 @@
      .tone_cfg(tone_cfg),
      .profile_cfg(profile_cfg),
      .counts(counts),
@@ -171,7 +235,15 @@
      .clamp_count(clamp_count),
      .clamp_event(clamp_event),
      .frame_count(frame_count),
-@@ -307,7 +309,10 @@
+@@ -259,6 +263,7 @@
+     .rst_n(line_rst_sync_n),
+     .scan_en(scan_en),
+     .gen_run(gen_run),
++    .gen_run_next(gen_run_next),
+     .pointer_cfg(pointer_cfg),
+     .frame_start(frame_start),
+     .frame_action(frame_action),
+@@ -307,7 +312,10 @@
      .bit_error(bit_error),
      .bit_error_position(bit_error_position),
      .b3_column_error(b3_column_error),
