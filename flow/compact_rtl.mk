@@ -6,7 +6,7 @@ COMPACT_RTL_PROOF_TIME ?= 1200
 
 # Units that differ on purpose, each with its reason
 # profile_player: reads each entry at most 9 cycles before use (interface specification, section Errata)
-# frame_seq: FRAME_COUNT counts in the cycle before a frame's word 0, when that word follows (the same
+# frame_seq: FRAME_COUNT counts in the cycle before a frame's word 0, while the run bit stands (the same
 # section)
 COMPACT_RTL_CHANGED = profile_player frame_seq
 

@@ -1,26 +1,28 @@
 --- a/rtl/frame_seq.sv
 +++ b/rtl/frame_seq.sv
-@@ -316,16 +316,19 @@
+@@ -316,17 +316,20 @@
        pointer <= '0;
        frame_count <= '0;
      end else begin
--      // The next frame's pointer loads only when its word 0 follows, since a
--      // stop on a frame's last word must leave the last started frame's.
-+      // Both load in the cycle before the next frame's word 0, and only when
-+      // that word follows, since a stop on a frame's last word must leave the
-+      // last started frame's. So FRAME_COUNT reads j + 1 from word 0 of frame
-+      // j. The run's frame 0 counts in the warm-up cycle before gen_run
-+      // rises, when the gated clock runs.
+-      // The next frame's pointer loads only while the run bit stands, since
+-      // gen_run falls after a stop on a frame's last word and that frame's
+-      // successor never starts.
++      // Both load for the next frame in the cycle before its word 0, and
++      // only while the run bit stands, since gen_run falls after a stop on a
++      // frame's last word and that frame's successor never starts. So
++      // FRAME_COUNT reads j + 1 from word 0 of frame j. The run's frame 0
++      // counts in the warm-up cycles before gen_run rises, when the gated
++      // clock runs.
        if (starting) begin
          pointer <= pointer_cfg.value;
-       end else if (gen_run_next && frame_end) begin
+       end else if (run_request && frame_end) begin
          pointer <= next_pointer;
        end
 -      if (starting) begin
-+      if (gen_run_next && !gen_run) begin
++      if (run_request && !gen_run) begin
          frame_count <= 32'd1;
 -      end else if (frame_start) begin
-+      end else if (gen_run_next && frame_end) begin
++      end else if (run_request && frame_end) begin
          frame_count <= frame_count + 32'd1;
        end
      end

@@ -43,20 +43,21 @@
    input logic rst_n,
    input logic scan_en,
    input logic gen_run,
-+  input logic gen_run_next,
++  input logic run_request,
    input semeru_pkg::pointer_cfg_t pointer_cfg,
    output logic frame_start,
    input semeru_pkg::action_t frame_action,
-@@ -315,9 +316,11 @@
+@@ -315,9 +316,12 @@
        pointer <= '0;
        frame_count <= '0;
      end else begin
-+      // The next frame's pointer loads only when its word 0 follows, since a
-+      // stop on a frame's last word must leave the last started frame's.
++      // The next frame's pointer loads only while the run bit stands, since
++      // gen_run falls after a stop on a frame's last word and that frame's
++      // successor never starts.
        if (starting) begin
          pointer <= pointer_cfg.value;
 -      end else if (gen_run && frame_end) begin
-+      end else if (gen_run_next && frame_end) begin
++      end else if (run_request && frame_end) begin
          pointer <= next_pointer;
        end
        if (starting) begin
@@ -134,7 +135,7 @@
    input  logic                        rsp_ready,
    input  logic                        rsp_linked,
    output logic                        gen_run,
-+  output logic                        gen_run_next,
++  output logic                        run_request,
    output logic                        gen_clock_enable,
    output logic                        cfg_apply,
    output restart_t                    restart,
@@ -184,30 +185,21 @@
    // Register read
    always_comb begin
      case (address_q)
-@@ -562,7 +579,7 @@
-       end
-       clock_enable_q <= run_q || gen_run_q || (stop_count_q > 5'd1);
-       warm_q <= run_q && clock_enable_q;
--      gen_run_q <= run_q && warm_q;
-+      gen_run_q <= gen_run_next;
-       if (gen_run_q && !run_q) begin
-         stop_count_q <= STOP_CYCLES;
-       end else if (stop_count_q != '0) begin
-@@ -571,6 +588,7 @@
-     end
+@@ -572,6 +589,7 @@
    end
  
-+  assign gen_run_next = run_q && warm_q;
    assign gen_run = gen_run_q;
++  assign run_request = run_q;
    assign gen_clock_enable = clock_enable_q;
  
+   // Frame word from generator start
 --- a/rtl/semeru_jtg.sv
 +++ b/rtl/semeru_jtg.sv
 @@ -49,6 +49,7 @@
  
    // Active configuration
    logic                  gen_run;
-+  logic                  gen_run_next;
++  logic                  run_request;
    logic                  cfg_apply;
    restart_t              restart;
    pointer_cfg_t          pointer_cfg;
@@ -223,7 +215,7 @@
      .rsp_ready(rsp_wr_ready),
      .rsp_linked(rsp_wr_linked),
      .gen_run(gen_run),
-+    .gen_run_next(gen_run_next),
++    .run_request(run_request),
      .gen_clock_enable(gen_clock_enable),
      .cfg_apply(cfg_apply),
      .restart(restart),
@@ -239,7 +231,7 @@
      .rst_n(line_rst_sync_n),
      .scan_en(scan_en),
      .gen_run(gen_run),
-+    .gen_run_next(gen_run_next),
++    .run_request(run_request),
      .pointer_cfg(pointer_cfg),
      .frame_start(frame_start),
      .frame_action(frame_action),
