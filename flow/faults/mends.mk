@@ -6,3 +6,9 @@
 $(eval $(call bench_fault,compact_frame_count,compact,+test=limits +derivative,12.86 12.00,^frame count from word 0 of frame 1: FRAME_COUNT 1 in sequencer word 0 of frame 1. dated by EVENTS\[0\]. expected FRAME_COUNT 2$$))
 $(eval $(call bench_fault,metal_refused_abort,metal,+test=resets,12.86 12.00,^memory read from target 13 cut by a line reset: status 42c70000. expected 45c70000$$))
 $(eval $(call bench_fault,compact_profile_lead,compact,+test=collision +derivative,12.86 12.00,^word 1500 \(frame 0 word 1500\) pins data [0-9a-f]+ interp 20 marker [0-9a-f]+. model data [0-9a-f]+ interp 23 ))
+# Release 1.8's loads on a frame's last word, which a stop there must not
+# see: POINTER in the metal fix and the compact derivative, and FRAME_COUNT
+# in the derivative
+$(eval $(call bench_fault,metal_pointer_stop,metal,+test=frame_stop,12.86 12.00,^stop on the last word of increment frame 4: POINTER 102. expected 101$$))
+$(eval $(call bench_fault,compact_pointer_stop,compact,+test=frame_stop +derivative,12.86 12.00,^stop on the last word of increment frame 4: POINTER 102. expected 101$$))
+$(eval $(call bench_fault,compact_count_stop,compact,+test=frame_stop +derivative,12.86 12.00,^stop on the last word of increment frame 4: FRAME_COUNT 6. expected 5$$))
