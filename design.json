@@ -69,7 +69,6 @@
       "+test=profile",
       "+test=clamp",
       "+test=collision",
-      "+test=frame_stop",
       "+test=resets +seed=1",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
     ],

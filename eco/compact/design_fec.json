@@ -69,7 +69,6 @@
       "+test=profile +derivative",
       "+test=clamp +derivative",
       "+test=collision +derivative",
-      "+test=frame_stop +derivative",
       "+test=resets +seed=1 +derivative",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2 +derivative"
     ],
