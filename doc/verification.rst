@@ -121,7 +121,9 @@ run has a watchdog and ends in BENCH PASS.
        copies). With ``+derivative``, which only the compact derivative's
        design files give, three more starts with PRF entries rewritten 40
        to 1,500 words before they play, and one-word entries back to back
-       beside longer ones and a ramp
+       beside longer ones and a ramp. Last, two stops placed on the last
+       word of a frame, after which FRAME_COUNT and POINTER must hold the
+       last started frame's values
    * - ``resets``, two seeds
      - Each reset alone in mid-load and mid-read-back, both together, at the
        minimum length, a start without a commit after the line reset in
@@ -136,8 +138,8 @@ Every check added since release 1.6 is held to its purpose by a broken
 copy. A script (``tests/break_NAME.py``) edits a fresh copy of the RTL,
 testbench and model, and a named run must fail it with an expected first
 FAULT line after the same run passed on the unbroken sources. ``make
-test-bench-faults`` runs all 40 copies, 27 on the base's sources, 12 on
-the metal fix's and one on the compact derivative's, in ``make signoff``
+test-bench-faults`` runs all 43 copies, 27 on the base's sources, 12 on
+the metal fix's and four on the compact derivative's, in ``make signoff``
 and in CI. The sections below list each with its run and its first
 fault. In our own run by hand of ``make THREADS=2 test-bench-faults`` on
 the sources with the three mends, the bench failed all 40 with their
@@ -957,6 +959,132 @@ holds the compact derivative's timing. Release 1.7's metal-fix RTL failed all fi
      - word 1,500 of the first rewrite start, ``serdes_interp`` 20 for the
        model's 23
 
+Stops on a frame's last word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+FRAME_COUNT counts the frames that have started, and POINTER takes the
+value of the frame after an action at that frame's word 0 (plan, section
+Start and stop). A frame whose word 0 never entered the frame sequencer has
+not started. So a stop whose last word to enter is word 9,719 of frame j
+must leave FRAME_COUNT at j + 1 and POINTER at frame j's value, as both keep
+their values after a stop (interface specification, section Start and
+stop). Release 1.8 loaded the next frame's pointer in the cycle of a
+frame's last word while ``gen_run`` was high, and the compact derivative
+counted the next frame in that cycle too, so such a stop left the values of
+a frame that never started. A stop one word earlier or later reads the
+same in either design, so the check only means something if the stop lands
+on word 9,719 exactly.
+
+``collision`` ends with two starts for this. Both take PTR_VALUE 100, mode
+2 and PTR_PERIOD 4, which increments in frames 0, 4, 8 and so on, so
+POINTER reads 101 from frame 1 and 102 from frame 5. The first start stops
+on the last word of increment frame 4 and the second on the last word of
+frame 1, which has no action. After each stop the bench reads FRAME_COUNT
+and POINTER in one packet and expects the values below. The base and ECO
+revisions keep the next frame's pointer after such a stop, which the
+interface specification lists as an erratum (section Errata), so their
+bench (``METAL_REVISION`` 0) expects 102 after frame 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 28 28
+
+   * - Stop on the last word of
+     - FRAME_COUNT
+     - POINTER, metal fix and compact derivative
+     - POINTER, base and ECO revisions
+   * - Frame 4, increment
+     - 5
+     - 101
+     - 102
+   * - Frame 1, no action
+     - 2
+     - 101
+     - 101
+
+The stop is placed by the table of the interface specification's section
+Start and stop. The port hands the GEN_CTRL data word over one
+``ctrl_clk`` cycle after the edge that takes it, and ``gen_run`` falls 5
+line edges after Lh, the first line edge at or after the hand-over. The
+bench wants ``gen_run`` to fall in the cycle in which word 0 of the next
+frame would enter, so Lh must come 5 edges before that cycle. The
+specification does not say when the port is ready for a write's data word
+after its header, so the host sends the header first and holds the data
+word back until the ``ctrl_clk`` edge that gives that Lh.
+
+Only about three line cycles in five hold a ``ctrl_clk`` edge, so not
+every Lh can be reached. The start is therefore placed as well. Word 0
+enters 7 line edges after the start's Lh, so the start's edge fixes the
+stop's Lh. The bench takes the first ``ctrl_clk`` edge from which both
+hand-overs fall at least 1 ns (``HANDOVER_MARGIN_NS``) before their Lh,
+and the stop's also at least 1 ns after the line edge before that. Every
+edge of both clocks falls on a whole picosecond, because each half period
+is rounded to the time precision, so the bench predicts them exactly.
+
+Each landing is proved at the pins. Word 0 must reach the pins 19 line
+edges after the start's Lh (7 to the frame sequencer and 12 through the
+pipeline), the stop's hand-over must fall on the planned line edge, and
+the last nonzero output word must be word 9,708 of the frame. The output
+registers take zero one edge after ``gen_run`` falls, so the last word at
+the pins entered the frame sequencer 11 cycles before the last word that
+entered. A landing one word off fails the run, and so does a placement
+that finds no edge. In a scratch copy of the bench that placed the stop
+one line edge early, the run failed at both stops with "stop placed after
+word 9719 of frame 4 landed after word 9718 of frame 4", and release 1.8's
+RTL then read FRAME_COUNT 5 and POINTER 101 after frame 4, the right
+values. One edge late can't be reached from the same start, and that copy
+failed on the placement's bench error, then landed after word 1 of frame
+5.
+
+The two starts add 68,435 line cycles to ``collision`` on the base at
+12.86 ns (8,314 to 76,749) and 68,446 on the compact derivative at 12.00 ns
+(14,900 to 83,346), so the twelve runs take 2,145,549 line cycles on the
+base at 12.86 ns and 2,160,325 on the compact derivative at 12.00 ns. We
+ran the lists by hand in Verilator, as the sign-off's bench check does,
+one run at a time at a load of 20 to 25. ``collision`` took 0.8 to 1.6 s
+on the four levels, against 0.1 s before, and the base's twelve runs took
+38.3 s, against 35.5 s for release 1.8's testbench just before. The
+sign-off takes twelve bench runs at most and the list already holds
+twelve, so the starts hang on ``collision``, the run that holds the stop's
+other checks.
+
+The broken copies put release 1.8's loads back. The metal fix's copy
+reverses the pointer hunk of its patch on ``frame_seq.sv``
+(``tests/mend_hunks.py``) and keeps the ``gen_run_next`` input unused. The
+compact derivative's patch changes both loads in one hunk, so its two
+copies each put one load back on ``gen_run`` by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 16 32
+
+   * - Copy
+     - Change
+     - Run, period
+     - First FAULT
+   * - ``metal_pointer_stop``
+     - Metal fix: POINTER loads the next frame's value on the last word
+       while ``gen_run`` is high
+     - ``collision``, 12.86 and 12.00 ns
+     - stop on the last word of increment frame 4, POINTER 102, expected
+       101
+   * - ``compact_pointer_stop``
+     - Compact derivative: the same
+     - ``collision +derivative``, 12.86 and 12.00 ns
+     - the same
+   * - ``compact_count_stop``
+     - Compact derivative: FRAME_COUNT counts the next frame on the last
+       word while ``gen_run`` is high
+     - ``collision +derivative``, 12.86 and 12.00 ns
+     - stop on the last word of increment frame 4, FRAME_COUNT 6, expected
+       5
+
+Release 1.8's RTL of the metal fix and of the compact derivative, built
+from its own patches, fails ``collision`` at both periods with the first
+FAULT of ``metal_pointer_stop`` and of ``compact_count_stop``. With
+``+keep_going`` the compact derivative's also reads POINTER 102 after frame
+4 and FRAME_COUNT 3 after frame 1.
+
 SRAM model
 ~~~~~~~~~~
 
@@ -1357,6 +1485,12 @@ Stop:
   runs with the kit's unit delay.
 - ``workload`` keeps the host's random read-back ready during its stop,
   since holding it would change its host traffic.
+- The stops on a frame's last word in ``collision`` need the
+  synchronizer to take Lh, which the 1 ns margin gives in the simulator
+  and with the kit's unit delay. A netlist whose synchronizer misses Lh
+  there lands a word late, which the specification allows, and fails the
+  run. Only an increment frame and a frame without an action are stopped
+  on, not a decrement or an NDF frame.
 
 Pointer schedule:
 
