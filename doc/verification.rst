@@ -929,9 +929,9 @@ two left out, and at word 2,100 with only the last one kept.
 
 Each broken copy reverses the hunks of its revision's patch on one file
 (``tests/mend_hunks.py``), which gives back release 1.7's unit. The
-FRAME_COUNT copy reverses only the hunk on the count and keeps the new
-``gen_run_next`` input unused, since the register bank and the top drive
-it. The FRAME_COUNT run takes ``+derivative`` with the copy, since it
+FRAME_COUNT copy reverses only the derivative's hunk on ``frame_seq.sv``,
+which gives back the metal fix's count and keeps its pointer load on
+``gen_run_next``. The FRAME_COUNT run takes ``+derivative`` with the copy, since it
 holds the compact derivative's timing. Release 1.7's metal-fix RTL failed all five cut packets with
 ``+keep_going``.
 
