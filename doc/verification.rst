@@ -144,7 +144,9 @@ and in CI. The sections below list each with its run and its first
 fault. In our own run by hand of ``make THREADS=2 test-bench-faults`` on
 the sources with the three mends, the bench failed all 40 with their
 expected first FAULT lines, in 8.5 minutes on the shared machine at a
-load of about 45.
+load of about 45. With the stops on a frame's last word,
+``test-bench-faults-base``, ``-metal`` and ``-compact`` failed all 43, run
+side by side by hand.
 
 Reads in the line domain
 ~~~~~~~~~~~~~~~~~~~~~~~~
