@@ -42,11 +42,15 @@ ci:
 # and our own checks, each run even when another fails. The compact
 # derivative's chain (layout and views once, then the sign-off of both
 # speed grades on that layout, and its checks) runs beside that chain, once
-# the metal fix's patched sources are made, and its log is printed at the
-# end. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# the metal fix's patched sources are made. Once the three layouts are
+# built their sign-offs run side by side, each on SIGNOFF_THREADS threads,
+# since a sign-off spends most of its hour in a layout rule check on two
+# threads. Each level's log is printed at the end. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
 # check-counter-timing fails on the base and ECO revisions, a listed miss,
 # so their targets exit 1 until the erratum is fixed there.
 SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= 3
 SIGNOFF_OUT = build/signoff_full
 SIGNOFF_ECO_OUT = build/signoff_eco
 SIGNOFF_METAL_CONFIG = signoff/metal.toml
@@ -55,22 +59,26 @@ SIGNOFF_COMPACT_CONFIG = signoff/compact.toml
 SIGNOFF_COMPACT_OUT = build/signoff_compact
 SIGNOFF_FEC_CONFIG = signoff/compact_fec.toml
 SIGNOFF_FEC_OUT = build/signoff_compact_fec
-COMPACT_CHAIN_LOG = build/compact_chain.log
+SIGNOFF_LOGS = build/signoff_logs
 SIGNOFF_ENDED = build/signoff_ended
+signoff_run = signoff run $(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(2)
+signoff_summary = grep -h '^Check:\|^SIGNOFF\|^PASS\|^FAIL\|^ERROR\|Error' $(1)
 
 .PHONY: signoff signoff-base signoff-eco signoff-metal signoff-compact compact-chain release
 signoff: metal-sources
 	status=0; \
-	mkdir -p build; \
-	rm -f $(SIGNOFF_ENDED); \
-	$(MAKE) compact-chain > $(COMPACT_CHAIN_LOG) 2>&1 & chain=$$!; \
+	rm -rf $(SIGNOFF_LOGS) $(SIGNOFF_ENDED); \
+	mkdir -p $(SIGNOFF_LOGS); \
+	$(MAKE) compact-chain > $(SIGNOFF_LOGS)/compact.log 2>&1 & chain=$$!; \
 	$(MAKE) layout views eco-views metal-views || status=1; \
-	$(MAKE) signoff-base || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	$(MAKE) signoff-metal || status=1; \
-	wait $$chain || status=1; \
-	echo "Compact derivative's chain, from $(COMPACT_CHAIN_LOG):"; \
-	grep -h '^Check:\|^SIGNOFF\|^PASS\|^FAIL\|^ERROR\|Error' $(COMPACT_CHAIN_LOG); \
+	$(MAKE) signoff-base > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
+	$(MAKE) signoff-eco > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
+	$(MAKE) signoff-metal > $(SIGNOFF_LOGS)/metal.log 2>&1 & metal=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; wait $$metal || status=1; wait $$chain || status=1; \
+	for level in base eco metal compact; do \
+		echo "Level $$level, from $(SIGNOFF_LOGS)/$$level.log:"; \
+		$(call signoff_summary,$(SIGNOFF_LOGS)/$$level.log); \
+	done; \
 	echo "make signoff ended $$(date -u '+%F %T') UTC, exit $$status" > $(SIGNOFF_ENDED); \
 	exit $$status
 
@@ -79,7 +87,7 @@ compact-chain:
 
 signoff-base:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT)) || status=1; \
 	$(MAKE) ci-checks || status=1; \
 	$(MAKE) check-floorplan test-floorplan-check || status=1; \
 	$(MAKE) check-views || status=1; \
@@ -94,7 +102,7 @@ signoff-base:
 
 signoff-eco:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=eco $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT) || status=1; \
+	$(call signoff_run,$(SIGNOFF_CONFIG) -D variant=eco,$(SIGNOFF_ECO_OUT)) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(ECO_MAKE) check-counter-timing || status=1; \
 	exit $$status
@@ -102,7 +110,7 @@ signoff-eco:
 signoff-metal:
 	status=0; \
 	$(MAKE) metal-sources || status=1; \
-	signoff run $(SIGNOFF_METAL_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_METAL_OUT) || status=1; \
+	$(call signoff_run,$(SIGNOFF_METAL_CONFIG),$(SIGNOFF_METAL_OUT)) || status=1; \
 	$(MAKE) metal-checks || status=1; \
 	$(MAKE) test-eco-budget-check || status=1; \
 	$(MAKE) check-counter-timing-metal || status=1; \
@@ -112,8 +120,11 @@ signoff-metal:
 signoff-compact:
 	status=0; \
 	$(MAKE) compact-sources || status=1; \
-	signoff run $(SIGNOFF_FEC_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FEC_OUT) || status=1; \
-	signoff run $(SIGNOFF_COMPACT_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_COMPACT_OUT) || status=1; \
+	mkdir -p $(SIGNOFF_LOGS); \
+	$(call signoff_run,$(SIGNOFF_FEC_CONFIG),$(SIGNOFF_FEC_OUT)) > $(SIGNOFF_LOGS)/compact_fec_run.log 2>&1 & fec=$$!; \
+	$(call signoff_run,$(SIGNOFF_COMPACT_CONFIG),$(SIGNOFF_COMPACT_OUT)) || status=1; \
+	wait $$fec || status=1; \
+	cat $(SIGNOFF_LOGS)/compact_fec_run.log; \
 	$(MAKE) compact-checks || status=1; \
 	exit $$status
 
