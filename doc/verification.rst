@@ -141,12 +141,7 @@ FAULT line after the same run passed on the unbroken sources. ``make
 test-bench-faults`` runs all 43 copies, 27 on the base's sources, 12 on
 the metal fix's and four on the compact derivative's, in ``make signoff``
 and in CI. The sections below list each with its run and its first
-fault. In our own run by hand of ``make THREADS=2 test-bench-faults`` on
-the sources with the three mends, the bench failed all 40 with their
-expected first FAULT lines, in 8.5 minutes on the shared machine at a
-load of about 45. With the stops on a frame's last word,
-``test-bench-faults-base``, ``-metal`` and ``-compact`` failed all 43, run
-side by side by hand.
+fault. The run records give the result of each sign-off's lists.
 
 Reads in the line domain
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -933,7 +928,7 @@ Each broken copy reverses the hunks of its revision's patch on one file
 (``tests/mend_hunks.py``), which gives back release 1.7's unit. The
 FRAME_COUNT copy reverses only the derivative's hunk on ``frame_seq.sv``,
 which gives back the metal fix's count and keeps its pointer load on
-``gen_run_next``. The FRAME_COUNT run takes ``+derivative`` with the copy, since it
+``run_request``. The FRAME_COUNT run takes ``+derivative`` with the copy, since it
 holds the compact derivative's timing. Release 1.7's metal-fix RTL failed all five cut packets with
 ``+keep_going``.
 
@@ -970,22 +965,21 @@ Start and stop). A frame whose word 0 never entered the frame sequencer has
 not started. So a stop whose last word to enter is word 9,719 of frame j
 must leave FRAME_COUNT at j + 1 and POINTER at frame j's value, as both keep
 their values after a stop (interface specification, section Start and
-stop). Release 1.8 loaded the next frame's pointer in the cycle of a
-frame's last word while ``gen_run`` was high, and the compact derivative
-counted the next frame in that cycle too, so such a stop left the values of
-a frame that never started. A stop one word earlier or later reads the
+stop). A design that loads the next frame's pointer or count in the cycle
+of a frame's last word while ``gen_run`` is high leaves, after such a stop,
+the values of a frame that never started. A stop one word earlier or later reads the
 same in either design, so the check only means something if the stop lands
 on word 9,719 exactly.
 
 ``collision`` ends with two starts for this. Both take PTR_VALUE 100, mode
 2 and PTR_PERIOD 4, which increments in frames 0, 4, 8 and so on, so
 POINTER reads 101 from frame 1 and 102 from frame 5. The first start stops
-on the last word of increment frame 4 and the second on the last word of
+on the last word of increment frame 0 and the second on the last word of
 frame 1, which has no action. After each stop the bench reads FRAME_COUNT
 and POINTER in one packet and expects the values below. The base and ECO
 revisions keep the next frame's pointer after such a stop, which the
 interface specification lists as an erratum (section Errata), so their
-bench (``METAL_REVISION`` 0) expects 102 after frame 4.
+bench (``METAL_REVISION`` 0) expects 101 after frame 0.
 
 .. list-table::
    :header-rows: 1
@@ -995,10 +989,10 @@ bench (``METAL_REVISION`` 0) expects 102 after frame 4.
      - FRAME_COUNT
      - POINTER, metal fix and compact derivative
      - POINTER, base and ECO revisions
-   * - Frame 4, increment
-     - 5
+   * - Frame 0, increment
+     - 1
+     - 100
      - 101
-     - 102
    * - Frame 1, no action
      - 2
      - 101
@@ -1030,29 +1024,23 @@ the last nonzero output word must be word 9,708 of the frame. The output
 registers take zero one edge after ``gen_run`` falls, so the last word at
 the pins entered the frame sequencer 11 cycles before the last word that
 entered. A landing one word off fails the run, and so does a placement
-that finds no edge. In a scratch copy of the bench that placed the stop
-one line edge early, the run failed at both stops with "stop placed after
+that finds no edge. In a scratch copy of the bench that stopped on frame 4, as the run first
+did, and placed the stop one line edge early, the run failed at both stops with "stop placed after
 word 9719 of frame 4 landed after word 9718 of frame 4", and release 1.8's
 RTL then read FRAME_COUNT 5 and POINTER 101 after frame 4, the right
 values. One edge late can't be reached from the same start, and that copy
 failed on the placement's bench error, then landed after word 1 of frame
-5.
+5. The run now stops on frame 0, with the same placement and checks.
 
-The two starts add 68,435 line cycles to ``collision`` on the base at
-12.86 ns (8,314 to 76,749) and 68,446 on the compact derivative at 12.00 ns
-(14,900 to 83,346), so the twelve runs take 2,145,549 line cycles on the
-base at 12.86 ns and 2,160,325 on the compact derivative at 12.00 ns. We
-ran the lists by hand in Verilator, as the sign-off's bench check does,
-one run at a time at a load of 20 to 25. ``collision`` took 0.8 to 1.6 s
-on the four levels, against 0.1 s before, and the base's twelve runs took
-38.3 s, against 35.5 s for release 1.8's testbench just before. The
-sign-off takes twelve bench runs at most and the list already holds
-twelve, so the starts hang on ``collision``, the run that holds the stop's
-other checks.
+The two starts add 29,545 line cycles to ``collision`` on the base at
+12.86 ns (8,314 to 37,859) and 29,561 on the compact derivative at 12.00 ns
+(14,900 to 44,461), each taken from the run's own count. The sign-off
+takes twelve bench runs at most and the list already holds twelve, so the
+starts hang on ``collision``, the run that holds the stop's other checks.
 
 The broken copies put release 1.8's loads back. The metal fix's copy
 reverses the pointer hunk of its patch on ``frame_seq.sv``
-(``tests/mend_hunks.py``) and keeps the ``gen_run_next`` input unused. The
+(``tests/mend_hunks.py``) and keeps the ``run_request`` input unused. The
 compact derivative's patch changes both loads in one hunk, so its two
 copies each put one load back on ``gen_run`` by name.
 
@@ -1066,10 +1054,10 @@ copies each put one load back on ``gen_run`` by name.
      - First FAULT
    * - ``metal_pointer_stop``
      - Metal fix: POINTER loads the next frame's value on the last word
-       while ``gen_run`` is high
+       while ``gen_run`` is high, whether or not the run bit stands
      - ``collision``, 12.86 and 12.00 ns
-     - stop on the last word of increment frame 4, POINTER 102, expected
-       101
+     - stop on the last word of increment frame 0, POINTER 101, expected
+       100
    * - ``compact_pointer_stop``
      - Compact derivative: the same
      - ``collision +derivative``, 12.86 and 12.00 ns
@@ -1078,14 +1066,14 @@ copies each put one load back on ``gen_run`` by name.
      - Compact derivative: FRAME_COUNT counts the next frame on the last
        word while ``gen_run`` is high
      - ``collision +derivative``, 12.86 and 12.00 ns
-     - stop on the last word of increment frame 4, FRAME_COUNT 6, expected
-       5
+     - stop on the last word of increment frame 0, FRAME_COUNT 2, expected
+       1
 
 Release 1.8's RTL of the metal fix and of the compact derivative, built
 from its own patches, fails ``collision`` at both periods with the first
 FAULT of ``metal_pointer_stop`` and of ``compact_count_stop``. With
-``+keep_going`` the compact derivative's also reads POINTER 102 after frame
-4 and FRAME_COUNT 3 after frame 1.
+``+keep_going`` the compact derivative's also reads POINTER 101 after frame
+0 and FRAME_COUNT 3 after frame 1.
 
 SRAM model
 ~~~~~~~~~~

@@ -7,11 +7,11 @@ if len(sys.argv) != 2:
 
 path = f"{sys.argv[1]}/rtl/frame_seq.sv"
 text = open(path).read()
-old = "      end else if (gen_run_next && frame_end) begin\n        frame_count <= frame_count + 32'd1;\n"
+old = "      end else if (gen_run && run_request && frame_end) begin\n        frame_count <= frame_count + 32'd1;\n"
 count = text.count(old)
 if count != 1:
     sys.exit(f"break_compact_count_stop.py: the frame count was found {count} times in {path}, expected once")
 
-text = text.replace(old, old.replace("gen_run_next", "gen_run"))
+text = text.replace(old, old.replace("gen_run && run_request && frame_end", "gen_run && frame_end"))
 open(path, "w").write(text)
 print(f"Broken copy: {path} counts the next frame on a frame's last word while gen_run is high, also when a stop keeps that frame from starting")

@@ -9,6 +9,6 @@ $(eval $(call bench_fault,compact_profile_lead,compact,+test=collision +derivati
 # Release 1.8's loads on a frame's last word, which a stop there must not
 # see: POINTER in the metal fix and the compact derivative, and FRAME_COUNT
 # in the derivative
-$(eval $(call bench_fault,metal_pointer_stop,metal,+test=collision,12.86 12.00,^stop on the last word of increment frame 4: POINTER 102. expected 101$$))
-$(eval $(call bench_fault,compact_pointer_stop,compact,+test=collision +derivative,12.86 12.00,^stop on the last word of increment frame 4: POINTER 102. expected 101$$))
-$(eval $(call bench_fault,compact_count_stop,compact,+test=collision +derivative,12.86 12.00,^stop on the last word of increment frame 4: FRAME_COUNT 6. expected 5$$))
+$(eval $(call bench_fault,metal_pointer_stop,metal,+test=collision,12.86 12.00,^stop on the last word of increment frame 0: POINTER 101. expected 100$$))
+$(eval $(call bench_fault,compact_pointer_stop,compact,+test=collision +derivative,12.86 12.00,^stop on the last word of increment frame 0: POINTER 101. expected 100$$))
+$(eval $(call bench_fault,compact_count_stop,compact,+test=collision +derivative,12.86 12.00,^stop on the last word of increment frame 0: FRAME_COUNT 2. expected 1$$))
