@@ -116,10 +116,12 @@ $(PATCH)/reach.txt: $(PATCH)/eco.v flow/metal/reach.py flow/semeru_jtg/setup.tcl
 	python3 flow/metal/reach.py --netlist $(PATCH)/eco.v --table $@ --json $(PATCH)/reach.json > $(SEARCH_LOGS)/reach.log
 
 # Pins of old gates moved to new sources, where the change is no term on
-# the registers (eco/metal/pin_moves.txt names the registers)
-$(PATCH)/moved.v $(PATCH)/moves.txt &: $(PATCH)/eco.v $(METAL_NETLIST) flow/metal/move_pins.py eco/metal/pin_moves.txt
+# the registers (eco/metal/pin_moves.txt names the registers), after the
+# gates that eco/metal/fixed_moves.txt gives
+$(PATCH)/moved.v $(PATCH)/moves.txt &: $(PATCH)/eco.v $(METAL_NETLIST) flow/metal/move_pins.py eco/metal/pin_moves.txt \
+		eco/metal/fixed_moves.txt
 	python3 flow/metal/move_pins.py --liberty $(CELL_LIB_TT) --old $(PATCH)/eco.v --new $(METAL_NETLIST) \
-		--scope eco/metal/pin_moves.txt --out $(PATCH)/moved.v --moves $(PATCH)/moves.txt \
+		--scope eco/metal/pin_moves.txt --fixed eco/metal/fixed_moves.txt --out $(PATCH)/moved.v --moves $(PATCH)/moves.txt \
 		--report $(PATCH)/moves.json > $(SEARCH_LOGS)/move_pins.log 2>&1 || \
 		{ grep -h '^Moves:' $(SEARCH_LOGS)/move_pins.log; exit 1; }
 	grep -h '^Moves:' $(SEARCH_LOGS)/move_pins.log

@@ -15,14 +15,14 @@
 +      // clock runs.
        if (starting) begin
          pointer <= pointer_cfg.value;
-       end else if (run_request && frame_end) begin
+       end else if (gen_run && run_request && frame_end) begin
          pointer <= next_pointer;
        end
 -      if (starting) begin
 +      if (run_request && !gen_run) begin
          frame_count <= 32'd1;
 -      end else if (frame_start) begin
-+      end else if (run_request && frame_end) begin
++      end else if (gen_run && run_request && frame_end) begin
          frame_count <= frame_count + 32'd1;
        end
      end

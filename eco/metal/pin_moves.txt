@@ -2,5 +2,3 @@
 # B1 and B2 error counters, data and clock-gate enables
 u_overlay.g_count[6].
 u_overlay.g_count[5].
-# POINTER, whose load takes the run bit in place of gen_run
-u_frame_seq.pointer[

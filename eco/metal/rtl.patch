@@ -57,7 +57,7 @@
        if (starting) begin
          pointer <= pointer_cfg.value;
 -      end else if (gen_run && frame_end) begin
-+      end else if (run_request && frame_end) begin
++      end else if (gen_run && run_request && frame_end) begin
          pointer <= next_pointer;
        end
        if (starting) begin

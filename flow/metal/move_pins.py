@@ -31,6 +31,75 @@ OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "GCLK")
 POINT_PINS = ("D", "GATE")
 
 
+FIXED_MASTERS = {"inv": ("sky130_fd_sc_hd__inv_1", "Y"), "buf": ("sky130_fd_sc_hd__buf_1", "X"),
+                 "nand2": ("sky130_fd_sc_hd__nand2_1", "Y"), "nor2": ("sky130_fd_sc_hd__nor2_1", "Y"),
+                 "and2": ("sky130_fd_sc_hd__and2_1", "X"), "or2": ("sky130_fd_sc_hd__or2_1", "X")}
+
+
+def apply_fixed(text, path, out):
+    """Adds the given gates to the old netlist's text and moves their pins,
+    and returns the text and the gates' lines for the moves file."""
+    lines = []
+    gates = []
+    for line in open(path):
+        line = line.split("#", 1)[0].strip()
+        if line:
+            lines.append(line)
+    wires = []
+    for index, line in enumerate(lines):
+        words = line.split()
+        if len(words) < 3 or len(words) % 2 != 1 or words[0] not in FIXED_MASTERS:
+            print(f"Moves: FAIL unreadable fixed gate: {line}")
+            sys.exit(1)
+        master, out_pin = FIXED_MASTERS[words[0]]
+        pins = {}
+        for name, net in zip(words[1::2], words[2::2]):
+            kind, _, value = net.partition(":")
+            if kind == "old":
+                if not re.search(r"[(,\s]" + re.escape(escape(value).strip()) + r"\s*[),]", text):
+                    print(f"Moves: FAIL fixed gate {index}: net {value} is not in the old netlist")
+                    sys.exit(1)
+                pins[name] = value
+            elif kind == "new":
+                pins[name] = f"metal_fixed_{value}"
+            elif kind == "pin" and name == words[-2]:
+                inst, _, pin = value.rpartition("/")
+                net = f"metal_fixed_pin_{index}"
+                pattern = re.compile(r"(\n\s*\S+\s+" + re.escape(escape(inst).strip()) + r"\s*\()(.*?)(\);)", re.S)
+                match = pattern.search(text)
+                if not match or not re.search(r"\.%s\s*\(" % pin, match.group(2)):
+                    print(f"Moves: FAIL fixed gate {index}: pin {value} is not in the old netlist")
+                    sys.exit(1)
+                body = re.sub(r"(\.%s\s*\()\s*[^()]*?\s*(\))" % pin, lambda m: m.group(1) + net + m.group(2),
+                              match.group(2), count=1)
+                text = text[:match.start(2)] + body + text[match.end(2):]
+                pins[name] = net
+            else:
+                print(f"Moves: FAIL fixed gate {index}: {net} is no old net, new net or output pin")
+                sys.exit(1)
+        if words[-2] != out_pin and not (words[-2] == "Y" and out_pin == "X"):
+            print(f"Moves: FAIL fixed gate {index}: its output is {words[-2]}, expected {out_pin}")
+            sys.exit(1)
+        pins[out_pin] = pins.pop(words[-2])
+        for net in pins.values():
+            if net.startswith("metal_fixed_") and net not in wires:
+                wires.append(net)
+        gates.append((f"metal_fixed_gate_{index}", master, pins))
+        print(f"Moves: fixed gate {index}: {line}")
+    header = re.search(r"\bmodule\s+\S+\s*\(.*?\);\n", text, re.S)
+    if not header:
+        print("Moves: FAIL the old netlist has no module header")
+        sys.exit(1)
+    text = text[:header.end()] + "".join(f" wire {net};\n" for net in wires) + text[header.end():]
+    head, tail = text.rsplit("endmodule", 1)
+    added = "".join(f" {master} {name} (" + ", ".join(f".{pin}({escape(net)})" for pin, net in pins.items()) + ");\n"
+                    for name, master, pins in gates)
+    text = head + added + "endmodule" + tail
+    with open(out, "w") as handle:
+        handle.write(text)
+    return text, lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--liberty", required=True)
@@ -42,6 +111,7 @@ def main():
     parser.add_argument("--out", required=True, help="old netlist with the moves applied")
     parser.add_argument("--moves", required=True, help="moves, one a line, for the layout session")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--fixed", help="gates taken as given, in the form of the moves file, applied first")
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
 
@@ -55,7 +125,11 @@ def main():
         sys.exit(1)
 
     cells = parse_liberty(args.liberty)
-    old = Netlist(args.old, cells)
+    old_text = open(args.old).read()
+    fixed_lines = []
+    if args.fixed:
+        old_text, fixed_lines = apply_fixed(old_text, args.fixed, args.out + ".fixed.v")
+    old = Netlist(args.out + ".fixed.v" if args.fixed else args.old, cells)
     new = Netlist(args.new, cells)
 
     # Shared random words
@@ -373,7 +447,7 @@ def main():
             netlist_gates.append((f"metal_move_gate_{index}_{position}", master, copy_pins))
 
     # Old netlist with the moves
-    text = open(args.old).read()
+    text = old_text
     for index, move in enumerate(moves):
         pattern = re.compile(r"(\n\s*\S+\s+" + re.escape(escape(move["inst"]).strip()) + r"\s*\()(.*?)(\);)", re.S)
         match = pattern.search(text)
@@ -402,7 +476,7 @@ def main():
         handle.write(head + "".join(added) + "endmodule" + tail)
 
     with open(args.moves, "w") as handle:
-        handle.write("".join(line + "\n" for line in lines))
+        handle.write("".join(line + "\n" for line in fixed_lines + lines))
     with open(args.report, "w") as handle:
         json.dump({"moves": moves, "targets": len(targets)}, handle, indent=1)
     print(f"Moves: {len(moves)} pins moved, {len(targets)} points mended")
