@@ -801,8 +801,8 @@ Errata
 ------
 
 The base and ECO revisions have the same RTL and the errata below. The
-metal-fix revision corrects the first and the third, and the compact
-derivative all four. The plan (section Error insertion) has every error
+metal-fix revision corrects the first, the third and the fifth, and the
+compact derivative all five. The plan (section Error insertion) has every error
 counter count on the word that raises its marker bit.
 
 .. list-table::
@@ -846,6 +846,16 @@ counter count on the word that raises its marker bit.
        a write of entry 1 made 1,000 words before it begins does not play
      - Base, ECO and metal-fix revisions
      - Compact derivative
+   * - POINTER of a frame that never started
+     - A stop whose last word is a frame's last word (word 9,719) leaves
+       POINTER at the value of the frame that would have followed, where
+       section Start and stop keeps the value of the last frame that
+       started. With PTR_VALUE 100, increments (PTR_CTRL 2) and PTR_PERIOD
+       4, a stop on frame 4's last word leaves POINTER at 102, not 101. A
+       stop one word earlier or later reads right, and so does every read
+       while the generator runs
+     - Base and ECO revisions
+     - Metal-fix revision and compact derivative
 
 Each counter reads its new count from the cycle given below. As in the
 section Limit reached, a cycle is named by the word that enters the frame

@@ -987,11 +987,14 @@ Metal-fix revision
 
 The metal-fix revision is a scripted stage on the ECO revision's final
 database that changes connections and metal only. Its RTL, testbench and
-model are the earlier revisions' with patches from ``eco/metal``. Release
-1.3's fix makes two changes: STATUS[7:4] reads the four limit-reached
-bits, and the B1 and B2 error counters count on the word that raises their
-marker bit, not at the frame start (the erratum in the interface
-specification).
+model are the earlier revisions' with patches from ``eco/metal``. The fix
+makes four changes: STATUS[7:4] reads the four limit-reached bits, the B1
+and B2 error counters count on the word that raises their marker bit, not
+at the frame start, a line reset gives ABORTED also to a packet that the
+port answers itself, and the pointer loads the next frame's value only
+while the run bit of GEN_CTRL stands, so a stop on a frame's last word
+leaves the value of the last frame that started (the errata in the
+interface specification).
 
 The patched RTL is synthesized, and both netlists are simulated on random
 words at the data and gate-enable pins of every register and clock gate.
@@ -1007,7 +1010,14 @@ gate's other terms. For B1 and B2 the present driver is the NAND of the
 run flag and the frame start, and the copy takes the stage-6 flag of the
 B1 (B2) word in place of the frame start; one pin per counter moves, and
 it feeds the counter's enable and its clock gate's enable alike (33 pins
-each). The moves are written into a copy of the ECO's netlist.
+each). The pointer's change is given by hand in
+``eco/metal/fixed_moves.txt``, in the moves' own form, because random
+words hardly ever meet its frame end, a conjunction of 15 counter bits: a
+NAND2 and two inverters AND the frame-end gate's output (frame end and
+``gen_run``) with the run bit and feed the only two pins through which it
+reaches the pointer. The stage applies these gates before it looks for
+moves, and the proofs below cover them. The moves are written into a copy
+of the ECO's netlist.
 
 An equivalence run against that copy then names the registers whose next
 state still differs (the read-back data register bits 7:4). The checker
