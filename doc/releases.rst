@@ -101,7 +101,11 @@ tools of tools/README.rst. What each rebuild showed:
 - Run R9 laid every level out again; runs/layout_r9.sha256 holds its
   final DEFs' and netlists' digests. Release 1.7's metal-fix script is
   kept as ``eco/metal/patch_release_1_7.tcl``; it applies to release
-  1.7's ECO revision, built at commit 2593118.
+  1.7's ECO revision, built at commit 2593118. Release 1.8's is kept as
+  ``eco/metal/patch_release_1_8.tcl``; it applies to the ECO revision as
+  built at commit 5922528, whose layout release 1.9 builds byte-equal,
+  but carries no POINTER mend, so it builds only with release 1.8's
+  metal-fix RTL.
 
 Release 1.2's metal fix was not signed off as released. Its layout builds,
 but the release bar fails on electrical, which release 1.3 closed.
