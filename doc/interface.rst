@@ -775,8 +775,8 @@ and in the line clock.
    * - Metal fix
      - ``semeru_jtg-metal``
      - 1
-     - the ECO revision in metal and vias only: STATUS[7:4], the counters
-       and ABORTED as in section Errata
+     - the ECO revision in metal and vias only: STATUS[7:4], the counters,
+       ABORTED and POINTER as in section Errata
    * - Compact derivative
      - ``semeru_jtg-compact``
      - 1
