@@ -43,9 +43,11 @@ ci:
 # derivative's chain (layout and views once, then the sign-off of both
 # speed grades on that layout, and its checks) runs beside that chain, once
 # the metal fix's patched sources are made. Once the three layouts are
-# built their sign-offs run side by side, each on SIGNOFF_THREADS threads,
-# since a sign-off spends most of its hour in a layout rule check on two
-# threads. Each level's log is printed at the end. SIGNOFF_FLAGS=--record
+# built the base's and the ECO revision's sign-offs run side by side, and
+# the metal fix's after the base's, each on SIGNOFF_THREADS threads, since a
+# sign-off spends most of its hour in a layout rule check on two threads.
+# Three sign-offs at once is the most that 48 GB holds: with five, one was
+# killed for memory. Each level's log is printed at the end. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv.
 # check-counter-timing fails on the base and ECO revisions, a listed miss,
 # so their targets exit 1 until the erratum is fixed there.
@@ -71,10 +73,10 @@ signoff: metal-sources
 	mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) compact-chain > $(SIGNOFF_LOGS)/compact.log 2>&1 & chain=$$!; \
 	$(MAKE) layout views eco-views metal-views || status=1; \
-	$(MAKE) signoff-base > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
+	{ $(MAKE) signoff-base > $(SIGNOFF_LOGS)/base.log 2>&1; base_status=$$?; \
+		$(MAKE) signoff-metal > $(SIGNOFF_LOGS)/metal.log 2>&1 || base_status=1; exit $$base_status; } & base=$$!; \
 	$(MAKE) signoff-eco > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
-	$(MAKE) signoff-metal > $(SIGNOFF_LOGS)/metal.log 2>&1 & metal=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; wait $$metal || status=1; wait $$chain || status=1; \
+	wait $$base || status=1; wait $$eco || status=1; wait $$chain || status=1; \
 	for level in base eco metal compact; do \
 		echo "Level $$level, from $(SIGNOFF_LOGS)/$$level.log:"; \
 		$(call signoff_summary,$(SIGNOFF_LOGS)/$$level.log); \
@@ -120,11 +122,8 @@ signoff-metal:
 signoff-compact:
 	status=0; \
 	$(MAKE) compact-sources || status=1; \
-	mkdir -p $(SIGNOFF_LOGS); \
-	$(call signoff_run,$(SIGNOFF_FEC_CONFIG),$(SIGNOFF_FEC_OUT)) > $(SIGNOFF_LOGS)/compact_fec_run.log 2>&1 & fec=$$!; \
+	$(call signoff_run,$(SIGNOFF_FEC_CONFIG),$(SIGNOFF_FEC_OUT)) || status=1; \
 	$(call signoff_run,$(SIGNOFF_COMPACT_CONFIG),$(SIGNOFF_COMPACT_OUT)) || status=1; \
-	wait $$fec || status=1; \
-	cat $(SIGNOFF_LOGS)/compact_fec_run.log; \
 	$(MAKE) compact-checks || status=1; \
 	exit $$status
 
