@@ -76,6 +76,15 @@ The run records are under runs/ (their table is runs/runs.rst).
        sign-off of every level and the placed netlist's proof in CI; the
        floorplan's aspect test. Every level laid out again; metal fix
        from a new ECO script
+   * - 1.9
+     - 802bfcb
+     - R10
+     - POINTER after a stop on a frame's last word (metal fix and
+       derivative) and FRAME_COUNT there (derivative). Base and ECO
+       layouts byte-equal to run R9's; metal fix from a new ECO script;
+       derivative laid out again. Base, ECO and compact signed off; the
+       metal fix's and the FEC grade's sign-offs did not finish in run
+       R10
 
 How the older releases build
 ----------------------------

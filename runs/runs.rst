@@ -460,3 +460,17 @@ and area is the standard-cell area in um2 without the macros.
      - 0
      - 439,197 (compact 453,854)
      - signoff_r9.rst
+   * - R10
+     - make signoff from a clean checkout of 802bfcb (release 1.9), five
+       sign-offs side by side: base, ECO and compact SIGNOFF PASS, every
+       own check passing but the erratum's listed miss; the metal fix's
+       sign-off killed for memory and the FEC grade's stopped, so neither
+       is signed off; metal fix from a new ECO script, derivative laid out
+       again
+     - +1.239 (compact +1.829 at 12.86 ns; +0.969 at 12.00 ns, partial)
+     - 0
+     - +0.107 (compact +0.076)
+     - 17 (compact 2)
+     - 0
+     - 439,197 (compact not read)
+     - signoff_r10.rst

@@ -15,20 +15,20 @@ semeru_jtg-base,synth_cells,28903
 semeru_jtg-base,timed_endpoints,43602
 semeru_jtg-base,wire_length_um,2.91778e+06
 semeru_jtg-compact,bench_line_mbps,2488.34
-semeru_jtg-compact,cell_area_um2,453854
+semeru_jtg-compact,cell_area_um2,450107
 semeru_jtg-compact,core_area_um2,4.36108e+06
 semeru_jtg-compact,die_area_um2,4.40689e+06
-semeru_jtg-compact,excepted_endpoints,17440
+semeru_jtg-compact,excepted_endpoints,17412
 semeru_jtg-compact,exceptions,10
-semeru_jtg-compact,hold_slack_ns,0.066699
-semeru_jtg-compact,logic_power_mw,38.9391
+semeru_jtg-compact,hold_slack_ns,0.076067
+semeru_jtg-compact,logic_power_mw,38.7193
 semeru_jtg-compact,max_delays_ns,62.86
 semeru_jtg-compact,period_ns,12.86
-semeru_jtg-compact,power_mw,111.249
-semeru_jtg-compact,setup_slack_ns,1.78665
-semeru_jtg-compact,synth_cells,26242
-semeru_jtg-compact,timed_endpoints,43132
-semeru_jtg-compact,wire_length_um,3.04369e+06
+semeru_jtg-compact,power_mw,111.023
+semeru_jtg-compact,setup_slack_ns,1.8289
+semeru_jtg-compact,synth_cells,26283
+semeru_jtg-compact,timed_endpoints,42964
+semeru_jtg-compact,wire_length_um,2.9138e+06
 semeru_jtg-compact-fec,bench_line_mbps,2666.67
 semeru_jtg-compact-fec,cell_area_um2,453854
 semeru_jtg-compact-fec,core_area_um2,4.36108e+06

@@ -13,64 +13,65 @@ the compact derivative at 77.76 MHz and at its FEC grade (one layout).
 
 ![Routed layout of the compact derivative](runs/pictures/compact_fec_final.png)
 
-Release 1.8 is commit 5922528, the state of run R9
-(runs/signoff_r9.rst). It mends three faults at the ports where a
-revision can take the mend: a line reset during a packet that the port
-answers itself now ends it ABORTED in the metal fix and the derivative,
-and the derivative also counts FRAME_COUNT from a frame's word 0 and reads
-each profile entry at most 9 cycles before it plays. The base and ECO
-revisions, whose RTL is frozen, keep all three, and the metal fix keeps
-the last two, as errata (interface specification, section Errata). It
-gives the SRAM input pins setup and hold margins from a circuit simulation
-of the macro's input flops, includes the ECO revision's locked SerDes
-limit in the three levels that carry it, runs the early sign-off of every
-level and proves the placed netlist in CI, and holds the floorplan to its
-aspect. The new constraints laid every level out again: the base and its
-ECO revision by new runs of their stages, the metal fix by a new ECO
-script from the spare-cell patch search (`eco/metal/patch.tcl`), and the
-derivative by a new run. Release 1.7's metal-fix script,
-`eco/metal/patch_release_1_7.tcl`, runs at commit 2593118 on that
-commit's ECO revision; the build no longer reads it. The commits after
-5922528 change documents and records only. The releases before it, their
-commits, runs and how they build are in doc/releases.rst.
+Release 1.9 is commit 802bfcb, the state of run R10
+(runs/signoff_r10.rst). It mends a stop on a frame's last word, which left
+POINTER (and, in the compact derivative, FRAME_COUNT) at the values of a
+frame that never started. The metal fix and the derivative now load them
+only while the run bit of GEN_CTRL stands. The base and ECO revisions,
+whose RTL is frozen, keep the POINTER fault as an erratum (interface
+specification, section Errata). The metal fix keeps the FRAME_COUNT and
+profile-read errata of release 1.8. The base and ECO layouts are
+byte-equal to release 1.8's. The metal fix comes from a new ECO script
+from the spare-cell patch search (`eco/metal/patch.tcl`, with the
+pointer's three gates given in `eco/metal/fixed_moves.txt`). The
+derivative was laid out again. Release 1.8's metal-fix script,
+`eco/metal/patch_release_1_8.tcl`, runs at commit 5922528, and release
+1.7's, `eco/metal/patch_release_1_7.tcl`, at commit 2593118. The build
+reads neither. The releases, their commits and runs are in
+doc/releases.rst.
 
 ## Targets and results
 
-Figures come from run R9, the whole sign-off of each level and our own
-checks on the layouts that `make signoff` built from 5922528. Timing at
+Base and ECO figures come from run R9, whose layouts run R10 rebuilt
+byte-equal and signed off again. The metal-fix and derivative figures come
+from run R10 (802bfcb). The metal fix's and the FEC grade's timing figures
+come from a partial sign-off (`--only slack,electrical`) of layouts
+byte-equal to run R10's, since neither level's whole sign-off finished in
+that run. Their other figures are still run R9's, of release 1.8's
+layouts. Timing at
 the SRAM pins is an estimate: it rests on the macro's typical-only view
 and on our simulation of its input flops (integration notes, section SRAM
 input timing), whose margins the constraints carry.
 
 | Target | Limit | Base | ECO | Metal fix | Compact, 77.76 MHz | Compact, FEC grade | Source |
 |---|---|---|---|---|---|---|---|
-| Line clock, setup at ss_100C_1v60 | 12.86 ns (FEC grade 12.00 ns), 0.39 ns uncertainty (0.66 ns at the SRAM clock pins), 5% OCV | WNS +1.239 ns (TNS 0) | +1.239 ns | +0.696 ns (`rsp_data_q[5]`, through the fix's spares) | +1.787 ns (registers +1.877 ns) | +0.927 ns (registers +1.017 ns) | sign-off, slack |
-| Hold at every corner | 0.05 ns uncertainty (0.55 ns at the SRAM clock pins) | +0.107 ns at ff (`u_tb0` `din0[13]`) | +0.107 ns | +0.107 ns | +0.067 ns at ff (`u_tb2` `din0[11]`) | +0.067 ns at ff | sign-off, slack |
-| Paths that the metal fix changes | not negative at ss and ff | - | - | setup +0.311 ns, hold +0.192 ns | - | - | own check (`check-metal-slack`) |
+| Line clock, setup at ss_100C_1v60 | 12.86 ns (FEC grade 12.00 ns), 0.39 ns uncertainty (0.66 ns at the SRAM clock pins), 5% OCV | WNS +1.239 ns (TNS 0) | +1.239 ns | +1.234 ns (partial run) | +1.829 ns | +0.969 ns (partial run) | sign-off, slack |
+| Hold at every corner | 0.05 ns uncertainty (0.55 ns at the SRAM clock pins) | +0.107 ns at ff (`u_tb0` `din0[13]`) | +0.107 ns | +0.107 ns | +0.076 ns at ff | +0.076 ns at ff (partial run) | sign-off, slack |
+| Paths that the metal fix changes | not negative at ss and ff | - | - | setup +1.317 ns, hold +0.192 ns | - | - | own check (`check-metal-slack`) |
 | Recovery and removal | not negative | +3.012 ns (ss) and +0.165 ns (ff) | +3.012 and +0.165 ns | +3.011 and +0.166 ns | +3.173 and +0.115 ns | +2.313 and +0.115 ns | sign-off, slack |
 | SerDes data and interpolator code | against the clock pin: 40% (5.144 ns) in the base, 50% (6.43 ns) in the others, 6.43 ns at the FEC grade | +2.752 ns | +1.466 ns | +1.466 ns | +1.787 ns | +0.927 ns | sign-off, slack |
 | Configuration streams, marker bus | 45% and 35% (FEC grade: 45% and 4.5 ns); marker pins on the south edge's east 400 um after the base | met, marker east | met, marker south | met, marker south | met, marker south | met, marker south | sign-off, slack; own floorplan and LEF checks |
-| Line-clock insertion delay | 3.5 ns or less at ss_100C_1v60 (aim 3.0) | 3.001 ns latest | 3.001 ns (tree frozen) | 3.001 ns (tree and wiring frozen) | 3.107 ns | the same tree | own clock check |
-| Line-clock skew | 0.6 ns or less | 0.450 ns | 0.450 ns | 0.450 ns | 0.404 ns | the same | own clock check |
+| Line-clock insertion delay | 3.5 ns or less at ss_100C_1v60 (aim 3.0) | 3.001 ns latest | 3.001 ns (tree frozen) | 3.001 ns (tree and wiring frozen) | 3.287 ns | the same tree | own clock check |
+| Line-clock skew | 0.6 ns or less | 0.450 ns | 0.450 ns | 0.450 ns | 0.577 ns | the same | own clock check |
 | Clock-pin slew at tt_025C_1v80 | 150 ps | 132.5 ps | 132.5 ps | 132.5 ps | 130.1 ps | 130.1 ps | sign-off, clocks |
 | Slew and capacitance limits | the libraries' and the SDC's | 0 pins over | 0 pins over | 0 pins over | 0 pins over | 0 pins over | sign-off, electrical |
-| Logic power on the sustained workload | 43.0 mW or less at tt_025C_1v80 | 37.73 mW | 37.73 mW | 37.74 mW | 38.94 mW | 41.64 mW | sign-off, power and goals |
+| Logic power on the sustained workload | 43.0 mW or less at tt_025C_1v80 | 37.73 mW | 37.73 mW | 37.74 mW | 38.72 mW | 41.64 mW (run R9) | sign-off, power and goals |
 | Static IR drop per rail | 3%, SRAMs at 6 mW (FEC grade 6.5 mW) | 1.06% (19.1 mV) on VPWR | the same | the same | 0.52% (9.3 mV) on VPWR | 0.55% (10.0 mV) on VPWR | sign-off, ir |
 | Outline | base: 46% in a 5:1 strip, die at most 5,150,000 um2; compact: release 1.4's 2:1, die at most 4,500,000 um2 | 5,030.1 x 1,006.4 um core (4.998:1), 5,126,379 um2 die | the same | the same | 2,952.74 x 1,476.96 um core (1.999:1), 4,406,893 um2 die, pins as in release 1.4 | the same layout | own floorplan and fixed-pin checks; sign-off, goals |
-| Spare cells | about 2% of the cells, by a rule from a dry run | 828 spares and 40 ties in 40 groups | the same | 68 used (53 logic, 15 buffers), 720 left | 780 spares and 40 ties in 40 groups | the same | own spare checks; runs D2, SP2, F2 |
+| Spare cells | about 2% of the cells, by a rule from a dry run | 828 spares and 40 ties in 40 groups | the same | 68 used (55 logic, 13 buffers), 720 left | 780 spares and 40 ties in 40 groups | the same | own spare checks; runs D2, SP2, F2 |
 | Spare pin access | every signal pin of a free spare reachable | 0 of 1,926 pins shut in | 0 of 1,926 | - | 0 of 1,800 | the same | own check (`check-spare-access`) |
 | IR feed points | at both ends of every met5 strap | 20 points on each rail's 10 straps | the same | the same | 30 points on each rail's 15 straps, release 1.4's | the same | own check (`check-power-sources`) |
-| Global-route overflow | base: no rise over 40 tracks (aim 27); compact: 0 | 17 tracks | routes only touched nets | routes only changed nets | **4 tracks** (open) | the same layout | router's report |
+| Global-route overflow | base: no rise over 40 tracks (aim 27); compact: 0 | 17 tracks | routes only touched nets | routes only changed nets | **2 tracks** (open) | the same layout | router's report |
 | Signal layers | met1 to met4 | met1 to met4, 0 routing violations | the same | the same | the same | the same | sign-off, routing |
 | Throughput | 2,488 Mb/s of line data (FEC grade 2,666 Mb/s) | 2,488.34 Mb/s | the same | the same | 2,488.34 Mb/s | 2,666.67 Mb/s | sign-off, bench |
 | DRC, LVS | no marker | clean | clean | clean | clean | clean | sign-off, drc and lvs |
 | ECO change | clock tree, logic, outline and SRAM places kept; at most 3% of instances touched | - | 16 of 36,452 instances moved (0.04%) | - | - | - | sign-off, frozen; own ECO checks |
 | Metal-fix change | base layers, clock tree, ports, pins, pin order, outline, via4 and met5 kept; no cell added, moved, resized or removed | - | - | 0 changes to every frozen item; 123 nets routed again; clock networks equal to the ECO's | - | - | sign-off, frozen; own metal-fix checks |
-| Mends of the function (interface specification, section Errata) | ABORTED on a line reset in any packet; FRAME_COUNT from word 0; profile entries read at most 9 cycles ahead | **none** (frozen RTL, errata) | **none** (errata) | ABORTED only (errata for the other two) | all three | all three | own bench runs and broken copies |
-| The derivative's RTL | equal to release 1.4's, sequentially from reset, but the units mended on purpose | - | - | - | `tone_nco` equal from reset, both proofs; `frame_seq`, `reg_bank`, `profile_player` and the top listed as changed | the same RTL | own check (`check-compact-rtl`) |
+| Mends of the function (interface specification, section Errata) | ABORTED on a line reset in any packet; FRAME_COUNT from word 0; profile entries read at most 9 cycles ahead; POINTER and FRAME_COUNT after a stop on a frame's last word | **none** (frozen RTL, errata) | **none** (errata) | ABORTED and POINTER (errata for FRAME_COUNT and profile) | all four | all four | own bench runs and broken copies |
+| The derivative's RTL | equal to release 1.4's, sequentially from reset, but the units mended on purpose | - | - | - | `tone_nco` equal from reset, both proofs; `frame_seq` and `profile_player` listed as changed | the same RTL | own check (`check-compact-rtl`) |
 | Counters against their marker words | the specification's timing | **listed miss** (erratum) | **listed miss** (erratum) | passes | passes at 12.86 ns | passes at 12.00 ns | own check (`check-counter-timing`) |
 | Verification | coverage, mutants (85% and 70%) | 99.86% of lines, 98.34% of branches; mutants 90% and 90% | the same | 99.86% and 98.35%; 90% and 90% | 99.59% and 98.08%; 90% and 90% | the same | sign-off, coverage and mutants |
-| Broken copies of the design | each fails its named bench run | 27 of 27 fail | (the base's RTL) | 11 of 11 fail at 12.86 and 12.00 ns | 2 of 2 fail (the metal fix's 11 run on its RTL) | at 12.00 ns too | own check (`test-bench-faults`) |
+| Broken copies of the design | each fails its named bench run | 27 of 27 fail | (the base's RTL) | 12 of 12 fail at 12.86 and 12.00 ns | 4 of 4 fail (the metal fix's 12 run on its RTL) | at 12.00 ns too | own check (`test-bench-faults`) |
 | SRAM capture enable tied to 1 | equal to the wrapper where the design reads it | proved in the line domain | (the base's RTL) | proved | (the metal fix's unit) | (the same RTL) | own check (`check-capture-enable`) |
 
 The base and ECO revisions count B1 and B2 errors at the error frame's
@@ -82,56 +83,39 @@ the marker words and read 1 in INFO[7:4].
 
 ## Status
 
-All five levels are signed off: SIGNOFF PASS in run R9, with every own
-check passing but `check-counter-timing` on the base and ECO revisions,
-the counter erratum's listed miss, so `make signoff` exits 1. In run R9
-the make's ECO and metal-fix sign-offs ran as their own targets side by
-side on the same build, which saved about an hour (runs/signoff_r9.rst).
+Run R10 (release 1.9) signed off three levels: SIGNOFF PASS for the base,
+the ECO revision and the compact derivative at 77.76 MHz. Every own check
+passed but `check-counter-timing` on the base and ECO revisions, the
+counter erratum's listed miss, so `make signoff` exits 1.
 
-Open (`signoff/pending`):
+Open:
+- **The metal fix and the FEC grade are not signed off at release 1.9.**
+  In run R10 the five sign-offs ran side by side, and the out-of-memory
+  killer ended the metal fix's. The FEC grade's was stopped by hand to
+  free memory. Their layouts are byte-equal to a development build, where
+  `--only slack,electrical` and the metal fix's own checks passed. A
+  whole `make signoff` from a clean checkout is still to be run. Commit
+  e883ebd allows at most three sign-offs at once for that run.
 - The mends that a revision can't take: the base and ECO revisions keep
-  all three faults of this release, and the metal fix the FRAME_COUNT and
-  profile-read faults, whose mends the spare-cell patch search could not
-  place (interface specification, section Errata).
+  all four faults, and the metal fix the FRAME_COUNT and profile-read
+  faults (interface specification, section Errata).
 - Timing at the SRAM input pins is an estimate, from the typical-only view
-  and our circuit simulation of the macro's input flops; no slow or fast
-  view of the macro exists here to check the 0.27 ns and 0.50 ns margins
-  against.
-- The testbench's remaining weaknesses, each in `signoff/pending` and in
-  doc/verification.rst, section Open items: clears at a commit, stop or
-  start not read by cycle; a STATUS[0] alone that clears up to about 20
-  line cycles late after a stop; NDF values 0, 400 and 700 only, and no
-  specified cycle for the pointer counters; a time-out case that rests on
-  the command FIFO's depth; the model's self-check run by hand; the
-  capture-enable proof's packet rule; FRAME_COUNT placed to one cycle in
-  one word only, and the closest profile rewrite 40 words ahead of its
-  entry.
-- Global-route overflow on the derivative: 4 tracks against its target of
-  0, all in the middle band; detailed routing is clean.
+  and our circuit simulation of the macro's input flops.
+- The testbench's remaining weaknesses, listed in `signoff/pending` and in
+  doc/verification.rst, section Open items. Among them, the stops on a
+  frame's last word try only increment frame 0 and frame 1.
+- Global-route overflow on the derivative is 2 tracks, against a target
+  of 0. Detailed routing is clean.
 - The line-clock insertion delay misses its 3.0 ns aim by 0.001 ns on the
-  base and 0.107 ns on the derivative, under the 3.5 ns limit.
-- The counter erratum of the base and ECO revisions, above.
-- The FEC grade's worst path is `serdes_data[0]` (+0.927 ns), where a
-  later speed job would start (`make compact-headroom`).
-- No release bars (`make release`) were run for this release; see run R9.
+  base and 0.287 ns on the derivative. The derivative's skew is 0.577 ns,
+  against a limit of 0.6 ns.
+- The base's bench took 37.8 s of the sign-off's 40 s under load.
+- No release bars (`make release`) were run for releases 1.8 and 1.9.
 
-Closed in this release: the ABORTED fault in the metal fix and the
-derivative, the FRAME_COUNT and profile-read faults in the derivative,
-each held by a bench run and a broken copy that fails it; the SRAM pin
-margins; the ECO revision's locked SerDes limit in the ECO, metal-fix and
-77.76 MHz derivative levels, with a copy at 40% that fails
-(`make test-eco-budget-check`); the early sign-off of every level and the
-proof of the placed netlist in CI; the floorplan check's aspect test, with
-a broken copy; the shift constraints' comment on `test_mode`; the
-interface specification's wrong statement on `test_mode` and its open
-points on the start's latency, commits, read timing, resets, status codes
-and PTR_BURST. The base's
-overflow fell to 17 tracks, under the aim of 27, and its hold margin rose
-to +0.107 ns. The specification, the reference model, the RTL of every
-revision, the constraints, the flow to GDS for both outlines, the ECO and
-metal-fix stages, the hand-off views, power at both grades and CI were
-closed before. The testbench is described in doc/verification.rst, and
-this release's record is run R9.
+Closed in this release, each held by a bench run in `collision` and by
+broken copies that fail it: POINTER after a stop on a frame's last word,
+in the metal fix and the derivative, and FRAME_COUNT there, in the
+derivative.
 
 ## Building and testing
 
