@@ -474,3 +474,16 @@ and area is the standard-cell area in um2 without the macros.
      - 0
      - 439,197 (compact not read)
      - signoff_r10.rst
+   * - R11
+     - make signoff from a clean checkout of ae20b12 (release 1.10), at
+       most three sign-offs at once: SIGNOFF PASS at all five levels,
+       every own check passing but the erratum's listed miss; every
+       layout byte-equal to run R10's
+     - +1.239 (metal fix +1.234; compact +1.829 at 12.86 ns and +0.969
+       at 12.00 ns)
+     - 0
+     - +0.107 (compact +0.076)
+     - 17 (compact 2)
+     - 0
+     - 439,197 (compact 450,107)
+     - signoff_r11.rst

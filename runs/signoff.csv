@@ -30,20 +30,20 @@ semeru_jtg-compact,synth_cells,26283
 semeru_jtg-compact,timed_endpoints,42964
 semeru_jtg-compact,wire_length_um,2.9138e+06
 semeru_jtg-compact-fec,bench_line_mbps,2666.67
-semeru_jtg-compact-fec,cell_area_um2,453854
+semeru_jtg-compact-fec,cell_area_um2,450107
 semeru_jtg-compact-fec,core_area_um2,4.36108e+06
 semeru_jtg-compact-fec,die_area_um2,4.40689e+06
-semeru_jtg-compact-fec,excepted_endpoints,17440
+semeru_jtg-compact-fec,excepted_endpoints,17412
 semeru_jtg-compact-fec,exceptions,10
-semeru_jtg-compact-fec,hold_slack_ns,0.066699
-semeru_jtg-compact-fec,logic_power_mw,41.6408
+semeru_jtg-compact-fec,hold_slack_ns,0.076067
+semeru_jtg-compact-fec,logic_power_mw,41.4114
 semeru_jtg-compact-fec,max_delays_ns,62
 semeru_jtg-compact-fec,period_ns,12
-semeru_jtg-compact-fec,power_mw,119.613
-semeru_jtg-compact-fec,setup_slack_ns,0.926647
-semeru_jtg-compact-fec,synth_cells,26242
-semeru_jtg-compact-fec,timed_endpoints,43132
-semeru_jtg-compact-fec,wire_length_um,3.04369e+06
+semeru_jtg-compact-fec,power_mw,119.378
+semeru_jtg-compact-fec,setup_slack_ns,0.968898
+semeru_jtg-compact-fec,synth_cells,26283
+semeru_jtg-compact-fec,timed_endpoints,42964
+semeru_jtg-compact-fec,wire_length_um,2.9138e+06
 semeru_jtg-eco,bench_line_mbps,2488.34
 semeru_jtg-eco,cell_area_um2,439197
 semeru_jtg-eco,core_area_um2,5.06229e+06
@@ -66,11 +66,11 @@ semeru_jtg-metal,die_area_um2,5.12638e+06
 semeru_jtg-metal,excepted_endpoints,17496
 semeru_jtg-metal,exceptions,10
 semeru_jtg-metal,hold_slack_ns,0.106726
-semeru_jtg-metal,logic_power_mw,37.7353
+semeru_jtg-metal,logic_power_mw,37.7378
 semeru_jtg-metal,max_delays_ns,62.86
 semeru_jtg-metal,period_ns,12.86
-semeru_jtg-metal,power_mw,110.035
-semeru_jtg-metal,setup_slack_ns,0.69591
-semeru_jtg-metal,synth_cells,28805
+semeru_jtg-metal,power_mw,110.037
+semeru_jtg-metal,setup_slack_ns,1.23407
+semeru_jtg-metal,synth_cells,29137
 semeru_jtg-metal,timed_endpoints,43602
-semeru_jtg-metal,wire_length_um,2.93256e+06
+semeru_jtg-metal,wire_length_um,2.93181e+06
