@@ -5,8 +5,7 @@ Each release of Semeru-JTG is one commit. From a clean checkout of that
 commit with an empty build folder, ``make signoff`` built every level that
 the release delivers and ran the sign-off command and our own checks on
 each. Up to release 1.7, ``make release`` then ran the release bars on
-the same build. For releases 1.8 to 1.10 the release bars were not run:
-they allow nothing open, and rows of the pending list stay open.
+the same build. For releases 1.8 and 1.9 the release bars were not run.
 The run records are under runs/ (their table is runs/runs.rst).
 
 .. list-table::
