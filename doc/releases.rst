@@ -5,7 +5,8 @@ Each release of Semeru-JTG is one commit. From a clean checkout of that
 commit with an empty build folder, ``make signoff`` built every level that
 the release delivers and ran the sign-off command and our own checks on
 each. Up to release 1.7, ``make release`` then ran the release bars on
-the same build. For releases 1.8 and 1.9 the release bars were not run.
+the same build. For releases 1.8 and 1.9 the release bars were not run;
+for release 1.10 they ran and passed.
 The run records are under runs/ (their table is runs/runs.rst).
 
 .. list-table::
@@ -91,7 +92,7 @@ The run records are under runs/ (their table is runs/runs.rst).
      - R11
      - Release 1.9's sources and layouts (byte-equal), with make signoff
        running at most three sign-offs at once. All five levels signed
-       off
+       off; all five release bars passed
 
 How the older releases build
 ----------------------------

@@ -478,7 +478,7 @@ and area is the standard-cell area in um2 without the macros.
      - make signoff from a clean checkout of ae20b12 (release 1.10), at
        most three sign-offs at once: SIGNOFF PASS at all five levels,
        every own check passing but the erratum's listed miss; every
-       layout byte-equal to run R10's
+       layout byte-equal to run R10's; make release passed all five bars
      - +1.239 (metal fix +1.234; compact +1.829 at 12.86 ns and +0.969
        at 12.00 ns)
      - 0

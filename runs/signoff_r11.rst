@@ -51,3 +51,19 @@ and their wiring equal to the ECO's. The derivative's own clock check
 gives line-clock insertion up to 3.287 ns (aim 3.0, limit 3.5) and skew
 0.577 ns (limit 0.6) at ss_100C_1v60; its global-route overflow is 2
 tracks (target 0).
+
+Release bars
+------------
+
+``make release`` on the same build, from 19:15 to 20:49 UTC (the base,
+ECO and FEC-grade bars side by side, then the metal fix's and the
+77.76 MHz grade's), exited 0::
+
+    SIGNOFF PASS semeru_jtg-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS semeru_jtg-eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS semeru_jtg-compact-fec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS semeru_jtg-metal: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS semeru_jtg-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Each bar's record check compared the figures with runs/signoff.csv as
+renewed by this run's ``--record``.

@@ -86,7 +86,9 @@ Run R11 (release 1.10) signed off all five levels: SIGNOFF PASS for the
 base, the ECO revision, the metal fix, and the compact derivative at
 77.76 MHz and at its FEC grade. Every own check passed but
 `check-counter-timing` on the base and ECO revisions, the counter
-erratum's listed miss, so `make signoff` exits with status 2.
+erratum's listed miss, so `make signoff` exits with status 2. `make
+release` on the same build then passed all five release bars, the record
+included.
 
 Open:
 - The mends that a revision can't take: the base and ECO revisions keep
@@ -103,8 +105,6 @@ Open:
   base and 0.287 ns on the derivative. The derivative's skew is 0.577 ns,
   against a limit of 0.6 ns.
 - No release bars (`make release`) were run for releases 1.8 and 1.9.
-  For release 1.10 they were started on run R11's build and had not ended
-  at this commit.
 
 Closed in release 1.9, each held by a bench run in `collision` and by
 broken copies that fail it: POINTER after a stop on a frame's last word,
