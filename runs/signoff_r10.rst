@@ -9,7 +9,7 @@ were built (about 10:32 UTC). At 10:41 UTC the machine had 1 GB of its
 tools. The compact derivative's FEC-grade sign-off was stopped by hand to
 free memory, but the out-of-memory killer had already ended the metal
 fix's sign-off in its placement check. The other three ran to their ends,
-and every own check ran. The make ended at 12:41 UTC with exit 1. Commit
+and every own check ran. The make ended at 12:41 UTC with exit status 2. Commit
 e883ebd lets at most three sign-offs run at once.
 
 Release 1.9 mends POINTER after a stop on a frame's last word in the
