@@ -67,3 +67,10 @@ ECO and FEC-grade bars side by side, then the metal fix's and the
 
 Each bar's record check compared the figures with runs/signoff.csv as
 renewed by this run's ``--record``.
+
+CI
+--
+
+``bash .ci/run`` on a clean clone of commit dc82e7d (this record's
+sources, with records only after ae20b12), with an empty HOME, from 20:57
+to 21:10 UTC on an otherwise idle machine: 15 passed, 0 failed.
