@@ -71,6 +71,6 @@ renewed by this run's ``--record``.
 CI
 --
 
-``bash .ci/run`` on a clean clone of commit dc82e7d (this record's
-sources, with records only after ae20b12), with an empty HOME, from 20:57
+``bash .ci/run`` on a clean clone of commit dc82e7d (ae20b12 with
+records and the releases table renewed), with an empty HOME, from 20:57
 to 21:10 UTC on an otherwise idle machine: 15 passed, 0 failed.
