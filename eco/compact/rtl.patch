@@ -1,31 +1,3 @@
---- a/rtl/frame_seq.sv
-+++ b/rtl/frame_seq.sv
-@@ -316,17 +316,20 @@
-       pointer <= '0;
-       frame_count <= '0;
-     end else begin
--      // The next frame's pointer loads only while the run bit stands, since
--      // gen_run falls after a stop on a frame's last word and that frame's
--      // successor never starts.
-+      // Both load for the next frame in the cycle before its word 0, and
-+      // only while the run bit stands, since gen_run falls after a stop on a
-+      // frame's last word and that frame's successor never starts. So
-+      // FRAME_COUNT reads j + 1 from word 0 of frame j. The run's frame 0
-+      // counts in the warm-up cycles before gen_run rises, when the gated
-+      // clock runs.
-       if (starting) begin
-         pointer <= pointer_cfg.value;
-       end else if (gen_run && run_request && frame_end) begin
-         pointer <= next_pointer;
-       end
--      if (starting) begin
-+      if (run_request && !gen_run) begin
-         frame_count <= 32'd1;
--      end else if (frame_start) begin
-+      end else if (gen_run && run_request && frame_end) begin
-         frame_count <= frame_count + 32'd1;
-       end
-     end
 --- a/rtl/profile_player.sv
 +++ b/rtl/profile_player.sv
 @@ -1,9 +1,11 @@
