@@ -1,4 +1,4 @@
-"""Undoes a patch's hunks on one file of a source copy, for the broken copies of a mend"""
+"""Undoes a mend in one file of a source copy, by reversing a patch's hunks or by replacing a text, for the broken copies"""
 
 import sys
 from pathlib import Path
@@ -45,3 +45,14 @@ def undo(script, patch, root, name, containing=""):
         text = text.replace(new, old)
     open(path, "w").write(text)
     return path, len(edits)
+
+
+def replace(script, root, name, old, new):
+    """Puts NEW in place of OLD in ROOT/rtl/NAME, which must hold OLD once"""
+    path = f"{root}/rtl/{name}"
+    text = open(path).read()
+    count = text.count(old)
+    if count != 1:
+        sys.exit(f"{script}: the text to break was found {count} times in {path}, expected once")
+    open(path, "w").write(text.replace(old, new))
+    return path
