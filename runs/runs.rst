@@ -487,3 +487,25 @@ and area is the standard-cell area in um2 without the macros.
      - 0
      - 439,197 (compact 450,107)
      - signoff_r11.rst
+   * - D3
+     - patch search of the metal fix's form of the profile-read mend on
+       run R11's ECO database: 51 registers changed, 230 gates mapped to
+       714 spare gates (328 NAND2) against 141 NAND2 spares; no patch
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - metal_d3.rst
+   * - M3
+     - metal fix with the FRAME_COUNT mend from a new ECO script on run
+       R11's ECO database: 71 logic spares, 29 buffers, 168 nets routed
+       again; slack, electrical and frozen pass
+     - +1.215
+     - 0
+     - +0.107
+     - changed nets only
+     - not run
+     - 439,197
+     - metal_m3.rst
