@@ -588,12 +588,11 @@ Four revisions exist. The base and ECO revisions share the RTL, and the
 table below sets them apart. The metal fix is the ECO revision changed in
 metal and vias only: its pins and budgets are the ECO's, its views
 (``make metal-views``) are checked against its own layout, and its
-function differs in STATUS[7:4], the B1 and B2 counters, ABORTED and
-POINTER after a stop on a frame's last word, so
-INFO[7:4] reads 1. The compact derivative has the metal fix's function
-and, beyond it, counts FRAME_COUNT from a frame's word 0 and reads each
-profile entry just before it plays (interface specification, section
-Errata), INFO[7:4] reading 1 as well,
+function differs in STATUS[7:4], the B1 and B2 counters, FRAME_COUNT from
+a frame's word 0, ABORTED and POINTER after a stop on a frame's last word,
+so INFO[7:4] reads 1. The compact derivative has the metal fix's function
+and, beyond it, reads each profile entry just before it plays (interface
+specification, section Errata), INFO[7:4] reading 1 as well,
 in an outline of its own, in the section Compact derivative below. One layout of it is signed
 off at two speed grades, ``semeru_jtg-compact`` at 77.76 MHz and
 ``semeru_jtg-compact-fec`` with the line clock up to 83.33 MHz.

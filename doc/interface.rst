@@ -776,12 +776,12 @@ and in the line clock.
      - ``semeru_jtg-metal``
      - 1
      - the ECO revision in metal and vias only: STATUS[7:4], the counters,
-       ABORTED and POINTER as in section Errata
+       FRAME_COUNT, ABORTED and POINTER as in section Errata
    * - Compact derivative
      - ``semeru_jtg-compact``
      - 1
-     - the metal fix's function with FRAME_COUNT and the profile player's
-       reads mended (section Errata), and the ECO revision's pins and
+     - the metal fix's function with the profile player's reads mended
+       (section Errata), and the ECO revision's pins and
        budgets, laid out anew in a 2:1 outline for a shorter and deeper
        slot. INFO[7:4] does not tell it from the metal fix
    * - Compact derivative, FEC-rate grade
@@ -801,8 +801,8 @@ Errata
 ------
 
 The base and ECO revisions have the same RTL and the errata below. The
-metal-fix revision corrects the first, the third and the fifth, and the
-compact derivative all five. The plan (section Error insertion) has every error
+metal-fix revision corrects all but the fourth, and the compact derivative
+all five. The plan (section Error insertion) has every error
 counter count on the word that raises its marker bit.
 
 .. list-table::
@@ -826,8 +826,8 @@ counter count on the word that raises its marker bit.
        of frame j and j + 1 from word 1 on, where the plan (section Start and
        stop) has j + 1 from word 0. POINTER in the same packet changes at
        word 0, as specified
-     - Base, ECO and metal-fix revisions
-     - Compact derivative
+     - Base and ECO revisions
+     - Metal-fix revision and compact derivative
    * - No ABORTED for a packet that the port answers itself
      - A line reset during a packet that ends BAD_TARGET or BAD_RANGE
        leaves that code in the status word, where section Status codes
@@ -843,7 +843,9 @@ counter count on the word that raises its marker bit.
        ignored for that pass, up to three entries' time ahead, where the
        plan (section Profile player) has each entry read at most 9 cycles
        before its first word is used. With a hold unit of 1,500 and h = 0,
-       a write of entry 1 made 1,000 words before it begins does not play
+       a write of entry 1 made 1,000 words before it begins does not play.
+       The metal fix keeps it, since the mend needs more spare gates than
+       the die holds
      - Base, ECO and metal-fix revisions
      - Compact derivative
    * - POINTER of a frame that never started

@@ -988,13 +988,14 @@ Metal-fix revision
 The metal-fix revision is a scripted stage on the ECO revision's final
 database that changes connections and metal only. Its RTL, testbench and
 model are the earlier revisions' with patches from ``eco/metal``. The fix
-makes four changes: STATUS[7:4] reads the four limit-reached bits, the B1
+makes five changes: STATUS[7:4] reads the four limit-reached bits, the B1
 and B2 error counters count on the word that raises their marker bit, not
 at the frame start, a line reset gives ABORTED also to a packet that the
-port answers itself, and the pointer loads the next frame's value only
-while the run bit of GEN_CTRL stands, so a stop on a frame's last word
-leaves the value of the last frame that started (the errata in the
-interface specification).
+port answers itself, the pointer loads the next frame's value only while
+the run bit of GEN_CTRL stands, so a stop on a frame's last word leaves
+the value of the last frame that started, and FRAME_COUNT takes each
+frame's count in the cycle before the frame's word 0, on the same
+condition as the pointer (the errata in the interface specification).
 
 The patched RTL is synthesized, and both netlists are simulated on random
 words at the data and gate-enable pins of every register and clock gate.
@@ -1337,9 +1338,8 @@ an all-layer derivative of its own level, ``semeru_jtg-compact`` (revision
 with the metal fix's RTL, testbench and model patches applied to a copy,
 synthesized from that copy into the derivative's own build folder, so
 INFO[7:4] reads 1 and the counters count on their marker words. Its own
-patch adds two mends that the metal fix lacks: FRAME_COUNT from a frame's
-word 0 (section Start and stop) and the profile player's reads (section
-Profile player). Its
+patch adds the mend that the metal fix lacks: the profile player's reads
+(section Profile player). Its
 interface is the ECO revision's: SerDes outputs at 50% of the line period
 against the clock pin, the marker bus at 35% on the south edge's east
 400 um, the configuration streams at 45%. Every other target is the
@@ -1620,7 +1620,7 @@ drop are lower.
 
 Each grade has a design file on the derivative's own sources (the metal
 fix's patched copy with the derivative's own patch on top, which mends
-FRAME_COUNT and the profile player's reads),
+the profile player's reads),
 with ``line_clk`` at 12.86 or 12.00 ns. The sign-off runs the testbench and
 the power workload at that period and proves the netlist against the RTL
 that the file names. Synthesis and layout run at the FEC grade, from

@@ -122,7 +122,14 @@ tools of tools/README.rst. What each rebuild showed:
   ``eco/metal/patch_release_1_8.tcl``; it applies to the ECO revision as
   built at commit 5922528, whose layout release 1.9 builds byte-equal,
   but carries no POINTER mend, so it builds only with release 1.8's
+  metal-fix RTL. Release 1.10's is kept as
+  ``eco/metal/patch_release_1_10.tcl``; it applies to the ECO revision as
+  built at commit ae20b12, whose layout release 1.11 builds byte-equal,
+  but carries no FRAME_COUNT mend, so it builds only with release 1.10's
   metal-fix RTL.
+- ``eco/metal/unused/profile_read_mend.patch`` is the metal fix's form of
+  the profile-read mend that run D3 tried and its spares could not carry.
+  No build reads it.
 
 Release 1.2's metal fix was not signed off as released. Its layout builds,
 but the release bar fails on electrical, which release 1.3 closed.
@@ -136,6 +143,8 @@ and the metal fix adds STATUS[7:4] and INFO[7:4] and corrects the counting
 cycle of the B1 and B2 counters (interface specification, section
 Revisions). From release 1.8 the metal fix also ends a refused packet
 ABORTED on a line reset, and the derivative in addition counts FRAME_COUNT
-from a frame's word 0 and reads profile entries at most 9 cycles ahead. The base and ECO revisions keep that counter erratum, which
+from a frame's word 0 and reads profile entries at most 9 cycles ahead. From
+release 1.11 the metal fix counts FRAME_COUNT from a frame's word 0 as
+well. The base and ECO revisions keep the B1 and B2 counter erratum, which
 their frozen RTL can't lose, as a listed miss of ``make
 check-counter-timing``.

@@ -138,8 +138,8 @@ Every check added since release 1.6 is held to its purpose by a broken
 copy. A script (``tests/break_NAME.py``) edits a fresh copy of the RTL,
 testbench and model, and a named run must fail it with an expected first
 FAULT line after the same run passed on the unbroken sources. ``make
-test-bench-faults`` runs all 43 copies, 27 on the base's sources, 12 on
-the metal fix's and four on the compact derivative's, in ``make signoff``
+test-bench-faults`` runs all 42 copies, 27 on the base's sources, 14 on
+the metal fix's and one on the compact derivative's, in ``make signoff``
 and in CI. The sections below list each with its run and its first
 fault. The run records give the result of each sign-off's lists.
 
@@ -865,12 +865,13 @@ Frame count, refused packets and profile reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Three checks hold what the metal fix and the compact derivative mend: the
-metal fix mends the refused packets, and the compact derivative all three.
-Each revision that keeps an old behaviour, which the interface
-specification lists under Errata, has its bench held to it. The compact
-derivative's design files and checks give the bench ``+derivative``,
-which takes FRAME_COUNT from a frame's word 0 and adds the profile
-rewrites to ``collision``.
+metal fix mends FRAME_COUNT and the refused packets, and the compact
+derivative all three. Each revision that keeps an old behaviour, which the
+interface specification lists under Errata, has its bench held to it. The
+metal fix's patched bench (``METAL_REVISION`` 1) takes FRAME_COUNT from a
+frame's word 0. The compact derivative's design files and checks give the
+bench ``+derivative``, which does the same and adds the profile rewrites to
+``collision``.
 
 FRAME_COUNT counts a frame from the cycle in which its word 0 enters the
 frame sequencer. No read can sample the run's word 0, because the port
@@ -880,8 +881,8 @@ increment in frame 0 and places the phase's first clamp so that EVENTS[0]
 rises in that cycle. An aimed packet then reads EVENTS, FRAME_COUNT and
 POINTER, with STATUS and RESET_FLAGS ahead of them where the aim starts
 it lower. Where EVENTS[0] reads 0, FRAME_COUNT must read 2 and POINTER
-must read PTR_VALUE + 1. The base, ECO and metal-fix revisions read 1
-there. The run
+must read PTR_VALUE + 1. The base and ECO revisions read 1 there, and so
+did release 1.10's metal fix. The run
 adds 10,170 line cycles to ``limits`` at 12.86 ns.
 
 ``resets`` cuts five packets that the port refuses, and so answers
@@ -917,20 +918,24 @@ entries beside a 4-word, a 41-word and a ramp entry at PRF_HOLD_UNIT 1,
 which needs a read in every cycle. They add 6,526 line cycles at 12.00 ns
 and 6,474 at 12.86 ns. The base, ECO and metal-fix revisions keep release
 1.7's player, which reads up to four entries ahead of use, and fail at word
-1,500 of the first start, so only the compact derivative's design files give
+1,500 of the first start (interface specification, section Errata), so only
+the compact derivative's design files give
 ``+derivative``. The sign-off's bench check takes at most twelve runs, which is
 why the starts hang on ``collision`` rather than forming a run of their own.
 In scratch copies of the bench, release 1.7's player failed the second start
 at word 1,500 with the first rewrite left out, at word 2,400 with the first
 two left out, and at word 2,100 with only the last one kept.
 
-Each broken copy reverses the hunks of its revision's patch on one file
-(``tests/mend_hunks.py``), which gives back release 1.7's unit. The
-FRAME_COUNT copy reverses only the derivative's hunk on ``frame_seq.sv``,
-which gives back the metal fix's count and keeps its pointer load on
-``run_request``. The FRAME_COUNT run takes ``+derivative`` with the copy, since it
-holds the compact derivative's timing. Release 1.7's metal-fix RTL failed all five cut packets with
-``+keep_going``.
+The refused-packet and profile copies reverse the hunks of their
+revision's patch on one file (``tests/mend_hunks.py``), which gives back
+release 1.7's unit. The metal fix's patch changes the FRAME_COUNT and
+POINTER loads in one hunk of ``frame_seq.sv``, so the FRAME_COUNT copy puts
+only the count's two conditions back by name (``starting`` and
+``frame_start``, as in release 1.10) and keeps the pointer load on
+``run_request``. Release 1.7's metal-fix RTL failed all five cut packets
+with ``+keep_going``. Release 1.10's metal-fix RTL, built from its own
+patch, fails ``limits`` at both periods with the first FAULT of
+``metal_frame_count``.
 
 .. list-table::
    :header-rows: 1
@@ -940,8 +945,8 @@ holds the compact derivative's timing. Release 1.7's metal-fix RTL failed all fi
      - Sources
      - Run, period
      - First FAULT
-   * - ``compact_frame_count``
-     - compact derivative, ``frame_seq.sv``
+   * - ``metal_frame_count``
+     - metal fix, ``frame_seq.sv``
      - ``limits``, 12.86 and 12.00 ns
      - FRAME_COUNT 1 in sequencer word 0 of frame 1, dated by EVENTS[0],
        expected FRAME_COUNT 2
@@ -1038,11 +1043,10 @@ The two starts add 29,545 line cycles to ``collision`` on the base at
 takes twelve bench runs at most and the list already holds twelve, so the
 starts hang on ``collision``, the run that holds the stop's other checks.
 
-The broken copies put release 1.8's loads back. The metal fix's copy
-reverses the pointer hunk of its patch on ``frame_seq.sv``
-(``tests/mend_hunks.py``) and keeps the ``run_request`` input unused. The
-compact derivative's patch changes both loads in one hunk, so its two
-copies each put one load back on ``gen_run`` by name.
+The broken copies put release 1.8's loads back. The metal fix's patch
+changes both loads in one hunk of ``frame_seq.sv``, so its two copies each
+put one load back on ``gen_run`` by name. The compact derivative's
+``frame_seq.sv`` is the metal fix's, so these copies hold it too.
 
 .. list-table::
    :header-rows: 1
@@ -1058,20 +1062,16 @@ copies each put one load back on ``gen_run`` by name.
      - ``collision``, 12.86 and 12.00 ns
      - stop on the last word of increment frame 0, POINTER 101, expected
        100
-   * - ``compact_pointer_stop``
-     - Compact derivative: the same
-     - ``collision +derivative``, 12.86 and 12.00 ns
-     - the same
-   * - ``compact_count_stop``
-     - Compact derivative: FRAME_COUNT counts the next frame on the last
-       word while ``gen_run`` is high
-     - ``collision +derivative``, 12.86 and 12.00 ns
+   * - ``metal_count_stop``
+     - Metal fix: FRAME_COUNT counts the next frame on the last word while
+       ``gen_run`` is high
+     - ``collision``, 12.86 and 12.00 ns
      - stop on the last word of increment frame 0, FRAME_COUNT 2, expected
        1
 
 Release 1.8's RTL of the metal fix and of the compact derivative, built
 from its own patches, fails ``collision`` at both periods with the first
-FAULT of ``metal_pointer_stop`` and of ``compact_count_stop``. With
+FAULT of ``metal_pointer_stop`` and of ``metal_count_stop``. With
 ``+keep_going`` the compact derivative's also reads POINTER 101 after frame
 0 and FRAME_COUNT 3 after frame 1.
 
