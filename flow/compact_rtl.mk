@@ -6,9 +6,8 @@ COMPACT_RTL_PROOF_TIME ?= 1200
 
 # Units that differ on purpose, each with its reason
 # profile_player: reads each entry at most 9 cycles before use (interface specification, section Errata)
-# frame_seq: FRAME_COUNT counts in the cycle before a frame's word 0, while the run bit stands (the same
-# section)
-COMPACT_RTL_CHANGED = profile_player frame_seq
+# frame_seq, whose FRAME_COUNT mend the metal fix now carries too, is the metal fix's file again.
+COMPACT_RTL_CHANGED = profile_player
 
 # Each unit whose file the derivative's patch changes, and tone_nco always,
 # is proved equal to release 1.4's twice, but for the units listed above as

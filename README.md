@@ -71,7 +71,7 @@ input timing), whose margins the constraints carry.
 | ECO change | clock tree, logic, outline and SRAM places kept; at most 3% of instances touched | - | 16 of 36,452 instances moved (0.04%) | - | - | - | sign-off, frozen; own ECO checks |
 | Metal-fix change | base layers, clock tree, ports, pins, pin order, outline, via4 and met5 kept; no cell added, moved, resized or removed | - | - | 0 changes to every frozen item; 168 nets routed again; clock networks equal to the ECO's (run M3) | - | - | sign-off, frozen; own metal-fix checks |
 | Mends of the function (interface specification, section Errata) | ABORTED on a line reset in any packet; FRAME_COUNT from word 0; profile entries read at most 9 cycles ahead; POINTER and FRAME_COUNT after a stop on a frame's last word | **none** (frozen RTL, errata) | **none** (errata) | ABORTED, FRAME_COUNT and POINTER (erratum for profile) | all four | all four | own bench runs and broken copies |
-| The derivative's RTL | equal to release 1.4's, sequentially from reset, but the units mended on purpose | - | - | - | `tone_nco` equal from reset, both proofs; `frame_seq` and `profile_player` listed as changed | the same RTL | own check (`check-compact-rtl`) |
+| The derivative's RTL | equal to release 1.4's, sequentially from reset, but the units mended on purpose | - | - | - | `tone_nco` equal from reset, both proofs; `profile_player` listed as changed (`frame_seq` is the metal fix's file) | the same RTL | own check (`check-compact-rtl`) |
 | Counters against their marker words | the specification's timing | **listed miss** (erratum) | **listed miss** (erratum) | passes | passes at 12.86 ns | passes at 12.00 ns | own check (`check-counter-timing`) |
 | Verification | coverage, mutants (85% and 70%) | 99.86% of lines, 98.34% of branches; mutants 90% and 90% | the same | 99.86% and 98.35%; 90% and 90% | 99.59% and 98.08%; 90% and 90% | the same | sign-off, coverage and mutants |
 | Broken copies of the design | each fails its named bench run | 27 of 27 fail | (the base's RTL) | 14 of 14 fail at 12.86 and 12.00 ns | 1 of 1 fails (the metal fix's 14 run on its RTL) | at 12.00 ns too | own check (`test-bench-faults`) |
