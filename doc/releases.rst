@@ -93,6 +93,13 @@ The run records are under runs/ (their table is runs/runs.rst).
      - Release 1.9's sources and layouts (byte-equal), with make signoff
        running at most three sign-offs at once. All five levels signed
        off; all five release bars passed
+   * - 1.11
+     - 16ad03a
+     - R12
+     - FRAME_COUNT from a frame's word 0 in the metal fix, from a new ECO
+       script (run M3); the profile-read mend does not fit the metal fix's
+       spares and stays an erratum there (run D3). Base, ECO and compact
+       layouts byte-equal to run R11's. All five levels signed off
 
 How the older releases build
 ----------------------------

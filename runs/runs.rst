@@ -509,3 +509,28 @@ and area is the standard-cell area in um2 without the macros.
      - not run
      - 439,197
      - metal_m3.rst
+   * - R12 try 1
+     - make signoff from a clean checkout of 8639e95: five levels SIGNOFF
+       PASS, but our check-compact-rtl failed on frame_seq, still listed as
+       changed on purpose in the derivative
+     - +1.239 (metal fix +1.215; compact +1.829 at 12.86 ns and +0.969
+       at 12.00 ns)
+     - 0
+     - +0.107 (compact +0.076)
+     - 17 (compact 2)
+     - 0
+     - 439,197 (compact 450,107)
+     - signoff_r12.rst
+   * - R12
+     - make signoff from a clean checkout of 16ad03a (release 1.11):
+       SIGNOFF PASS at all five levels, every own check passing but the
+       erratum's listed miss; base, ECO and compact layouts byte-equal to
+       run R11's, the metal fix's to run M3's
+     - +1.239 (metal fix +1.215; compact +1.829 at 12.86 ns and +0.969
+       at 12.00 ns)
+     - 0
+     - +0.107 (compact +0.076)
+     - 17 (compact 2)
+     - 0
+     - 439,197 (compact 450,107)
+     - signoff_r12.rst

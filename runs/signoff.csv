@@ -66,11 +66,11 @@ semeru_jtg-metal,die_area_um2,5.12638e+06
 semeru_jtg-metal,excepted_endpoints,17496
 semeru_jtg-metal,exceptions,10
 semeru_jtg-metal,hold_slack_ns,0.106726
-semeru_jtg-metal,logic_power_mw,37.7378
+semeru_jtg-metal,logic_power_mw,37.7438
 semeru_jtg-metal,max_delays_ns,62.86
 semeru_jtg-metal,period_ns,12.86
-semeru_jtg-metal,power_mw,110.037
-semeru_jtg-metal,setup_slack_ns,1.23407
-semeru_jtg-metal,synth_cells,29137
+semeru_jtg-metal,power_mw,110.043
+semeru_jtg-metal,setup_slack_ns,1.21457
+semeru_jtg-metal,synth_cells,28741
 semeru_jtg-metal,timed_endpoints,43602
-semeru_jtg-metal,wire_length_um,2.93181e+06
+semeru_jtg-metal,wire_length_um,2.94134e+06

@@ -13,7 +13,9 @@ the compact derivative at 77.76 MHz and at its FEC grade (one layout).
 
 ![Routed layout of the compact derivative](runs/pictures/compact_fec_final.png)
 
-This tree is release 1.11, whose sign-off is run R12. It mends FRAME_COUNT
+Release 1.11 is commit 16ad03a, the state of run R12
+(runs/signoff_r12.rst), where `make signoff` from a clean checkout gave
+SIGNOFF PASS at all five levels. It mends FRAME_COUNT
 in the metal fix, which now reads j + 1 from word 0 of frame j, as the
 compact derivative already did, from a new ECO script of the spare-cell
 patch search (`eco/metal/patch.tcl`, with the count's 17 gates and the
@@ -26,9 +28,7 @@ The base, ECO and compact layouts are byte-equal to run R11's
 keep all four errata of the function (interface specification, section
 Errata).
 
-Release 1.10 is commit ae20b12, the state of run R11
-(runs/signoff_r11.rst), where `make signoff` from a clean checkout gave
-SIGNOFF PASS at all five levels. Release 1.10's metal-fix script,
+Release 1.10 is commit ae20b12 (run R11). Release 1.10's metal-fix script,
 `eco/metal/patch_release_1_10.tcl`, runs at commit ae20b12, release 1.8's,
 `eco/metal/patch_release_1_8.tcl`, at commit 5922528, and release 1.7's,
 `eco/metal/patch_release_1_7.tcl`, at commit 2593118. The build reads
@@ -37,31 +37,28 @@ doc/releases.rst.
 
 ## Targets and results
 
-The base, ECO and compact figures come from run R11 (commit ae20b12),
-whose layouts this tree builds byte-equal. The metal fix's slack, changed
-paths, spares, changed nets and mends come from run M3, on this tree's
-layout; its other figures (clock, power, IR drop, coverage and mutants)
-are still run R11's, of release 1.10's metal fix, until run R12. Timing at
+Every figure comes from run R12 (commit 16ad03a), whose base, ECO and
+compact layouts are byte-equal to run R11's. Timing at
 the SRAM pins is an estimate: it rests on the macro's typical-only view
 and on our simulation of its input flops (integration notes, section SRAM
 input timing), whose margins the constraints carry.
 
 | Target | Limit | Base | ECO | Metal fix | Compact, 77.76 MHz | Compact, FEC grade | Source |
 |---|---|---|---|---|---|---|---|
-| Line clock, setup at ss_100C_1v60 | 12.86 ns (FEC grade 12.00 ns), 0.39 ns uncertainty (0.66 ns at the SRAM clock pins), 5% OCV | WNS +1.239 ns (TNS 0) | +1.239 ns | +1.215 ns (run M3) | +1.829 ns | +0.969 ns | sign-off, slack |
+| Line clock, setup at ss_100C_1v60 | 12.86 ns (FEC grade 12.00 ns), 0.39 ns uncertainty (0.66 ns at the SRAM clock pins), 5% OCV | WNS +1.239 ns (TNS 0) | +1.239 ns | +1.215 ns | +1.829 ns | +0.969 ns | sign-off, slack |
 | Hold at every corner | 0.05 ns uncertainty (0.55 ns at the SRAM clock pins) | +0.107 ns at ff (`u_tb0` `din0[13]`) | +0.107 ns | +0.107 ns | +0.076 ns at ff | +0.076 ns at ff | sign-off, slack |
-| Paths that the metal fix changes | not negative at ss and ff | - | - | setup +0.859 ns, hold +0.161 ns (run M3) | - | - | own check (`check-metal-slack`) |
+| Paths that the metal fix changes | not negative at ss and ff | - | - | setup +0.859 ns, hold +0.161 ns | - | - | own check (`check-metal-slack`) |
 | Recovery and removal | not negative | +3.012 ns (ss) and +0.165 ns (ff) | +3.012 and +0.165 ns | +3.007 and +0.166 ns | +3.478 and +0.221 ns | +2.618 and +0.221 ns | sign-off, slack |
 | SerDes data and interpolator code | against the clock pin: 40% (5.144 ns) in the base, 50% (6.43 ns) in the others, 6.43 ns at the FEC grade | +2.752 ns | +1.466 ns | +1.466 ns | +1.829 ns | +0.969 ns | sign-off, slack |
 | Configuration streams, marker bus | 45% and 35% (FEC grade: 45% and 4.5 ns); marker pins on the south edge's east 400 um after the base | met, marker east | met, marker south | met, marker south | met, marker south | met, marker south | sign-off, slack; own floorplan and LEF checks |
 | Line-clock insertion delay | 3.5 ns or less at ss_100C_1v60 (aim 3.0) | 3.001 ns latest | 3.001 ns (tree frozen) | 3.001 ns (tree and wiring frozen) | 3.287 ns | the same tree | own clock check |
-| Line-clock skew | 0.6 ns or less | 0.450 ns | 0.450 ns | 0.438 ns | 0.577 ns | the same | own clock check |
-| Clock-pin slew at tt_025C_1v80 | 150 ps | 132.5 ps | 132.5 ps | 132.5 ps | 138.6 ps | 138.6 ps | sign-off, clocks |
+| Line-clock skew | 0.6 ns or less | 0.450 ns | 0.450 ns | 0.440 ns | 0.577 ns | the same | own clock check |
+| Clock-pin slew at tt_025C_1v80 | 150 ps | 132.5 ps | 132.5 ps | 133.2 ps | 138.6 ps | 138.6 ps | sign-off, clocks |
 | Slew and capacitance limits | the libraries' and the SDC's | 0 pins over | 0 pins over | 0 pins over | 0 pins over | 0 pins over | sign-off, electrical |
 | Logic power on the sustained workload | 43.0 mW or less at tt_025C_1v80 | 37.73 mW | 37.73 mW | 37.74 mW | 38.72 mW | 41.41 mW | sign-off, power and goals |
 | Static IR drop per rail | 3%, SRAMs at 6 mW (FEC grade 6.5 mW) | 1.06% (19.1 mV) on VPWR | the same | the same | 0.52% (9.4 mV) on VPWR | 0.56% (10.1 mV) on VPWR | sign-off, ir |
 | Outline | base: 46% in a 5:1 strip, die at most 5,150,000 um2; compact: release 1.4's 2:1, die at most 4,500,000 um2 | 5,030.1 x 1,006.4 um core (4.998:1), 5,126,379 um2 die | the same | the same | 2,952.74 x 1,476.96 um core (1.999:1), 4,406,893 um2 die, pins as in release 1.4 | the same layout | own floorplan and fixed-pin checks; sign-off, goals |
-| Spare cells | about 2% of the cells, by a rule from a dry run | 828 spares and 40 ties in 40 groups | the same | 100 used (71 logic, 29 buffers), 688 left (run M3) | 780 spares and 40 ties in 40 groups | the same | own spare checks; runs D2, SP2, F2 |
+| Spare cells | about 2% of the cells, by a rule from a dry run | 828 spares and 40 ties in 40 groups | the same | 100 used (71 logic, 29 buffers), 688 left | 780 spares and 40 ties in 40 groups | the same | own spare checks; runs D2, SP2, F2 |
 | Spare pin access | every signal pin of a free spare reachable | 0 of 1,926 pins shut in | 0 of 1,926 | - | 0 of 1,800 | the same | own check (`check-spare-access`) |
 | IR feed points | at both ends of every met5 strap | 20 points on each rail's 10 straps | the same | the same | 30 points on each rail's 15 straps, release 1.4's | the same | own check (`check-power-sources`) |
 | Global-route overflow | base: no rise over 40 tracks (aim 27); compact: 0 | 17 tracks | routes only touched nets | routes only changed nets | **2 tracks** (open) | the same layout | router's report |
@@ -69,7 +66,7 @@ input timing), whose margins the constraints carry.
 | Throughput | 2,488 Mb/s of line data (FEC grade 2,666 Mb/s) | 2,488.34 Mb/s | the same | the same | 2,488.34 Mb/s | 2,666.67 Mb/s | sign-off, bench |
 | DRC, LVS | no marker | clean | clean | clean | clean | clean | sign-off, drc and lvs |
 | ECO change | clock tree, logic, outline and SRAM places kept; at most 3% of instances touched | - | 16 of 36,452 instances moved (0.04%) | - | - | - | sign-off, frozen; own ECO checks |
-| Metal-fix change | base layers, clock tree, ports, pins, pin order, outline, via4 and met5 kept; no cell added, moved, resized or removed | - | - | 0 changes to every frozen item; 168 nets routed again; clock networks equal to the ECO's (run M3) | - | - | sign-off, frozen; own metal-fix checks |
+| Metal-fix change | base layers, clock tree, ports, pins, pin order, outline, via4 and met5 kept; no cell added, moved, resized or removed | - | - | 0 changes to every frozen item; 168 nets routed again; clock networks equal to the ECO's | - | - | sign-off, frozen; own metal-fix checks |
 | Mends of the function (interface specification, section Errata) | ABORTED on a line reset in any packet; FRAME_COUNT from word 0; profile entries read at most 9 cycles ahead; POINTER and FRAME_COUNT after a stop on a frame's last word | **none** (frozen RTL, errata) | **none** (errata) | ABORTED, FRAME_COUNT and POINTER (erratum for profile) | all four | all four | own bench runs and broken copies |
 | The derivative's RTL | equal to release 1.4's, sequentially from reset, but the units mended on purpose | - | - | - | `tone_nco` equal from reset, both proofs; `profile_player` listed as changed (`frame_seq` is the metal fix's file) | the same RTL | own check (`check-compact-rtl`) |
 | Counters against their marker words | the specification's timing | **listed miss** (erratum) | **listed miss** (erratum) | passes | passes at 12.86 ns | passes at 12.00 ns | own check (`check-counter-timing`) |
@@ -86,18 +83,15 @@ the marker words and read 1 in INFO[7:4].
 
 ## Status
 
-Release 1.11's whole sign-off, run R12, has not ended: the metal fix's new
-layout has passed only the sign-off's slack, electrical and frozen groups
-and our metal-fix checks (run M3). Until run R12 passes, the last
-signed-off metal-fix layout is release 1.10's (ae20b12, run R11).
-
-Run R11 (release 1.10) signed off all five levels: SIGNOFF PASS for the
+Run R12 (release 1.11) signed off all five levels: SIGNOFF PASS for the
 base, the ECO revision, the metal fix, and the compact derivative at
 77.76 MHz and at its FEC grade. Every own check passed but
 `check-counter-timing` on the base and ECO revisions, the counter
-erratum's listed miss, so `make signoff` exits with status 2. `make
-release` on the same build then passed all five release bars, the record
-included.
+erratum's listed miss, so `make signoff` exits with status 2. The
+sign-off found no locked limits beside the clean checkout and reported
+its lock group not applicable; that group passed on the working tree and
+in CI. `make release` on run R12's build started after the sign-off; its
+result is in runs/signoff_r12.rst.
 
 Open:
 - The mends that a revision can't take: the base and ECO revisions keep
