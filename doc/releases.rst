@@ -6,7 +6,7 @@ commit with an empty build folder, ``make signoff`` built every level that
 the release delivers and ran the sign-off command and our own checks on
 each. Up to release 1.7, ``make release`` then ran the release bars on
 the same build. For releases 1.8 and 1.9 the release bars were not run;
-for release 1.10 they ran and passed.
+for releases 1.10 and 1.11 they ran and passed.
 The run records are under runs/ (their table is runs/runs.rst).
 
 .. list-table::
@@ -99,7 +99,8 @@ The run records are under runs/ (their table is runs/runs.rst).
      - FRAME_COUNT from a frame's word 0 in the metal fix, from a new ECO
        script (run M3); the profile-read mend does not fit the metal fix's
        spares and stays an erratum there (run D3). Base, ECO and compact
-       layouts byte-equal to run R11's. All five levels signed off
+       layouts byte-equal to run R11's. All five levels signed off; all
+       five release bars passed
 
 How the older releases build
 ----------------------------

@@ -525,7 +525,8 @@ and area is the standard-cell area in um2 without the macros.
      - make signoff from a clean checkout of 16ad03a (release 1.11):
        SIGNOFF PASS at all five levels, every own check passing but the
        erratum's listed miss; base, ECO and compact layouts byte-equal to
-       run R11's, the metal fix's to run M3's
+       run R11's, the metal fix's to run M3's; make release passed all five
+       bars
      - +1.239 (metal fix +1.215; compact +1.829 at 12.86 ns and +0.969
        at 12.00 ns)
      - 0

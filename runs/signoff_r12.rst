@@ -88,4 +88,23 @@ the list, and this run is the whole make again on that commit.
 Release bars
 ------------
 
-``make release`` on the same build started at 03:16 UTC.
+``make release`` on the same build, from 03:16 to 03:59 UTC (the base,
+ECO and FEC-grade bars side by side, then the metal fix's and the
+77.76 MHz grade's), exited 0::
+
+    SIGNOFF PASS semeru_jtg-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS semeru_jtg-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS semeru_jtg-compact-fec: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS semeru_jtg-metal: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS semeru_jtg-compact: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Each bar's record check compared the figures with runs/signoff.csv as
+renewed by this run's ``--record``. As in the sign-off, the lock group was
+not applicable beside the clean checkout.
+
+CI
+--
+
+``bash .ci/run`` on a clean clone of commit 16ad03a, with an empty HOME,
+from 02:19 to 02:38 UTC beside the sign-off's last level: 15 passed, 0
+failed, its lock group included.

@@ -90,8 +90,8 @@ base, the ECO revision, the metal fix, and the compact derivative at
 erratum's listed miss, so `make signoff` exits with status 2. The
 sign-off found no locked limits beside the clean checkout and reported
 its lock group not applicable; that group passed on the working tree and
-in CI. `make release` on run R12's build started after the sign-off; its
-result is in runs/signoff_r12.rst.
+in CI. `make release` on the same build then passed all five release
+bars, the record included.
 
 Open:
 - The mends that a revision can't take: the base and ECO revisions keep
